@@ -1,0 +1,309 @@
+Interface of the ZFW engine
+===========================
+
+The engine takes one carrier's SRS channel estimates from the west port, keeps the groups of its own
+carrier, forwards the whole stream east, and sends one set of zero-forcing weights north for every
+group it keeps. Registers are reached over AXI4-Lite from the south edge. This note gives what is seen
+at the ports and registers, fully enough to verify the block from it. The arithmetic behind the
+weights is in the plan (doc/plan.rst).
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``core_clk``
+     - in
+     - 983.04 MHz (period 1017.253 ps), clocks everything but the register interface
+   * - ``axi_clk``
+     - in
+     - 491.52 MHz (period 2034.505 ps), from the same root, rising with every other ``core_clk`` edge
+   * - ``core_rst_n``
+     - in
+     - core reset, active low, asserted asynchronously
+   * - ``axi_rst_n``
+     - in
+     - register interface reset, active low, asserted asynchronously
+
+The two clocks are related, so register values cross between them on timed paths without
+synchronizers. The chip must bring both clock pins to the block with no more than 40 ps of skew that
+is not common to both (see doc/integration.rst).
+
+Each reset is synchronized in its own domain. Inside the block a reset takes effect at the second
+rising edge of its clock after the pin falls, and is released at the fourth rising edge after the pin
+rises. A reset must be held low for at least 8 cycles of its own clock (8.14 ns for ``core_rst_n``,
+16.3 ns for ``axi_rst_n``).
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``core_rst_n``
+     - datapath, group sequencer, bank states, counters, sequence number, north stream
+       (``north_valid`` low)
+     - forwarding from west to east (no reset, two cycles in every state), configuration registers
+   * - ``axi_rst_n``
+     - configuration registers (so ``ENABLE`` is 0 and no new group is accepted), AXI handshakes
+     - groups already accepted, which finish with the configuration they sampled at their start
+
+No port accepts a transfer while the logic behind it is in reset. ``s_axi_awready``, ``s_axi_wready``
+and ``s_axi_arready`` stay low in the AXI reset. While the core is in reset no west beat is kept and
+``north_valid`` is low, but ``east_*`` still follows ``west_*``.
+
+Estimate ports
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``west_data``
+     - in
+     - 64
+     - estimate beat
+   * - ``west_valid``
+     - in
+     - 1
+     - beat present
+   * - ``west_start``
+     - in
+     - 1
+     - beat 0 of a group
+   * - ``west_carrier``
+     - in
+     - 2
+     - carrier tag of the beat
+   * - ``east_data``, ``east_valid``, ``east_start``, ``east_carrier``
+     - out
+     - 64, 1, 1, 2
+     - the west inputs delayed by exactly two ``core_clk`` cycles
+
+The stream has no back-pressure. A group of one carrier is 128 beats, the first marked by
+``west_start``. Groups of different carriers may interleave beat by beat. Beat ``n`` (0 to 127) carries
+antenna ``n/4`` and layers ``2(n mod 4)`` and ``2(n mod 4)+1``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Content
+   * - 15:0
+     - I of the lower layer, signed Q1.15
+   * - 31:16
+     - Q of the lower layer
+   * - 47:32
+     - I of the upper layer
+   * - 63:48
+     - Q of the upper layer
+
+Every beat is forwarded east, whatever its carrier and whatever the state of the block.
+
+Group rules
+^^^^^^^^^^^
+
+The block keeps groups whose start beat carries the tag held in ``CARRIER`` while ``ENABLE`` is 1,
+both read in the cycle of the start beat. We call such a beat a start of this carrier. At each start of
+this carrier the group samples ``CARRIER`` (as its tag), ``NOISE_VAR`` and the next sequence number, and
+these stay with the group to the end. A register write therefore changes only groups whose start
+arrives after it.
+
+G, the group interval, is 2048 cycles at ``LANES`` = 1 and 1152 cycles at ``LANES`` = 2 and 3.
+Groups of this carrier must start at least G cycles apart, and the 128 beats of a group must arrive in
+the G cycles that begin with its start beat. Under that rule no group is dropped. Otherwise:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+     - Counter
+   * - a start of this carrier while the previous group is still incomplete
+     - the old group is dropped and the new one begins in its bank
+     - ``DROP_ABORTED``
+   * - a start of this carrier with no free estimate bank
+     - the new group is dropped and its later beats are discarded
+     - ``DROP_NO_BANK``
+   * - a group whose beat 127 has not arrived in the G cycles from its start
+     - dropped G cycles after its start, later beats discarded
+     - ``DROP_LATE``
+   * - a beat tagged ``CARRIER`` without a start, while no group is open and ``ENABLE`` is 1
+     - ignored
+     - ``BEATS_IGNORED``
+
+Beats discarded after a dropped group are those tagged with the dropped group's tag, up to the next
+start of this carrier, and are not counted. Every start of this carrier takes a sequence number, dropped
+groups included, so the receiver sees the gap on ``north_group``. The sequence number is 7 bits, starts
+at 0 after a core reset and wraps.
+
+When ``north_ready`` is held low the weight banks fill, the engine stops and later groups are
+dropped for want of a free estimate bank. No group that has been accepted is lost or corrupted by a
+stall.
+
+Weight port
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Description
+   * - ``north_data``
+     - out
+     - 64
+     - weight beat
+   * - ``north_valid``
+     - out
+     - 1
+     - beat present
+   * - ``north_ready``
+     - in
+     - 1
+     - beat taken when high with ``north_valid``
+   * - ``north_last``
+     - out
+     - 1
+     - beat 127 of a group
+   * - ``north_exponent``
+     - out
+     - 8
+     - group exponent ``E``, signed
+   * - ``north_group``
+     - out
+     - 7
+     - sequence number of the group's start
+
+A group leaves as 128 beats in order, with ``north_exponent`` and ``north_group`` constant through
+the group. ``north_data`` and the side signals hold while ``north_valid`` is high and ``north_ready`` is
+low. ``north_valid`` may fall between groups. Beat ``n`` holds the weights of antenna ``n/4`` for layers
+``2(n mod 4)`` (bits 31:0) and ``2(n mod 4)+1`` (bits 63:32), with I in the low half of each 32-bit
+value. A weight ``w`` (signed Q1.15) stands for ``w * 2^E`` in reciprocal estimate units, so that the
+weight matrix is ``W = (H^H H + s2 I)^-1 H^H`` for the group's estimates ``H`` and noise variance ``s2``.
+The weights are bit-exact against the reference model (model/zfw_model.py).
+
+Register interface
+------------------
+
+``s_axi_*`` is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and 32-bit data. Only
+``addr[11:2]`` is decoded. ``awprot`` and ``arprot`` are ignored. ``wstrb`` selects the bytes written.
+
+* Write: ``awready`` and ``wready`` are high together for one cycle, the cycle in which ``awvalid`` and
+  ``wvalid`` are both high and no write response is waiting. The register takes the value at that edge.
+  ``bvalid`` rises in the next cycle and holds until ``bready``.
+* Read: ``arready`` is high while no read data is waiting. The register is sampled at the handshake
+  edge. ``rvalid`` rises in the next cycle and holds until ``rready``.
+* A read and a write handshaking in the same cycle on one register: the read returns the value from
+  before the write. The channels are otherwise independent.
+* An offset not in the map returns ``SLVERR`` (2'b10) and reads as 0. A write to a read-only register is
+  ignored with ``OKAY``.
+
+.. list-table:: Register map
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5A465701
+     - constant
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0
+     - [0] ``ENABLE``
+   * - 0x008
+     - ``CARRIER``
+     - RW
+     - 0
+     - [1:0] carrier tag of this instance
+   * - 0x00C
+     - ``NOISE_VAR``
+     - RW
+     - 0
+     - [31:0] noise variance, unsigned, in units of 2^-30 of the squared estimate scale
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - see fields
+     - [1:0] ``LANES``; [4] core in reset; [19:8] estimate bank states, 3 bits a bank, bank 0 in
+       [10:8] (0 free, 1 filling, 2 full, 3 Gram, 4 held, 5 expansion); [25:24] weight bank full
+   * - 0x014
+     - ``GROUPS_STARTED``
+     - RO
+     - 0
+     - [15:0] starts of this carrier, dropped groups included
+   * - 0x018
+     - ``GROUPS_SENT``
+     - RO
+     - 0
+     - [15:0] groups whose last weight beat was taken
+   * - 0x01C
+     - ``DROP_NO_BANK``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x020
+     - ``DROP_ABORTED``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x024
+     - ``DROP_LATE``
+     - RO
+     - 0
+     - [15:0]
+   * - 0x028
+     - ``BEATS_IGNORED``
+     - RO
+     - 0
+     - [15:0]
+
+Counters are 16 bits, stop at 0xFFFF, and are cleared only by the core reset. Unused bits read 0.
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI write and read handshaking in the same cycle, one register
+     - the read returns the old value
+   * - AXI write and read on different registers
+     - independent, no order between them
+   * - a write to ``CARRIER``, ``NOISE_VAR`` or ``CONTROL`` while a group is in flight
+     - the group keeps the values sampled at its start; a start after the write uses the new ones
+   * - a start of this carrier in the same core cycle as the register update it would sample
+     - the order is free: the group sees either the old or the new value of the whole register
+   * - a start of this carrier during a group
+     - the old group is dropped (``DROP_ABORTED``), the new one is kept
+   * - ``north_ready`` low at a group boundary
+     - the next group waits in its weight bank, beat 0 is presented when a bank is full
+   * - a core reset during a north transfer
+     - ``north_valid`` falls when the reset takes effect and the group is lost
+   * - an AXI reset during an AXI transfer
+     - the transfer is dropped, no response follows, the configuration returns to reset values
+   * - a counter event and an AXI read of that counter in the same cycle
+     - the read returns the value before the event
+
+Scan
+----
+
+``scan_en`` selects shift mode and is the test enable of every clock gate. ``scan_in[7:0]`` and
+``scan_out[7:0]`` are the eight chains, stitched in layout. In the RTL ``scan_out`` is tied low. Shift
+runs both clocks at 100 MHz with ``scan_en`` high.
