@@ -1,0 +1,414 @@
+import math
+
+ANTENNAS = 32
+LAYERS = 8
+BEATS = 128
+ENTRIES = 36
+
+# FACTOR TIMING
+LAT_OP = 10               # op result readable from t_last + LAT_OP
+LAT_PIVOT = 28            # y_i and s_i readable from t_last + LAT_PIVOT
+INV_READY_DELAY = 2       # inv_ready first high in t_last + LAT_OP + INV_READY_DELAY
+
+# WIDTHS
+# Each limit is the worst case that the formats allow, so an assertion here
+# means the format widths are wrong, not that a channel was unusual.
+LIMITS = {
+    "gram_acc": 2 ** 36,          # 38-bit signed, held in 40 bits
+    "diag_plus_nv": 2 ** 36 + 2 ** 32 - 1,
+    "phase1_acc": 15 * 2 ** 34,   # init plus 7 products, 39-bit signed
+    "phase1_scale": 2 ** 34,      # t * y before rounding
+    "phase2_acc": 7 * 2 ** 35,    # 39-bit signed
+    "phase2_scale": 2 ** 34,
+    "phase3_acc": 8 * 2 ** 35,    # 40-bit signed
+    "newton_y": 2 ** 18 - 1,
+    "newton_sq": 2 ** 20,
+    "newton_p": 2 ** 20,
+    "newton_h": 3 * 2 ** 16,
+    "newton_yy": 2 ** 36,
+    "newton_m_sq": 2 ** 37,
+    "newton_y_h": 2 ** 35,
+    "expansion_acc": 2 ** 36,     # 38-bit signed
+}
+
+largest = {name: 0 for name in LIMITS}
+
+
+def track(name, value):
+    magnitude = abs(value)
+    assert magnitude <= LIMITS[name], f"{name} = {value} exceeds {LIMITS[name]}"
+    if magnitude > largest[name]:
+        largest[name] = magnitude
+    return value
+
+
+def reset_largest():
+    for name in largest:
+        largest[name] = 0
+
+
+def signed_bits(magnitude):
+    """Two's complement width that holds -magnitude .. +magnitude."""
+    return magnitude.bit_length() + 1
+
+
+# PRIMITIVES
+
+def rnd(x, n):
+    assert n >= 0
+    if n == 0:
+        return x
+    half = 1 << (n - 1)
+    if x >= 0:
+        return (x + half) >> n
+    return -((-x + half) >> n)
+
+
+def sat(x, width):
+    low = -(1 << (width - 1))
+    high = (1 << (width - 1)) - 1
+    return low if x < low else high if x > high else x
+
+
+def usat(x, width):
+    high = (1 << width) - 1
+    return 0 if x < 0 else high if x > high else x
+
+
+def bitlen(x):
+    assert x >= 0
+    return x.bit_length()
+
+
+def multiply(x, y):
+    a, b = x
+    c, d = y
+    return (a * c - b * d, a * d + b * c)
+
+
+def multiply_conjugate(x, y):
+    """conj(x) * y"""
+    a, b = x
+    c, d = y
+    return (a * c + b * d, a * d - b * c)
+
+
+def to_signed(value, width):
+    value &= (1 << width) - 1
+    return value - (1 << width) if value >> (width - 1) else value
+
+
+def to_unsigned(value, width):
+    return value & ((1 << width) - 1)
+
+
+# ESTIMATE BEATS
+
+def unpack_beats(beats):
+    assert len(beats) == BEATS
+    H = [[None] * LAYERS for _ in range(ANTENNAS)]
+    for n, word in enumerate(beats):
+        k, p = n >> 2, n & 3
+        for half in range(2):
+            value = word >> (32 * half)
+            H[k][2 * p + half] = (to_signed(value, 16), to_signed(value >> 16, 16))
+    return H
+
+
+def pack_beats(H):
+    beats = []
+    for n in range(BEATS):
+        k, p = n >> 2, n & 3
+        word = 0
+        for half in range(2):
+            re, im = H[k][2 * p + half]
+            word |= (to_unsigned(re, 16) | to_unsigned(im, 16) << 16) << (32 * half)
+        beats.append(word)
+    return beats
+
+
+# GRAM
+
+ENTRY_ORDER = [(i, i) for i in range(LAYERS)] + [
+    (i, j) for i in range(LAYERS) for j in range(i + 1, LAYERS)]
+SLOT = {pair: index for index, pair in enumerate(ENTRY_ORDER)}
+
+
+def slot(i, j):
+    return SLOT[(i, j)]
+
+
+def gram(H):
+    entries = []
+    for i, j in ENTRY_ORDER:
+        re = im = 0
+        for k in range(ANTENNAS):
+            pr, pi = multiply_conjugate(H[k][i], H[k][j])
+            re += pr
+            im += pi
+        track("gram_acc", re)
+        track("gram_acc", im)
+        entries.append((re, im))
+    return entries
+
+
+# NORMALIZE
+
+def normalize(entries, nv):
+    assert 0 <= nv < 2 ** 32
+    diagonal = [entries[i][0] + nv for i in range(LAYERS)]
+    for value in diagonal:
+        assert value >= 0
+        track("diag_plus_nv", value)
+    e = max(0, bitlen(max(diagonal)) - 17)
+    normalized = []
+    for index, (i, j) in enumerate(ENTRY_ORDER):
+        if i == j:
+            assert entries[index][1] == 0
+            normalized.append((sat(rnd(diagonal[i], e), 18), 0))
+        else:
+            re, im = entries[index]
+            normalized.append((sat(rnd(re, e), 18), sat(rnd(im, e), 18)))
+    return e, normalized
+
+
+# RECIPROCAL SQUARE ROOT
+
+def _seed(index):
+    if index < 32:
+        mid = 0.25 + (index + 0.5) / 128
+    else:
+        mid = 0.5 + (index - 32 + 0.5) / 64
+    return math.floor(2 ** 11 / math.sqrt(mid) + 0.5)
+
+
+SEED = [_seed(index) for index in range(64)]
+
+
+def rsqrt(d):
+    if d < 1:
+        d = 1
+    assert d < 2 ** 17
+    b = bitlen(d)
+    s = (17 - b) >> 1
+    m = d << (2 * s)
+    assert 2 ** 15 <= m < 2 ** 17
+    if m >> 16:
+        index = 32 | ((m >> 11) & 31)
+    else:
+        index = (m >> 10) & 31
+    y = SEED[index] << 5
+    for _ in range(2):
+        sq = rnd(track("newton_yy", y * y), 16)
+        track("newton_sq", sq)
+        p = rnd(track("newton_m_sq", m * sq), 17)
+        track("newton_p", p)
+        h = 3 * 2 ** 16 - p
+        assert h > 0
+        track("newton_h", h)
+        y = rnd(track("newton_y_h", y * h), 17)
+        track("newton_y", y)
+    return min(y, 2 ** 17 - 1), s
+
+
+# FACTOR SCHEDULE
+
+def build_ops():
+    """Ops in issue order: (phase, i, j, pivot, terms), each term a tuple of source slots."""
+    ops = []
+    for i in range(LAYERS):
+        for j in range(i, LAYERS):
+            first = (slot(i, j),) if i == j else (slot(i, j), slot(i, i))
+            terms = [first] + [(slot(k, i), slot(k, j)) for k in range(i)]
+            ops.append((1, i, j, i == j, terms))
+    for i in reversed(range(LAYERS)):
+        for j in reversed(range(i + 1, LAYERS)):
+            terms = [(slot(i, m), slot(m, j)) for m in range(i + 1, j + 1)]
+            terms[0] = terms[0] + (slot(i, i),)
+            ops.append((2, i, j, False, terms))
+        ops.append((2, i, i, False, [(slot(i, i),)]))
+    for i in range(LAYERS):
+        for j in range(i, LAYERS):
+            terms = [(slot(i, m), slot(j, m)) for m in range(j, LAYERS)]
+            ops.append((3, i, j, False, terms))
+    return ops
+
+
+OPS = build_ops()
+
+
+def schedule():
+    """Issue cycles of every term, cycle 0 being the first phase-1 issue.
+
+    A term is never held by the pending bit of its own op, only by the op that
+    wrote the slot before. Phase-2 op (i, j) reads its own destination R(i, j)
+    in its last term, so a literal pending check would hold that op forever.
+    """
+    readable = [0] * ENTRIES
+    cycle = -1
+    ops = []
+    for phase, i, j, pivot, terms in OPS:
+        destination = slot(i, j)
+        before = readable[destination]
+        issues = []
+        for sources in terms:
+            earliest = cycle + 1
+            for source in sources:
+                earliest = max(earliest, before if source == destination else readable[source])
+            cycle = earliest
+            issues.append(cycle)
+            readable[destination] = math.inf
+        readable[destination] = cycle + (LAT_PIVOT if pivot else LAT_OP)
+        ops.append({"phase": phase, "i": i, "j": j, "first": issues[0],
+                    "last": issues[-1], "issues": issues})
+    t_last = ops[-1]["last"]
+    inv_ready = t_last + LAT_OP + INV_READY_DELAY
+    phases = {}
+    for phase in (1, 2, 3):
+        members = [op for op in ops if op["phase"] == phase]
+        phases[phase] = (members[0]["first"], members[-1]["last"])
+    return {"ops": ops, "phases": phases, "t_last": t_last, "cycles": inv_ready,
+            "terms": sum(len(op["issues"]) for op in ops)}
+
+
+SCHEDULE = schedule()
+
+
+# FACTOR VALUES
+
+def factor(normalized, e):
+    assert len(normalized) == ENTRIES and 0 <= e <= 21
+    assert all(-2 ** 17 <= part < 2 ** 17 for value in normalized for part in value)
+    rf = [tuple(value) for value in normalized]
+    shift = [0] * LAYERS
+
+    def finalize_scaled(t, i, name, negate=False):
+        y, s = rf[slot(i, i)][0], shift[i]
+        out = []
+        for part in t:
+            scaled = rnd(track(name, part * y), 16 - s)
+            out.append(sat(-scaled if negate else scaled, 18))
+        return tuple(out)
+
+    # PHASE 1 CHOLESKY
+    for i in range(LAYERS):
+        for j in range(i, LAYERS):
+            re, im = rf[slot(i, j)]
+            re, im = re << 17, im << 17
+            for k in range(i):
+                pr, pi = multiply_conjugate(rf[slot(k, i)], rf[slot(k, j)])
+                re -= pr
+                im -= pi
+                track("phase1_acc", re)
+                track("phase1_acc", im)
+            t = (sat(rnd(re, 17), 18), sat(rnd(im, 17), 18))
+            if i == j:
+                y, s = rsqrt(t[0])
+                rf[slot(i, i)] = (y, 0)
+                shift[i] = s
+            else:
+                rf[slot(i, j)] = finalize_scaled(t, i, "phase1_scale")
+    pivots = [(rf[slot(i, i)][0], shift[i]) for i in range(LAYERS)]
+    after_cholesky = list(rf)
+
+    # PHASE 2 TRIANGULAR INVERSE
+    for i in reversed(range(LAYERS)):
+        for j in reversed(range(i + 1, LAYERS)):
+            re = im = 0
+            for m in range(i + 1, j + 1):
+                pr, pi = multiply(rf[slot(i, m)], rf[slot(m, j)])
+                re += pr
+                im += pi
+                track("phase2_acc", re)
+                track("phase2_acc", im)
+            t = (sat(rnd(re, 17), 18), sat(rnd(im, 17), 18))
+            rf[slot(i, j)] = finalize_scaled(t, i, "phase2_scale", negate=True)
+        y = rf[slot(i, i)][0]
+        rf[slot(i, i)] = (sat(rnd(y << shift[i], 4), 18), 0)
+    after_inverse = list(rf)
+
+    # PHASE 3 PRODUCT
+    for i in range(LAYERS):
+        for j in range(i, LAYERS):
+            re = im = 0
+            for m in range(j, LAYERS):
+                pr, pi = multiply_conjugate(rf[slot(j, m)], rf[slot(i, m)])
+                re += pr
+                im += pi
+                track("phase3_acc", re)
+                track("phase3_acc", im)
+            rf[slot(i, j)] = (sat(rnd(re, 14), 18), sat(rnd(im, 14), 18))
+
+    peak = max(rf[slot(l, l)][0] for l in range(LAYERS))
+    assert peak > 0
+    b = bitlen(peak)
+    q = ((b + e + 28) >> 1) - 15
+    E = q + 3 - e
+    assert 0 <= q < 32 and -128 <= E < 128
+
+    return {"P": rf, "q": q, "E": E, "cycles": SCHEDULE["cycles"],
+            "ops": SCHEDULE["ops"], "phases": SCHEDULE["phases"],
+            "pivots": pivots, "cholesky": after_cholesky, "inverse": after_inverse}
+
+
+# EXPANSION
+
+def full_inverse(P):
+    A = [[None] * LAYERS for _ in range(LAYERS)]
+    for l in range(LAYERS):
+        for j in range(LAYERS):
+            if l <= j:
+                A[l][j] = P[slot(l, j)]
+            else:
+                re, im = P[slot(j, l)]
+                A[l][j] = (re, -im)
+    return A
+
+
+def weight(A, H, q, l, k):
+    re = im = 0
+    for j in range(LAYERS):
+        hr, hi = H[k][j]
+        pr, pi = multiply(A[l][j], (hr, -hi))
+        re += pr
+        im += pi
+    track("expansion_acc", re)
+    track("expansion_acc", im)
+    return sat(rnd(re, q), 16), sat(rnd(im, q), 16)
+
+
+def expand(P, q, H, lanes):
+    assert 1 <= lanes <= 3 and 0 <= q < 32
+    assert all(-2 ** 17 <= part < 2 ** 17 for value in P for part in value)
+    assert all(-2 ** 15 <= part < 2 ** 15 for row in H for value in row for part in value)
+    A = full_inverse(P)
+    rounds = -(-LAYERS // lanes)
+    W = [[None] * ANTENNAS for _ in range(LAYERS)]
+    for k in range(ANTENNAS):
+        for r in range(rounds):
+            for x in range(lanes):
+                l = r * lanes + x
+                if l < LAYERS:
+                    W[l][k] = weight(A, H, q, l, k)
+    beats = []
+    for n in range(BEATS):
+        k, p = n >> 2, n & 3
+        word = 0
+        for half in range(2):
+            re, im = W[2 * p + half][k]
+            word |= (to_unsigned(re, 16) | to_unsigned(im, 16) << 16) << (32 * half)
+        beats.append(word)
+    return beats
+
+
+def unpack_weights(beats):
+    """Weight beats as W[l][k] (re, im), same packing as the estimates."""
+    H = unpack_beats(beats)
+    return [[H[k][l] for k in range(ANTENNAS)] for l in range(LAYERS)]
+
+
+def group_weights(beats, nv, lanes=2):
+    H = unpack_beats(beats)
+    e, normalized = normalize(gram(H), nv)
+    result = factor(normalized, e)
+    return result["E"], expand(result["P"], result["q"], H, lanes)
