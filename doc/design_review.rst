@@ -128,3 +128,26 @@ Second review
      - The expansion reads the first words of the next held bank as soon as that group's inverse is
        finished in the factor unit, before the copy.
      - model pipeline at LANES = 1 for 5000 groups
+
+Found since
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C5
+     - medium
+     - The model's accuracy sweep: with one layer 15 dB weaker than the others at 30 dB SNR the weights
+       reach -34 dB NMSE on average, and at 20 dB the weak layer's inverse saturates in Q8.10 (-5 dB).
+       Very weak estimates (an rms of 4 LSB) lose precision to the single group exponent of the
+       normalized Gram.
+     - Open. The bound of -60 dB holds for layers within 10 dB of each other. A fix needs a power-of-two
+       scale per layer carried from the factor unit into the expansion, which changes the expansion's
+       datapath, so it waits for a decision on the architecture and its own review.
+     - ``model/accuracy.py`` (imbalance table); ``test_accuracy_bound`` for the balanced case

@@ -195,6 +195,11 @@ def test_exponent_rule_against_double():
         assert 10 * np.log10(nmse) < -55
 
 
+@pytest.mark.parametrize("snr_db", accuracy.SNRS_DB)
+def test_accuracy_bound(snr_db):
+    assert accuracy.measure(snr_db, channels=40)["worst"] < -60.0
+
+
 def test_widths_hold_the_worst_case():
     assert zfw.signed_bits(zfw.LIMITS["gram_acc"]) <= 40
     assert zfw.signed_bits(zfw.LIMITS["expansion_acc"]) <= 38
