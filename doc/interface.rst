@@ -197,9 +197,11 @@ Register interface
 ``s_axi_*`` is an AXI4-Lite slave on ``axi_clk`` with a 12-bit byte address and 32-bit data. Only
 ``addr[11:2]`` is decoded. ``awprot`` and ``arprot`` are ignored. ``wstrb`` selects the bytes written.
 
-* Write: ``awready`` and ``wready`` are high together for one cycle, the cycle in which ``awvalid`` and
-  ``wvalid`` are both high and no write response is waiting. The register takes the value at that edge.
-  ``bvalid`` rises in the next cycle and holds until ``bready``.
+* Write: the slave takes the address and the data together. When ``awvalid`` and ``wvalid`` are both
+  high and no write response is waiting, ``awready`` and ``wready`` rise together in the next cycle and
+  stay high for that one cycle. The register takes the value at the end of that cycle, and ``bvalid``
+  rises in the next cycle and holds until ``bready``. Ready is registered because the port budgets
+  leave no time for a path from ``awvalid`` to ``awready`` within one AXI cycle.
 * Read: ``arready`` is high while no read data is waiting. The register is sampled at the handshake
   edge. ``rvalid`` rises in the next cycle and holds until ``rready``.
 * A read and a write handshaking in the same cycle on one register: the read returns the value from
