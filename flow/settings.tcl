@@ -1,0 +1,127 @@
+# INPUTS
+# The environment may point a trial run at another netlist or build folder.
+set design_top zfw
+set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/zfw.synth.v"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set results_dir [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/pnr"}]
+set reports_dir $results_dir/reports
+
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set sram_master fakeram7_128x64
+set sram_lef $platform_dir/lef/$sram_master.lef
+set site asap7sc7p5t
+set manufacturing_grid 0.001
+
+# LVT carries the flops, clock cells and most logic, SLVT the critical paths.
+set vt_flavors {L LVT SL SLVT}
+set cell_lefs {}
+set liberty_files {}
+foreach {flavor vt} $vt_flavors {
+    lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
+                   SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
+        lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+    }
+}
+lappend liberty_files $platform_dir/lib/NLDM/$sram_master.lib
+
+# Fractional drives congest the pins. Flops, latches and clock gates are only
+# placed on purpose, though repair may size a scan flop.
+set dont_use_cells {*x1p*_ASAP7_75t_* *xp*_ASAP7_75t_* DFF* SDFL* DHL* DLL* ICG*}
+
+# ROUTING
+set min_routing_layer M2
+set max_routing_layer M7
+
+# OUTLINE
+# Fixed at RTL freeze. The core holds the logic after the scan swap plus the
+# six SRAMs at 56 % utilization, and the die is 1.4 times as high as wide.
+#   logic from synthesis      6,460 um2   estimate: 50,000 cells
+#   scan swap growth            583 um2   8,000 flops, DFFHQNx1 0.2916 to SDFHx1 0.3645 um2
+#   six SRAMs                 2,167 um2   16.72 x 21.6 um each
+#   sum                       9,210 um2   over 0.56 gives a core of 16,446 um2
+# With margins of 1.08 um the die comes to 110.1 um by 154.2 um. The width is
+# rounded to 110.16 um, which is 2,040 sites and 51 times 2.16 um, the step
+# on which rows, M4 tracks and macro pins coincide. The core top is on that
+# step too, so the north-east SRAMs sit flush with it with their pins on track.
+set target_utilization 56.0
+set utilization_tolerance 2.0
+set die_width 110.16
+set die_height 154.224
+set core_area {1.08 1.08 109.08 153.36}
+
+# FORWARDING CHANNEL
+# West and east pins and the forwarding flops share this band. The AXI and
+# control logic sit below it, the estimate banks above it.
+set forward_channel {17.28 38.88}
+
+# MACROS
+set estimate_bank_pattern {^u_bank_switch[./]u_bank_([0-9]+)[./]}
+set weight_bank_pattern {^u_weight_out[./]u_weight_bank_([0-9]+)[./]}
+set pin_side_halo 5.0
+set macro_row_halo 1.08
+
+# ROWS AND TAPS
+# Taps in alternate rows every 25 um keep every cell within 12.5 um of one,
+# well inside the kit's 30 um rule.
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set min_row_width 14.0
+
+# PINS
+set west_pin_layer M4
+set west_pin_pitch 0.288
+set north_pin_layer M5
+set north_pin_pitch 0.384
+set north_pin_end 86.4
+set south_pin_layer M5
+set south_pin_pitch 0.768
+set pin_length 0.192
+set clock_pin_window 10.0
+
+set west_pin_order {west_data west_valid west_start west_carrier}
+set north_pin_order {north_data north_valid north_ready north_last north_exponent north_group}
+set south_west_pin_order {
+    s_axi_awaddr s_axi_awprot s_axi_awvalid s_axi_awready
+    s_axi_wdata s_axi_wstrb s_axi_wvalid s_axi_wready
+    s_axi_bresp s_axi_bvalid s_axi_bready
+}
+set south_middle_pin_order {core_rst_n core_clk scan_en axi_clk axi_rst_n}
+set south_east_pin_order {
+    s_axi_araddr s_axi_arprot s_axi_arvalid s_axi_arready
+    s_axi_rdata s_axi_rresp s_axi_rvalid s_axi_rready
+}
+
+# POWER GRID
+# Vertical straps repeat at pitches that divide the die width, so abutted
+# copies continue one pattern. M9 carries the supply pins.
+set rail_width 0.018
+set m5_strap {width 0.12 pitch 6.48 offset 0.54}
+set m6_strap {width 0.288 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 9.18 offset 2.295}
+set m8_strap {width 1.6 pitch 18.36 offset 4.59}
+set m9_strap {width 1.6 pitch 18.36 offset 4.59}
+set sram_strap {width 0.12 pitch 2.16 offset 0.54}
+set sram_grid_halo 1.0
+
+# The kit's deck wants 45 nm between V6 cuts and more room between V8 cuts
+# than the default arrays give.
+set v6_cut_pitch 0.078
+set v8_cut_pitch 0.114
+
+# SCAN
+set scan_chains 8
+set scan_enable_port scan_en
+set synchronizer_pattern {^u_(core|axi)_reset_sync[./]u_(first|second)$}
+set synchronizer_master DFFASRHQNx1_ASAP7_75t_L
+set lockup_latch DLLx1_ASAP7_75t_L
+set scan_out_buffer BUFx2_ASAP7_75t_L
+set scan_lane_width 3.0
+
+# PLACEMENT
+# Timing-driven global placement left less slack and more wire than
+# placement for wire length and routes alone, with the same repairs after it.
+set place_density 0.66
+set place_timing_driven 0

@@ -1,0 +1,35 @@
+source [file join [file dirname [info script]] .. flow settings.tcl]
+
+read_lef $tech_lef
+foreach lef $cell_lefs {
+    read_lef $lef
+}
+read_lef $sram_lef
+read_def $results_dir/3_place.def
+
+# VIEW
+# Registers keep their unit's name through synthesis, so they are coloured by
+# unit. Other cells stay grey. Layers, wires and the power grid are left out,
+# as they would hide the placement.
+proc draw_picture {image_file} {
+    gui::set_display_controls "*" visible false
+    gui::set_display_controls "Instances/*" visible true
+    gui::set_display_controls "Instances/Physical/*" visible false
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Misc/Instances/*" visible false
+    gui::set_display_controls "Misc/Instances/Blockages" visible true
+    gui::set_display_controls "Misc/Scale bar" visible true
+
+    set group 0
+    foreach units {u_forward {u_ingress u_bank_switch} u_gram {u_normalize u_factor} u_expansion u_weight_out
+                   {u_control u_axi_regs u_core_reset_sync u_axi_reset_sync}} {
+        foreach unit $units {
+            select -type Inst -name "$unit.*" -highlight $group
+        }
+        incr group
+    }
+
+    save_image -resolution 0.12 $image_file
+}
+
+gui::show [list draw_picture $results_dir/layout.png] false
