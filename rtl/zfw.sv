@@ -1,6 +1,6 @@
 // Zero-forcing beamforming weight engine for one carrier.
 module zfw #(
-  parameter int LANES = 2
+  parameter int LANES = 3
 ) (
   input  logic        core_clk,
   input  logic        axi_clk,
