@@ -23,29 +23,64 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.01726, "target_ns": 1.01726},
-    {"port": "axi_clk", "period_ns": 2.03451, "target_ns": 2.03451}
+    {
+      "port": "core_clk",
+      "period_ns": 1.01726,
+      "target_ns": 1.01726
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.03451,
+      "target_ns": 2.03451
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": false}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "zfw_tb",
-    "files": ["tb/zfw_tb.sv", "tb/zfw_tb_reset_model.sv", "tb/zfw_tb_east_monitor.sv", "tb/zfw_tb_axi_monitor.sv"],
+    "files": [
+      "tb/zfw_tb.sv",
+      "tb/zfw_tb_reset_model.sv",
+      "tb/zfw_tb_east_monitor.sv",
+      "tb/zfw_tb_axi_monitor.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases/bench"],
+    "data": [
+      "tests/cases/bench"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/zfw_model.py",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.mk",
-    "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_carrier_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_carrier_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,182 @@
+TOP    := zfw
+DESIGN := design.json
+CONFIG := signoff/$(TOP).toml
+BUILD  := build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.DEFAULT_GOAL := all
+
+include tools/tools.mk
+
+# KIT
+FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR      := $(PLATFORM_DIR)/lib/NLDM
+VT_FLAVORS   := LVT SLVT
+corner_libs   = $(foreach vt,$(VT_FLAVORS),$(addprefix $(LIB_DIR)/asap7sc7p5t_,AO_$(vt)_$(1)_nldm_211120.lib.gz \
+    INVBUF_$(vt)_$(1)_nldm_220122.lib.gz OA_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib \
+    SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz))
+SS_LIBS  := $(call corner_libs,SS)
+SRAM_LIB := $(LIB_DIR)/fakeram7_128x64.lib
+
+# DESIGN FILES
+design_field = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))$(1) or []))' 2>/dev/null)
+RTL_FILES   := $(call design_field,["files"])
+MODEL_FILES := $(wildcard models/*.sv)
+
+# STAMPS
+# A stage depends on a file holding the hash of its inputs and settings. The
+# file is rewritten only when that hash changes, so stages follow content.
+define hash_inputs
+@mkdir -p $(@D)
+@{ echo '$(1)'; sha256sum $(2); } | sha256sum > $@.next
+@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+# A run writes into run/. The netlist and its SDC are copied out only when
+# their content changes, so the layout stages keep their dates otherwise.
+SYNTH_DIR     := $(BUILD)/synth
+SYNTH_RUN     := $(SYNTH_DIR)/run
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
+SYNTH_SDC     := constraints/func.sdc
+SYNTH_LIBERTY := $(SS_LIBS) $(SRAM_LIB)
+
+define install_if_changed
+if ! cmp -s $(1) $(2); then cp $(1) $(2); fi
+endef
+
+$(SYNTH_DIR)/inputs.sha: FORCE
+	$(call hash_inputs,$(TOOL_VERSIONS) $(SYNTH_THREADS),$(DESIGN) $(RTL_FILES) $(SYNTH_SDC) $(SYNTH_SCRIPT) \
+	    $(SYNTH_LIBERTY) /opt/signoff/sdc.tcl)
+
+$(SYNTH_RUN)/done: $(SYNTH_DIR)/inputs.sha
+	@test -n "$(RTL_FILES)" || { echo "$(DESIGN) lists no RTL files"; exit 1; }
+	rm -rf $(SYNTH_RUN) && mkdir -p $(SYNTH_RUN)
+	$(call synthesize,$(SYNTH_RUN),$(TOP),$(SYNTH_SDC),$(SYNTH_LIBERTY),$(RTL_FILES)) \
+	    > $(SYNTH_RUN)/synth.log 2>&1 || { tail -20 $(SYNTH_RUN)/synth.log; exit 1; }
+	$(call install_if_changed,$(SYNTH_RUN)/$(TOP).synth.v,$(SYNTH_NETLIST))
+	$(call install_if_changed,$(SYNTH_SDC),$(SYNTH_DIR)/$(TOP).synth.sdc)
+	@cat $(SYNTH_RUN)/reports/summary.txt
+	touch $@
+
+$(SYNTH_NETLIST): $(SYNTH_RUN)/done ;
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# LAYOUT
+# flow/flow.mk holds the layout stages through placement.
+include flow/flow.mk
+PLACED_DEF := $(LAYOUT_DIR)/3_place.def
+
+$(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
+
+# EQUIVALENCE
+# Scan is inserted in layout, so scan_en is held low and the scan outputs are
+# left out of both designs.
+EQUIV_DIR      := $(BUILD)/synth/equiv
+EQUIV_LIBERTY  := $(SS_LIBS) $(SRAM_LIB)
+EQUIV_REMOVED  := scan_out
+PLACED_NETLIST := $(EQUIV_DIR)/placed/$(TOP).placed.v
+
+$(PLACED_NETLIST): $(LAYOUT_DIR)/3_place.odb $(TOOLS_DIR)/write_netlist.tcl
+	@mkdir -p $(@D)
+	$(call write_netlist,$<,$@)
+
+$(EQUIV_DIR)/synth/inputs.sha: $(SYNTH_NETLIST) FORCE
+	$(call hash_inputs,$(TOOL_VERSIONS) $(EQUIV_THREADS) $(EQUIV_WALL),$(DESIGN) $(RTL_FILES) $(SYNTH_NETLIST) \
+	    $(EQUIV_JOB) $(TOOLS_DIR)/strip_ports.py)
+
+$(EQUIV_DIR)/placed/inputs.sha: $(PLACED_NETLIST) FORCE
+	$(call hash_inputs,$(TOOL_VERSIONS) $(EQUIV_THREADS) $(EQUIV_WALL),$(DESIGN) $(RTL_FILES) $(PLACED_NETLIST) \
+	    $(EQUIV_JOB) $(TOOLS_DIR)/strip_ports.py)
+
+$(EQUIV_DIR)/synth/passed: $(EQUIV_DIR)/synth/inputs.sha $(SYNTH_NETLIST)
+	rm -f $@
+	$(call prove,$(@D)/work,$(TOP),$(SYNTH_NETLIST),$(SYNTH_RUN)/stages,$(EQUIV_LIBERTY),$(RTL_FILES),$(EQUIV_REMOVED))
+	touch $@
+
+$(EQUIV_DIR)/placed/passed: $(EQUIV_DIR)/placed/inputs.sha $(PLACED_NETLIST)
+	rm -f $@
+	$(call prove,$(@D)/work,$(TOP),$(PLACED_NETLIST),$(SYNTH_RUN)/stages,$(EQUIV_LIBERTY),$(RTL_FILES),$(EQUIV_REMOVED))
+	touch $@
+
+.PHONY: eqcheck eqcheck-placed
+eqcheck: $(EQUIV_DIR)/synth/passed
+eqcheck-placed: $(EQUIV_DIR)/placed/passed
+
+# MODEL AND UNIT TESTBENCHES
+# A unit testbench tests/unit/NAME_tb.sv compiles with UNIT_FILES_NAME_tb if
+# that is set, else with rtl/NAME.sv. The wrappers and cell models come with
+# every one. Testbenches read their cases from the project root.
+UNIT_DIR      := $(BUILD)/unit
+UNIT_BENCHES  := $(patsubst tests/unit/%.sv,%,$(wildcard tests/unit/*_tb.sv))
+UNIT_WRAPPERS := rtl/zfw_clock_gate.sv rtl/zfw_reset_sync.sv rtl/zfw_sram.sv
+UNIT_SEED     ?= 1
+unit_files     = $(or $(UNIT_FILES_$(1)),rtl/$(1:_tb=).sv) $(UNIT_WRAPPERS) $(MODEL_FILES) tests/unit/$(1).sv
+
+UNIT_FILES_zfw_gram_tb      := rtl/zfw_gram.sv rtl/zfw_normalize.sv
+UNIT_FILES_zfw_ingress_tb   := rtl/zfw_ingress.sv rtl/zfw_forward.sv rtl/zfw_control.sv
+UNIT_FILES_zfw_factor_tb    := rtl/zfw_factor.sv rtl/zfw_factor_sequencer.sv rtl/zfw_factor_cell.sv rtl/zfw_rsqrt.sv
+UNIT_FILES_zfw_expansion_tb := rtl/zfw_expansion.sv rtl/zfw_expansion_lane.sv rtl/zfw_expansion_round.sv \
+    rtl/zfw_bank_switch.sv
+
+$(UNIT_DIR)/%/inputs.sha: FORCE
+	$(call hash_inputs,$(TOOL_VERSIONS) $(SIM_THREADS) $(UNIT_SEED),$(call unit_files,$*) $(wildcard tests/cases/*/*))
+
+$(UNIT_DIR)/%/passed: $(UNIT_DIR)/%/inputs.sha
+	@rm -f $@
+	$(SIM) $(call unit_files,$*) --top $* --seed $(UNIT_SEED) > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/run.log || { tail -20 $(@D)/run.log; echo "$* ended without BENCH PASS"; exit 1; }
+	touch $@
+
+.PHONY: model unit
+model:
+	python3 -m pytest -q model
+
+unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/passed)
+
+# SIGN-OFF
+# The whole run reads the netlist and the layout that signoff/zfw.toml names.
+BENCH_CHECKS   := lock,design,bench
+EARLY_INPUT    ?= $(PLACED_DEF)
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(PLACED_DEF)
+
+.PHONY: bench early signoff
+bench:
+	signoff run $(CONFIG) --only $(BENCH_CHECKS)
+
+early: $(EARLY_INPUT)
+	signoff run $(CONFIG) --early $(EARLY_INPUT)
+
+signoff: $(SIGNOFF_INPUTS)
+	signoff run $(CONFIG)
+
+# CONTINUOUS INTEGRATION
+# Every step runs even after a failure, and the last line counts them.
+CI_STEPS := tools-check bench model unit place eqcheck-placed early check-plan check-plan-fails
+
+.PHONY: all ci
+all: place
+
+ci:
+	@passed=0; failed=0; failures=""; \
+	for step in $(CI_STEPS); do \
+	    echo "=== $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); failures="$$failures $$step"; \
+	    fi; \
+	done; \
+	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
