@@ -60,7 +60,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=framing",
+      "+test=config",
+      "+test=stall",
+      "+test=corner",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=reset_length",
+      "+test=reset_random +seed=1",
+      "+test=reset_random +seed=2",
+      "+test=resets",
+      "+test=registers"
     ]
   },
   "spec": "doc/plan.rst",

@@ -52,7 +52,8 @@ rises. A reset must be held low for at least 8 cycles of its own clock (8.14 ns 
      - configuration registers (so ``ENABLE`` is 0 and no new group is accepted), AXI handshakes
      - groups already accepted, which finish with the configuration they sampled at their start
 
-No port accepts a transfer while the logic behind it is in reset. ``s_axi_awready``, ``s_axi_wready``
+No port accepts a transfer while the logic behind it is in reset, from the second edge after the pin
+falls. ``s_axi_awready``, ``s_axi_wready``
 and ``s_axi_arready`` stay low in the AXI reset. While the core is in reset no west beat is kept and
 ``north_valid`` is low, but ``east_*`` still follows ``west_*``.
 
@@ -201,7 +202,9 @@ Register interface
   high and no write response is waiting, ``awready`` and ``wready`` rise together in the next cycle and
   stay high for that one cycle. The register takes the value at the end of that cycle, and ``bvalid``
   rises in the next cycle and holds until ``bready``. Ready is registered because the port budgets
-  leave no time for a path from ``awvalid`` to ``awready`` within one AXI cycle.
+  leave no time for a path from ``awvalid`` to ``awready`` within one AXI cycle. If the valids fall
+  before that cycle, which a master does only at a reset, the ready cycle still comes and no write
+  takes place.
 * Read: ``arready`` is high while no read data is waiting. The register is sampled at the handshake
   edge. ``rvalid`` rises in the next cycle and holds until ``rready``.
 * A read and a write handshaking in the same cycle on one register: the read returns the value from

@@ -183,6 +183,7 @@ module zfw_weight_out (
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;
   logic        fifo_empty;
+  logic        valid_held;
   logic [63:0] fifo_data [DEPTH];
   logic [DEPTH-1:0] fifo_last;
   logic        out_load;
@@ -242,16 +243,20 @@ module zfw_weight_out (
     north_data <= fifo_data[fifo_read[1:0]];
   end
 
+  // The synchronous reset clears the flop one edge after rst_n falls, so the
+  // gate drops north_valid at once and no beat is taken in reset.
+  assign north_valid = valid_held & rst_n;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      north_valid <= 1'b0;
+      valid_held <= 1'b0;
       north_last <= 1'b0;
       north_exponent <= '0;
       north_group <= '0;
       out_bank <= 1'b0;
       ev_sent <= 1'b0;
     end else begin
-      north_valid <= !fifo_empty || (north_valid && !north_ready);
+      valid_held <= !fifo_empty || (north_valid && !north_ready);
       ev_sent <= transfer && north_last;
       if (out_load) begin
         north_last <= fifo_last[fifo_read[1:0]];
