@@ -146,16 +146,18 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/passed)
 
 # SIGN-OFF
 # The whole run reads the netlist and the layout that signoff/zfw.toml names.
-BENCH_CHECKS   := lock,design,bench
+# Mutants and coverage join the bench now that every run passes.
+BENCH_CHECKS   := lock,design,bench,mutants,coverage
+SIGNOFF_CORES  ?= 4
 EARLY_INPUT    ?= $(PLACED_DEF)
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(PLACED_DEF)
 
 .PHONY: bench early signoff
 bench:
-	signoff run $(CONFIG) --only $(BENCH_CHECKS)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS)
 
 early: $(EARLY_INPUT)
-	signoff run $(CONFIG) --early $(EARLY_INPUT)
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
 signoff: $(SIGNOFF_INPUTS)
 	signoff run $(CONFIG)
