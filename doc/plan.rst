@@ -1,0 +1,402 @@
+ZFW engine plan
+===============
+
+The ZFW engine turns one carrier's SRS channel estimates into zero-forcing beamforming weights for a
+32T32R radio unit. For every group of 4 PRBs it receives the 32 x 8 estimate matrix ``H``, forms the
+Gram matrix ``A = H^H H + s2 I``, factors and inverts it, and sends ``W = A^-1 H^H`` (8 layers x 32
+antennas) north. The block is hardened once in ASAP7 as the macro ``zfw`` and placed four times in a
+row in the radio-unit SoC, one instance per 100 MHz carrier. The estimate stream passes through every
+instance from west to east.
+
+This note is the specification. The ports and registers are in doc/interface.rst, the review findings
+in doc/design_review.rst and what the chip must provide in doc/integration.rst. The Python model in
+model/ implements every rule below bit for bit, and the RTL is bit-exact against it.
+
+Group pipeline
+--------------
+
+A group moves through four stages, each owning one of four estimate banks: ingress, Gram, factor and
+expansion. Every stage hands a bank on by changing that bank's state, never by a global advance, so a
+stage waits only for the stage that feeds it.
+
+.. list-table:: Bank states
+   :header-rows: 1
+
+   * - State
+     - Owner
+     - Left when
+   * - free
+     - none
+     - the ingress takes the oldest free bank at a start
+   * - filling
+     - ingress
+     - beat 127 is written
+   * - full
+     - queued for the Gram lane
+     - the Gram lane starts the group
+   * - Gram
+     - Gram lane
+     - the Gram lane has read the last word
+   * - held
+     - queued for the expansion (the factor unit never reads a bank)
+     - the expansion starts the group
+   * - expansion
+     - expansion
+     - the expansion has read the last word
+
+Full and held banks are served in order. A dropped group's bank stays with the ingress and is reused by
+the next start.
+
+The group interval G is the time of the slowest stage:
+
+* the Gram lane issues 36 complex MACs for each of 32 antennas, 1152 cycles a group;
+* the expansion computes 256 weights of 8 MACs on ``LANES`` lanes, in ``32 * 8 * ceil(8 / LANES)``
+  cycles: 2048, 1024 and 768 at ``LANES`` = 1, 2 and 3.
+
+So G is 2048 cycles at ``LANES`` = 1 and 1152 cycles at ``LANES`` = 2 and 3. The stage that sets G has
+no spare cycle. Each stage therefore runs back to back: it reads the first words of its next group
+while it issues the last MACs of the current one, and its pipeline drains under the next group.
+
+The hand-overs that keep back-to-back operation safe:
+
+* The Gram lane starts the MACs of a group's last antenna, the pass that retires entries into the
+  factor register file, only while that register file is free. A finished inverse that the expansion
+  has not yet taken (``north_ready`` low, or uneven arrival at ``LANES`` = 1) is therefore never
+  overwritten.
+* The factor unit copies the finished inverse to the expansion's coefficient store in one cycle, in
+  the cycle after the expansion's last MAC of the previous group has read the store, or at once if the
+  expansion is idle. The register file is free from the next cycle.
+* The expansion starts reading a held bank as soon as that group's inverse is finished in the factor
+  unit and a weight bank is free, before the copy, so at ``LANES`` = 1 groups follow each other with no
+  lost cycle.
+* The two weight banks work as a ping-pong. The expansion waits for a free weight bank before it starts
+  a group, and a full weight bank goes north in order.
+
+Arrival rule and throughput
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+This carrier's groups must start at least G cycles apart, and the 128 beats of each group must arrive in
+the G cycles that begin with its start. Under that rule no group is dropped at any ``LANES``. The drop
+rules for traffic outside it are in doc/interface.rst.
+
+The pipeline model (model/pipeline.py) gives the time from the first beat of the first group at the
+west port to the last weight beat of the 69th group at the north port, with 69 groups starting exactly
+G apart, beats spread to the arrival limit and ``north_ready`` high. Its latencies of the stages are
+estimates until the RTL fixes them, and the bench measures the built design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``LANES``
+     - G (cycles)
+     - ``carrier_cycles`` (model)
+     - Margin to 147,456
+   * - 1
+     - 2048
+     - 145,276
+     - 2,180
+   * - 2
+     - 1152
+     - 82,428
+     - 65,028
+   * - 3
+     - 1152
+     - 82,172
+     - 65,284
+
+The budget of 150 us is 147,456 cycles, exactly 72 x 2048, so at ``LANES`` = 1 the pipeline latency
+of the first and last groups must stay under three group intervals. Over 5,000 groups at ``LANES`` = 1
+every group takes the same 6,010 cycles from its start to its last weight beat, so no backlog builds.
+
+Arithmetic
+----------
+
+Every narrowing rounds to nearest with ties away from zero and then saturates. We write
+``rnd(x, n)`` for ``sign(x) * floor((|x| + 2^(n-1)) / 2^n)`` (``x`` itself when ``n`` is 0) and
+``satW`` for clamping to the signed ``W``-bit range. Estimates are signed Q1.15 (16-bit I and Q).
+
+Gram
+^^^^
+
+The Gram lane forms the 36 upper-triangle entries ``A[i][j] = sum_k conj(H[k][i]) H[k][j]`` (``i <= j``)
+exactly. A product of two Q1.15 values is at most 2^31 in LSBs of 2^-30, and a complex entry sums 32
+antennas of two products, so every entry is within 2^36 and 40-bit signed accumulators are exact. The
+entries are visited in a fixed order, the eight diagonal entries first and then ``(0,1)`` to ``(0,7)``,
+``(1,2)`` to ``(1,7)`` and so on to ``(6,7)``. The 36 accumulators form a ring that advances one place
+for every MAC. The first antenna initializes an entry and the last one retires it to the normalizer,
+so the diagonal retires first.
+
+Normalizing
+^^^^^^^^^^^
+
+The noise variance ``nv`` (32 bits, unsigned, in the Gram's LSBs) is added to each diagonal entry, which
+stays below 2^37. The largest diagonal entry ``dmax`` bounds every entry by Cauchy-Schwarz, so it sets
+the group exponent ``e = max(0, bitlen(dmax) - 17)``, between 0 and 21. Every entry becomes
+``sat18(rnd(x, e))``, a signed Q1.17 value. Because the diagonal retires first, ``e`` is known a few
+cycles into the pass, and the normalizer needs only a short delay line.
+
+Factor unit
+^^^^^^^^^^^
+
+The factor unit works in place in a register file of 36 complex entries of 18 + 18 bits, one entry for
+each ``(i, j)`` with ``i <= j``, plus eight 4-bit exponents. It computes the upper Cholesky factor
+``A = R^H R``, then ``S = R^-1`` and then ``P = S S^H = A^-1``.
+
+.. list-table:: Number formats
+   :header-rows: 1
+
+   * - Value
+     - Format
+     - Range
+   * - normalized ``A``, ``R``
+     - Q1.17
+     - ``|R[i][j]| <= 1`` because ``|R[i][j]|^2 <= A[j][j] < 1``
+   * - ``y_i``, ``s_i`` (``1/sqrt(pivot) = y * 2^s``)
+     - ``y`` Q2.16 below 2, ``s`` 0 to 8
+     - pivot from 2^-17 to 1
+   * - ``S``
+     - Q6.12
+     - below 32
+   * - ``P``
+     - Q8.10
+     - below 128
+
+Each result is one accumulation of products followed by a single rounding, so the error does not build
+up with the updates of a right-looking scheme.
+
+* Cholesky, for ``i`` from 0 to 7: first the pivot ``d = rnd(A[i][i] - sum_k |R[k][i]|^2)``, then
+  ``R[i][j] = rnd(rnd(A[i][j] - sum_k conj(R[k][i]) R[k][j]) * y_i, 16 - s_i)`` for ``j > i``
+  (sums over ``k < i``). The diagonal slot keeps ``y_i``.
+* Inverse, for ``i`` from 7 down to 0 and ``j`` from 7 down to ``i + 1``:
+  ``S[i][j] = -rnd(rnd(sum_m R[i][m] S[m][j], 17) * y_i, 16 - s_i)`` over ``m`` from ``i + 1`` to
+  ``j``, then ``S[i][i] = rnd(y_i * 2^s_i, 4)``.
+* Product, for ``i`` from 0 to 7 and ``j`` from ``i`` to 7:
+  ``P[i][j] = rnd(sum_m S[i][m] conj(S[j][m]), 14)`` over ``m`` from ``j`` to 7.
+
+A pivot below one LSB, zero or negative, is clamped to one LSB, so a singular or rounded-away matrix
+gives saturated weights and never an undefined result.
+
+The diagonal cell computes ``1/sqrt(d)`` for the clamped 18-bit pivot ``d``. It shifts ``d`` left by an
+even amount ``2s`` into ``m`` with ``2^15 <= m < 2^17``, so ``s = (17 - bitlen(d)) / 2`` rounded down,
+and looks up a 12-bit seed in a 64-entry table, 32 entries for each octave of ``m``. The seed is
+``1/sqrt`` at the middle of its interval, in Q1.11. Two Newton steps
+``y = y (3 - m y^2) / 2`` follow, each rounded to Q2.16 after every product. The result is within
+1.6e-5 relative (worst case 1.51e-5 over every legal pivot) of ``1/sqrt(m)``.
+
+Expansion and weight exponent
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The expansion computes ``W[l][k] = sum_j Ainv[l][j] conj(H[k][j])`` with ``Ainv[l][j] = P[l][j]`` for
+``l <= j`` and ``conj(P[j][l])`` otherwise, and rounds each weight once, ``w = sat16(rnd(acc, q))``. The
+shift ``q`` is fixed before the group starts. Since ``H^H H <= A``, every weight of layer ``l`` satisfies
+``|W[l][k]|^2 <= Ainv[l][l]``. Counted in the units of ``acc`` this gives
+``|acc| < 2^((b + e + 27) / 2)`` with ``b = bitlen(max_l P[l][l])``, so we take
+``q = ceil((b + e + 27) / 2) - 15`` and the weights use the 16-bit range without saturating. The group
+exponent sent north is ``E = q + 3 - e``, and a weight ``w`` stands for ``w * 2^(E - 15)``.
+
+Lanes and order
+^^^^^^^^^^^^^^^
+
+The expansion works antenna by antenna. For antenna ``k`` it runs ``ceil(8 / LANES)`` rounds in which
+lane ``x`` computes layer ``r * LANES + x``, 8 MACs a weight. Weights leave in beat order, beat
+``4k + p`` holding layers ``2p`` and ``2p + 1`` of antenna ``k``.
+
+Accuracy
+^^^^^^^^
+
+The model compares the weights with a double-precision solution of ``(H^H H + s2 I)^-1 H^H`` on
+i.i.d. complex Gaussian channels with an rms of 0.25 of full scale per component, clipped to 16 bits,
+and ``s2 = 0.125 * 10^(-SNR/10)`` (model/accuracy.py, 200 channels per SNR, fixed seeds).
+
+.. list-table:: Normalized mean square error of the weights
+   :header-rows: 1
+
+   * - SNR (dB)
+     - Mean (dB)
+     - Worst (dB)
+   * - 0
+     - -64.2
+     - -62.3
+   * - 10
+     - -64.5
+     - -62.9
+   * - 20
+     - -64.4
+     - -60.6
+   * - 30
+     - -64.5
+     - -61.4
+
+The bound of the specification is -60 dB NMSE for such channels. The Q8.10 format of ``P`` sets it:
+``P`` alone is at -66.8 dB, ``S`` at -73.4 dB and the normalized Gram at -96 dB.
+
+The formats limit the spread of layer powers. With one layer 10 dB below the others the error stays at
+-66 dB, but at 15 dB it reaches -35 dB on average and at 20 dB the weak layer's inverse saturates
+(-5 dB). The single group exponent of the normalized Gram also costs precision on very weak estimates
+(an rms of 4 LSB gives -10 dB). Both are open items in doc/design_review.rst.
+
+Factor schedule
+---------------
+
+The unit issues at most one term a cycle into the internal cell, in a fixed order, and an issue stalls
+only while a term's source entry is still to be written by an earlier operation. A result can be read by
+a term issued 10 cycles after the operation's last term, and a pivot's ``y_i`` and ``s_i`` 28 cycles
+after, which covers the register-file read register, the two multiplier stages, the accumulator, the
+scaling multiply and the Newton steps.
+
+.. list-table:: Schedule from the first issue (model/pipeline.py)
+   :header-rows: 1
+
+   * - Part
+     - Cycles
+   * - Cholesky, terms issued
+     - 0 to 312
+   * - inverse, terms issued
+     - 340 to 462
+   * - product, terms issued
+     - 472 to 591
+   * - inverse finished (``inv_ready``)
+     - 603
+   * - load before the first issue (retire, normalize, 36 entries)
+     - 49
+   * - copy
+     - 1
+
+There are 332 terms. Each Cholesky row waits 28 cycles for its pivot, which is where the recursion is
+paid eight times. From the start of a retire pass to a free register file takes 653 of the 1152 cycles,
+so the copy is done at least 500 cycles before the next group starts to retire at ``LANES`` = 2 and 3,
+and 1391 cycles before at ``LANES`` = 1. The Gram lane's interlock is therefore idle in steady traffic
+and acts only when the expansion is held up.
+
+Memories
+--------
+
+Six ``fakeram7_128x64`` macros (16.72 x 21.6 um, one read-write port, pins on one long edge on M4) hold
+the data: four estimate banks of one group each (128 words of two complex values) and the two weight
+banks. Each bank has one owner at a time, so no bank sees two requesters. Read data is registered at the
+bank's pins before it travels. The macros come with typical timing only, which we derate by 10%, so
+every SRAM timing figure is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` (983.04 MHz) and ``axi_clk`` (491.52 MHz) come from one root and are timed as related
+clocks. Configuration registers cross into the core and counters cross back on ordinary timed paths.
+Both trees are balanced to the same insertion delay, at most 350 ps at SS, with skew at most 80 ps, SRAM
+clock pins included. SRAM clock pins arrive no later than the mean of the flops, so writes need little
+hold repair.
+
+Each reset is asserted asynchronously and released through two ``DFFASRHQNx1`` flops in its own domain,
+followed by two plain flops. Every other flop resets synchronously from the second plain flop, so
+assertion and release both happen on one edge for the whole domain. ASAP7 has no scan flop with an
+asynchronous reset. The four synchronizer flops stay out of the scan chains. A reset takes effect two
+edges after the pin falls and ends four edges after it rises. The minimum of 8 cycles of its own clock
+leaves margin over both.
+
+The ``func`` mode runs both clocks at speed. The ``shift`` mode holds ``scan_en`` at 1 and runs both
+clocks at 100 MHz through eight chains, balanced to within one flop, each inside one clock domain or
+with a lockup latch where it changes domain. Every clock gate is ``zfw_clock_gate`` around
+``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its test enable.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (max)
+     - Output delay (max)
+     - Clock
+   * - ``west_*``, ``east_*``
+     - 400 ps
+     - 400 ps
+     - ``core_clk``
+   * - ``north_*``
+     - 560 ps (``north_ready``)
+     - 560 ps
+     - ``core_clk``
+   * - ``s_axi_*``
+     - 1017 ps
+     - 1017 ps
+     - ``axi_clk``
+   * - every port, ``shift``
+     - 4 ns
+     - 4 ns
+     - its shift clock
+
+Delays count from the mean clock arrival at the registers. The minimum delays of the specification are
+0 ps. We use -40 ps on ``west_*`` and ``east_*`` so that each side of an abutted pair keeps its own hold
+margin. Each west input is captured by a flop next to its pin and each east output is launched by a
+flop next to its pin, with at most one buffer or hold cell between, so each side stays under 200 ps at
+SS and the pair closes with margin in the 1017 ps period. Both forwarding ranks sit on one clock branch
+within 10 ps of each other at every corner, because the pair sees their difference with no common path.
+
+Between ``core_clk`` and ``axi_clk`` we add 40 ps of setup and hold uncertainty in both directions on
+top of the specification's 30 ps and 8 ps. It covers skew between the two clock pins that the chip's
+tree does not share, and doc/integration.rst states it as a limit on the chip.
+
+The slow corner is SS at 0.63 V and 100 C, with 5% on-chip variation on cells and nets. Hold is closed
+at SS and FF. LVT is the main flavour for logic, flops and clock buffers, with SLVT on critical paths
+only, at most 35% of cells. Multipliers take two pipeline stages and every SRAM read ends in a flop at
+the SRAM.
+
+Floorplan
+---------
+
+The die is a rectangle 1.4 times as high as it is wide, sized at the first synthesis so that the
+standard cells, with the scan flops swapped in, and the six SRAMs fill 56% of the core. The outline is
+fixed at RTL freeze.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - standard cells from synthesis (``LANES`` = 3, 42,947 cells)
+     - 6,754 um2
+   * - growth of the scan swap (11,156 flops, 0.2916 to 0.3645 um2 each)
+     - 813 um2
+   * - six SRAMs (16.72 x 21.6 um)
+     - 2,167 um2
+   * - sum, and the core it needs at 56%
+     - 9,735 um2, 17,383 um2
+   * - die (52 x 2.16 um wide)
+     - 112.32 x 157.248 um
+   * - core (1.08 um margins)
+     - 110.16 x 154.44 um, 17,013 um2, 57.2% at the start
+
+The width is a whole number of 2.16 um steps, on which the rows, the M4 tracks and the SRAM pins
+coincide, and the core top is on that step too, so the north-east SRAMs sit flush with it with their
+pins on track.
+
+The floorplan follows the data flow:
+
+* The four estimate banks form a column flush with the west core edge, above the forwarding channel,
+  mirrored so that their pins face east. The bank switch with its read registers sits in the strip in
+  front of their pins, with the Gram lane and the expansion lanes east of it.
+* The two weight banks stand flush with the east core edge in the north-east corner, pins facing west,
+  with the weight output between them and the north pins.
+* The forwarding channel runs straight across the south part of the die from 17.28 um to 38.88 um,
+  between the west and east pins, and holds no SRAM. Each west capture flop is placed next to its pin and
+  each east launch flop next to its twin. The AXI registers and the control logic sit on the south edge
+  below it. The factor unit sits in the middle.
+* Each SRAM keeps a halo of 5 um on its pin side as a soft blockage, where hold buffers may go, and no
+  row narrower than 14 um is left beside a macro.
+* West and east pins are on M4 at a 0.288 um pitch, each east pin at the offset of its west twin. North
+  pins are on M5, south pins on M5, with the clocks near the middle of the south edge. Signal routing
+  uses M2 to M7.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 for power
+only. The vertical straps repeat at pitches that divide the die width (6.24 um on M5, 8.64 um on M7 and
+18.72 um on M9), so abutted instances continue one pattern. The supply pins are the twelve M9 straps,
+1.6 um wide, six for VDD and six for VSS. A macro grid of M5 straps over each SRAM ties its M4 rails to
+the core grid.
+
+The static drop is analysed at the typical corner with the workload's activity and 2.5 mW added to each
+SRAM, fed only at the two ends of each M9 strap, where the chip's grid meets the block (see
+doc/integration.rst). The block is held to the whole 2% at those points. The chip's own drop above them
+is the chip's budget, since the drops of the two levels add.
