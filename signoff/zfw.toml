@@ -39,3 +39,9 @@ scheme = "reset"
 from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "no reset is bypassed in shift, so each still reaches only its synchronizer"
+
+# The chip's grid meets each M9 strap at its north and south ends, and the
+# drop is taken from those points only.
+[power]
+sources.VDD = [["M9", 15.12, 1.5], ["M9", 15.12, 155.0], ["M9", 33.84, 1.5], ["M9", 33.84, 155.0], ["M9", 52.56, 1.5], ["M9", 52.56, 155.0], ["M9", 71.28, 1.5], ["M9", 71.28, 155.0], ["M9", 90.0, 1.5], ["M9", 90.0, 155.0], ["M9", 108.72, 1.5], ["M9", 108.72, 155.0]]
+sources.VSS = [["M9", 5.76, 1.5], ["M9", 5.76, 155.9], ["M9", 24.48, 1.5], ["M9", 24.48, 155.9], ["M9", 43.2, 1.5], ["M9", 43.2, 155.9], ["M9", 61.92, 1.5], ["M9", 61.92, 155.9], ["M9", 80.64, 1.5], ["M9", 80.64, 155.9], ["M9", 99.36, 1.5], ["M9", 99.36, 155.9]]
