@@ -240,6 +240,198 @@ def test_cases_are_current():
         assert gen_cases.write(gen_cases.CASES / name, layout, names, lines, check=True), name
 
 
+# TIES AND SATURATION IN THE CASE FILES
+# The lists below are kept apart from the generator, so that a change to it
+# cannot drop a case unnoticed. Events that cannot occur or cannot show are
+# left out: a normalized entry never falls below -2^17, a diagonal entry is
+# never negative, a pivot never exceeds its diagonal entry, and a negative
+# pivot is clamped whichever way it rounds.
+CASES = ROOT / "tests" / "cases"
+CASES_BYTES_MAX = 2 * 1024 * 1024
+SIDES = [(side, part) for side in "+-" for part in ("re", "im")]
+FACTOR_POINTS = ["phase1 sum", "phase1 scale", "phase2 sum", "phase2 scale", "phase3 sum"]
+
+
+def expected(points, kinds, sides=SIDES):
+    return {(point, kind, side, part) for point in points for kind in kinds for side, part in sides}
+
+
+NORMALIZE_TIES = expected(["normalize"], ["tie"]) | {("normalize diagonal", "tie", "+", "re")}
+NORMALIZE_SATURATIONS = (expected(["normalize"], ["saturation", "limit"], [("+", "re"), ("+", "im")])
+                         | expected(["normalize diagonal"], ["saturation", "limit"], [("+", "re")]))
+FACTOR_EVENTS = (expected(FACTOR_POINTS, ["tie", "saturation"])
+                 | expected(["phase1 pivot", "phase2 diagonal"], ["tie"], [("+", "re")])
+                 | expected(["phase1 pivot"], ["saturation"], [("-", "re")])
+                 | expected(["phase2 diagonal"], ["saturation"], [("+", "re")])
+                 | expected(["phase2 scale"], ["limit"], [("+", "re"), ("+", "im")]))
+WEIGHT_EVENTS = expected(["weight"], ["tie", "saturation", "limit"])
+
+
+class Narrowings:
+    def __init__(self):
+        self.events = set()
+
+    def __call__(self, point, where, part, value, shift, rounded, result):
+        part = ("re", "im")[part]
+        if shift and value % (1 << shift) == 1 << (shift - 1):
+            self.events.add((point, "tie", "+" if value > 0 else "-", part))
+        if rounded != result:
+            side = "+" if rounded > 0 else "-"
+            self.events.add((point, "saturation", side, part))
+            if abs(rounded - result) == 1:
+                self.events.add((point, "limit", side, part))
+
+
+def traced(function, *args):
+    observer = Narrowings()
+    zfw.observer = observer
+    try:
+        result = function(*args)
+    finally:
+        zfw.observer = None
+    return result, observer.events
+
+
+def case_values(folder, name):
+    path = CASES / folder / name
+    assert path.exists(), f"{path} is missing"
+    return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
+
+
+def complex_values(folder, name, width):
+    return [(zfw.to_signed(value, width), zfw.to_signed(value >> width, width))
+            for value in case_values(folder, name)]
+
+
+def gram_file_cases():
+    beats = case_values("gram", "beats.hex")
+    noise = case_values("gram", "noise_var.hex")
+    assert len(beats) == 128 * len(noise) == 128 * case_values("gram", "count.hex")[0]
+    return [(zfw.unpack_beats(beats[128 * group:128 * (group + 1)]), nv) for group, nv in enumerate(noise)]
+
+
+def factor_file_cases():
+    entries = complex_values("factor", "normalized.hex", 18)
+    exponents = case_values("factor", "exponent.hex")
+    assert len(entries) == 36 * len(exponents) == 36 * case_values("factor", "count.hex")[0]
+    return [(entries[36 * matrix:36 * (matrix + 1)], e) for matrix, e in enumerate(exponents)]
+
+
+def expansion_file_cases():
+    beats = case_values("expansion", "beats.hex")
+    inverse = complex_values("expansion", "inverse.hex", 18)
+    shifts = case_values("expansion", "q.hex")
+    assert len(beats) == 128 * len(shifts) and len(inverse) == 36 * len(shifts)
+    assert len(shifts) == case_values("expansion", "count.hex")[0]
+    return [(inverse[36 * group:36 * (group + 1)], q, zfw.unpack_beats(beats[128 * group:128 * (group + 1)]))
+            for group, q in enumerate(shifts)]
+
+
+def gram_results(cases):
+    return [zfw.normalize(zfw.gram(H), nv) for H, nv in cases]
+
+
+def factor_results(cases):
+    results = []
+    for normalized, e in cases:
+        try:
+            result = zfw.factor(normalized, e)
+        except AssertionError as error:
+            results.append(str(error))
+            continue
+        results.append([result[key] for key in ("cholesky", "pivots", "inverse", "P", "q", "E")])
+    return results
+
+
+def weight_results(cases):
+    return [zfw.expand(P, q, H, 1) for P, q, H in cases]
+
+
+def test_observer_changes_nothing():
+    beats = constant_beats(0x7FFF_7FFF_7FFF_7FFF)
+    plain = zfw.group_weights(beats, 0x1000)
+    traced_result, seen = traced(zfw.group_weights, beats, 0x1000)
+    assert traced_result == plain and seen
+    assert traced(zfw.normalize, [(3, 0)] + [(0, 0)] * 35, 2 ** 17)[1] == {("normalize diagonal", "tie", "+", "re")}
+
+
+@pytest.mark.parametrize("exponent", [1, 9, 20])
+def test_gram_cases_hold_ties(exponent):
+    seen = [traced(zfw.normalize, zfw.gram(H), nv) for H, nv in gram_file_cases()]
+    assert any(e == exponent and NORMALIZE_TIES <= events for (e, _), events in seen)
+
+
+def test_gram_cases_hold_saturation():
+    seen = [traced(zfw.normalize, zfw.gram(H), nv) for H, nv in gram_file_cases()]
+    saturating = [e for (e, _), events in seen if NORMALIZE_SATURATIONS <= events]
+    assert saturating and min(saturating) == 1 and max(saturating) >= 18
+    # at e = 1 the diagonal entry reaches 2^17 through a tie
+    assert any(e == 1 and ("normalize diagonal", "tie", "+", "re") in events and NORMALIZE_SATURATIONS <= events
+               for (e, _), events in seen)
+
+
+def test_factor_cases_hold_ties_and_saturation():
+    seen = set()
+    for normalized, e in factor_file_cases():
+        seen |= traced(zfw.factor, normalized, e)[1]
+    assert FACTOR_EVENTS <= seen, sorted(FACTOR_EVENTS - seen)
+
+
+def test_expansion_cases_hold_ties_and_saturation():
+    seen = set()
+    for P, q, H in expansion_file_cases():
+        seen |= traced(zfw.expand, P, q, H, 1)[1]
+    assert WEIGHT_EVENTS <= seen, sorted(WEIGHT_EVENTS - seen)
+
+
+def mutated_narrow(event):
+    """zfw.narrow with one narrowing done wrong: a tie of the given sign rounded
+    toward zero, or a rounded value past the given side wrapped instead of
+    saturated (for a limit, only a value exactly one step past)."""
+    point, kind, side, part = event
+    narrow = zfw.narrow
+
+    def wrong(name, where, index, value, shift, width, negate=False):
+        result = narrow(name, where, index, value, shift, width, negate)
+        if name != point or ("re", "im")[index] != part:
+            return result
+        rounded = zfw.rnd(value, shift)
+        if kind == "tie":
+            if shift and value % (1 << shift) == 1 << (shift - 1) and (value > 0) == (side == "+"):
+                rounded += -1 if value > 0 else 1
+                return zfw.sat(-rounded if negate else rounded, width)
+            return result
+        rounded = -rounded if negate else rounded
+        if rounded != result and (rounded > 0) == (side == "+") and (kind == "saturation" or abs(rounded - result) == 1):
+            return zfw.to_signed(rounded, width)
+        return result
+
+    return wrong
+
+
+# Each wrong narrowing must change what a testbench compares, so that no
+# later saturation or clamp hides it.
+@pytest.mark.parametrize("event", sorted(NORMALIZE_TIES | NORMALIZE_SATURATIONS | FACTOR_EVENTS | WEIGHT_EVENTS),
+                         ids=" ".join)
+def test_cases_catch_a_wrong_narrowing(event, monkeypatch):
+    if event[0].startswith("normalize"):
+        cases, results = gram_file_cases(), gram_results
+    elif event[0] == "weight":
+        cases, results = expansion_file_cases(), weight_results
+    else:
+        cases, results = factor_file_cases(), factor_results
+    right = results(cases)
+    monkeypatch.setattr(zfw, "narrow", mutated_narrow(event))
+    assert results(cases) != right
+
+
+def test_cases_fit_the_testbenches():
+    assert len(gram_file_cases()) <= 62
+    assert len(factor_file_cases()) <= 32
+    assert len(expansion_file_cases()) <= 32
+    assert sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) < CASES_BYTES_MAX
+
+
 # GROUP PIPELINE
 
 @pytest.mark.parametrize("lanes", [1, 2, 3])

@@ -75,6 +75,23 @@ def usat(x, width):
     return 0 if x < 0 else high if x > high else x
 
 
+# NARROWING TRACE
+# An observer set here sees every rounding and saturation of a result as
+# observer(point, where, part, value, shift, rounded, result), where rounded
+# is the value before saturation. It reads values and never changes them.
+observer = None
+
+
+def narrow(point, where, part, value, shift, width, negate=False):
+    rounded = rnd(value, shift)
+    if negate:
+        rounded = -rounded
+    result = sat(rounded, width)
+    if observer is not None:
+        observer(point, where, part, value, shift, rounded, result)
+    return result
+
+
 def bitlen(x):
     assert x >= 0
     return x.bit_length()
@@ -165,10 +182,11 @@ def normalize(entries, nv):
     for index, (i, j) in enumerate(ENTRY_ORDER):
         if i == j:
             assert entries[index][1] == 0
-            normalized.append((sat(rnd(diagonal[i], e), 18), 0))
+            normalized.append((narrow("normalize diagonal", (i, j), 0, diagonal[i], e, 18), 0))
         else:
             re, im = entries[index]
-            normalized.append((sat(rnd(re, e), 18), sat(rnd(im, e), 18)))
+            normalized.append((narrow("normalize", (i, j), 0, re, e, 18),
+                               narrow("normalize", (i, j), 1, im, e, 18)))
     return e, normalized
 
 
@@ -282,13 +300,13 @@ def factor(normalized, e):
     rf = [tuple(value) for value in normalized]
     shift = [0] * LAYERS
 
-    def finalize_scaled(t, i, name, negate=False):
+    def finalize_sum(point, i, j, acc, bits):
+        return tuple(narrow(point, (i, j), part, value, bits, 18) for part, value in enumerate(acc))
+
+    def finalize_scaled(t, i, j, name, point, negate=False):
         y, s = rf[slot(i, i)][0], shift[i]
-        out = []
-        for part in t:
-            scaled = rnd(track(name, part * y), 16 - s)
-            out.append(sat(-scaled if negate else scaled, 18))
-        return tuple(out)
+        return tuple(narrow(point, (i, j), part, track(name, value * y), 16 - s, 18, negate)
+                     for part, value in enumerate(t))
 
     # PHASE 1 CHOLESKY
     for i in range(LAYERS):
@@ -301,13 +319,13 @@ def factor(normalized, e):
                 im -= pi
                 track("phase1_acc", re)
                 track("phase1_acc", im)
-            t = (sat(rnd(re, 17), 18), sat(rnd(im, 17), 18))
+            t = finalize_sum("phase1 pivot" if i == j else "phase1 sum", i, j, (re, im), 17)
             if i == j:
                 y, s = rsqrt(t[0])
                 rf[slot(i, i)] = (y, 0)
                 shift[i] = s
             else:
-                rf[slot(i, j)] = finalize_scaled(t, i, "phase1_scale")
+                rf[slot(i, j)] = finalize_scaled(t, i, j, "phase1_scale", "phase1 scale")
     pivots = [(rf[slot(i, i)][0], shift[i]) for i in range(LAYERS)]
     after_cholesky = list(rf)
 
@@ -321,10 +339,10 @@ def factor(normalized, e):
                 im += pi
                 track("phase2_acc", re)
                 track("phase2_acc", im)
-            t = (sat(rnd(re, 17), 18), sat(rnd(im, 17), 18))
-            rf[slot(i, j)] = finalize_scaled(t, i, "phase2_scale", negate=True)
+            t = finalize_sum("phase2 sum", i, j, (re, im), 17)
+            rf[slot(i, j)] = finalize_scaled(t, i, j, "phase2_scale", "phase2 scale", negate=True)
         y = rf[slot(i, i)][0]
-        rf[slot(i, i)] = (sat(rnd(y << shift[i], 4), 18), 0)
+        rf[slot(i, i)] = (narrow("phase2 diagonal", (i, i), 0, y << shift[i], 4, 18), 0)
     after_inverse = list(rf)
 
     # PHASE 3 PRODUCT
@@ -337,7 +355,7 @@ def factor(normalized, e):
                 im += pi
                 track("phase3_acc", re)
                 track("phase3_acc", im)
-            rf[slot(i, j)] = (sat(rnd(re, 14), 18), sat(rnd(im, 14), 18))
+            rf[slot(i, j)] = finalize_sum("phase3 sum", i, j, (re, im), 14)
 
     peak = max(rf[slot(l, l)][0] for l in range(LAYERS))
     assert peak > 0
@@ -374,7 +392,7 @@ def weight(A, H, q, l, k):
         im += pi
     track("expansion_acc", re)
     track("expansion_acc", im)
-    return sat(rnd(re, q), 16), sat(rnd(im, q), 16)
+    return narrow("weight", (l, k), 0, re, q, 16), narrow("weight", (l, k), 1, im, q, 16)
 
 
 def expand(P, q, H, lanes):
