@@ -52,23 +52,24 @@ set sram_height [to_microns [$sram getHeight]]
 # The estimate banks stand in a column on the west core edge, from the top
 # of the forwarding channel up, mirrored so that their pins face east.
 set column_bottom [lindex $forward_channel 1]
+set stack_pitch [expr {$sram_height + $sram_stack_gap}]
 foreach entry [find_srams $estimate_bank_pattern 4] {
     lassign $entry index inst
-    set y [expr {$column_bottom + $index * $sram_height}]
+    set y [expr {$column_bottom + $index * $stack_pitch}]
     place_sram $inst $core_left $y MY
 }
 set column_right [expr {$core_left + $sram_width}]
 add_pin_side_halo $column_right $column_bottom \
-    [expr {$column_right + $pin_side_halo}] [expr {$column_bottom + 4 * $sram_height}]
+    [expr {$column_right + $pin_side_halo}] [expr {$column_bottom + 4 * $stack_pitch - $sram_stack_gap}]
 
 # The weight banks hang from the north-east corner with their pins facing west.
 set pair_left [expr {$core_right - $sram_width}]
 foreach entry [find_srams $weight_bank_pattern 2] {
     lassign $entry index inst
-    set y [expr {$core_top - ($index + 1) * $sram_height}]
+    set y [expr {$core_top - $sram_height - $index * $stack_pitch}]
     place_sram $inst $pair_left $y R0
 }
-add_pin_side_halo [expr {$pair_left - $pin_side_halo}] [expr {$core_top - 2 * $sram_height}] \
+add_pin_side_halo [expr {$pair_left - $pin_side_halo}] [expr {$core_top - 2 * $stack_pitch + $sram_stack_gap}] \
     $pair_left $core_top
 
 # ROWS AND TAPS

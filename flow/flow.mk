@@ -1,4 +1,4 @@
-# LAYOUT THROUGH PLACEMENT
+# LAYOUT
 # Each stage reads the previous stage's database and writes its own, with a
 # DEF beside it. Make runs from the project root.
 
@@ -6,39 +6,73 @@ LAYOUT_DIR     := build/pnr
 LAYOUT_NETLIST := build/synth/zfw.synth.v
 LAYOUT_SDC     := constraints/func.sdc
 LAYOUT_ENV     := LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR)
-LAYOUT_COMMON  := flow/settings.tcl flow/load.tcl
+LAYOUT_COMMON  := flow/settings.tcl flow/load.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
 
+# STAMPS
+# A stage depends on a hash of its script, the shared settings and the tool
+# versions, so an edit reruns it and a new date alone does not.
+# $(call layout_stage,STAGE,SCRIPT,PREVIOUS,EXTRA_INPUTS)
 define layout_stage
-	@mkdir -p $(LAYOUT_DIR)/logs
-	$(LAYOUT_ENV) $(PNR) -log $(LAYOUT_DIR)/logs/$(notdir $(basename $@)).log $<
+$(LAYOUT_DIR)/stamps/$(1).sha: FORCE $(4)
+	$$(call hash_inputs,$$(TOOL_VERSIONS),$(2) $$(LAYOUT_COMMON) $(4))
+
+$(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha $(3)
+	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
+	@start=$$$$(date +%s); \
+	$$(LAYOUT_ENV) $$(PNR) -log $(LAYOUT_DIR)/logs/$(1).log $(2) > /dev/null || \
+	    { tail -20 $(LAYOUT_DIR)/logs/$(1).log; exit 1; }; \
+	echo "wall_s $$$$(( $$$$(date +%s) - start ))" > $(LAYOUT_DIR)/reports/$(1)_runtime.rpt; \
+	echo "$(1): $$$$(cat $(LAYOUT_DIR)/reports/$(1)_runtime.rpt)"
+	@test -f $$@
 endef
 
-$(LAYOUT_DIR)/1_1_floorplan.odb: flow/floorplan.tcl $(LAYOUT_COMMON) $(LAYOUT_NETLIST) $(LAYOUT_SDC)
-	$(layout_stage)
+$(eval $(call layout_stage,1_1_floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST),$(LAYOUT_NETLIST)))
+$(eval $(call layout_stage,1_2_scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_1_floorplan.odb))
+$(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_2_scan_swap.odb))
+$(eval $(call layout_stage,3_1_global_place,flow/place.tcl,$(LAYOUT_DIR)/2_pdn.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_place,flow/place_opt.tcl,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
+$(eval $(call layout_stage,4_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,flow/reports.tcl))
+$(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(LAYOUT_DIR)/4_cts.odb,flow/reports.tcl))
+$(eval $(call layout_stage,5_route,flow/detailed_route.tcl,$(LAYOUT_DIR)/5_1_global_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_route.odb,flow/reports.tcl))
 
-$(LAYOUT_DIR)/1_2_scan_swap.odb: flow/scan_swap.tcl $(LAYOUT_DIR)/1_1_floorplan.odb
-	$(layout_stage)
+$(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
 
-$(LAYOUT_DIR)/2_pdn.odb: flow/pdn.tcl $(LAYOUT_DIR)/1_2_scan_swap.odb
-	$(layout_stage)
+# GDS
+# The routed DEF is streamed with the cells' layouts and the platform's layer
+# map. The SRAM has no layout in the kit, so its cell is drawn from its LEF.
+LAYOUT_PYTHON     := $(or $(PYTHON_EXE),python3)
+LAYOUT_GDS_INPUTS := scripts/merge_gds.py scripts/check_plan.py $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
 
-$(LAYOUT_DIR)/3_1_global_place.odb: flow/place.tcl $(LAYOUT_DIR)/2_pdn.odb
-	$(layout_stage)
+$(LAYOUT_DIR)/stamps/6_final_gds.sha: FORCE
+	$(call hash_inputs,$(shell $(LAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>&1),\
+	    $(LAYOUT_GDS_INPUTS) flow/settings.tcl)
 
-$(LAYOUT_DIR)/3_2_scan_stitch.odb: flow/scan_stitch.tcl $(LAYOUT_DIR)/3_1_global_place.odb
-	$(layout_stage)
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_DIR)/stamps/6_final_gds.sha $(LAYOUT_DIR)/6_final.def
+	$(LAYOUT_PYTHON) scripts/merge_gds.py --settings flow/settings.tcl --def $(LAYOUT_DIR)/6_final.def \
+	    --output $@ > $(LAYOUT_DIR)/logs/6_final_gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/6_final_gds.log; exit 1; }
+	@tail -3 $(LAYOUT_DIR)/logs/6_final_gds.log
 
-$(LAYOUT_DIR)/3_place.odb: flow/place_opt.tcl $(LAYOUT_DIR)/3_2_scan_stitch.odb
-	$(layout_stage)
+# PICTURE
+$(LAYOUT_DIR)/stamps/layout_png.sha: FORCE
+	$(call hash_inputs,$(TOOL_VERSIONS),scripts/layout_picture.tcl flow/settings.tcl)
 
-$(LAYOUT_DIR)/layout.png: scripts/layout_picture.tcl $(LAYOUT_DIR)/3_place.odb
-	$(LAYOUT_ENV) $(PICTURE) scripts/layout_picture.tcl
+$(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/stamps/layout_png.sha $(LAYOUT_DIR)/6_final.def
+	$(LAYOUT_ENV) $(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_png.log 2>&1 \
+	    || { tail -20 $(LAYOUT_DIR)/logs/layout_png.log; exit 1; }
 
-.PHONY: floorplan pdn place check-plan check-plan-fails layout-picture
+.PHONY: floorplan pdn place cts global-route route final gds check-plan check-plan-fails layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_2_scan_swap.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
 place: $(LAYOUT_DIR)/3_place.odb
+cts: $(LAYOUT_DIR)/4_cts.odb
+global-route: $(LAYOUT_DIR)/5_1_global_route.odb
+route: $(LAYOUT_DIR)/5_route.odb
+final: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png
 
 check-plan: $(LAYOUT_DIR)/3_place.odb

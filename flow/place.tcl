@@ -5,61 +5,9 @@ open_stage 2_pdn
 set block [ord::get_db_block]
 
 # FORWARDING FLOPS
-# Every west input is captured by a flop beside its pin, and every east
-# output is launched by a flop beside its pin, with at most one buffer or
-# inverter between. Both sides of an abutted pair then keep their share of
-# the shared edge. The flops hold their places through global placement
-# and are legalized with the rest.
-proc capture_flop {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    foreach hop {0 1} {
-        set loads {}
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                lappend loads $iterm
-            }
-        }
-        if {[llength $loads] != 1} {
-            error "$port reaches [llength $loads] pins, not one capture flop"
-        }
-        set inst [[lindex $loads 0] getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master] && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
-            return $inst
-        }
-        if {![regexp {^(BUF|INV)} $master]} {
-            break
-        }
-        set net [[$inst findITerm Y] getNet]
-    }
-    error "$port reaches no capture flop within one buffer"
-}
-
-proc launch_flop {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    foreach hop {0 1} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
-        }
-        if {$driver eq ""} {
-            break
-        }
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDFH* $master]} {
-            return $inst
-        }
-        if {![regexp {^(BUF|INV)} $master]} {
-            break
-        }
-        set net [[$inst findITerm A] getNet]
-    }
-    error "$port is launched by no flop within one buffer"
-}
-
+# The capture and launch flops stand beside their pins, so both sides of an
+# abutted pair keep their share of the shared edge. They hold their places
+# through global placement and are legalized with the rest.
 proc pin_row_y {port} {
     set box [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBBox]
     set y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]

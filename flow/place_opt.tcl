@@ -4,6 +4,11 @@ open_stage 3_2_scan_stitch
 
 set block [ord::get_db_block]
 
+# PORT BUFFERS
+# Every port that switches meets a buffer first, so that its load and drive
+# are those of one known cell.
+buffer_ports
+
 # REPAIR
 # Slew and load repair also builds the buffer tree of scan_en. Hold waits
 # for the clock tree.

@@ -6,6 +6,10 @@ set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "cons
 set results_dir [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/pnr"}]
 set reports_dir $results_dir/reports
 
+# THREADS
+# Pinned, so that placement and routing repeat exactly.
+set layout_threads 6
+
 # PLATFORM
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -16,16 +20,24 @@ set manufacturing_grid 0.001
 
 # LVT carries the flops, clock cells and most logic, SLVT the critical paths.
 set vt_flavors {L LVT SL SLVT}
+
+# The slow corner (SS) times setup and hold, the fast one (FF) hold. The SRAM
+# has one typical view, which serves both.
 set cell_lefs {}
+set cell_gds_files {}
 set liberty_files {}
+set fast_liberty_files {}
 foreach {flavor vt} $vt_flavors {
     lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+    lappend cell_gds_files $platform_dir/gds/asap7sc7p5t_28_${flavor}_220121a.gds
     foreach group {AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz
                    SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz} {
         lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt] $group]
+        lappend fast_liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[string map [list % $vt _SS_ _FF_] $group]
     }
 }
 lappend liberty_files $platform_dir/lib/NLDM/$sram_master.lib
+lappend fast_liberty_files $platform_dir/lib/NLDM/$sram_master.lib
 
 # Fractional drives congest the pins. Flops, latches and clock gates are only
 # placed on purpose, though repair may size a scan flop.
@@ -38,19 +50,22 @@ set max_routing_layer M7
 # OUTLINE
 # Fixed at RTL freeze. The core holds the logic after the scan swap plus the
 # six SRAMs at 56 % utilization, and the die is 1.4 times as high as wide.
-#   logic from synthesis      6,460 um2   estimate: 50,000 cells
-#   scan swap growth            583 um2   8,000 flops, DFFHQNx1 0.2916 to SDFHx1 0.3645 um2
+#   logic from synthesis      6,754 um2   42,947 cells
+#   scan swap growth            813 um2   11,156 flops, DFFHQNx1 0.2916 to SDFHx1 0.3645 um2
 #   six SRAMs                 2,167 um2   16.72 x 21.6 um each
-#   sum                       9,210 um2   over 0.56 gives a core of 16,446 um2
-# With margins of 1.08 um the die comes to 110.1 um by 154.2 um. The width is
-# rounded to 110.16 um, which is 2,040 sites and 51 times 2.16 um, the step
-# on which rows, M4 tracks and macro pins coincide. The core top is on that
-# step too, so the north-east SRAMs sit flush with it with their pins on track.
+#   sum                       9,735 um2   over 0.56 gives a core of 17,383 um2
+# Synthesis reports 8,818 um2 in all because it counts each SRAM at its
+# Liberty area of 344 um2. With margins of 1.08 um the die comes to 113.3 um
+# by 158.6 um. The width is rounded to 112.32 um, which is 2,080 sites and
+# 52 times 2.16 um, the step on which rows, M4 tracks and macro pins
+# coincide. The core top is on that step too, so the north-east SRAMs sit
+# flush with it with their pins on track. The core of 110.16 um by 154.44 um
+# then starts near 57 %.
 set target_utilization 56.0
 set utilization_tolerance 2.0
-set die_width 110.16
-set die_height 154.224
-set core_area {1.08 1.08 109.08 153.36}
+set die_width 112.32
+set die_height 157.248
+set core_area {1.08 1.08 111.24 155.52}
 
 # FORWARDING CHANNEL
 # West and east pins and the forwarding flops share this band. The AXI and
@@ -61,6 +76,11 @@ set forward_channel {17.28 38.88}
 set estimate_bank_pattern {^u_bank_switch[./]u_bank_([0-9]+)[./]}
 set weight_bank_pattern {^u_weight_out[./]u_weight_bank_([0-9]+)[./]}
 set pin_side_halo 5.0
+
+# The lowest pin of an SRAM lies 48 nm above its edge, too near the M4
+# obstruction of an SRAM stacked flush below it for the router to reach.
+# Stacked SRAMs stand one 2.16 um step apart, which keeps the pins on track.
+set sram_stack_gap 2.16
 set macro_row_halo 1.08
 
 # ROWS AND TAPS
@@ -95,14 +115,15 @@ set south_east_pin_order {
 }
 
 # POWER GRID
-# Vertical straps repeat at pitches that divide the die width, so abutted
-# copies continue one pattern. M9 carries the supply pins.
+# Vertical straps repeat at pitches that divide the die width (18 on M5, 13
+# on M7, 6 on M9), so abutted copies continue one pattern. Each pitch is also
+# a whole number of its layer's tracks. M9 carries the supply pins.
 set rail_width 0.018
-set m5_strap {width 0.12 pitch 6.48 offset 0.54}
+set m5_strap {width 0.12 pitch 6.24 offset 0.54}
 set m6_strap {width 0.288 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 pitch 9.18 offset 2.295}
-set m8_strap {width 1.6 pitch 18.36 offset 4.59}
-set m9_strap {width 1.6 pitch 18.36 offset 4.59}
+set m7_strap {width 0.544 pitch 8.64 offset 2.16}
+set m8_strap {width 1.6 pitch 18.72 offset 4.68}
+set m9_strap {width 1.6 pitch 18.72 offset 4.68}
 set sram_strap {width 0.12 pitch 2.16 offset 0.54}
 set sram_grid_halo 1.0
 
@@ -125,3 +146,41 @@ set scan_lane_width 3.0
 # placement for wire length and routes alone, with the same repairs after it.
 set place_density 0.66
 set place_timing_driven 0
+
+# CLOCK TREE
+# The platform estimates clock wires at 51 ohm/um, and the tree is routed on
+# M5 at 19. LVT buffers of the x12 class build it. The skew bound keeps the
+# builder from spending skew on data paths. The forwarding ranks, the SRAM
+# clock pins and the AXI root get branches built by hand from the same cell.
+set clock_wire_layer M5
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set branch_buffer BUFx12f_ASAP7_75t_L
+set forward_max_spread 10.0
+set sram_clock_pin clk
+
+# Behind the tree, hold repair may also use the kit's hold buffers, which the
+# pattern for fractional drives bars elsewhere.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Hold is repaired with 10 ps in hand at both corners, against the step from
+# estimated to extracted wires.
+set hold_margin 10
+
+# ROUTING
+# Clock trunks stay on M5 and above, as the tree's estimate assumes. The
+# global router keeps a quarter of every layer for the detailed router.
+set clock_routing_layers M5-M7
+set global_route_adjustment 0.25
+set fill_cells {}
+foreach {flavor vt} $vt_flavors {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavor
+    }
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# GDS
+# The platform's technology file holds the layer map for DEF and LEF shapes.
+set layout_technology $platform_dir/KLayout/asap7.lyt

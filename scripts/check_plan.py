@@ -18,6 +18,7 @@ NORTH_SOUTH_LAYERS = {"M5", "M7"}
 TOP_SIGNAL_LAYER = 7
 SOUTH_PORTS = re.compile(r"^(s_axi_\w+|core_clk|axi_clk|core_rst_n|axi_rst_n|scan_en|scan_in|scan_out)(\[\d+\])?$")
 CLOCK_PORTS = ("core_clk", "axi_clk")
+VERTICAL_STRAPS = ("m5_strap", "m7_strap", "m9_strap")
 SRAM_ORIENTATIONS = {"N", "FN", "S", "FS"}
 
 
@@ -294,8 +295,16 @@ def check_outline(design, settings, report):
         if row[0] < core[0] - 0.0005 or row[2] > core[2] + 0.0005 or row[1] < core[1] - 0.0005 or row[3] > core[3] - 0.0005:
             report.fail("outline", row[4], f"row reaches outside the core {core}")
             break
+    # Abutted copies continue one supply pattern only where each pitch divides the width.
+    for name in VERTICAL_STRAPS:
+        words = setting(settings, name).split()
+        pitch = float(dict(zip(words[0::2], words[1::2]))["pitch"])
+        count = width / pitch
+        if abs(count - round(count)) > 1e-6:
+            report.fail("outline", name, f"pitch {pitch} um does not divide the die width {width:.3f} um")
     if report.failures == before:
-        report.passed("outline", f"die {width:.3f} x {height:.3f} um, ratio {height / width:.4f}")
+        report.passed("outline", f"die {width:.3f} x {height:.3f} um, ratio {height / width:.4f}, "
+                      f"strap pitches divide the width")
 
 
 def check_utilization(floorplan, settings, macros, report):
@@ -373,6 +382,7 @@ def check_macros(design, settings, macros, report):
             if other < name and overlaps(box, placed_box(other_component, macros), 0.0005):
                 report.fail("macros", name, f"overlaps {other}")
 
+    gap = setting(settings, "sram_stack_gap", float)
     column = find_srams(design, settings, "estimate_bank_pattern", 4, report, "macros")
     expected_y = channel_top
     for index, name, component in column:
@@ -385,7 +395,7 @@ def check_macros(design, settings, macros, report):
             report.fail("macros", name, f"bottom at {box[1]:.3f}, the column runs up from {expected_y:.3f}")
         if sram_pin_side(component, macros) != "east":
             report.fail("macros", name, "pins do not face east")
-        expected_y = box[3]
+        expected_y = box[3] + gap
 
     pair = find_srams(design, settings, "weight_bank_pattern", 2, report, "macros")
     expected_top = core[3]
@@ -399,7 +409,7 @@ def check_macros(design, settings, macros, report):
             report.fail("macros", name, f"top at {box[3]:.3f}, the pair hangs from {expected_top:.3f}")
         if sram_pin_side(component, macros) != "west":
             report.fail("macros", name, "pins do not face west")
-        expected_top = box[1]
+        expected_top = box[1] - gap
     if report.failures == before:
         report.passed("macros", f"{len(column)} estimate banks in the west column, {len(pair)} weight banks north-east")
 

@@ -5,7 +5,7 @@ foreach lef $cell_lefs {
     read_lef $lef
 }
 read_lef $sram_lef
-read_def $results_dir/3_place.def
+read_def $results_dir/6_final.def
 
 # VIEW
 # Registers keep their unit's name through synthesis, so they are coloured by
@@ -29,7 +29,7 @@ proc draw_picture {image_file} {
         incr group
     }
 
-    save_image -resolution 0.12 $image_file
+    save_image -resolution 0.3 $image_file
 }
 
 gui::show [list draw_picture $results_dir/layout.png] false

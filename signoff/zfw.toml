@@ -6,7 +6,7 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/zfw.synth.v"
-def = "build/pnr/3_place.def"
+def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
 [[macro]]
