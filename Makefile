@@ -75,6 +75,7 @@ synth: $(SYNTH_NETLIST)
 # LAYOUT
 # flow/flow.mk holds the layout stages through placement.
 include flow/flow.mk
+include tools/checks.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;

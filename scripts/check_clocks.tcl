@@ -108,8 +108,10 @@ proc clock_sinks {port_name} {
 }
 
 # FORWARDING FLOPS
-# The west capture flops take a west port through at most one buffer, and
-# the east launch flops drive an east port the same way.
+# The west capture flops take a west port through a chain of buffers and
+# hold cells, and the east launch flops drive an east port the same way.
+# Hold repair puts several delay cells on the west side, so the walk follows
+# up to eight of them.
 proc register_clock_pin {cell} {
     foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
         if {[get_property $pin is_register_clock]} {
@@ -123,7 +125,7 @@ proc capture_clock_pins {} {
     set found {}
     foreach port [get_ports west_*] {
         set nets [list [port_net [get_full_name $port]]]
-        foreach hop {0 1} {
+        for {set hop 0} {$hop < 8} {incr hop} {
             set next {}
             foreach net $nets {
                 foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
@@ -146,7 +148,7 @@ proc launch_clock_pins {} {
     set found {}
     foreach port [get_ports east_*] {
         set net [port_net [get_full_name $port]]
-        foreach hop {0 1} {
+        for {set hop 0} {$hop < 8} {incr hop} {
             set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
             if {[llength $drivers] != 1} {
                 break
