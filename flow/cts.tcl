@@ -172,7 +172,7 @@ proc feed_branch {root sinks x y target} {
         }
         incr stages
         set name [$root getName]_delay_$stages
-        set buffer [add_clock_buffer $name $x [expr {$y - 0.54 * $stages}]]
+        set buffer [add_clock_buffer ${name}_buffer $x [expr {$y - 0.54 * $stages}]]
         $input disconnect
         connect_new_net $name $buffer [list [$input getInst] A]
         set input [$buffer findITerm A]
@@ -234,7 +234,7 @@ foreach sram $srams {
         set buffer_x [expr {[to_microns [$macro_box xMin]] - 1.0 - $buffer_width}]
     }
     set name [string map {. _} [$sram getName]]
-    set buffer [add_clock_buffer ${name}_clock $buffer_x $pin_y]
+    set buffer [add_clock_buffer ${name}_clock_buffer $buffer_x $pin_y]
     connect_new_net ${name}_clock $buffer [list $sram $sram_clock_pin]
     lassign [feed_branch $buffer [get_pins [$sram getName]/$sram_clock_pin] $buffer_x $pin_y \
         [expr {$target - $sram_lead}]] net miss stages

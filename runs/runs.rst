@@ -1,0 +1,50 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Slacks are the flow's own figures at SS
+(setup) and at SS and FF (hold), in ps, for ``core_clk``; ``axi_clk`` has more margin in every row.
+Sign-off figures are in the records named in the last column.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold SS / FF
+     - Overflow
+     - DRC
+     - Area (um2), utilization
+     - Record
+   * - 1
+     - ``LANES`` = 1, 2, 3
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 7,778 / 8,299 / 8,818
+     - sizing.rst
+   * - 2
+     - ``LANES`` = 2, 39,559 cells
+     - placement
+     - +72 (ideal clocks)
+     - 0
+     - not repaired
+     - 0 (trial global route, 12.7% of tracks)
+     - n/a
+     - 55.9% after the scan swap
+     - first_layout.rst
+   * - 3
+     - ``LANES`` = 3, 43,043 cells
+     - final, GDS
+     - +28.5
+     - 0
+     - +25.2 / +8.0
+     - 0
+     - 0
+     - 8,272 standard cells, 61.7%
+     - first_layout.rst
