@@ -557,6 +557,7 @@ module zfw_tb;
   // NORTH STREAM
   int seq_kind [128];
   int seq_case [128];
+  int seq_first [128];          // core edge that took the first beat
   int seq_done [128];           // core edge that took the last beat
   int next_seq = 0;             // sequence number of the next accepted start
   int north_next = 0;           // oldest sequence number not yet resolved at north
@@ -582,6 +583,7 @@ module zfw_tb;
     end
     seq_kind[seq] = kind;
     seq_case[seq] = case_index;
+    seq_first[seq] = -1;
     seq_done[seq] = -1;
     next_seq = (next_seq + 1) % 128;
     return seq;
@@ -660,6 +662,9 @@ module zfw_tb;
       end
       north_seq = s;
       north_exp = north_exponent;
+      if (north_case >= 0) begin
+        seq_first[s] = core_edges + 1;
+      end
       north_mismatches = 0;
       if (north_case >= 0 && north_exponent !== exponents[north_case][7:0]) begin
         fail($sformatf("north_exponent %0d, expected %0d (group %0d, case %0d)", $signed(north_exponent),
@@ -1045,6 +1050,31 @@ module zfw_tb;
     end
   endtask
 
+  // IDLE LATENCY
+  // Core edges from the capture of a group's beat 127 at west to the edge that
+  // takes its first weight beat, with the engine idle and north_ready high.
+  function automatic int idle_latency();
+    case (lanes)
+      1: return 3842;
+      2: return 2819;
+      default: return 2563;
+    endcase
+  endfunction
+
+  task automatic check_idle_latency(int seq, int last_beat_edge);
+    int measured;
+    if (seq_first[seq] < 0) begin
+      fail($sformatf("bench: group %0d has no first weight beat to time", seq));
+    end else begin
+      measured = seq_first[seq] - last_beat_edge;
+      note($sformatf("group %0d: first weight beat %0d cycles after beat 127", seq, measured));
+      if (measured != idle_latency()) begin
+        fail($sformatf("group %0d: first weight beat %0d cycles after beat 127 through the idle engine, expected %0d",
+                       seq, measured, idle_latency()));
+      end
+    end
+  endtask
+
   // WORKLOAD
   // 69 groups of this carrier start exactly G apart among the groups of the
   // other three. Most spread their beats over the whole interval, every third
@@ -1053,6 +1083,8 @@ module zfw_tb;
   task automatic test_workload();
     int first;
     int figure;
+    int first_seq;
+    int first_last_beat;
     logic [31:0] status;
 
     set_other_carriers(2'd0, 2'd1, 2'd3, 3, 3 * 128 * 1024 / (G - 128));
@@ -1067,7 +1099,12 @@ module zfw_tb;
         spread_offsets(G, group % 3 == 2);
       end
       plan_group(first + group * G, 2'd2, group % WORKLOAD_CASES);
-      void'(expect_group(group % WORKLOAD_CASES, KIND_MUST));
+      if (group == 0) begin
+        first_seq = expect_group(group % WORKLOAD_CASES, KIND_MUST);
+        first_last_beat = first + offsets[127];
+      end else begin
+        void'(expect_group(group % WORKLOAD_CASES, KIND_MUST));
+      end
     end
     watchdog_cycles = first + 80 * G;
 
@@ -1079,6 +1116,7 @@ module zfw_tb;
       end
     end
     wait_groups(G);
+    check_idle_latency(first_seq, first_last_beat);
     if (seq_done[68] > 0) begin
       figure = seq_done[68] - first + 1;
       $display("FIGURE carrier_cycles %0d", figure);
@@ -1095,6 +1133,7 @@ module zfw_tb;
     int start;
     int late_edge;
     int value;
+    int seq;
 
     set_other_carriers(2'd0, 2'd2, 2'd3, 3, 300);
     idle_random = 1'b1;
@@ -1175,9 +1214,11 @@ module zfw_tb;
     wait_until(start + G + 100);
     check_counters(65535, 3, 0, 65535, 3, 5, "after 65540 starts in a row");
     compact_offsets();
-    plan_group(core_edges + 16, 2'd1, 4);
-    void'(expect_group(4, KIND_MUST));
+    start = core_edges + 16;
+    plan_group(start, 2'd1, 4);
+    seq = expect_group(4, KIND_MUST);
     wait_groups(8 * G);
+    check_idle_latency(seq, start + 127);
     settle(4 * G);
     check_counters(65535, 4, 0, 65535, 3, 5, "at the end");
   endtask
@@ -2160,6 +2201,7 @@ module zfw_tb;
     for (int s = 0; s < 128; s++) begin
       seq_kind[s] = KIND_NONE;
       seq_case[s] = -1;
+      seq_first[s] = -1;
       seq_done[s] = -1;
     end
     for (int tag = 0; tag < 4; tag++) begin
