@@ -45,3 +45,18 @@ reason = "no reset is bypassed in shift, so each still reaches only its synchron
 [power]
 sources.VDD = [["M9", 15.12, 1.5], ["M9", 15.12, 155.0], ["M9", 33.84, 1.5], ["M9", 33.84, 155.0], ["M9", 52.56, 1.5], ["M9", 52.56, 155.0], ["M9", 71.28, 1.5], ["M9", 71.28, 155.0], ["M9", 90.0, 1.5], ["M9", 90.0, 155.0], ["M9", 108.72, 1.5], ["M9", 108.72, 155.0]]
 sources.VSS = [["M9", 5.76, 1.5], ["M9", 5.76, 155.9], ["M9", 24.48, 1.5], ["M9", 24.48, 155.9], ["M9", 43.2, 1.5], ["M9", 43.2, 155.9], ["M9", 61.92, 1.5], ["M9", 61.92, 155.9], ["M9", 80.64, 1.5], ["M9", 80.64, 155.9], ["M9", 99.36, 1.5], ["M9", 99.36, 155.9]]
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "the lockup latch where the eighth scan chain passes from core_clk to axi_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the register interface answers only OKAY (00) or SLVERR (10), so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot", "s_axi_awprot"]
+reason = "registers are whole 32-bit words, so the byte address bits are ignored, and the protection type is ignored as the interface note states"
