@@ -366,6 +366,10 @@ fixed at RTL freeze.
    * - core (1.08 um margins)
      - 110.16 x 154.44 um, 17,013 um2, 57.2% at the start
 
+The RTL is frozen at commit 0dba86d, with ``LANES`` = 3 and this outline: a die of 112.32 x 157.248 um
+(17,662 um2) and a core of 110.16 x 154.44 um (17,013 um2). From there on an RTL change needs a reason
+from a report, a review or a failing test.
+
 The width is a whole number of 2.16 um steps, on which the rows, the M4 tracks and the SRAM pins
 coincide, and the core top is on that step too, so the north-east SRAMs sit flush with it with their
 pins on track.
