@@ -115,16 +115,20 @@ set south_east_pin_order {
 }
 
 # POWER GRID
-# Vertical straps repeat at pitches that divide the die width (18 on M5, 13
-# on M7, 6 on M9), so abutted copies continue one pattern. Each pitch is also
+# Vertical straps repeat at pitches that divide the die width (18 on M5, 39
+# on M7, 18 on M9), so abutted copies continue one pattern. Each pitch is also
 # a whole number of its layer's tracks. M9 carries the supply pins.
+# The chip's grid feeds every third M9 strap at its two ends only, so most of
+# the drop builds up along M9. M8 and M9 are therefore at their 2 um maximum
+# width with the 1 um spacing that the deck wants beside long edges, and M7
+# and M6 at their widest table width.
 set rail_width 0.018
-set m5_strap {width 0.12 pitch 6.24 offset 0.54}
-set m6_strap {width 0.288 pitch 5.4 offset 0.513}
-set m7_strap {width 0.544 pitch 8.64 offset 2.16}
-set m8_strap {width 1.6 pitch 18.72 offset 4.68}
-set m9_strap {width 1.6 pitch 18.72 offset 4.68}
-set sram_strap {width 0.12 pitch 2.16 offset 0.54}
+set m5_strap {width 0.6 pitch 6.24 offset 0.54}
+set m6_strap {width 0.544 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 pitch 2.88 offset 2.16}
+set m8_strap {width 2.0 pitch 6.24 offset 4.68}
+set m9_strap {width 2.0 pitch 6.24 offset 4.68}
+set sram_strap {width 0.408 pitch 2.16 offset 0.54}
 set sram_grid_halo 1.0
 
 # The kit's deck wants 45 nm between V6 cuts and more room between V8 cuts
