@@ -1,0 +1,113 @@
+Power grid and static drop
+==========================
+
+Sign-off 2 failed the static drop on run 3:
+
+.. code-block:: text
+
+    FAIL  ir  drop/VDD: 8.0516 % (at most 2), 56.4 mV at u_bank_switch.u_bank_1.u_macro (9.44, 73.44)
+              drop/VSS: 6.276 % (at most 2), 43.9 mV at u_bank_switch.u_bank_1.u_macro (9.44, 73.056)
+
+The block draws 52.3 mW at the workload, 31.6 mW of it in the six SRAMs with the 2.5 mW each that the
+specification adds. The supply reaches the twelve M9 straps only at their north and south ends, 155 um
+apart, so the worst point is the middle of the west SRAM column.
+
+Diagnosis
+---------
+
+We reran the sign-off's own drop analysis on its database with one group of layers at a time set to
+near-zero resistance, from the top down. The unchanged rerun gave the sign-off's figure exactly.
+
+.. list-table:: Share of the VDD drop
+   :header-rows: 1
+
+   * - Layers
+     - Run 3 grid
+     - Run 4 grid
+   * - M9 along its length
+     - 47.1 mV (84%)
+     - 14.6 mV (83%)
+   * - M8 and V8
+     - 2.6 mV
+     - 0.1 mV
+   * - M7 and V7
+     - 2.5 mV
+     - below 0.1 mV
+   * - M5 and M6 mesh, SRAM grid, V5 and V6
+     - 0.6 mV
+     - below 0.1 mV
+   * - M4 and below, rails and V1 to V3
+     - 3.5 mV
+     - 2.9 mV
+
+Fix
+---
+
+The drop builds up along M9, so the top two layers take as much metal as the rules allow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Run 3 (width @ pitch, um)
+     - Run 4
+   * - M9
+     - 1.6 @ 18.72
+     - 2.0 @ 6.24
+   * - M8
+     - 1.6 @ 18.72
+     - 2.0 @ 6.24
+   * - M7
+     - 0.544 @ 8.64
+     - 0.544 @ 2.88
+   * - M6
+     - 0.288 @ 5.4
+     - 0.544 @ 5.4
+   * - M5 core
+     - 0.12 @ 6.24
+     - 0.6 @ 6.24
+   * - M5 over each SRAM
+     - 0.12 @ 2.16
+     - 0.408 @ 2.16
+
+* M9 is at the deck's width limit of 2.0 um (M9.W.5), with the 1.0 um spacing that long edges need
+  (M9.S.8). The pitch of 6.24 um divides the die width 18 times, is a whole number of tracks, and keeps
+  every original strap and feed point, because it is the old pitch divided by three.
+* M8 is at its LEF maximum width of 2.0 um. M7 and M6 can take only the widths of their LEF width table,
+  which ends at 0.544 um, so M7 got more straps instead.
+* The cut pitches for V6 and V8 are unchanged.
+
+A further step on M5, M6 and the SRAM grid reached only 2.17% in a trial and would crowd the routing, so
+we did not take it.
+
+Result
+------
+
+.. list-table:: Trial layouts, the sign-off's own grid, power and drop checks
+   :header-rows: 1
+
+   * - Layout
+     - VDD
+     - VSS
+     - Power
+   * - run 3
+     - 8.05% (56.4 mV)
+     - 6.28% (43.9 mV)
+     - 52.3 mW
+   * - first trial, M5 unchanged
+     - 2.64% (18.4 mV)
+     - 2.17% (15.2 mV)
+     - 52.4 mW
+   * - run 4 grid
+     - 2.52% (17.7 mV)
+     - 2.05% (14.4 mV)
+     - 52.6 mW
+
+Routing stays free of overflow and violations, and the drc and routing checks passed on the trial. The
+flow's final timing on run 4 reads +42.0 ps of setup on ``core_clk`` at SS and +9.5 ps of hold at FF.
+
+The drop still misses the 2% limit. What is left runs along M9, which is already as wide and as dense as
+the rules allow, with the supply reaching each strap only at its ends. With the same grid, a feed at the
+middle of each of the twelve fed straps as well would give 1.05% on both rails, a figure from the same
+analysis script and not from a sign-off run. Whether the chip can reach the block's M9 straps there is a
+question for chip integration, so the block keeps the conservative assumption and the item stays open.
