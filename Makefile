@@ -76,6 +76,7 @@ synth: $(SYNTH_NETLIST)
 # flow/flow.mk holds the layout stages through placement.
 include flow/flow.mk
 include tools/checks.mk
+include flow/views.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
@@ -151,7 +152,9 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/passed)
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 EARLY_INPUT    ?= $(PLACED_DEF)
-SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(PLACED_DEF)
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
+    SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
 
 .PHONY: bench early signoff
 bench:
@@ -160,15 +163,20 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
+# The whole run, then the project's own checks on the same layout. A failure
+# of the first still runs the second, and either fails the target.
 signoff: $(SIGNOFF_INPUTS)
-	signoff run $(CONFIG)
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory checks check-plan $(FINAL_CHECKS) || status=1; \
+	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
 CI_STEPS := tools-check bench model unit place eqcheck-placed early check-plan check-plan-fails
 
 .PHONY: all ci
-all: place
+all: gds layout-picture
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -1,0 +1,110 @@
+# HAND-OFF VIEWS
+# Every view is written from the routed database. Make runs from the project
+# root.
+
+VIEWS_DIR     := build/views
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := SS TT FF
+VIEWS_MODES   := func shift
+VIEWS_ODB     := $(LAYOUT_DIR)/6_final.odb
+VIEWS_SPEF    := $(LAYOUT_DIR)/6_final.spef
+VIEWS_ENV     := LAYOUT_RESULTS=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEWS_THREADS)
+VIEWS_TIMER   := openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+PAIR_TIMER    := sta -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+VIEWS_MODEL_SDC := $(VIEWS_DIR)/func_model.sdc
+
+VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.lef zfw.v zfw.spef $(VIEWS_MODES:%=zfw_%.sdc) $(VIEWS_CORNERS:%=zfw_%.lib))
+
+# $(call views_run,LOG,SCRIPT)
+views_run = $(PNR) -log $(VIEWS_DIR)/logs/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+
+# ABSTRACT, NETLIST AND PARASITICS
+$(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw.v $(VIEWS_DIR)/zfw.spef &: $(VIEWS_ODB) flow/views.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(VIEWS_DIR)/logs
+	$(VIEWS_ENV) $(call views_run,views,flow/views.tcl)
+
+# MODE CONSTRAINTS
+# Written as the session reads them, with the port delays resolved against
+# the routed clock tree.
+$(VIEWS_DIR)/zfw_%.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/mode_sdc.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(VIEWS_DIR)/logs
+	LAYOUT_SDC=$< VIEW_MODE=$* $(VIEWS_ENV) $(call views_run,zfw_$*_sdc,flow/mode_sdc.tcl)
+
+# LIBERTY MODELS
+# The models read a copy of the functional constraints without the driving
+# cell, which the model would otherwise count into every arc, and each corner
+# has a session of its own.
+$(VIEWS_MODEL_SDC): constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v '^[[:space:]]*set_driving_cell' $< > $@ || true
+	@grep -q '^[[:space:]]*set_driving_cell' $< && ! grep -q set_driving_cell $@ || \
+	    { rm -f $@; echo "$<: no driving cell taken out"; exit 1; }
+
+$(VIEWS_DIR)/zfw_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_ODB) $(VIEWS_SPEF) flow/timing_model.tcl $(LAYOUT_COMMON)
+	@mkdir -p $(VIEWS_DIR)/logs
+	LAYOUT_SDC=$< VIEW_CORNER=$* $(VIEWS_ENV) $(call views_run,zfw_$*_lib,flow/timing_model.tcl)
+
+.PHONY: views check-views check-pair check-views-fails check-pair-fails
+
+views: $(VIEWS)
+	@ls -l $(VIEWS)
+
+# FLAT PORT TIMING
+$(VIEWS_DIR)/flat/port_timing_%.txt: $(VIEWS_MODEL_SDC) $(LAYOUT_DIR)/6_final.def $(VIEWS_SPEF) \
+        scripts/flat_port_timing.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	FLAT_CORNER=$* FLAT_LAYOUT=$(LAYOUT_DIR) FLAT_SDC=$< FLAT_OUTPUT=$@.next FLAT_THREADS=$(VIEWS_THREADS) \
+	    $(VIEWS_TIMER) scripts/flat_port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 || \
+	    { tail -20 $(@D)/port_timing_$*.log; exit 1; }
+	mv $@.next $@
+
+# VIEW CHECKS
+VIEWS_FLAT := $(VIEWS_CORNERS:%=$(VIEWS_DIR)/flat/port_timing_%.txt)
+
+check-views: $(VIEWS_DIR)/zfw.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib) $(VIEWS_FLAT)
+	python3 scripts/check_views.py --lef $(VIEWS_DIR)/zfw.lef --sdc $(VIEWS_MODEL_SDC) \
+	    $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/zfw_$(corner).lib \
+	    $(VIEWS_DIR)/flat/port_timing_$(corner).txt) | tee $(VIEWS_DIR)/check_views.log
+
+# PAIR
+# Two abutted instances timed across their shared edge with the models.
+check-pair: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib)
+	@mkdir -p $(VIEWS_DIR)/pair
+	@failed=0; for corner in $(VIEWS_CORNERS); do \
+	    PAIR_CORNER=$$corner PAIR_LIBERTY=$(VIEWS_DIR)/zfw_$$corner.lib PAIR_SDC=constraints/func.sdc \
+	        PAIR_DIR=$(VIEWS_DIR)/pair/$$corner $(PAIR_TIMER) scripts/check_pair.tcl \
+	        > $(VIEWS_DIR)/pair/$$corner.log 2>&1 || failed=1; \
+	    grep -E '^(PAIR|FAIL)' $(VIEWS_DIR)/pair/$$corner.log || { tail -5 $(VIEWS_DIR)/pair/$$corner.log; failed=1; }; \
+	done; exit $$failed
+
+# BROKEN CASES
+# Each check must fail on a broken copy, and on the broken item itself: an
+# east pin moved by one M4 track, a setup arc shifted by 20 ps, and a delay on
+# every shared wire.
+VIEWS_BROKEN := $(VIEWS_DIR)/broken
+
+check-views-fails: $(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_DIR)/flat/port_timing_SS.txt
+	@mkdir -p $(VIEWS_BROKEN)
+	python3 scripts/break_view.py $(VIEWS_DIR)/zfw.lef $(VIEWS_BROKEN)/zfw_east_moved.lef --pin east_valid --move 0.288
+	@if python3 scripts/check_views.py --lef $(VIEWS_BROKEN)/zfw_east_moved.lef > $(VIEWS_BROKEN)/lef.log 2>&1; then \
+	    echo "check_views passed a moved east pin"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(VIEWS_BROKEN)/lef.log)" = 1 && grep -q '^FAIL lef east_valid: y ' $(VIEWS_BROKEN)/lef.log || \
+	    { cat $(VIEWS_BROKEN)/lef.log; echo "check_views failed the moved pin for another reason"; exit 1; }
+	@grep '^FAIL' $(VIEWS_BROKEN)/lef.log
+	python3 scripts/break_view.py $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_BROKEN)/zfw_SS_shifted.lib --pin west_valid --shift 20
+	@if python3 scripts/check_views.py --sdc $(VIEWS_MODEL_SDC) --corner SS $(VIEWS_BROKEN)/zfw_SS_shifted.lib \
+	        $(VIEWS_DIR)/flat/port_timing_SS.txt > $(VIEWS_BROKEN)/liberty.log 2>&1; then \
+	    echo "check_views passed a shifted arc"; exit 1; fi
+	@grep '^FAIL liberty SS setup west_valid rise core_clk' $(VIEWS_BROKEN)/liberty.log || \
+	    { cat $(VIEWS_BROKEN)/liberty.log; echo "check_views missed the shifted arc"; exit 1; }
+	@echo "check_views fails on both broken views, as it must"
+
+check-pair-fails: $(VIEWS_DIR)/zfw_SS.lib
+	@mkdir -p $(VIEWS_BROKEN)
+	@if PAIR_CORNER=SS PAIR_LIBERTY=$(VIEWS_DIR)/zfw_SS.lib PAIR_SDC=constraints/func.sdc PAIR_SHARED_DELAY=700 \
+	        PAIR_DIR=$(VIEWS_BROKEN)/pair $(PAIR_TIMER) scripts/check_pair.tcl > $(VIEWS_BROKEN)/pair.log 2>&1; then \
+	    echo "check_pair passed delayed shared wires"; exit 1; fi
+	@grep -E '^(PAIR|FAIL)' $(VIEWS_BROKEN)/pair.log
+	@grep -q '^FAIL pair SS setup: worst slack -' $(VIEWS_BROKEN)/pair.log || \
+	    { tail -20 $(VIEWS_BROKEN)/pair.log; echo "check_pair failed the delayed wires for another reason"; exit 1; }
+	@echo "check_pair fails on delayed shared wires, as it must"
