@@ -168,7 +168,7 @@ early: $(EARLY_INPUT)
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory checks check-plan $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks check-plan check-views check-pair $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
