@@ -69,11 +69,11 @@ The tools needed are the sign-off command `signoff`, the synthesis, layout, simu
 tools listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Python 3 with numpy and pytest, and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-- `make` synthesizes and places the design (`build/pnr/3_place.def`).
+- `make` builds the design to a routed, filled GDS (`build/pnr/6_final.gds`) and its picture; `make views` writes the hand-off views into `build/views`.
 - `make ci` is the test command. It runs the testbench under the sign-off command
-  (`signoff run signoff/zfw.toml --only lock,design,bench`), the model tests, the unit testbenches, the
+  (`signoff run signoff/zfw.toml --only lock,design,bench,mutants,coverage`), the model tests, the unit testbenches, the
   flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the
   placed DEF and the plan check, and ends with a line `N passed, N failed`. `.ci/run` calls it.
-- `make signoff` runs the whole sign-off.
+- `make signoff` builds to GDS, runs the whole sign-off and then the project's own checks (four-state and scan shift simulations, SLVT share, clock insertion and skew, the plan check, the views against flat timing and the abutted pair).
 
 Only `SIGNOFF PASS` from `signoff run signoff/zfw.toml` counts as signed off.
