@@ -111,3 +111,20 @@ the rules allow, with the supply reaching each strap only at its ends. With the 
 middle of each of the twelve fed straps as well would give 1.05% on both rails, a figure from the same
 analysis script and not from a sign-off run. Whether the chip can reach the block's M9 straps there is a
 question for chip integration, so the block keeps the conservative assumption and the item stays open.
+
+Sign-off 3 on run 4
+-------------------
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    OPEN  ir           0 of 2 items passed
+          fail drop/VDD: 2.5226 % (at most 2), 17.7 mV at u_bank_switch.u_bank_1.u_macro (9.44, 73.44)
+          fail drop/VSS: 2.051 % (at most 2), 14.4 mV at u_bank_switch.u_bank_1.u_macro (9.44, 73.056)
+    figures: setup_slack_ns=0.053441 hold_slack_ns=0.007886 power_mw=52.551
+    SIGNOFF OPEN zfw (not signed off): 27 passed; open: ir
+
+The wider grid also gave setup 10 ps back (+53.4 ps at SS against +43.4 ps in sign-off 2), because the
+denser M7 and M8 straps shortened no signal route but the router met fewer blockages on M5. Hold at FF
+is +7.9 ps. Every other check passed.

@@ -3,7 +3,8 @@ Runs
 
 One row for each run of the flow that decided something. Slacks are the flow's own figures at SS
 (setup) and at SS and FF (hold), in ps, for ``core_clk``; ``axi_clk`` has more margin in every row.
-Sign-off figures are in the records named in the last column.
+Sign-off figures are in the records named in the last column. Sign-off 1 and 2 ran on run 3, sign-off 3
+on run 4, which it found open only in the static drop (27 checks passed).
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +49,13 @@ Sign-off figures are in the records named in the last column.
      - 0
      - 8,272 standard cells, 61.7%
      - first_layout.rst
+   * - 4
+     - as run 3, wider power grid
+     - final, GDS
+     - +42.0
+     - 0
+     - +21.0 / +9.5
+     - 0
+     - 0
+     - 8,248 standard cells, 61.6%
+     - power_grid.rst

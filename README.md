@@ -9,32 +9,33 @@ east.
 
 ![Routed layout, registers coloured by unit](doc/layout.png)
 
-The picture is drawn by `scripts/layout_picture.tcl` from the routed database of run 3.
+The picture is drawn by `scripts/layout_picture.tcl` from the routed database of run 4.
 
-**Not signed off.** The last whole `signoff run` (sign-off 2, on layout run 3 built from commit
-2d59fa6) passed 26 checks and failed two: `structure`, which passes since with the `[[allow]]` entries
-of commit 1475794, and `ir`, where the static drop is 8.05% on VDD against the specification's 2%. The
-open items, each with its figure, are in `signoff/pending`. The RTL is frozen at commit 0dba86d with
-`LANES` = 3 and an outline of 112.32 x 157.248 um. The design has one hardened level, so flat timing
-across a hierarchy does not apply.
+**Not signed off.** The last whole `signoff run` (sign-off 3, on layout run 4 built from commit
+2001852) passed 27 checks and left one open: `ir`, where the static drop is 2.52% on VDD and 2.05% on VSS
+against the specification's 2%. The project's own check of the Liberty models against flat timing also
+fails, by up to 22.2 ps on AXI address arcs. The open items, each with its figure, are in
+`signoff/pending`. The RTL is frozen at commit 0dba86d with `LANES` = 3 and an outline of 112.32 x
+157.248 um. The design has one hardened level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Figures are from sign-off 2 and from the project's own checks on layout run 3 (runs/runs.rst), unless
+Figures are from sign-off 3 and from the project's own checks on layout run 4 (runs/runs.rst), unless
 the row says otherwise.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +43.4 ps (`core_clk`, `func`) | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +21.9 ps at SS, +5.6 ps at FF | met |
-| SLVT share | at most 35% of cells | 8.57% (`make check-slvt`) | met |
-| Clock insertion delay at SS | at most 350 ps | 239.4 ps, SRAM clock pins included (`make check-clocks`) | met |
-| Clock skew at SS | at most 80 ps | 61.3 ps with SRAM pins, 25 ps over registers (sign-off) | met |
-| Static IR drop per rail | at most 2% | 8.05% VDD, 6.28% VSS | **open** |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +53.4 ps (`core_clk`, `func`) | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +21.2 ps at SS, +7.9 ps at FF | met |
+| SLVT share | at most 35% of cells | 11.46% (`make check-slvt`) | met |
+| Clock insertion delay at SS | at most 350 ps | 238.1 ps, SRAM clock pins included (`make check-clocks`) | met |
+| Clock skew at SS | at most 80 ps | 70.0 ps with SRAM pins, 25.9 ps over registers (sign-off) | met |
+| Static IR drop per rail | at most 2% | 2.52% VDD, 2.05% VSS | **open** |
 | Forwarded estimate bus | at most 3 cycles, equal in every instance | 2 cycles in every state, every bench run | met |
 | 69 groups of one carrier (`carrier_cycles`) | at most 147,456 cycles | 82,178 (bench, `LANES` = 3) | met |
-| Liberty port timing against flat STA | within 10 ps | not built yet | **open** |
-| Two abutted instances at SS and FF | setup and hold met | not built yet | **open** |
+| Liberty port timing against flat STA | within 10 ps | up to 22.2 ps at SS on AXI address arcs, 4.5 ps elsewhere (`make check-views`) | **open** |
+| Two abutted instances from the Liberty views | setup and hold met at SS and FF | SS +514.9 / +255.8 ps, FF +747.1 / +134.4 ps (`make check-pair`) | met |
+| East pins at their west twins in the LEF | same offset and layer | 68 of 68 (`make check-views`) | met |
 | Cells | about 50,000 (at most 100,000) | 42,863 logic cells | met |
 | Utilization at the start | 56% | 57.3% after the scan swap (`make check-plan`) | met |
 | Outline | height 1.4 x width | 112.32 x 157.248 um | met |
@@ -44,7 +45,7 @@ the row says otherwise.
 | Scan | 8 chains, balanced within one flop | 1394 to 1395 flops, shift simulation passes (`make scan-shift`) | met |
 | Four-state simulation after reset | no control output unknown | passes (`make xprop`) | met |
 | DRC and LVS | no error class beyond a stock block's | pass | met |
-| Power at the workload | | 52.3 mW at TT, 31.6 mW of it in the SRAMs | |
+| Power at the workload | | 52.6 mW at TT, 31.6 mW of it in the SRAMs | |
 
 ## Layout of the repository
 
