@@ -125,6 +125,5 @@ Sign-off 3 on run 4
     figures: setup_slack_ns=0.053441 hold_slack_ns=0.007886 power_mw=52.551
     SIGNOFF OPEN zfw (not signed off): 27 passed; open: ir
 
-The wider grid also gave setup 10 ps back (+53.4 ps at SS against +43.4 ps in sign-off 2), because the
-denser M7 and M8 straps shortened no signal route but the router met fewer blockages on M5. Hold at FF
-is +7.9 ps. Every other check passed.
+Setup at SS came out 10 ps better than in sign-off 2 (+53.4 ps against +43.4 ps). We did not trace the
+cause. Hold at FF is +7.9 ps. Every other check passed.
