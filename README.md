@@ -12,7 +12,7 @@ east.
 The picture is drawn by `scripts/layout_picture.tcl` from the routed database of run 4.
 
 **Not signed off.** The last whole `signoff run` (sign-off 3, on layout run 4 built from commit
-2001852) passed 27 checks and left one open: `ir`, where the static drop is 2.52% on VDD and 2.05% on VSS
+bb6a2a1) passed 27 checks and left one open: `ir`, where the static drop is 2.52% on VDD and 2.05% on VSS
 against the specification's 2%. The project's own check of the Liberty models against flat timing also
 fails, by up to 22.2 ps on AXI address arcs. The open items, each with its figure, are in
 `signoff/pending`. The RTL is frozen at commit 0dba86d with `LANES` = 3 and an outline of 112.32 x
