@@ -111,9 +111,9 @@ $(EQUIV_DIR)/placed/passed: $(EQUIV_DIR)/placed/inputs.sha $(PLACED_NETLIST)
 	$(call prove,$(@D)/work,$(TOP),$(PLACED_NETLIST),$(SYNTH_RUN)/stages,$(EQUIV_LIBERTY),$(RTL_FILES),$(EQUIV_REMOVED))
 	touch $@
 
-.PHONY: eqcheck eqcheck-placed
-eqcheck: $(EQUIV_DIR)/synth/passed
-eqcheck-placed: $(EQUIV_DIR)/placed/passed
+.PHONY: equiv equiv-placed
+equiv: $(EQUIV_DIR)/synth/passed
+equiv-placed: $(EQUIV_DIR)/placed/passed
 
 # MODEL AND UNIT TESTBENCHES
 # A unit testbench tests/unit/NAME_tb.sv compiles with UNIT_FILES_NAME_tb if
@@ -173,7 +173,7 @@ signoff: $(SIGNOFF_INPUTS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench model unit place eqcheck-placed early check-plan check-plan-fails
+CI_STEPS := tools-check bench model unit place equiv-placed early check-plan check-plan-fails
 
 .PHONY: all ci
 all: gds layout-picture
