@@ -274,7 +274,12 @@ Memories
 Six ``fakeram7_128x64`` macros (16.72 x 21.6 um, one read-write port, pins on one long edge on M4) hold
 the data: four estimate banks of one group each (128 words of two complex values) and the two weight
 banks. Each bank has one owner at a time, so no bank sees two requesters. Read data is registered at the
-bank's pins before it travels. The macros come with typical timing only, which we derate by 10%, so
+bank's pins before it travels, and again at the reader, so the wire from the SRAM column to the lanes
+has a cycle of its own. This is the register station of Cong, Fan and Zhang, "Architecture-Level
+Synthesis for Automatic Interconnect Pipelining", section "Regular Distributed Register
+Micro-Architecture", where each island keeps its local work within one cycle and the wires between
+islands are pipelined. The forwarded bus needs no station, because its capture and launch ranks sit next
+to their pins and the channel between them is a plain two-cycle pipeline. The macros come with typical timing only, which we derate by 10%, so
 every SRAM timing figure is an estimate.
 
 Clocks, resets and modes
