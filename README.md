@@ -47,6 +47,11 @@ the row says otherwise.
 | DRC and LVS | no error class beyond a stock block's | pass | met |
 | Power at the workload | | 52.6 mW at TT, 31.6 mW of it in the SRAMs | |
 
+The SRAMs come with a typical-only timing view, which the constraints derate by 10%, and with typical
+power, to which the specification adds 2.5 mW each. Every timing figure of a path through an SRAM, the
+power and the drop therefore rest on that model and are estimates. The accuracy bound holds for layers
+within 10 dB of each other; a weaker layer saturates the inverse (doc/design_review.rst, C5).
+
 ## Layout of the repository
 
 | Folder | Contents |
