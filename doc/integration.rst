@@ -81,19 +81,15 @@ Budgets count from the mean clock arrival at the block's registers. Inputs are a
 Power
 -----
 
-The supply pins are vertical M9 straps, 2.0 um wide at a 6.24 um pitch, alternating VDD and VSS, 18 of
-each. The pitch divides the die width, so the straps of abutted instances continue one pattern. M8 and
-M9 inside the block carry power only.
+The supply pins are vertical M9 straps, 2.0 um wide at a 6.24 um pitch, alternating VDD and VSS, 17 of
+each: VDD at x = 8.88 um to 108.72 um and VSS at x = 5.76 um to 105.60 um. The pitch divides the die
+width, so the straps of abutted instances continue one pattern. M8 and M9 inside the block carry power
+only.
 
-* The chip must join at least every third strap of each rail at both its north and south ends: VDD at
-  x = 15.12, 33.84, 52.56, 71.28, 90.00 and 108.72 um, and VSS at x = 5.76, 24.48, 43.20, 61.92, 80.64
-  and 99.36 um. The block's static drop is analysed with the supply applied at exactly those 24 points.
-  Joining the other straps as well only lowers the drop.
+* The chip's grid must continue every M9 strap at both its north and south ends. The block's static
+  drop is analysed with the supply applied at exactly those 68 points and nowhere else.
 * The block takes the whole static IR-drop limit of 2% of the supply from those points to any cell. The
   chip's own drop down to the points is the chip's budget and adds to the block's.
-* With these points the block's drop is 2.5% on VDD at the middle of the west SRAM column, over the
-  limit (see the README). A further feed at the middle of each of the twelve straps above would bring
-  it to about 1.1%, if the chip can reach them there.
 * Each SRAM is counted at 2.5 mW on top of its Liberty power.
 
 Test

@@ -401,12 +401,12 @@ Power
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7, M8 and M9 straps, with M8 and M9 for power
 only. The vertical straps repeat at pitches that divide the die width (6.24 um on M5 and M9, 2.88 um on
-M7), so abutted instances continue one pattern. The supply pins are the M9 straps, 2.0 um wide, 18 for
-VDD and 18 for VSS. M8 and M9 are at their maximum width of 2.0 um, because most of the drop builds up
+M7), so abutted instances continue one pattern. The supply pins are the M9 straps, 2.0 um wide, 17 for
+VDD and 17 for VSS. M8 and M9 are at their maximum width of 2.0 um, because most of the drop builds up
 along M9 between its fed ends (runs/power_grid.rst). A macro grid of 0.408 um M5 straps over each SRAM
 ties its M4 rails to the core grid.
 
 The static drop is analysed at the typical corner with the workload's activity and 2.5 mW added to each
-SRAM, fed only at the two ends of every third M9 strap, where the chip's grid meets the block (see
+SRAM, fed only at the two ends of every M9 strap, where the chip's grid meets the block (see
 doc/integration.rst). The block is held to the whole 2% at those points. The chip's own drop above them
 is the chip's budget, since the drops of the two levels add.

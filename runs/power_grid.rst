@@ -127,3 +127,47 @@ Sign-off 3 on run 4
 
 Setup at SS came out 10 ps better than in sign-off 2 (+53.4 ps against +43.4 ps). We did not trace the
 cause. Hold at FF is +7.9 ps. Every other check passed.
+
+Second attempt: feed points and floorplan trials
+------------------------------------------------
+
+After the grid change the sign-off still fed only the six straps per rail of the old 18.72 um pattern,
+while the new pattern has 17 per rail and the chip's grid, which continues the block's pattern, meets
+every one of them at the north and south ends. We also tried to move current off M9 in other ways. Each
+trial below was built by the real flow in a scratch folder, with clean routing and positive slack, and
+judged by the sign-off's own drop script on its database; one was then run through the sign-off's grid,
+power and drop checks.
+
+.. list-table:: Trials, VDD and VSS drop
+   :header-rows: 1
+
+   * - Trial
+     - VDD
+     - VSS
+     - Setup SS / hold FF, ps
+   * - run 4, every third strap fed (sign-off 3)
+     - 2.52%
+     - 2.05%
+     - +42.0 / +9.5
+   * - run 4, every strap fed at both ends
+     - 1.96%
+     - 1.82%
+     - unchanged
+   * - full-height M7 straps over the west column
+     - 2.30%
+     - 1.81%
+     - +22.5 / +8.3
+   * - estimate banks split, two on the channel and two at the top, with that M7
+     - 2.12%
+     - 1.60%
+     - +50.4 / +7.2
+   * - estimate banks 2 x 2 in the north-west corner, with that M7 (sign-off checks)
+     - 1.90%
+     - 1.23%
+     - +29.9 / +8.7
+
+M7 helps only as full-height straps, and costs setup because it takes routing tracks. Moving the banks
+towards the fed north end helps most, but the 2 x 2 corner changes the plan's floorplan (one column on
+the west edge, above the channel) and lengthens the wires from the banks to the lanes, so it needs a
+review of its own before it is taken. We keep the floorplan and feed every strap at both ends, which is
+what the integration notes now require of the chip.

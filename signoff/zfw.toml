@@ -40,11 +40,11 @@ from = ["core_rst_n", "axi_rst_n"]
 modes = ["shift"]
 reason = "no reset is bypassed in shift, so each still reaches only its synchronizer"
 
-# The chip's grid meets each M9 strap at its north and south ends, and the
-# drop is taken from those points only.
+# The chip's grid continues every M9 strap of the block at its north and south
+# ends, and the drop is taken from those points only.
 [power]
-sources.VDD = [["M9", 15.12, 1.5], ["M9", 15.12, 155.0], ["M9", 33.84, 1.5], ["M9", 33.84, 155.0], ["M9", 52.56, 1.5], ["M9", 52.56, 155.0], ["M9", 71.28, 1.5], ["M9", 71.28, 155.0], ["M9", 90.0, 1.5], ["M9", 90.0, 155.0], ["M9", 108.72, 1.5], ["M9", 108.72, 155.0]]
-sources.VSS = [["M9", 5.76, 1.5], ["M9", 5.76, 155.9], ["M9", 24.48, 1.5], ["M9", 24.48, 155.9], ["M9", 43.2, 1.5], ["M9", 43.2, 155.9], ["M9", 61.92, 1.5], ["M9", 61.92, 155.9], ["M9", 80.64, 1.5], ["M9", 80.64, 155.9], ["M9", 99.36, 1.5], ["M9", 99.36, 155.9]]
+sources.VDD = [["M9", 8.88, 1.5], ["M9", 8.88, 155.0], ["M9", 15.12, 1.5], ["M9", 15.12, 155.0], ["M9", 21.36, 1.5], ["M9", 21.36, 155.0], ["M9", 27.6, 1.5], ["M9", 27.6, 155.0], ["M9", 33.84, 1.5], ["M9", 33.84, 155.0], ["M9", 40.08, 1.5], ["M9", 40.08, 155.0], ["M9", 46.32, 1.5], ["M9", 46.32, 155.0], ["M9", 52.56, 1.5], ["M9", 52.56, 155.0], ["M9", 58.8, 1.5], ["M9", 58.8, 155.0], ["M9", 65.04, 1.5], ["M9", 65.04, 155.0], ["M9", 71.28, 1.5], ["M9", 71.28, 155.0], ["M9", 77.52, 1.5], ["M9", 77.52, 155.0], ["M9", 83.76, 1.5], ["M9", 83.76, 155.0], ["M9", 90, 1.5], ["M9", 90, 155.0], ["M9", 96.24, 1.5], ["M9", 96.24, 155.0], ["M9", 102.48, 1.5], ["M9", 102.48, 155.0], ["M9", 108.72, 1.5], ["M9", 108.72, 155.0]]
+sources.VSS = [["M9", 5.76, 1.5], ["M9", 5.76, 155.9], ["M9", 12, 1.5], ["M9", 12, 155.9], ["M9", 18.24, 1.5], ["M9", 18.24, 155.9], ["M9", 24.48, 1.5], ["M9", 24.48, 155.9], ["M9", 30.72, 1.5], ["M9", 30.72, 155.9], ["M9", 36.96, 1.5], ["M9", 36.96, 155.9], ["M9", 43.2, 1.5], ["M9", 43.2, 155.9], ["M9", 49.44, 1.5], ["M9", 49.44, 155.9], ["M9", 55.68, 1.5], ["M9", 55.68, 155.9], ["M9", 61.92, 1.5], ["M9", 61.92, 155.9], ["M9", 68.16, 1.5], ["M9", 68.16, 155.9], ["M9", 74.4, 1.5], ["M9", 74.4, 155.9], ["M9", 80.64, 1.5], ["M9", 80.64, 155.9], ["M9", 86.88, 1.5], ["M9", 86.88, 155.9], ["M9", 93.12, 1.5], ["M9", 93.12, 155.9], ["M9", 99.36, 1.5], ["M9", 99.36, 155.9], ["M9", 105.6, 1.5], ["M9", 105.6, 155.9]]
 
 [[allow]]
 what = "latch"
