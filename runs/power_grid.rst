@@ -171,3 +171,19 @@ towards the fed north end helps most, but the 2 x 2 corner changes the plan's fl
 the west edge, above the channel) and lengthens the wires from the banks to the lanes, so it needs a
 review of its own before it is taken. We keep the floorplan and feed every strap at both ends, which is
 what the integration notes now require of the chip.
+
+Sign-off 5
+----------
+
+With every strap fed and the drop rows taken out of signoff/pending, the whole run on run 4 passed:
+
+.. code-block:: text
+
+    PASS  slack        42 of 42 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           (VDD 1.96 %, 13.7 mV; VSS 1.82 %, 12.7 mV; 34 source points each)
+    figures: setup_slack_ns=0.053441 hold_slack_ns=0.007886 power_mw=52.551
+    SIGNOFF PASS zfw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The VDD drop leaves 0.04 points of margin. It rests on the SRAMs' typical power plus the specification's
+2.5 mW each, so it is an estimate, and the floorplan trials above are the next step if the margin must grow.

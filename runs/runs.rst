@@ -4,7 +4,9 @@ Runs
 One row for each run of the flow that decided something. Slacks are the flow's own figures at SS
 (setup) and at SS and FF (hold), in ps, for ``core_clk``; ``axi_clk`` has more margin in every row.
 Sign-off figures are in the records named in the last column. Sign-off 1 and 2 ran on run 3, sign-off 3
-on run 4, which it found open only in the static drop (27 checks passed).
+to 5 on run 4. Sign-off 3 found it open only in the static drop, fed at every third M9 strap; sign-off 4
+fed every strap and failed only on the pending rows that no longer applied; sign-off 5 gave SIGNOFF PASS
+(power_grid.rst).
 
 .. list-table::
    :header-rows: 1

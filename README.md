@@ -11,16 +11,16 @@ east.
 
 The picture is drawn by `scripts/layout_picture.tcl` from the routed database of run 4.
 
-**Not signed off.** The last whole `signoff run` (sign-off 3, on layout run 4 built from commit
-bb6a2a1) passed 27 checks and left one open: `ir`, where the static drop is 2.52% on VDD and 2.05% on VSS
-against the specification's 2%. The project's own check of the Liberty models against flat timing also
-fails, by up to 22.2 ps on AXI address arcs. The open items, each with its figure, are in
-`signoff/pending`. The RTL is frozen at commit 0dba86d with `LANES` = 3 and an outline of 112.32 x
-157.248 um. The design has one hardened level, so flat timing across a hierarchy does not apply.
+**Not signed off.** The sign-off command gives `SIGNOFF PASS` (sign-off 5, 28 checks, on layout run 4
+built from commit bb6a2a1, with the feed points of commit 075d930). One of the project's own checks
+still fails: the Liberty models lie up to 22.2 ps from flat timing on AXI address arcs, against 10 ps,
+so the hand-off is not signed off. The open items, each with its figure, are in `signoff/pending`. The
+RTL is frozen at commit 0dba86d with `LANES` = 3 and an outline of 112.32 x 157.248 um. The design has
+one hardened level, so flat timing across a hierarchy does not apply.
 
 ## Targets
 
-Figures are from sign-off 3 and from the project's own checks on layout run 4 (runs/runs.rst), unless
+Figures are from sign-off 5 and from the project's own checks on layout run 4 (runs/runs.rst), unless
 the row says otherwise.
 
 | Target | Specification | Measured | State |
@@ -30,7 +30,7 @@ the row says otherwise.
 | SLVT share | at most 35% of cells | 11.46% (`make check-slvt`) | met |
 | Clock insertion delay at SS | at most 350 ps | 238.1 ps, SRAM clock pins included (`make check-clocks`) | met |
 | Clock skew at SS | at most 80 ps | 70.0 ps with SRAM pins, 25.9 ps over registers (sign-off) | met |
-| Static IR drop per rail | at most 2% | 2.52% VDD, 2.05% VSS | **open** |
+| Static IR drop per rail | at most 2% | 1.96% VDD, 1.82% VSS, fed at both ends of every M9 strap | met |
 | Forwarded estimate bus | at most 3 cycles, equal in every instance | 2 cycles in every state, every bench run | met |
 | 69 groups of one carrier (`carrier_cycles`) | at most 147,456 cycles | 82,178 (bench, `LANES` = 3) | met |
 | Liberty port timing against flat STA | within 10 ps | up to 22.2 ps at SS on AXI address arcs, 4.5 ps elsewhere (`make check-views`) | **open** |
