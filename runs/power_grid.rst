@@ -181,9 +181,11 @@ With every strap fed and the drop rows taken out of signoff/pending, the whole r
 
     PASS  slack        42 of 42 items passed
     PASS  power        4 of 4 items passed
-    PASS  ir           (VDD 1.96 %, 13.7 mV; VSS 1.82 %, 12.7 mV; 34 source points each)
+    PASS  ir           2 of 2 items passed
+          note: static, with ideal supplies: VDD at the 34 points of power.sources; VSS at the 34 points of power.sources
     figures: setup_slack_ns=0.053441 hold_slack_ns=0.007886 power_mw=52.551
     SIGNOFF PASS zfw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-The VDD drop leaves 0.04 points of margin. It rests on the SRAMs' typical power plus the specification's
+The drop report of that run reads 1.96% (13.7 mV) on VDD and 1.82% (12.7 mV) on VSS, so VDD leaves 0.04
+points of margin. It rests on the SRAMs' typical power plus the specification's
 2.5 mW each, so it is an estimate, and the floorplan trials above are the next step if the margin must grow.
