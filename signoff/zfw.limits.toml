@@ -74,3 +74,9 @@ against = "mean"
 [[goal]]
 figure = "bench_carrier_cycles"
 max = 147456
+
+# Outline, fixed at RTL freeze: 112.32 x 157.248 um, height 1.4 times the
+# width, from 56% starting utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 17662.1
