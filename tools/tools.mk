@@ -4,6 +4,7 @@ SYNTH_THREADS ?= 4
 PNR_THREADS   ?= 4
 SIM_THREADS   ?= 4
 EQUIV_THREADS ?= 4
+TIMER_THREADS ?= 4
 
 # COMMANDS
 SYNTH     := gatesyn
@@ -13,6 +14,12 @@ EQUIV     := eqcheck
 PICTURE   := QT_QPA_PLATFORM=offscreen openroad -threads $(PNR_THREADS) -no_init -no_splash -exit
 
 TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# TIMING OF THE VIEWS
+# Models, flat port timing and the abutted pair run on the layout tool, with
+# the sign-off timer's rule for gate inputs that carry one signal.
+TIMER       := laypnr -threads $(TIMER_THREADS) -no_init -no_splash -exit
+TIMER_SETUP := $(TOOLS_DIR)/one_input_timing.tcl
 
 # Versions go into the stage hashes, so a new tool rebuilds its stages.
 TOOL_VERSIONS = $(shell gatesyn --version 2>&1 | head -1; laypnr -version 2>&1 | head -1; \
