@@ -18,6 +18,7 @@ read_db $results_dir/6_final.odb
 read_spef $results_dir/6_final.spef
 set clock_tree_built 1
 read_timing_setup
+source $::env(TIMER_SETUP)
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -8,9 +8,9 @@ VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
 VIEWS_ODB     := $(LAYOUT_DIR)/6_final.odb
 VIEWS_SPEF    := $(LAYOUT_DIR)/6_final.spef
-VIEWS_ENV     := LAYOUT_RESULTS=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEWS_THREADS)
-VIEWS_TIMER   := openroad -threads $(VIEWS_THREADS) -no_init -no_splash -exit
-PAIR_TIMER    := sta -threads $(VIEWS_THREADS) -no_init -no_splash -exit
+VIEWS_ENV     := LAYOUT_RESULTS=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEWS_THREADS) \
+    TIMER_SETUP=$(TIMER_SETUP)
+VIEWS_TIMER   := $(TIMER)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/func_model.sdc
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.lef zfw.v zfw.spef $(VIEWS_MODES:%=zfw_%.sdc) $(VIEWS_CORNERS:%=zfw_%.lib))
@@ -33,14 +33,16 @@ $(VIEWS_DIR)/zfw_%.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/mode_s
 # LIBERTY MODELS
 # The models read a copy of the functional constraints without the driving
 # cell, which the model would otherwise count into every arc, and each corner
-# has a session of its own.
+# has a session of its own. The flat timing that they are held to reads the
+# same copy and times gates the same way.
 $(VIEWS_MODEL_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@ || true
 	@grep -q '^[[:space:]]*set_driving_cell' $< && ! grep -q set_driving_cell $@ || \
 	    { rm -f $@; echo "$<: no driving cell taken out"; exit 1; }
 
-$(VIEWS_DIR)/zfw_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_ODB) $(VIEWS_SPEF) flow/timing_model.tcl $(LAYOUT_COMMON)
+$(VIEWS_DIR)/zfw_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_ODB) $(VIEWS_SPEF) flow/timing_model.tcl $(TIMER_SETUP) \
+        $(LAYOUT_COMMON)
 	@mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_SDC=$< VIEW_CORNER=$* $(VIEWS_ENV) $(call views_run,zfw_$*_lib,flow/timing_model.tcl)
 
@@ -51,9 +53,9 @@ views: $(VIEWS)
 
 # FLAT PORT TIMING
 $(VIEWS_DIR)/flat/port_timing_%.txt: $(VIEWS_MODEL_SDC) $(LAYOUT_DIR)/6_final.def $(VIEWS_SPEF) \
-        scripts/flat_port_timing.tcl flow/settings.tcl
+        scripts/flat_port_timing.tcl flow/settings.tcl $(TIMER_SETUP)
 	@mkdir -p $(@D)
-	FLAT_CORNER=$* FLAT_LAYOUT=$(LAYOUT_DIR) FLAT_SDC=$< FLAT_OUTPUT=$@.next FLAT_THREADS=$(VIEWS_THREADS) \
+	FLAT_CORNER=$* FLAT_LAYOUT=$(LAYOUT_DIR) FLAT_SDC=$< FLAT_OUTPUT=$@.next TIMER_SETUP=$(TIMER_SETUP) \
 	    $(VIEWS_TIMER) scripts/flat_port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 || \
 	    { tail -20 $(@D)/port_timing_$*.log; exit 1; }
 	mv $@.next $@
@@ -72,7 +74,7 @@ check-pair: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib)
 	@mkdir -p $(VIEWS_DIR)/pair
 	@failed=0; for corner in $(VIEWS_CORNERS); do \
 	    PAIR_CORNER=$$corner PAIR_LIBERTY=$(VIEWS_DIR)/zfw_$$corner.lib PAIR_SDC=constraints/func.sdc \
-	        PAIR_DIR=$(VIEWS_DIR)/pair/$$corner $(PAIR_TIMER) scripts/check_pair.tcl \
+	        PAIR_DIR=$(VIEWS_DIR)/pair/$$corner $(VIEWS_TIMER) scripts/check_pair.tcl \
 	        > $(VIEWS_DIR)/pair/$$corner.log 2>&1 || failed=1; \
 	    grep -E '^(PAIR|FAIL)' $(VIEWS_DIR)/pair/$$corner.log || { tail -5 $(VIEWS_DIR)/pair/$$corner.log; failed=1; }; \
 	done; exit $$failed
@@ -102,7 +104,7 @@ check-views-fails: $(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_DIR)/fla
 check-pair-fails: $(VIEWS_DIR)/zfw_SS.lib
 	@mkdir -p $(VIEWS_BROKEN)
 	@if PAIR_CORNER=SS PAIR_LIBERTY=$(VIEWS_DIR)/zfw_SS.lib PAIR_SDC=constraints/func.sdc PAIR_SHARED_DELAY=700 \
-	        PAIR_DIR=$(VIEWS_BROKEN)/pair $(PAIR_TIMER) scripts/check_pair.tcl > $(VIEWS_BROKEN)/pair.log 2>&1; then \
+	        PAIR_DIR=$(VIEWS_BROKEN)/pair $(VIEWS_TIMER) scripts/check_pair.tcl > $(VIEWS_BROKEN)/pair.log 2>&1; then \
 	    echo "check_pair passed delayed shared wires"; exit 1; fi
 	@grep -E '^(PAIR|FAIL)' $(VIEWS_BROKEN)/pair.log
 	@grep -q '^FAIL pair SS setup: worst slack -' $(VIEWS_BROKEN)/pair.log || \

@@ -2,7 +2,6 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 
 set corner $::env(FLAT_CORNER)
 set layout_dir $::env(FLAT_LAYOUT)
-set_thread_count $::env(FLAT_THREADS)
 
 # FLAT DESIGN
 read_lef $tech_lef
@@ -18,6 +17,7 @@ read_spef $layout_dir/6_final.spef
 set clock_tree_built 1
 read_sdc $::env(FLAT_SDC)
 set_propagated_clock [all_clocks]
+source $::env(TIMER_SETUP)
 
 # A Liberty model carries no clock uncertainty, which the user of the model
 # applies, so the flat timing is compared without it.
@@ -43,7 +43,9 @@ puts $output "corner $corner"
 # the register's setup time, and hold the reverse with the hold time. Reset
 # recovery counts as setup, as in the model. Delays are taken between the
 # path's own points, because a path between clocks shifts its data arrival
-# by the launch edge and leaves the points unshifted.
+# by the launch edge and leaves the points unshifted. The capture latency is
+# read off the clock path, since the reset bound ignores clock latency and
+# its path end then reports none.
 set clock_ports [get_ports [lmap clock $clocks { get_property [lindex [get_property $clock sources] 0] full_name }]]
 foreach port [all_inputs] {
     if {[lsearch -exact $clock_ports $port] >= 0} {
@@ -57,7 +59,7 @@ foreach port [all_inputs] {
                 foreach path_end [find_timing_paths -${edge}_from $port -to $clock -path_delay $side] {
                     set points [get_property $path_end points]
                     set delay [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-                    set latency [ps [$path_end target_clk_delay]]
+                    set latency [ps [expr {[[$path_end target_clk_path] arrival] - [[$path_end target_clk_edge] time]}]]
                     set margin [ps [$path_end margin]]
                     if {$side eq "max"} {
                         set value [expr {$delay - $latency + $margin}]
