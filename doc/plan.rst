@@ -333,9 +333,46 @@ Timing budgets
 Delays count from the mean clock arrival at the registers. The minimum delays of the specification are
 0 ps. We use -40 ps on ``west_*`` and ``east_*`` so that each side of an abutted pair keeps its own hold
 margin. Each west input is captured by a flop next to its pin and each east output is launched by a
-flop next to its pin, with at most one buffer or hold cell between, so each side stays under 200 ps at
-SS and the pair closes with margin in the 1017 ps period. Both forwarding ranks sit on one clock branch
-within 10 ps of each other at every corner, because the pair sees their difference with no common path.
+flop next to its pin. Both forwarding ranks sit on one clock branch within 10 ps of each other at every
+corner, because the pair sees their difference with no common path.
+
+Hold at FF sets the delay on each side of the forwarded bus. A west input may change 40 ps before the
+mean arrival, so the path from the pin to the capture flop must take at least
+
+    d(west, FF) >= (capture clock, late) - (mean arrival, early) + hold uncertainty + hold time + 40 ps
+
+which in layout run 4 is 22 + 8 - 6 + 40 = 64 ps. The 22 ps is mostly the 5% derates pulling the two
+arrivals apart. A hold cell adds 16 to 30 ps at FF, so repair puts three to five of them behind the input
+buffer, and the same cells take 230 to 270 ps at SS. On the east side the launch flop's clock-to-output
+covers most of the requirement, and one hold cell after the output buffer is enough (160 to 165 ps from
+the clock pin at SS). The first estimate of one cell and 200 ps a side left out the 40 ps and the
+derates.
+
+The number of cells therefore follows from the hold requirement, and what bounds each side is the
+400 ps budget at SS. Two abutted instances meet setup while both sides together stay within the period
+less the setup time and uncertainty (1017 - 800 - 43 = 174 ps of slack at the full budgets), and meet
+hold because each side carries its own 40 ps. Layout run 4 has these figures:
+
+.. list-table:: Forwarding paths, layout run 4
+   :header-rows: 1
+
+   * - Figure
+     - West
+     - East
+   * - Cells between pin and flop
+     - input buffer and 3 to 5 hold cells
+     - inverter, output buffer and 1 hold cell
+   * - Delay at SS, no derates (``make check-clocks``)
+     - 230.0 to 269.6 ps
+     - 159.5 to 165.0 ps from the clock pin
+   * - Hold slack at FF (report_checks with FF alone loaded)
+     - 28 to 45 ps
+     - 15 to 18 ps
+
+The abutted pair (``make check-pair``) has 514.9 ps of setup slack and 255.8 ps of hold slack at SS, and
+134.4 ps of hold slack at FF. The west side keeps more hold slack at FF than the 10 ps margin of repair,
+because it was padded on estimated wires at the clock tree stage. One cell per west input could come out,
+and nothing here requires it.
 
 Between ``core_clk`` and ``axi_clk`` we add 40 ps of setup and hold uncertainty in both directions on
 top of the specification's 30 ps and 8 ps. It covers skew between the two clock pins that the chip's

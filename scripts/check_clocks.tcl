@@ -280,6 +280,46 @@ if {[llength $capture] && [llength $launch]} {
     }
 }
 
+# FORWARDING PATHS
+# Hold repair at FF sets the cells on each side of the forwarded bus, so
+# their count and SS delay are reported here, not judged. An east side
+# counts from the launch flop's clock pin.
+proc side_path {path_end} {
+    set points [get_property $path_end points]
+    set first [get_cells -of_objects [get_property [lindex $points 0] pin]]
+    set start [get_property [lindex $points 0] arrival]
+    if {[register_clock_pin $first] ne ""} {
+        set start [arrival [register_clock_pin $first]]
+    }
+    set cells {}
+    foreach point [lrange $points 0 end-1] {
+        set pin [get_property $point pin]
+        if {[llength [get_ports -quiet [get_full_name $pin]]]} {
+            continue
+        }
+        set cell [get_cells -of_objects $pin]
+        if {[register_clock_pin $cell] eq "" && [get_full_name $cell] ni $cells} {
+            lappend cells [get_full_name $cell]
+        }
+    }
+    return [list [llength $cells] [expr {[get_property [lindex $points end] arrival] - $start}]]
+}
+
+set west_paths [lmap port [get_ports west_*] {side_path [lindex [find_timing_paths -from $port -path_delay max] 0]}]
+set east_paths [lmap port [get_ports east_*] {side_path [lindex [find_timing_paths -to $port -path_delay max] 0]}]
+puts ""
+puts [format "%-32s %6s %9s %9s %9s %9s" "forwarding side" ports min_cells max_cells min_ps max_ps]
+foreach {label paths} [list "west, pin to capture D" $west_paths "east, launch clock pin to pin" $east_paths] {
+    set counts [lmap path $paths {lindex $path 0}]
+    set delays [lmap path $paths {lindex $path 1}]
+    if {![llength $paths] || [lsearch -not -regexp $delays {^-?[0-9.eE+-]+$}] >= 0} {
+        lappend failures "no timed forwarding path on the $label side"
+        continue
+    }
+    puts [format "%-32s %6d %9d %9d %9.1f %9.1f" $label [llength $paths] [tcl::mathfunc::min {*}$counts] \
+        [tcl::mathfunc::max {*}$counts] [tcl::mathfunc::min {*}$delays] [tcl::mathfunc::max {*}$delays]]
+}
+
 # VERDICT
 puts ""
 foreach failure $failures {
