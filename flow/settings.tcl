@@ -118,10 +118,10 @@ set south_east_pin_order {
 # Vertical straps repeat at pitches that divide the die width (18 on M5, 39
 # on M7, 18 on M9), so abutted copies continue one pattern. Each pitch is also
 # a whole number of its layer's tracks. M9 carries the supply pins.
-# The chip's grid feeds every third M9 strap at its two ends only, so most of
-# the drop builds up along M9. M8 and M9 are therefore at their 2 um maximum
-# width with the 1 um spacing that the deck wants beside long edges, and M7
-# and M6 at their widest table width.
+# The chip's grid continues every M9 strap at its north and south ends and
+# feeds the block only there, so most of the drop builds up along M9. M8 and
+# M9 are therefore at their 2 um maximum width with the 1 um spacing that the
+# deck wants beside long edges, and M7 and M6 at their widest table width.
 set rail_width 0.018
 set m5_strap {width 0.6 pitch 6.24 offset 0.54}
 set m6_strap {width 0.544 pitch 5.4 offset 0.513}

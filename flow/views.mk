@@ -13,10 +13,16 @@ VIEWS_ENV     := LAYOUT_RESULTS=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREAD
 VIEWS_TIMER   := $(TIMER)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/func_model.sdc
 
-VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.lef zfw.v zfw.spef $(VIEWS_MODES:%=zfw_%.sdc) $(VIEWS_CORNERS:%=zfw_%.lib))
+VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.gds zfw.lef zfw.v zfw.spef $(VIEWS_MODES:%=zfw_%.sdc) \
+    $(VIEWS_CORNERS:%=zfw_%.lib))
 
 # $(call views_run,LOG,SCRIPT)
 views_run = $(PNR) -log $(VIEWS_DIR)/logs/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
+
+# LAYOUT
+$(VIEWS_DIR)/zfw.gds: $(LAYOUT_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
 
 # ABSTRACT, NETLIST AND PARASITICS
 $(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw.v $(VIEWS_DIR)/zfw.spef &: $(VIEWS_ODB) flow/views.tcl $(LAYOUT_COMMON)

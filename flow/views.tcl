@@ -7,7 +7,9 @@ read_libraries
 read_db $results_dir/6_final.odb
 
 # ABSTRACT
-write_abstract_lef $views_dir/zfw.lef
+# The chip routes nothing over the block, so every layer in use is blocked
+# over the whole die, apart from the pins.
+write_abstract_lef -bloat_occupied_layers $views_dir/zfw.lef
 
 # NETLIST
 # Taps and fill have no function, so the netlist leaves them out.
