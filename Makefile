@@ -151,6 +151,7 @@ unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/passed)
 # Mutants and coverage join the bench now that every run passes.
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
+SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
@@ -165,9 +166,10 @@ early: $(EARLY_INPUT)
 
 # The whole run, then the project's own checks on the same layout. A failure
 # of the first still runs the second, and either fails the target.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-plan check-views check-pair $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
