@@ -165,6 +165,16 @@ power and drop checks.
      - 1.90%
      - 1.23%
      - +29.9 / +8.7
+   * - run 4 with the M9 straps run to the die's edges
+     - 2.12%
+     - not read
+     - unchanged
+
+A later trial on the same layout ran the M9 straps out to the die's north and south edges, so that the
+pins would meet the chip's straps at the boundary. Nothing else in the layout changed, yet the drop with
+the same feed points rose to 2.1169% on VDD (``signoff run --only bench,power,ir``), so the straps keep
+their ends 1.07 um inside the die, and the abstract leaves M9 unblocked so that the chip's straps can run
+onto the pins.
 
 M7 helps only as full-height straps, and costs setup because it takes routing tracks. Moving the banks
 towards the fed north end helps most, but the 2 x 2 corner changes the plan's floorplan (one column on
