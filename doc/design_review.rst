@@ -32,8 +32,9 @@ First review
        written into the old group. An AXI reset in mid-group changed ``CARRIER`` under the group.
      - A start always aborts the group in progress. A group not complete G cycles after its start is
        dropped. Tag, enable and noise variance are sampled at the start and travel with the group.
-     - bench runs ``framing`` and ``config`` (short group, missing start, start inside a group,
-       ``CARRIER`` and ``NOISE_VAR`` writes and an AXI reset in mid-group)
+     - bench runs ``framing`` (short group, missing start, start inside a group), ``config``
+       (``CARRIER`` and ``NOISE_VAR`` writes in mid-group) and ``axi_reset`` (an AXI reset in
+       mid-group)
    * - R3
      - high
      - A core reset of one instance held ``east_valid`` low for about 20 cycles and cut the groups of
@@ -52,7 +53,7 @@ First review
      - The noise variance is sampled per group. A pivot below one LSB is clamped to one LSB, so a
        singular matrix gives saturated weights.
      - model tests (all-maximum, all-zero with zero noise variance, one zero layer); bench run
-       ``corner`` with the same groups and a write during the last pass
+       ``corner`` with the same groups, and run ``config`` with writes throughout the last pass
    * - R6
      - high
      - At FF, one instance's east launch flop clocked 30 ps early and the next instance's west capture
@@ -112,7 +113,9 @@ Second review
        between sampled a mixed value.
      - Two plain flops follow each synchronizer, and every other flop resets from the second, so
        assertion is synchronous too. The reset's minimum length includes these cycles.
-     - bench run ``resets`` (each reset in every cycle of a transfer); timed reset paths in sign-off
+     - timed reset paths in sign-off; bench run ``resets`` (a minimum-length reset at each whole core
+       cycle of a transfer between the clocks). No run places a start in the cycles in which an AXI
+       reset takes effect.
    * - C3
      - medium
      - Block timing assumed the two clock pins arrive together. With 20 ps of skew that is not common,

@@ -1,109 +1,390 @@
 Integration notes
 =================
 
-The ZFW engine is delivered as one hard macro, ``zfw``, to be placed four times in a row in the
-radio-unit SoC, one instance per carrier. This note states what the chip must provide and what it can
-rely on.
+The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
+it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
+instance from west to east. These notes give what the chip must provide and what it can rely on. The
+figures come from layout run 4 and from its last whole sign-off (sign-off 5, SIGNOFF PASS).
 
-Placement in a row
-------------------
+Row of instances
+----------------
 
-The instances abut east to west with the same orientation (R0). Each east pin lies at the same offset
-and on the same layer (M4) as its west twin, so the forwarded estimate bus connects by abutment with no
-routing. The estimate stream enters the westmost instance and passes through every instance in exactly
-two ``core_clk`` cycles, whatever the state of the instance, so instance ``n`` sees the stream ``2n``
-cycles after the first.
+All four instances are placed in R0 and abut east to west with no gap, the east edge of one on the west
+edge of the next. Each east pin lies at the offset, on the layer and with the size of its west twin, so
+the 68 pins of a shared edge connect by abutment and need no routing.
 
-.. list-table::
+.. list-table:: Pins of each edge (abstract LEF of layout run 4)
    :header-rows: 1
 
    * - Edge
      - Pins
-     - Layer
+     - Layer, pitch
+     - Position of the pin centres
    * - west
-     - ``west_*``
-     - M4
+     - ``west_data[63:0]``, ``west_valid``, ``west_start``, ``west_carrier[1:0]``
+     - M4, 0.288 um
+     - y = 18.444 to 37.740 um
    * - east
-     - ``east_*``, at the offsets of their west twins
-     - M4
+     - ``east_data[63:0]``, ``east_valid``, ``east_start``, ``east_carrier[1:0]``
+     - M4, 0.288 um
+     - the y of each west twin
    * - north
      - ``north_*``
-     - M5
+     - M5, 0.384 um
+     - x = 55.308 to 86.412 um
    * - south
-     - ``s_axi_*``, ``core_clk``, ``axi_clk``, ``core_rst_n``, ``axi_rst_n``, ``scan_*``, clocks near the
-       middle
-     - M5
+     - ``s_axi_*``, ``scan_*``, and the clocks and resets near the middle (``core_rst_n``,
+       ``core_clk``, ``scan_en``, ``axi_clk``, ``axi_rst_n`` at x = 56.940 to 60.012 um)
+     - M5, 0.768 um
+     - x = 5.484 to 106.860 um
 
-Signal routing inside the macro uses M1 to M7. M8 and M9 carry power only.
+At each of the three shared edges, ``east_*`` of the western instance meets ``west_*`` of the eastern
+one, bit for bit. Two groups of pins are left at the ends of the row:
+
+* The westmost instance takes the stream from the chip's estimate source on its ``west_*`` pins. The
+  source must meet the west budget in the port table below, as an abutting instance does, and must hold
+  ``west_valid`` low when it has no beat. Where no source is connected, every ``west_*`` input of the
+  westmost instance is tied to 0, which the block sees as an idle stream.
+* The ``east_*`` outputs of the eastmost instance may be left open. If the chip uses them, their load
+  must stay within the 4 fF and the 400 ps at which they were timed.
+
+Every other port (clocks, resets, AXI, north and scan) belongs to its own instance and is connected by
+the chip. Each instance keeps the groups whose tag matches its ``CARRIER`` register, so software must
+give each instance its own tag and set ``ENABLE``.
+
+The stream passes through each instance in exactly two ``core_clk`` cycles (2034.5 ps), whatever the
+state of the instance, reset included. Instance ``n`` (0 at the west end) therefore sees a beat ``2n``
+cycles after the westmost instance, and the eastmost ``east_*`` pins carry it 8 cycles after it entered.
+The forwarding flops have no reset. Their values are defined two cycles per instance after the source
+drives ``west_*`` with ``core_clk`` running. At power-up a core reset of the minimum length, applied
+while the source already drives, therefore ends with the forwarding flops of all four instances
+defined.
+
+The signals of the block use M2 to M7, and M8 and M9 carry power only. The abstract blocks every layer
+from M1 to M8 over the whole die apart from the pins, so the chip routes no signal across the block. M9
+holds only the supply pins and is left unblocked, so that the chip's straps can run onto them.
+
+Port timing
+-----------
+
+The block was timed with the budgets below. Every input, the clock and reset pins included, is assumed
+to be driven by a ``BUFx4_ASAP7_75t_L``. Each budget is the part of the cycle left to the outside of the
+block and counts from the mean clock arrival at the block's registers (see Clocks), not from the clock
+pin.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Input delay, max / min
+     - Output delay, max / min
+     - Load on outputs
+   * - west
+     - ``west_*``
+     - ``core_clk``
+     - 400 / -40 ps
+     -
+     -
+   * - east
+     - ``east_*``
+     - ``core_clk``
+     -
+     - 400 / -40 ps
+     - 4 fF
+   * - north
+     - ``north_*``
+     - ``core_clk``
+     - 560 / 0 ps (``north_ready``)
+     - 560 / 0 ps
+     - 10 fF, a repeater towards the precoder
+   * - south AXI
+     - ``s_axi_*``
+     - ``axi_clk``
+     - 1017 / 0 ps
+     - 1017 / 0 ps
+     - 6 fF
+   * - scan, functional mode
+     - ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+     - ``core_clk``
+     - 400 / 0 ps
+     - 400 / 0 ps
+     - 4 fF
+   * - every port, shift mode
+     - all but the resets
+     - its own clock, 100 MHz
+     - 4 ns / 0
+     - 4 ns / 0
+     - 6 fF
+
+The minimum of -40 ps on ``west_*`` and ``east_*`` is tighter than the specification's 0 ps, so that
+each side of an abutted pair keeps its own hold margin. Each west input is captured by a flop next to
+its pin and each east output is launched by a flop next to its pin.
+
+Two abutted instances were timed across their shared edge from the Liberty models (``make check-pair``,
+layout run 4), with both instances clocked from one point:
+
+.. list-table:: Worst slack across a shared edge, 68 pins (layout run 4 models)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - +514.9 ps
+     - +255.8 ps
+   * - TT
+     - +665.4 ps
+     - +176.8 ps
+   * - FF
+     - +747.1 ps
+     - +134.4 ps
+
+Skew between the ``core_clk`` pins of two neighbours comes off these slacks. A later clock at the
+eastern instance reduces the hold slack, which is smallest at FF.
 
 Clocks
 ------
 
-* ``core_clk`` (983.04 MHz) and ``axi_clk`` (491.52 MHz) must come from one root with rising edges
-  aligned, because the block times register transfers between them as ordinary paths.
-* The skew between the two clock pins that is not common to both trees must stay within 40 ps at every
-  corner. The block's constraints carry this allowance as extra setup and hold uncertainty between the
-  clocks.
-* The insertion delay inside the block is at most 350 ps at SS. The Liberty views give each port's
-  timing against the clock pins, so the chip's tree balances to them.
-* The forwarding flops of both edges sit on one clock branch. The pair check of two abutted instances
-  uses the Liberty views at SS, TT and FF.
+``core_clk`` (983.04 MHz, 1017.253 ps) and ``axi_clk`` (491.52 MHz, 2034.505 ps) must come from one
+root with rising edges aligned, because the block times transfers between them as ordinary paths.
+
+* The skew between the two clock pins of an instance that is not common to both trees must stay within
+  40 ps at every corner. The block's constraints carry it as 40 ps of extra uncertainty between the
+  clocks (70 ps setup, 48 ps hold).
+* The insertion delay inside the block must stay within the chip's budget of 350 ps at SS.
+
+.. list-table:: Clock arrival at the block's registers, from the clock pin driven by a BUFx4_ASAP7_75t_L
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean (sign-off 5)
+     - Latest (layout run 4)
+     - Budget
+   * - ``core_clk``
+     - SS
+     - 211.7 ps
+     - 238.1 ps
+     - 350 ps
+   * - ``core_clk``
+     - TT
+     - 154.9 ps
+     - 173.7 ps
+     -
+   * - ``core_clk``
+     - FF
+     - 123.4 ps
+     - 138.0 ps
+     -
+   * - ``axi_clk``
+     - SS
+     - 206.5 ps
+     - 217.5 ps
+     - 350 ps
+   * - ``axi_clk``
+     - TT
+     - 153.4 ps
+     - 160.7 ps
+     -
+   * - ``axi_clk``
+     - FF
+     - 123.3 ps
+     - 128.6 ps
+     -
+
+The mean is the sign-off's reference for the port budgets, midway between early and late arrival with
+the 5% derates, over the rising-edge flops. The latest is the late arrival without derates over every
+register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 250.0 ps
+(layout run 4). The six SRAM clock pins arrive earlier than the flops on purpose, at 161.0 to 173.8 ps
+at SS (layout run 4), so that SRAM writes need little hold repair.
+
+The Liberty models carry the insertion delay as min and max clock-tree-path arcs against the transition
+at the clock pin. They are written without a driver, so they read less than the table above. At SS and
+0 ps transition the layout run 4 models give 138.7 to 215.2 ps for ``core_clk`` and 189.2 to 208.3 ps
+for ``axi_clk``, SRAM clock pins included. The chip's clock tree can balance to these arcs.
 
 Resets
 ------
 
-Both resets are active low and may be asserted at any time. Each must be held low for at least 8 cycles
-of its own clock. A core reset leaves the forwarded bus running, so an instance can be reset without
-cutting the carriers of the instances east of it.
-
-Port budgets
-------------
+Both resets are active low and asserted asynchronously. Each is synchronized in its own domain, takes
+effect at the second rising edge of its clock after the pin falls and ends at the fourth rising edge
+after the pin rises. Its clock must therefore run while it is asserted. The chip needs no timing between
+a reset pin and its clock.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Budget outside the block
-     - Load the block drives
-   * - ``west_*`` in, ``east_*`` out
-     - 400 ps, to the abutting instance
-     - 4 fF
-   * - ``north_*``
-     - 560 ps out, 560 ps on ``north_ready``
-     - 10 fF, a repeater towards the precoder
-   * - ``s_axi_*``
-     - 1017 ps of the 2034 ps AXI period
-     - 6 fF
+   * - Reset
+     - Minimum low time
+     - Cleared when asserted alone
+     - Kept
+   * - ``core_rst_n``
+     - 8 ``core_clk`` cycles (8.14 ns)
+     - datapath, group sequencer, bank states, counters, sequence number, north stream
+       (``north_valid`` low)
+     - forwarding from west to east, configuration registers
+   * - ``axi_rst_n``
+     - 8 ``axi_clk`` cycles (16.3 ns)
+     - configuration registers (``ENABLE`` is 0, so no new group is accepted), AXI handshakes
+     - groups already accepted, which finish with the configuration they sampled at their start
 
-Budgets count from the mean clock arrival at the block's registers. Inputs are assumed to be driven by a
-``BUFx4_ASAP7_75t_L``.
+No port accepts a transfer while the logic behind it is in reset, from the second edge after the pin
+falls. In the AXI reset ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` stay low. In the core
+reset no west beat is kept and ``north_valid`` is low, but ``east_*`` still follows ``west_*``, so one
+instance can be reset without cutting the carriers of the instances east of it.
 
 Power
 -----
 
-The supply pins are vertical M9 straps, 2.0 um wide at a 6.24 um pitch, alternating VDD and VSS, 17 of
-each: VDD at x = 8.88 um to 108.72 um and VSS at x = 5.76 um to 105.60 um. The pitch divides the die
-width, so the straps of abutted instances continue one pattern. M8 and M9 inside the block carry power
-only.
+The supply pins are vertical M9 straps, alternating VDD and VSS.
 
-* The chip's grid must continue every M9 strap at both its north and south ends. The block's static
-  drop is analysed with the supply applied at exactly those 68 points and nowhere else.
-* The block takes the whole static IR-drop limit of 2% of the supply from those points to any cell. The
-  chip's own drop down to the points is the chip's budget and adds to the block's.
-* Each SRAM is counted at 2.5 mW on top of its Liberty power.
+.. list-table:: M9 supply pins (abstract LEF of layout run 4)
+   :header-rows: 1
 
-Test
+   * - Rail
+     - Straps
+     - Centres
+     - Extent
+   * - VDD
+     - 17
+     - x = 8.88 to 108.72 um
+     - y = 1.071 to 155.529 um
+   * - VSS
+     - 17
+     - x = 5.76 to 105.60 um
+     - y = 1.071 to 156.520 um
+
+Every strap is 2.0 um wide at a pitch of 6.24 um. The first strap (VSS) is centred 4.68 um from the
+west core edge, which lies 1.08 um inside the die. The pitch divides the die width 18 times, so the
+straps of abutted instances stay in one pattern.
+
+The chip's grid must continue every M9 strap at both its north and its south end. The pins stop short
+of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap must run on M9, at the
+strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
+rail) and nowhere else.
+
+.. list-table:: Static IR drop from the feed points (sign-off 5)
+   :header-rows: 1
+
+   * - Rail
+     - Drop
+     - Limit
+     - Margin
+   * - VDD
+     - 1.96% (13.7 mV)
+     - 2%
+     - 0.04 points
+   * - VSS
+     - 1.82% (12.7 mV)
+     - 2%
+     - 0.18 points
+
+The analysis in sign-off 5 ran at TT with the activity of the workload, 52.55 mW in all, and found the
+worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
+thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
+block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
+points adds to it.
+
+Scan
 ----
 
-Scan has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, shifted at 100 MHz with ``scan_en`` high,
-which also opens every clock gate. One chain passes from the ``core_clk`` domain to the ``axi_clk``
-domain through a lockup latch. The reset synchronizer flops are not on any chain.
+Scan has eight chains, ``scan_in[i]`` to ``scan_out[i]``, stitched in layout. Shift runs both
+``core_clk`` and ``axi_clk`` at 100 MHz from one root with ``scan_en`` high. ``scan_en`` is also the
+test enable of every clock gate, so the chip must hold it low in functional mode. The four reset
+synchronizer flops are on no chain, so the patterns cannot set them. Both reset pins must be held high
+through shift and capture, and have been high for at least four cycles of each clock before the test
+starts.
+
+.. list-table:: Chains in the routed layout (layout run 4)
+   :header-rows: 1
+
+   * - Chain
+     - Flops
+     - Clock
+   * - 0 to 3
+     - 1395 each
+     - ``core_clk``
+   * - 4 to 6
+     - 1394 each
+     - ``core_clk``
+   * - 7
+     - 1394
+     - 1320 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
+
+The chains hold 11,156 flops. The lengths were counted in the routed DEF by following each
+``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the report of the
+stitching step. The shift constraints carry the same 40 ps allowance between the two clock pins as the
+functional ones, and sign-off 5 passed the shift mode at SS, TT and FF.
+
+SRAM estimates
+--------------
+
+``fakeram7_128x64`` comes with one typical Liberty view. The block reads it at SS and FF as well and
+derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
+
+* The timing of every path that touches an SRAM at SS and FF. The worst hold path at FF in sign-off 5
+  is one of them, as it ends at a write-data pin of ``u_weight_out.u_weight_bank_0``.
+* The power at the workload, 52.55 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 5).
+* The static IR drop in the Power section.
+
+Known limits
+------------
+
+* Layer-power imbalance (Design review, C5, open). The weights meet the specification's -60 dB NMSE
+  only while the layers of a group lie within 10 dB of each other in power. In the model's accuracy
+  sweep at 30 dB SNR, one layer 15 dB weaker than the rest gives -34 dB on average, and at 20 dB weaker
+  that layer's inverse saturates (-5 dB). Very weak estimates (an rms of 4 LSB) also lose precision to
+  the single exponent of the normalized Gram.
+* Static IR drop. VDD is 0.04 points under the limit (sign-off 5) on estimated SRAM power, before the
+  chip's own drop is added.
+* Hold at FF. The worst hold slack is +7.9 ps (sign-off 5), on an SRAM path with estimated timing.
 
 Views
 -----
 
-The hand-off views are the GDS, an abstract LEF, the Verilog netlist, SPEF, the SDC of each mode, and
-Liberty models at SS, TT and FF, all written from the routed database. Each Liberty model is written in a
-session with one corner loaded, from a copy of the SDC without ``set_driving_cell``, so that the fast
-model does not take the slow clock-to-output delays and the arcs do not include a driver that the chip
-does not have. The README lists which views exist at its commit.
+``make gds`` writes the merged GDS of the routed design, ``build/pnr/6_final.gds``. ``make views``
+writes every hand-off view into ``build/views``, all from the routed database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - layout
+     - ``zfw.gds``
+     - a copy of ``build/pnr/6_final.gds``
+   * - abstract
+     - ``zfw.lef``
+     - pins, with M1 to M8 blocked over the whole die; M9 free for the chip's straps
+   * - netlist
+     - ``zfw.v``
+     - without taps, fill and decoupling cells
+   * - parasitics
+     - ``zfw.spef``
+     - one set of RC rules serves every corner
+   * - mode constraints
+     - ``zfw_func.sdc``, ``zfw_shift.sdc``
+     - the constraints as read on the routed database, port delays resolved against the routed clock
+       tree. The functional copy holds ``scan_en`` at 0.
+   * - timing models
+     - ``zfw_SS.lib``, ``zfw_TT.lib``, ``zfw_FF.lib``
+     - the cell's area is the die's, 17,662 um2
+
+Each Liberty model is written in a session with only its own corner loaded, because with several
+corners loaded every model takes the slow corner's clock-to-output delays. It reads a copy of the
+functional SDC without ``set_driving_cell``, so that no arc includes a driver that the chip does not
+have. Gates whose inputs carry one signal are timed one input at a time, as the sign-off timer does.
+
+Two checks hold the views to the layout:
+
+* ``make check-views`` checks that every east pin in the LEF sits at the offset, on the layer and with
+  the size of its west twin, on the east edge. It then compares every port arc of each Liberty model with
+  flat timing of the routed database at SS, TT and FF, which reads the same SDC copy and times gates the
+  same way, and requires them to agree within 10 ps. On layout run 4 all 68 east pins match, and the
+  largest difference over 1346 arcs is 6.9 ps at SS, 4.6 ps at TT and 3.3 ps at FF.
+* ``make check-pair`` builds two abutted instances from the Liberty models and times their shared edge
+  at SS, TT and FF with the clocks, uncertainty and derates of the functional constraints. The results
+  are in the table under Port timing.
