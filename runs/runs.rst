@@ -6,7 +6,8 @@ One row for each run of the flow that decided something. Slacks are the flow's o
 Sign-off figures are in the records named in the last column. Sign-off 1 and 2 ran on run 3, sign-off 3
 to 5 on run 4. Sign-off 3 found it open only in the static drop, fed at every third M9 strap; sign-off 4
 fed every strap and failed only on the pending rows that no longer applied; sign-off 5 gave SIGNOFF PASS
-(power_grid.rst).
+(power_grid.rst). Sign-off 6 to 8 rebuilt run 4 bit for bit from clean checkouts of main;
+sign-off 8 is the release run of release 1.0 (release.rst).
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,142 @@
+Sign-off of main and release 1.0
+================================
+
+Every run below started from a clean checkout with an empty build folder, so that ``make`` rebuilt
+synthesis, layout and views from the committed files. Each rebuild gave the DEF of layout run 4 bit for
+bit (MD5 ``092c13f49c23a506cb8ca3ed66a3c863``), so the figures equal those of sign-off 5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - sign-off 6
+     - 1a74989
+     - ``make signoff``
+     - ``SIGNOFF PASS`` (29 checks, the outline goal among them); ``make check-views`` failed
+   * - sign-off 7
+     - ddebd87
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS`` (28 checks); every project check passed
+   * - views
+     - ddebd87
+     - ``make views``
+     - every view written
+   * - sign-off 8 (release 1.0)
+     - ddebd87
+     - ``signoff run signoff/zfw.toml --release``
+     - ``SIGNOFF PASS`` (29 checks), nothing open
+
+Sign-off 6
+----------
+
+Sign-off 6 was the first run with the outline goal from the locked limits. The sign-off passed, with
+the goal ``die_area_um2`` at 17,662.1 um2 against at most 17,662.1 um2. The four-state run, the scan
+shift, the SLVT share, the clocks and the plan check passed. ``make check-views`` failed on the AXI
+address arcs (22.24, 15.82 and 12.20 ps at SS, TT and FF, against 10 ps), as on layout run 4, so
+``make signoff`` failed. The cause and its fix are in port_timing.rst.
+
+Sign-off 7
+----------
+
+The whole sign-off ran first, then the project's checks. From the sign-off's output::
+
+    PASS  slack        42 of 42 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 1004 s
+    PASS  drc          3 of 3 items passed, 1259 s
+    PASS  mutants      2 of 2 items passed, 1516 s
+    PASS  goals        2 of 2 items passed, 0 s
+    SIGNOFF PASS zfw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``record`` is not applicable in a run that writes runs/signoff.csv. The file was rewritten with the
+same values as before. From the project's checks::
+
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 11.46 % of logic cells, limit 35.00 %
+    core_clk     11091       6     168.1     219.6     238.1      70.0    yes
+    axi_clk         76       0     210.1     213.5     217.5       7.3    yes
+    spread 3.9 ps, limit 10 ps
+    PASS clocks
+    8 passed, 0 failed
+    PASS lef: 68 east pins at their west twins' offsets, layers and sizes, on the east edge
+    SS build/views/zfw_SS.lib: 1346 port arcs, 1346 flat timings, largest difference 6.93 ps at
+       clock_to_output_max s_axi_rdata[31] rise axi_clk (model 353.22, flat 360.15)
+    TT ... largest difference 4.58 ps at clock_to_output_max s_axi_rdata[31] rise axi_clk
+    FF ... largest difference 3.32 ps at clock_to_output_max s_axi_rdata[31] rise axi_clk
+    PAIR SS setup worst 514.9 ps over 68 shared pins, at u_east/west_start
+    PAIR SS hold worst 255.8 ps over 68 shared pins, at u_east/west_data[21]
+    PAIR FF setup worst 747.1 ps over 68 shared pins, at u_east/west_start
+    PAIR FF hold worst 134.4 ps over 68 shared pins, at u_east/west_data[21]
+
+The pair passed at TT as well (+665.4 / +176.8 ps).
+
+.. list-table:: Main figures of sign-off 7
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, SS / TT / FF
+     - +53.4 / +172.6 / +230.9 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +21.2 / +14.4 / +7.9 ps
+   * - Setup slack, ``shift``, SS
+     - +485.9 ps
+   * - Mean clock arrival at SS, ``core_clk`` / ``axi_clk``
+     - 211.7 / 206.5 ps
+   * - Static drop, VDD
+     - 1.963% (13.74 mV)
+   * - Power at the workload, TT
+     - 52.55 mW, 31.65 mW of it in the SRAMs
+   * - Logic cells, registers, placed cells
+     - 42,863, 11,160, 50,456
+   * - Wire length, vias, router violations
+     - 255,731 um, 501,129, 0
+   * - Coverage, lines / branches
+     - 100% / 100%
+   * - Mutants, all / control
+     - 96.7% / 90%
+   * - ``carrier_cycles``
+     - 82,178
+
+Views
+-----
+
+``make views`` wrote ``zfw.gds``, ``zfw.lef``, ``zfw.v``, ``zfw.spef``, ``zfw_func.sdc``,
+``zfw_shift.sdc`` and ``zfw_SS.lib``, ``zfw_TT.lib`` and ``zfw_FF.lib`` into ``build/views``. The LEF
+leaves M9 free for the chip's straps and blocks M1 to M8 over the whole die. The LEF read back and the
+view checks of sign-off 7 ran on these files.
+
+Sign-off 8
+----------
+
+The release run applies the release bars, under which an open item fails. ``signoff/pending`` was
+empty. From its output::
+
+    PASS  slack        42 of 42 items passed, 835 s
+    PASS  mutants      2 of 2 items passed, 2013 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_carrier_cycles=82178 synth_cells=43037 die_area_um2=17662 core_area_um2=17013
+       cell_area_um2=8247.8 wire_length_um=2.5573e+05 power_mw=52.551 period_ns=1.0172
+       setup_slack_ns=0.053441 hold_slack_ns=0.007886 timed_endpoints=46070 exceptions=6
+       excepted_endpoints=16 max_delays_ns=0.5
+    SIGNOFF PASS zfw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compared the figures with runs/signoff.csv as written by sign-off 7, and every figure of the
+report equals that of sign-off 7 apart from the bench's simulation time. Not applicable: ``frozen``
+(the configuration freezes nothing), ``rebuilt`` (no view is listed), ``antenna`` (the kit has no
+antenna rules), ``levels`` (no hardened block inside) and ``faults`` (none listed).
+
+Broken cases and what was not run
+---------------------------------
+
+* The broken-view cases ran on the release views after sign-off 7 and failed as they must
+  (``make check-views-fails check-pair-fails``): the east pin moved by one M4 track (``FAIL lef
+  east_valid``), the setup arc shifted by 20 ps (``FAIL liberty SS setup west_valid rise core_clk``,
+  20.00 ps apart) and 700 ps on every shared wire (``FAIL pair SS setup: worst slack -220.1 ps``).
+* ``make equiv`` and ``make equiv-placed`` were not run on the release build. The sign-off's own
+  ``equiv`` and ``rtl`` checks ran in sign-off 7 and 8.
+* The GDS was not read into a chip-level layout, and no chip-level drop analysis was run.
