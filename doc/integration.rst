@@ -4,7 +4,7 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 4 and from its last whole sign-off (sign-off 5, SIGNOFF PASS).
+figures come from layout run 4 and from the release run of release 1.0 (sign-off 8, SIGNOFF PASS).
 
 Row of instances
 ----------------
@@ -160,7 +160,7 @@ root with rising edges aligned, because the block times transfers between them a
 
    * - Clock
      - Corner
-     - Mean (sign-off 5)
+     - Mean (sign-off 8)
      - Latest (layout run 4)
      - Budget
    * - ``core_clk``
@@ -265,7 +265,7 @@ of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap mu
 strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
 rail) and nowhere else.
 
-.. list-table:: Static IR drop from the feed points (sign-off 5)
+.. list-table:: Static IR drop from the feed points (sign-off 8)
    :header-rows: 1
 
    * - Rail
@@ -281,7 +281,7 @@ rail) and nowhere else.
      - 2%
      - 0.18 points
 
-The analysis in sign-off 5 ran at TT with the activity of the workload, 52.55 mW in all, and found the
+The analysis in sign-off 8 ran at TT with the activity of the workload, 52.55 mW in all, and found the
 worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
 thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
 block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
@@ -316,7 +316,7 @@ starts.
 The chains hold 11,156 flops. The lengths were counted in the routed DEF by following each
 ``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the report of the
 stitching step. The shift constraints carry the same 40 ps allowance between the two clock pins as the
-functional ones, and sign-off 5 passed the shift mode at SS, TT and FF.
+functional ones, and sign-off 8 passed the shift mode at SS, TT and FF.
 
 SRAM estimates
 --------------
@@ -324,9 +324,9 @@ SRAM estimates
 ``fakeram7_128x64`` comes with one typical Liberty view. The block reads it at SS and FF as well and
 derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
 
-* The timing of every path that touches an SRAM at SS and FF. The worst hold path at FF in sign-off 5
+* The timing of every path that touches an SRAM at SS and FF. The worst hold path at FF in sign-off 8
   is one of them, as it ends at a write-data pin of ``u_weight_out.u_weight_bank_0``.
-* The power at the workload, 52.55 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 5).
+* The power at the workload, 52.55 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 8).
 * The static IR drop in the Power section.
 
 Known limits
@@ -337,9 +337,9 @@ Known limits
   sweep at 30 dB SNR, one layer 15 dB weaker than the rest gives -34 dB on average, and at 20 dB weaker
   that layer's inverse saturates (-5 dB). Very weak estimates (an rms of 4 LSB) also lose precision to
   the single exponent of the normalized Gram.
-* Static IR drop. VDD is 0.04 points under the limit (sign-off 5) on estimated SRAM power, before the
+* Static IR drop. VDD is 0.04 points under the limit (sign-off 8) on estimated SRAM power, before the
   chip's own drop is added.
-* Hold at FF. The worst hold slack is +7.9 ps (sign-off 5), on an SRAM path with estimated timing.
+* Hold at FF. The worst hold slack is +7.9 ps (sign-off 8), on an SRAM path with estimated timing.
 
 Views
 -----
