@@ -9,54 +9,68 @@ east.
 
 ![Routed layout, registers coloured by unit](doc/layout.png)
 
-The picture is drawn by `scripts/layout_picture.tcl` from the routed database of run 4.
+The picture, drawn by `scripts/layout_picture.tcl` from the routed database of layout run 4, shows the
+registers coloured by unit: green `u_forward` (the forwarding flops at the west and east edges),
+yellow `u_ingress` and `u_bank_switch` with the four estimate SRAMs in the west column, cyan `u_gram`,
+magenta `u_normalize` and `u_factor`, red `u_expansion`, dark green `u_weight_out` with the two weight
+SRAMs in the north-east corner, and dark purple `u_control`, `u_axi_regs` and the reset synchronizers.
+Other cells are not highlighted.
 
-**Not signed off.** The sign-off command gives `SIGNOFF PASS` (sign-off 5, 28 checks, on layout run 4
-built from commit bb6a2a1, with the feed points of commit 075d930). One of the project's own checks
-still fails: the Liberty models lie up to 22.2 ps from flat timing on AXI address arcs, against 10 ps,
-so the hand-off is not signed off. The open items, each with its figure, are in `signoff/pending`. The
-RTL is frozen at commit 0dba86d with `LANES` = 3 and an outline of 112.32 x 157.248 um. The design has
-one hardened level, so flat timing across a hierarchy does not apply.
+**Release 1.0, signed off.** Release 1.0 is built from commit ddebd87 on a clean checkout. There,
+`make signoff` gave `SIGNOFF PASS` (sign-off 7, 28 checks, the outline goal among them) and every
+project check passed, `make views` wrote the hand-off views, and `signoff run signoff/zfw.toml
+--release` gave `SIGNOFF PASS` (sign-off 8). The layout is layout run 4, rebuilt bit for bit from the
+committed files. `signoff/pending` is empty. The RTL is frozen at commit 0dba86d with `LANES` = 3 and
+an outline of 112.32 x 157.248 um. The design has one hardened level, so flat timing across a
+hierarchy does not apply. runs/release.rst records these runs.
+
+Two margins are thin. The static drop on VDD is 1.96% against 2%, and it holds only if the chip feeds
+both ends of every M9 strap and the SRAMs draw no more than their typical power plus 2.5 mW each. Hold
+at FF is +7.9 ps, on a write-data pin of a weight SRAM whose timing view is typical only. Both are
+estimates that rest on that view.
 
 ## Targets
 
-Figures are from sign-off 5 and from the project's own checks on layout run 4 (runs/runs.rst), unless
-the row says otherwise.
+Figures are from sign-off 8 (the release run) and from the project's own checks in sign-off 7, both on
+layout run 4 (runs/release.rst), unless the row says otherwise.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +53.4 ps (`core_clk`, `func`) | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +21.2 ps at SS, +7.9 ps at FF | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +21.2 ps at SS, +7.9 ps at FF (thin, SRAM path, estimate) | met |
 | SLVT share | at most 35% of cells | 11.46% (`make check-slvt`) | met |
 | Clock insertion delay at SS | at most 350 ps | 238.1 ps, SRAM clock pins included (`make check-clocks`) | met |
 | Clock skew at SS | at most 80 ps | 70.0 ps with SRAM pins, 25.9 ps over registers (sign-off) | met |
-| Static IR drop per rail | at most 2% | 1.96% VDD, 1.82% VSS, fed at both ends of every M9 strap | met |
+| Static IR drop per rail | at most 2% | 1.96% VDD (thin, estimate), 1.82% VSS, fed at both ends of every M9 strap | met |
 | Forwarded estimate bus | at most 3 cycles, equal in every instance | 2 cycles in every state, every bench run | met |
+| Forwarding ranks | within 10 ps | capture and launch clock pins spread 3.9 ps (`make check-clocks`) | met |
 | 69 groups of one carrier (`carrier_cycles`) | at most 147,456 cycles | 82,178 (bench, `LANES` = 3) | met |
-| Liberty port timing against flat STA | within 10 ps | up to 22.2 ps at SS on AXI address arcs, 4.5 ps elsewhere (`make check-views`) | **open** |
-| Two abutted instances from the Liberty views | setup and hold met at SS and FF | SS +514.9 / +255.8 ps, FF +747.1 / +134.4 ps (`make check-pair`) | met |
+| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | 6.9 / 4.6 / 3.3 ps over 1,346 arcs (`make check-views`) | met |
+| Two abutted instances from the Liberty views | setup and hold met at SS and FF | SS +514.9 / +255.8 ps, TT +665.4 / +176.8 ps, FF +747.1 / +134.4 ps (`make check-pair`) | met |
 | East pins at their west twins in the LEF | same offset and layer | 68 of 68 (`make check-views`) | met |
-| Cells | about 50,000 (at most 100,000) | 42,863 logic cells | met |
+| Cells | about 50,000 (at most 100,000) | 42,863 logic cells, 50,456 placed without taps and fill | met |
 | Utilization at the start | 56% | 57.3% after the scan swap (`make check-plan`) | met |
-| Outline | height 1.4 x width | 112.32 x 157.248 um | met |
+| Outline | height 1.4 x width, at most 17,662.1 um2 | 112.32 x 157.248 um, 17,662.1 um2 (sign-off goal) | met |
 | Weight accuracy (model) | -60 dB NMSE | worst -60.6 dB over 800 random channels | met, layers within 10 dB |
 | Coverage | 90% of lines and branches | 100% and 100% | met |
 | Mutants | 85% and 70% caught | 96.7% and 90% | met |
 | Scan | 8 chains, balanced within one flop | 1394 to 1395 flops, shift simulation passes (`make scan-shift`) | met |
 | Four-state simulation after reset | no control output unknown | passes (`make xprop`) | met |
 | DRC and LVS | no error class beyond a stock block's | pass | met |
-| Power at the workload | | 52.6 mW at TT, 31.6 mW of it in the SRAMs | |
+| Power at the workload | | 52.6 mW at TT, 31.6 mW of it in the SRAMs (estimate) | |
 
 The SRAMs come with a typical-only timing view, which the constraints derate by 10%, and with typical
 power, to which the specification adds 2.5 mW each. Every timing figure of a path through an SRAM, the
 power and the drop therefore rest on that model and are estimates. The accuracy bound holds for layers
-within 10 dB of each other; a weaker layer saturates the inverse (doc/design_review.rst, C5).
+within 10 dB of each other; a weaker layer saturates the inverse (doc/design_review.rst, C5, open).
+doc/verification.rst lists what the benches cover and what they do not, among them three mutants that
+no run tells from the RTL.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | the plan and specification (`plan.rst`), ports and registers (`interface.rst`), review findings (`design_review.rst`), integration notes (`integration.rst`) |
+| `doc/` | the plan and specification (`plan.rst`), ports and registers (`interface.rst`), review findings (`design_review.rst`), integration notes (`integration.rst`), the verification summary (`verification.rst`) |
 | `model/` | the bit-exact Python model, the group pipeline model, the accuracy sweep and their tests |
 | `rtl/` | the SystemVerilog RTL, one module per file; `zfw.sv` is the top |
 | `models/` | behavioural models of the SRAM macro and the two kit cells that the RTL instantiates |
