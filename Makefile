@@ -146,6 +146,13 @@ model:
 
 unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/passed)
 
+# PROOFS
+# Invariants of the expansion under which mutants 96 and 105 of the sign-off's
+# draw change nothing at the block's ports, each with a case that must fail.
+.PHONY: formal
+formal:
+	python3 tests/formal/expansion_properties.py --out build/formal
+
 # SIGN-OFF
 # The whole run reads the netlist and the layout that signoff/zfw.toml names.
 # Mutants and coverage join the bench now that every run passes.
@@ -175,7 +182,7 @@ signoff: $(SIGNOFF_INPUTS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench model unit place equiv-placed early check-plan check-plan-fails
+CI_STEPS := tools-check bench model unit formal place equiv-placed early check-plan check-plan-fails
 
 .PHONY: all ci
 all: gds layout-picture

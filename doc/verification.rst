@@ -25,7 +25,7 @@ checkers judge the ports against that model in every cycle of every run:
   reset, the stream held while stalled, and every beat, exponent, group number and ``north_last``
   against the model
 
-Unless a row says otherwise, a bench result comes from sign-off 5 on layout run 4, whose RTL and
+Unless a row says otherwise, a bench result comes from sign-off 8 (the release run) on layout run 4, whose RTL and
 testbench are unchanged on main. The unit and model results come from ``make unit`` and
 ``make model`` on commit c043907 (six benches passed, 128 model tests passed).
 
@@ -242,7 +242,17 @@ Function, throughput and netlists
    * - Mutants
      - sign-off mutants, all twelve runs on the RTL
      - 30 mutants drawn over all modules and 20 more in control logic.
-     - 96.7% (29 of 30) against at least 85%, and 90% (18 of 20) against at least 70%
+     - 96.7% (29 of 30) against at least 85%, and 90% (18 of 20) against at least 70% (sign-off 8)
+   * - Surviving mutants 96 and 105
+     - ``make formal`` (tests/formal/expansion_properties.py)
+     - Unbounded proofs (PDR) on the expansion with every input free, from any power-up state, in
+       every cycle after the first reset. For 96, the two values of ``block_free`` differ only in
+       states in which neither ``take`` nor ``block_start`` reads it. For 105, whenever
+       ``exp_rd_en`` is high, and whenever ``land_valid`` is high, the address, word and set that the
+       mutant would hold equal the RTL's, so every use inside the expansion sees the same value. Each
+       proof has a case without its condition, which must fail and does.
+     - 4 passed, 0 failed; 96 and 105 are equivalent at the block's ports, with the step through the
+       bank switch read from the RTL (below)
    * - Final netlist equal to the synthesized netlist
      - sign-off ``equiv``
      - The equivalence checker gives a full proof of 190 outputs, the next state, clock and reset
@@ -276,16 +286,22 @@ Not run or weak
 * No top-level run places a start in the cycle of a register update, or a counter event in the cycle of
   a read of that counter. Both are tried in unit benches only.
 * A low ``north_ready`` meets a group boundary only at random.
-* Three mutants survive: 28 (rtl/zfw_factor.sv:79, the group exponent and sequence number loaded on
-  every load beat instead of only the last), 96 (rtl/zfw_expansion.sv:122, the set comparison in
-  ``block_free`` stuck true) and 105 (rtl/zfw_expansion.sv:168, the read address updated in every
-  cycle instead of only on ``read_next``). No run tells any of them from the RTL, and none was proved
-  equivalent. Control mutant 99 (the estimate bank enable) was set aside by rule without a proof.
+* Three mutants of the sign-off's draw survive every run. Two are proved equivalent by ``make
+  formal``: 96 (rtl/zfw_expansion.sv:122, the set comparison in ``block_free`` stuck true) and 105
+  (rtl/zfw_expansion.sv:168, ``read_next`` stuck true as the condition of the read address update).
+  The proof of 105 ends at the expansion's ``exp_rd_addr`` port, which differs in cycles with
+  ``exp_rd_en`` low. That the bank switch passes the address to a bank only together with
+  ``exp_rd_en`` is read from its port multiplexer, not proved. Mutant 28 (rtl/zfw_factor.sv:79, the
+  condition ``ld_valid && ld_last`` stuck true, so that the group exponent and sequence number load in
+  every cycle) is neither killed nor proved. It can change the factor's outputs only if the
+  normalizer's exponent and sequence number change between a group's last load beat and its copy to
+  the expansion, which the Gram unit's interlock should prevent. A proof needs the Gram, normalize,
+  factor and expansion units together, and none was tried. Control mutant 99 (the estimate bank enable) was set aside by rule without a proof.
 * The sign-off's proof of the synthesized netlist against the RTL leaves 1036 of 34,114 compare points
   to random simulation, and no proof covers ``scan_en`` high or ``scan_out``. We keep no result of
   ``make equiv`` or ``make equiv-placed`` on the netlists of layout run 4.
 * The gate-level runs and the scan shift simulation run without delays. Shift and functional timing
-  rest on static timing in sign-off 5.
+  rest on static timing in sign-off 8.
 * The four-state run covers the RTL only, with one reset at power-on and one group.
 * The accuracy is measured on the model alone. It holds for layers within 10 dB of each other. With
   one layer 15 dB weaker the mean error is -34.4 dB, and at 20 dB it is -5.2 dB (review item C5). The

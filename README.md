@@ -63,8 +63,10 @@ The SRAMs come with a typical-only timing view, which the constraints derate by 
 power, to which the specification adds 2.5 mW each. Every timing figure of a path through an SRAM, the
 power and the drop therefore rest on that model and are estimates. The accuracy bound holds for layers
 within 10 dB of each other; a weaker layer saturates the inverse (doc/design_review.rst, C5, open).
-doc/verification.rst lists what the benches cover and what they do not, among them three mutants that
-no run tells from the RTL.
+doc/verification.rst lists what the benches cover and what they do not. Of the three mutants that no
+run tells from the RTL, two are proved to change nothing that the expansion passes on (`make formal`; for 105, that
+the bank switch ignores an idle read address is read from the RTL), and one (28, in the factor's
+load) is neither killed nor proved.
 
 ## Layout of the repository
 
@@ -75,7 +77,7 @@ no run tells from the RTL.
 | `rtl/` | the SystemVerilog RTL, one module per file; `zfw.sv` is the top |
 | `models/` | behavioural models of the SRAM macro and the two kit cells that the RTL instantiates |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | unit testbenches, the four-state and scan shift benches, generated vectors in `tests/cases/` |
+| `tests/` | unit testbenches, the four-state and scan shift benches, the expansion's property proofs in `tests/formal/`, generated vectors in `tests/cases/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts, one per stage, with their settings in `flow/settings.tcl` |
 | `scripts/` | the plan, SLVT and clock checks and the layout picture |
@@ -86,13 +88,13 @@ no run tells from the RTL.
 ## Building and testing
 
 The tools needed are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence
-tools listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Python 3 with numpy and pytest, and
+tools listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Yosys with SymbiYosys, Python 3 with numpy and pytest, and
 the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 - `make` builds the design to a routed, filled GDS (`build/pnr/6_final.gds`) and its picture; `make views` writes the hand-off views into `build/views`.
 - `make ci` is the test command. It runs the testbench under the sign-off command
   (`signoff run signoff/zfw.toml --only lock,design,bench,mutants,coverage`), the model tests, the unit testbenches, the
-  flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the
+  proofs of the expansion's invariants behind two surviving mutants (`make formal`), the flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the
   placed DEF and the plan check, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 - `make signoff` builds to GDS, runs the whole sign-off and then the project's own checks (four-state and scan shift simulations, SLVT share, clock insertion and skew, the plan check, the views against flat timing and the abutted pair).
 
