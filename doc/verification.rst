@@ -251,7 +251,7 @@ Function, throughput and netlists
        ``exp_rd_en`` is high, and whenever ``land_valid`` is high, the address, word and set that the
        mutant would hold equal the RTL's, so every use inside the expansion sees the same value. Each
        proof has a case without its condition, which must fail and does.
-     - 4 passed, 0 failed; 96 and 105 are equivalent at the block's ports, with the step through the
+     - 4 passed, 0 failed (``make formal`` on commit b9d7509); 96 and 105 are equivalent at the block's ports, with the step through the
        bank switch read from the RTL (below)
    * - Final netlist equal to the synthesized netlist
      - sign-off ``equiv``

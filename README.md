@@ -22,7 +22,8 @@ project check passed, `make views` wrote the hand-off views, and `signoff run si
 --release` gave `SIGNOFF PASS` (sign-off 8). The layout is layout run 4, rebuilt bit for bit from the
 committed files. `signoff/pending` is empty. The RTL is frozen at commit 0dba86d with `LANES` = 3 and
 an outline of 112.32 x 157.248 um. The design has one hardened level, so flat timing across a
-hierarchy does not apply. runs/release.rst records these runs.
+hierarchy does not apply. runs/release.rst records these runs. The commits after ddebd87 change documents, records, the
+proofs of `make formal` and the list of CI steps, and no input of synthesis, layout, views or sign-off.
 
 Two margins are thin. The static drop on VDD is 1.96% against 2%, and it holds only if the chip feeds
 both ends of every M9 strap and the SRAMs draw no more than their typical power plus 2.5 mW each. Hold
