@@ -162,7 +162,8 @@ SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
 SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
-    SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
+    SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
+    SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
 
 .PHONY: bench early signoff
 bench:
@@ -177,7 +178,7 @@ early: $(EARLY_INPUT)
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-plan check-views check-pair $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks check-plan check-chains check-views check-pair $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION

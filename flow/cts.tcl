@@ -308,6 +308,8 @@ read_sdc $sdc_file
 set_propagated_clock [all_clocks]
 unset_dont_use $hold_cells
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_chains.tcl]
+source [file join [file dirname [info script]] scan_order.tcl]
 puts "before repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -30,9 +30,9 @@ $(eval $(call layout_stage,1_1_floorplan,flow/floorplan.tcl,$(LAYOUT_NETLIST),$(
 $(eval $(call layout_stage,1_2_scan_swap,flow/scan_swap.tcl,$(LAYOUT_DIR)/1_1_floorplan.odb))
 $(eval $(call layout_stage,2_pdn,flow/pdn.tcl,$(LAYOUT_DIR)/1_2_scan_swap.odb))
 $(eval $(call layout_stage,3_1_global_place,flow/place.tcl,$(LAYOUT_DIR)/2_pdn.odb))
-$(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_1_global_place.odb))
+$(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_1_global_place.odb,flow/scan_chains.tcl))
 $(eval $(call layout_stage,3_place,flow/place_opt.tcl,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
-$(eval $(call layout_stage,4_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,flow/reports.tcl))
+$(eval $(call layout_stage,4_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,flow/reports.tcl flow/scan_chains.tcl flow/scan_order.tcl))
 $(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(LAYOUT_DIR)/4_cts.odb,flow/reports.tcl))
 $(eval $(call layout_stage,5_route,flow/detailed_route.tcl,$(LAYOUT_DIR)/5_1_global_route.odb,flow/reports.tcl))
 $(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_route.odb,flow/reports.tcl))
@@ -63,7 +63,7 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/stamps/layout_png.sha $(LAYOUT_DIR)/6_fi
 	$(LAYOUT_ENV) $(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_png.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/layout_png.log; exit 1; }
 
-.PHONY: floorplan pdn place cts global-route route final gds check-plan check-plan-fails layout-picture
+.PHONY: floorplan pdn place cts global-route route final gds check-plan check-plan-fails check-chains layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_2_scan_swap.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -78,6 +78,10 @@ layout-picture: $(LAYOUT_DIR)/layout.png
 check-plan: $(LAYOUT_DIR)/3_place.odb
 	python3 scripts/check_plan.py --settings flow/settings.tcl \
 	    --floorplan $(LAYOUT_DIR)/1_2_scan_swap.def --placed $(LAYOUT_DIR)/3_place.def
+
+# The chains as the clock tree stage ordered them, on the routed layout.
+check-chains: $(LAYOUT_DIR)/6_final.def
+	python3 scripts/check_plan.py --settings flow/settings.tcl --only scan --placed $<
 
 # The broken case moves one east pin off its west twin, and the check must
 # fail on that pin and on nothing else.

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] scan_chains.tcl]
 
 open_stage 3_1_global_place
 
@@ -43,35 +44,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# CHAIN MEMBERSHIP
-# Chains differ by one flop at most. The largest domain fills the first
-# chains, and a chain that runs out of one domain goes on in the next one
-# behind a lockup latch.
-set total 0
-set sizes {}
-dict for {domain flops} $domains {
-    incr total [llength $flops]
-    lappend sizes [list $domain [llength $flops]]
-}
-set base [expr {$total / $scan_chains}]
-set extra [expr {$total % $scan_chains}]
-
-set segments [dict create]
-set chain 0
-set room [expr {$base + ($chain < $extra)}]
-foreach entry [lsort -integer -decreasing -index 1 $sizes] {
-    lassign $entry domain count
-    while {$count > 0} {
-        set taken [expr {min($count, $room)}]
-        dict lappend segments $chain [list $domain $taken]
-        incr count -$taken
-        incr room -$taken
-        if {$room == 0 && $chain < $scan_chains - 1} {
-            incr chain
-            set room [expr {$base + ($chain < $extra)}]
-        }
-    }
-}
+set segments [chain_segments $domains $scan_chains]
 
 # ORDER BY LOCATION
 # Each domain is cut into stripes from west to east, one per chain segment
@@ -140,16 +113,6 @@ proc free_output_port {name} {
         }
     }
     return $port_net
-}
-
-proc output_net {inst pin} {
-    set iterm [$inst findITerm $pin]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_$pin"]
-        $iterm connect $net
-    }
-    return $net
 }
 
 proc place_near {inst x y} {
