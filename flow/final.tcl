@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set clock_tree_built 1
-open_stage 5_route {slow fast}
+open_stage 5_2_recover {slow fast}
 
 # OUTPUTS
 # The database and the DEF are written before extraction. Taps and fill

@@ -35,7 +35,8 @@ $(eval $(call layout_stage,3_place,flow/place_opt.tcl,$(LAYOUT_DIR)/3_2_scan_sti
 $(eval $(call layout_stage,4_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,flow/reports.tcl flow/scan_chains.tcl flow/scan_order.tcl))
 $(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(LAYOUT_DIR)/4_cts.odb,flow/reports.tcl))
 $(eval $(call layout_stage,5_route,flow/detailed_route.tcl,$(LAYOUT_DIR)/5_1_global_route.odb,flow/reports.tcl))
-$(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,5_2_recover,flow/recover.tcl,$(LAYOUT_DIR)/5_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_2_recover.odb,flow/reports.tcl))
 
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
@@ -63,7 +64,7 @@ $(LAYOUT_DIR)/layout.png: $(LAYOUT_DIR)/stamps/layout_png.sha $(LAYOUT_DIR)/6_fi
 	$(LAYOUT_ENV) $(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_png.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/layout_png.log; exit 1; }
 
-.PHONY: floorplan pdn place cts global-route route final gds check-plan check-plan-fails check-chains layout-picture
+.PHONY: floorplan pdn place cts global-route route recover final gds check-plan check-plan-fails check-chains layout-picture
 
 floorplan: $(LAYOUT_DIR)/1_2_scan_swap.odb
 pdn: $(LAYOUT_DIR)/2_pdn.odb
@@ -71,6 +72,7 @@ place: $(LAYOUT_DIR)/3_place.odb
 cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
 route: $(LAYOUT_DIR)/5_route.odb
+recover: $(LAYOUT_DIR)/5_2_recover.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png

@@ -176,6 +176,13 @@ set hold_margin 10
 # beyond the margin on global routes.
 set forward_hold_guard 5
 
+# RECOVERY
+# After routing, SLVT cells go to LVT where their paths keep this much setup
+# slack at SS, and hold slack at their pins does not fall below the floor
+# (ps, extracted wires).
+set recover_setup_slack 55
+set recover_hold_slack 15
+
 # ROUTING
 # Clock trunks stay on M5 and above, as the tree's estimate assumes. The
 # global router keeps a quarter of every layer for the detailed router.
