@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set clock_tree_built 1
-open_stage 5_1_global_route {slow fast}
+open_stage 5_1_forward_trim {slow fast}
 
 # DETAILED ROUTE
 # Threads are pinned in the shared setup, so the route repeats exactly.

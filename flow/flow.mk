@@ -34,7 +34,8 @@ $(eval $(call layout_stage,3_2_scan_stitch,flow/scan_stitch.tcl,$(LAYOUT_DIR)/3_
 $(eval $(call layout_stage,3_place,flow/place_opt.tcl,$(LAYOUT_DIR)/3_2_scan_stitch.odb))
 $(eval $(call layout_stage,4_cts,flow/cts.tcl,$(LAYOUT_DIR)/3_place.odb,flow/reports.tcl flow/scan_chains.tcl flow/scan_order.tcl))
 $(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(LAYOUT_DIR)/4_cts.odb,flow/reports.tcl))
-$(eval $(call layout_stage,5_route,flow/detailed_route.tcl,$(LAYOUT_DIR)/5_1_global_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,5_1_forward_trim,flow/forward_trim.tcl,$(LAYOUT_DIR)/5_1_global_route.odb,flow/reports.tcl))
+$(eval $(call layout_stage,5_route,flow/detailed_route.tcl,$(LAYOUT_DIR)/5_1_forward_trim.odb,flow/reports.tcl))
 $(eval $(call layout_stage,5_2_recover,flow/recover.tcl,$(LAYOUT_DIR)/5_route.odb,flow/reports.tcl))
 $(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_2_recover.odb,flow/reports.tcl))
 

@@ -172,8 +172,8 @@ set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4x
 # estimated to extracted wires.
 set hold_margin 10
 
-# Hold cells come off the west inputs only where FF hold keeps this much
-# beyond the margin on global routes.
+# Hold cells come off the forwarding ports only where FF hold keeps this
+# much beyond the margin on global routes.
 set forward_hold_guard 5
 
 # RECOVERY
