@@ -144,6 +144,54 @@ layout run 4), with both instances clocked from one point:
 Skew between the ``core_clk`` pins of two neighbours comes off these slacks. A later clock at the
 eastern instance reduces the hold slack, which is smallest at FF.
 
+The models time the inputs of a gate that are tied to one net one at a time, as the sign-off does, and
+so does the flat timing that ``make check-views`` holds them to. Synthesis ties inputs together in some
+gates of the AXI address decode. A timer that lets such inputs switch together finds these gates
+faster. On layout run 4 (sign-off 6), models written with that joint rule asked for more time than the
+flat timing with the one-at-a-time rule on 20 AXI address arcs at SS, 2 at TT and 1 at FF (by more than
+10 ps). The arcs quoted in the run record:
+
+.. list-table:: Joint rule against the models' rule, layout run 4 (run record Liberty port timing)
+   :header-rows: 1
+
+   * - Corner
+     - Arc
+     - More required with the joint rule
+   * - SS
+     - hold, ``s_axi_awaddr[4]`` fall
+     - 22.24 ps
+   * - SS
+     - hold, ``s_axi_awaddr[5]`` fall
+     - 14.93 ps
+   * - SS
+     - setup, ``s_axi_araddr[2]`` fall
+     - 10.78 ps
+   * - TT
+     - hold, ``s_axi_awaddr[4]`` fall
+     - 15.82 ps
+   * - FF
+     - hold, ``s_axi_awaddr[4]`` fall
+     - 12.20 ps
+
+The chip's hold margin on ``s_axi_awaddr`` must cover the hold rows of this table, and its setup margin
+on ``s_axi_araddr`` the setup row, because the models as delivered do not carry them. The west, east and
+north arcs differed by at most 4.5 ps.
+
+The models' delay arcs (clock to output, max and min) carry no OCV derate, while their setup and hold
+checks already include the block's 5% derates. The chip's timer must therefore apply its own derates
+(1.05 late, 0.95 early) to the delay arcs and not to the setup and hold checks, which would count them
+twice. ``make check-views`` scales the delay arcs by the derates of the functional constraints before
+it compares them with the derated flat timing, and ``make check-pair`` applies the same derates to the
+models.
+
+Without that scaling, the view checks of the clean-checkout run of release 1.0 (sign-off 7) give a
+largest difference of 25.4, 17.9 and 14.2 ps at SS, TT and FF, in place of the scaled figures given
+under Views. A timer that leaves the delay arcs without derates is optimistic for both checks. The max
+clock-to-output reads short, which hides setup violations at the chip's capturing registers, and the
+min clock-to-output reads long, which hides hold violations. Split by arc, the same comparison puts the
+25.4 ps on a max arc (``s_axi_awready``) and finds the min arcs up to 18.0 ps long at SS
+(``s_axi_rvalid``).
+
 Clocks
 ------
 
@@ -376,7 +424,7 @@ writes every hand-off view into ``build/views``, all from the routed database:
 Each Liberty model is written in a session with only its own corner loaded, because with several
 corners loaded every model takes the slow corner's clock-to-output delays. It reads a copy of the
 functional SDC without ``set_driving_cell``, so that no arc includes a driver that the chip does not
-have. Gates whose inputs carry one signal are timed one input at a time, as the sign-off timer does.
+have. Gates whose inputs carry one signal are timed one input at a time (see Port timing).
 
 Two checks hold the views to the layout:
 

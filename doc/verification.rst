@@ -296,7 +296,16 @@ Not run or weak
   every cycle) is neither killed nor proved. It can change the factor's outputs only if the
   normalizer's exponent and sequence number change between a group's last load beat and its copy to
   the expansion, which the Gram unit's interlock should prevent. A proof needs the Gram, normalize,
-  factor and expansion units together, and none was tried. Control mutant 99 (the estimate bank enable) was set aside by rule without a proof.
+  factor and expansion units together, and none was tried.
+* Control mutant 99 (rtl/zfw_bank_switch.sv:38, ``write_hit[b] || gram_hit[b]`` stuck at 1 in the
+  logic of ``bank_enable``) was set aside by the sign-off's rule in sign-off 8, without a proof, and
+  redrawn. The rule sets aside a survivor whose only change is to a RAM's pins while it is idle, reads
+  that no output uses, one address bit inverted at every access, or a change that appears only in scan
+  mode, with a clock gate's test pin high. Mutant 99 holds the enable of estimate bank 0
+  (``u_bank_switch.u_bank_0``) high in every cycle. In cycles in which no port uses the bank, the bank
+  then reads address 0 with its write low. Its read register loads only on the edge after a read by
+  the Gram unit or the expansion, so no output uses these reads. The mutant therefore falls under the
+  first two parts of the rule, a RAM's pins while idle and reads that no output uses.
 * The sign-off's proof of the synthesized netlist against the RTL leaves 1036 of 34,114 compare points
   to random simulation, and no proof covers ``scan_en`` high or ``scan_out``. We keep no result of
   ``make equiv`` or ``make equiv-placed`` on the netlists of layout run 4.
