@@ -306,7 +306,6 @@ if {[llength $spread_failures]} {
 set clock_tree_built 1
 read_sdc $sdc_file
 set_propagated_clock [all_clocks]
-unset_dont_use $hold_cells
 estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_chains.tcl]
 source [file join [file dirname [info script]] scan_order.tcl]
@@ -316,7 +315,9 @@ report_worst_slack -min -digits 1
 
 repair_timing -setup
 set buffers_before_hold [buffer_count]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set hold_buffers [expr {[buffer_count] - $buffers_before_hold}]
 
 detailed_placement

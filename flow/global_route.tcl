@@ -22,7 +22,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup
 set buffers_before_hold [buffer_count]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
 set hold_buffers [expr {[buffer_count] - $buffers_before_hold}]
 detailed_placement
 check_placement

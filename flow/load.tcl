@@ -30,9 +30,6 @@ proc read_timing_setup {} {
     set_wire_rc -clock -layer $::clock_wire_layer
     set_routing_layers -signal $::min_routing_layer-$::max_routing_layer
     set_dont_use $::dont_use_cells
-    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-        unset_dont_use $::hold_cells
-    }
 }
 
 proc open_stage {name {corners {}}} {

@@ -164,8 +164,10 @@ set branch_buffer BUFx12f_ASAP7_75t_L
 set forward_max_spread 10.0
 set sram_clock_pin clk
 
-# Behind the tree, hold repair may also use the kit's hold buffers, which the
-# pattern for fractional drives bars elsewhere.
+# Hold repair alone may use the kit's hold buffers, which the pattern for
+# fractional drives bars elsewhere. Setup repair took them as the smallest
+# buffers and put them on output ports, whose slew the Liberty views then
+# could not follow within 10 ps.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 # Hold is repaired with 10 ps in hand at both corners, against the step from
