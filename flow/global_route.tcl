@@ -20,7 +20,7 @@ report_worst_slack -min -digits 1
 # session.
 global_route -start_incremental
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_repair_margin
 set buffers_before_hold [buffer_count]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

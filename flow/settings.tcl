@@ -170,6 +170,11 @@ set sram_clock_pin clk
 # could not follow within 10 ps.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
+# Setup repair on global routes aims this far beyond zero, so that the
+# slack that the step to extracted wires and the recovery stage leave stays
+# above release 1.0's margin (ps).
+set setup_repair_margin 60
+
 # Hold is repaired with 10 ps in hand at both corners, against the step from
 # estimated to extracted wires.
 set hold_margin 10
