@@ -300,7 +300,9 @@ leaves margin over both.
 
 The ``func`` mode runs both clocks at speed. The ``shift`` mode holds ``scan_en`` at 1 and runs both
 clocks at 100 MHz through eight chains, balanced to within one flop, each inside one clock domain or
-with a lockup latch where it changes domain. Every clock gate is ``zfw_clock_gate`` around
+with a lockup latch where it changes domain. The chains are stitched by location after global placement
+and taken again along the clock tree once it is built, so that neighbours in a chain share most of
+their clock path and the derates leave their shift paths little hold to repair. Every clock gate is ``zfw_clock_gate`` around
 ``ICGx1_ASAP7_75t_L``, with ``scan_en`` on its test enable.
 
 Timing budgets
@@ -341,38 +343,42 @@ mean arrival, so the path from the pin to the capture flop must take at least
 
     d(west, FF) >= (capture clock, late) - (mean arrival, early) + hold uncertainty + hold time + 40 ps
 
-which in layout run 4 is 22 + 8 - 6 + 40 = 64 ps. The 22 ps is mostly the 5% derates pulling the two
-arrivals apart. A hold cell adds 16 to 30 ps at FF, so repair puts three to five of them behind the input
-buffer, and the same cells take 230 to 270 ps at SS. On the east side the launch flop's clock-to-output
-covers most of the requirement, and one hold cell after the output buffer is enough (160 to 165 ps from
-the clock pin at SS). The first estimate of one cell and 200 ps a side left out the 40 ps and the
-derates.
+which in layout run 10 is 22 + 8 - 6 + 40 = 64 ps for a rising ``west_data[44]``, timed with FF alone,
+and 13 ps more on a falling input, whose hold time is +7 ps. The 22 ps is mostly the 5% derates pulling
+the two arrivals apart. Repair aims 10 ps beyond that. A hold cell adds 11 to 35 ps at FF, so each west
+input carries its input buffer and three hold cells (four on five inputs), and the same cells take 216 to
+239 ps at SS. On the east side the launch flop's clock-to-output covers most of the requirement, and one
+hold cell after the output buffer is enough (159 to 189 ps from the clock pin at SS). The first estimate of one cell and 200 ps a
+side left out the 40 ps and the derates.
+
+Repair runs with both corners loaded, where the reference register of the port budgets is a compromise
+between the corners, and padded the west inputs by about 12 ps more than FF alone asks for. A stage
+after global routing therefore times FF alone and takes off the hold cells that the ports do not need,
+down to the 10 ps margin and a 5 ps guard.
 
 The number of cells therefore follows from the hold requirement, and what bounds each side is the
 400 ps budget at SS. Two abutted instances meet setup while both sides together stay within the period
 less the setup time and uncertainty (1017 - 800 - 43 = 174 ps of slack at the full budgets), and meet
-hold because each side carries its own 40 ps. Layout run 4 has these figures:
+hold because each side carries its own 40 ps. Layout run 10 (release 1.1) has these figures:
 
-.. list-table:: Forwarding paths, layout run 4
+.. list-table:: Forwarding paths, layout run 10
    :header-rows: 1
 
    * - Figure
      - West
      - East
    * - Cells between pin and flop
-     - input buffer and 3 to 5 hold cells
+     - input buffer and 3 hold cells (4 on five inputs)
      - inverter, output buffer and 1 hold cell
    * - Delay at SS, no derates (``make check-clocks``)
-     - 230.0 to 269.6 ps
-     - 159.5 to 165.0 ps from the clock pin
-   * - Hold slack at FF (report_checks with FF alone loaded)
-     - 28 to 45 ps
-     - 15 to 18 ps
+     - 216.4 to 239.1 ps
+     - 159.3 to 189.2 ps from the clock pin
+   * - Hold slack at FF (sign-off 10)
+     - 20.2 to 30.3 ps
+     - 27.6 to 38.3 ps
 
-The abutted pair (``make check-pair``) has 514.9 ps of setup slack and 255.8 ps of hold slack at SS, and
-134.4 ps of hold slack at FF. The west side keeps more hold slack at FF than the 10 ps margin of repair,
-because it was padded on estimated wires at the clock tree stage. One cell per west input could come out,
-and nothing here requires it.
+The abutted pair (``make check-pair``) has 530.1 ps of setup slack and 243.3 ps of hold slack at SS, and
+128.1 ps of hold slack at FF (sign-off 10).
 
 Between ``core_clk`` and ``axi_clk`` we add 40 ps of setup and hold uncertainty in both directions on
 top of the specification's 30 ps and 8 ps. It covers skew between the two clock pins that the chip's

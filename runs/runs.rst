@@ -7,7 +7,9 @@ Sign-off figures are in the records named in the last column. Sign-off 1 and 2 r
 to 5 on run 4. Sign-off 3 found it open only in the static drop, fed at every third M9 strap; sign-off 4
 fed every strap and failed only on the pending rows that no longer applied; sign-off 5 gave SIGNOFF PASS
 (power_grid.rst). Sign-off 6 to 8 rebuilt run 4 bit for bit from clean checkouts of main;
-sign-off 8 is the release run of release 1.0 (release.rst).
+sign-off 8 is the release run of release 1.0 (release.rst). Runs 5 to 10 recovered hold cells, power
+and threshold voltage on the same placement (power_recovery.rst); sign-off 9 ran on run 5, and sign-off
+10 and 11 are the clean-checkout runs of release 1.1 on run 10.
 
 .. list-table::
    :header-rows: 1
@@ -62,3 +64,63 @@ sign-off 8 is the release run of release 1.0 (release.rst).
      - 0
      - 8,248 standard cells, 61.6%
      - power_grid.rst
+   * - 5
+     - as run 4, chains along the clock tree, west trim, recovery
+     - final, GDS
+     - +50.0
+     - 0
+     - +24.5 / +9.0
+     - 0
+     - 0
+     - 8,058.5 standard cells, 60.45%
+     - power_recovery.rst
+   * - 6
+     - as 5, walk charging for later branches
+     - final, GDS
+     - +47.4
+     - 0
+     - +25.1 / +9.7
+     - 0
+     - 0
+     - 8,056.7 standard cells, 60.44%
+     - power_recovery.rst
+   * - 7
+     - as 5, recovery floor 55 ps
+     - final, GDS
+     - +55.0
+     - 0
+     - +24.5 / +9.0
+     - 0
+     - not read
+     - 8,057.9 standard cells, 60.45%
+     - power_recovery.rst
+   * - 8
+     - as 7, trim with FF alone
+     - final, GDS
+     - +55.0
+     - 0
+     - +26.4 / +9.0
+     - 0
+     - 0
+     - 8,057.9 standard cells, 60.45%
+     - power_recovery.rst
+   * - 9
+     - as 8, hold cells for hold repair only
+     - final, GDS
+     - +48.5
+     - 0
+     - +25.0 / +9.4
+     - 0
+     - 0
+     - 8,060.1 standard cells, 60.46%
+     - power_recovery.rst
+   * - 10
+     - as 9, setup repair aims 60 ps on global routes
+     - final, GDS
+     - +55.1
+     - 0
+     - +24.5 / +9.4
+     - 0
+     - 0
+     - 8,136.0 standard cells, 60.91%
+     - power_recovery.rst
