@@ -4,7 +4,8 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 4 and from the release run of release 1.0 (sign-off 8, SIGNOFF PASS).
+figures come from layout run 10 and from the clean-checkout runs of release 1.1 (sign-off 10 and its
+release run, sign-off 11, both SIGNOFF PASS), unless a figure names another run.
 
 Row of instances
 ----------------
@@ -13,7 +14,7 @@ All four instances are placed in R0 and abut east to west with no gap, the east 
 edge of the next. Each east pin lies at the offset, on the layer and with the size of its west twin, so
 the 68 pins of a shared edge connect by abutment and need no routing.
 
-.. list-table:: Pins of each edge (abstract LEF of layout run 4)
+.. list-table:: Pins of each edge (abstract LEF of layout run 10)
    :header-rows: 1
 
    * - Edge
@@ -123,23 +124,23 @@ each side of an abutted pair keeps its own hold margin. Each west input is captu
 its pin and each east output is launched by a flop next to its pin.
 
 Two abutted instances were timed across their shared edge from the Liberty models (``make check-pair``,
-layout run 4), with both instances clocked from one point:
+layout run 10, sign-off 10), with both instances clocked from one point:
 
-.. list-table:: Worst slack across a shared edge, 68 pins (layout run 4 models)
+.. list-table:: Worst slack across a shared edge, 68 pins (layout run 10 models)
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - +514.9 ps
-     - +255.8 ps
+     - +530.1 ps
+     - +243.3 ps
    * - TT
-     - +665.4 ps
-     - +176.8 ps
+     - +676.7 ps
+     - +168.2 ps
    * - FF
-     - +747.1 ps
-     - +134.4 ps
+     - +754.6 ps
+     - +128.1 ps
 
 Skew between the ``core_clk`` pins of two neighbours comes off these slacks. A later clock at the
 eastern instance reduces the hold slack, which is smallest at FF.
@@ -185,7 +186,7 @@ it compares them with the derated flat timing, and ``make check-pair`` applies t
 models.
 
 Without that scaling, the view checks of the clean-checkout run of release 1.0 (sign-off 7) give a
-largest difference of 25.4, 17.9 and 14.2 ps at SS, TT and FF, in place of the scaled figures given
+largest difference of 25.4, 17.9 and 14.2 ps at SS, TT and FF (25.3, 17.8 and 14.1 ps for release 1.1), in place of the scaled figures given
 under Views. A timer that leaves the delay arcs without derates is optimistic for both checks. The max
 clock-to-output reads short, which hides setup violations at the chip's capturing registers, and the
 min clock-to-output reads long, which hides hold violations. Split by arc, the same comparison puts the
@@ -208,50 +209,50 @@ root with rising edges aligned, because the block times transfers between them a
 
    * - Clock
      - Corner
-     - Mean (sign-off 8)
-     - Latest (layout run 4)
+     - Mean (sign-off 10)
+     - Latest (layout run 10)
      - Budget
    * - ``core_clk``
      - SS
-     - 211.7 ps
-     - 238.1 ps
+     - 212.8 ps
+     - 241.1 ps
      - 350 ps
    * - ``core_clk``
      - TT
-     - 154.9 ps
-     - 173.7 ps
+     - 155.8 ps
+     - 176.4 ps
      -
    * - ``core_clk``
      - FF
-     - 123.4 ps
-     - 138.0 ps
+     - 124.1 ps
+     - 140.6 ps
      -
    * - ``axi_clk``
      - SS
-     - 206.5 ps
-     - 217.5 ps
+     - 206.4 ps
+     - 217.3 ps
      - 350 ps
    * - ``axi_clk``
      - TT
-     - 153.4 ps
-     - 160.7 ps
+     - 153.5 ps
+     - 160.6 ps
      -
    * - ``axi_clk``
      - FF
-     - 123.3 ps
-     - 128.6 ps
+     - 123.5 ps
+     - 128.5 ps
      -
 
 The mean is the sign-off's reference for the port budgets, midway between early and late arrival with
 the 5% derates, over the rising-edge flops. The latest is the late arrival without derates over every
-register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 250.0 ps
-(layout run 4). The six SRAM clock pins arrive earlier than the flops on purpose, at 161.0 to 173.8 ps
-at SS (layout run 4), so that SRAM writes need little hold repair.
+register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 253.2 ps.
+The six SRAM clock pins arrive earlier than the flops on purpose, at 169.4 to 185.0 ps at SS (late
+arrival without derates), so that SRAM writes need little hold repair.
 
 The Liberty models carry the insertion delay as min and max clock-tree-path arcs against the transition
 at the clock pin. They are written without a driver, so they read less than the table above. At SS and
-0 ps transition the layout run 4 models give 138.7 to 215.2 ps for ``core_clk`` and 189.2 to 208.3 ps
-for ``axi_clk``, SRAM clock pins included. The chip's clock tree can balance to these arcs.
+0 ps transition the layout run 10 models give 139.6 to 217.8 ps for ``core_clk`` and 189.2 to 208.2 ps
+for ``axi_clk`` (rising edge), SRAM clock pins included. The chip's clock tree can balance to these arcs.
 
 Resets
 ------
@@ -288,7 +289,7 @@ Power
 
 The supply pins are vertical M9 straps, alternating VDD and VSS.
 
-.. list-table:: M9 supply pins (abstract LEF of layout run 4)
+.. list-table:: M9 supply pins (abstract LEF of layout run 10)
    :header-rows: 1
 
    * - Rail
@@ -313,7 +314,7 @@ of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap mu
 strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
 rail) and nowhere else.
 
-.. list-table:: Static IR drop from the feed points (sign-off 8)
+.. list-table:: Static IR drop from the feed points (sign-off 10)
    :header-rows: 1
 
    * - Rail
@@ -321,15 +322,15 @@ rail) and nowhere else.
      - Limit
      - Margin
    * - VDD
-     - 1.96% (13.7 mV)
+     - 1.96% (13.71 mV)
      - 2%
      - 0.04 points
    * - VSS
-     - 1.82% (12.7 mV)
+     - 1.82% (12.71 mV)
      - 2%
      - 0.18 points
 
-The analysis in sign-off 8 ran at TT with the activity of the workload, 52.55 mW in all, and found the
+The analysis in sign-off 10 ran at TT with the activity of the workload, 52.33 mW in all, and found the
 worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
 thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
 block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
@@ -345,7 +346,7 @@ synchronizer flops are on no chain, so the patterns cannot set them. Both reset 
 through shift and capture, and have been high for at least four cycles of each clock before the test
 starts.
 
-.. list-table:: Chains in the routed layout (layout run 4)
+.. list-table:: Chains in the routed layout (layout run 10)
    :header-rows: 1
 
    * - Chain
@@ -361,10 +362,12 @@ starts.
      - 1394
      - 1320 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
 
-The chains hold 11,156 flops. The lengths were counted in the routed DEF by following each
-``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the report of the
-stitching step. The shift constraints carry the same 40 ps allowance between the two clock pins as the
-functional ones, and sign-off 8 passed the shift mode at SS, TT and FF.
+The chains hold 11,156 flops, taken in the order of the clock tree, so that the order of bits in a
+chain follows the tree and not the placement. ``make check-chains`` counts the lengths in the routed DEF
+by following each ``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the
+chain report of the clock tree stage, from which the scan shift simulation takes them. The shift
+constraints carry the same 40 ps allowance between the two clock pins as the functional ones, and
+sign-off 10 passed the shift mode at SS, TT and FF.
 
 SRAM estimates
 --------------
@@ -372,9 +375,9 @@ SRAM estimates
 ``fakeram7_128x64`` comes with one typical Liberty view. The block reads it at SS and FF as well and
 derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
 
-* The timing of every path that touches an SRAM at SS and FF. The worst hold path at FF in sign-off 8
+* The timing of every path that touches an SRAM at SS and FF. The worst hold path at FF in sign-off 10
   is one of them, as it ends at a write-data pin of ``u_weight_out.u_weight_bank_0``.
-* The power at the workload, 52.55 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 8).
+* The power at the workload, 52.33 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 10).
 * The static IR drop in the Power section.
 
 Known limits
@@ -385,9 +388,11 @@ Known limits
   sweep at 30 dB SNR, one layer 15 dB weaker than the rest gives -34 dB on average, and at 20 dB weaker
   that layer's inverse saturates (-5 dB). Very weak estimates (an rms of 4 LSB) also lose precision to
   the single exponent of the normalized Gram.
-* Static IR drop. VDD is 0.04 points under the limit (sign-off 8) on estimated SRAM power, before the
-  chip's own drop is added.
-* Hold at FF. The worst hold slack is +7.9 ps (sign-off 8), on an SRAM path with estimated timing.
+* Static IR drop. VDD is 0.04 points under the limit (1.9587%, sign-off 10) on estimated SRAM power,
+  before the chip's own drop is added. Fed at the ends of M9 straps that run to the die's edges, as a
+  grid that meets the block only at its boundary would feed them, VDD read 2.0641% on release 1.0
+  (runs/power_grid.rst), so the chip's straps must run onto the pins.
+* Hold at FF. The worst hold slack is +9.2 ps (sign-off 10), on an SRAM path with estimated timing.
 
 Views
 -----
@@ -431,8 +436,8 @@ Two checks hold the views to the layout:
 * ``make check-views`` checks that every east pin in the LEF sits at the offset, on the layer and with
   the size of its west twin, on the east edge. It then compares every port arc of each Liberty model with
   flat timing of the routed database at SS, TT and FF, which reads the same SDC copy and times gates the
-  same way, and requires them to agree within 10 ps. On layout run 4 all 68 east pins match, and the
-  largest difference over 1346 arcs is 6.9 ps at SS, 4.6 ps at TT and 3.3 ps at FF.
+  same way, and requires them to agree within 10 ps. On layout run 10 all 68 east pins match, and the
+  largest difference over 1346 arcs is 7.1 ps at SS, 4.6 ps at TT and 3.3 ps at FF (sign-off 10).
 * ``make check-pair`` builds two abutted instances from the Liberty models and times their shared edge
   at SS, TT and FF with the clocks, uncertainty and derates of the functional constraints. The results
   are in the table under Port timing.

@@ -25,8 +25,9 @@ checkers judge the ports against that model in every cycle of every run:
   reset, the stream held while stalled, and every beat, exponent, group number and ``north_last``
   against the model
 
-Unless a row says otherwise, a bench result comes from sign-off 8 (the release run) on layout run 4, whose RTL and
-testbench are unchanged on main. The unit and model results come from ``make unit`` and
+Unless a row says otherwise, a bench result comes from sign-off 8 (the release run of release 1.0) on
+layout run 4. The RTL and testbench are unchanged on main, and sign-off 10 and 11 on layout run 10
+(release 1.1) gave the same bench, coverage and mutant results. The unit and model results come from ``make unit`` and
 ``make model`` on commit c043907 (six benches passed, 128 model tests passed).
 
 Resets
@@ -220,7 +221,8 @@ Function, throughput and netlists
      - unit pass; not run at top level
    * - Scan shift through every chain
      - ``make scan-shift`` (tools/checks.mk, tests/scan/zfw_scan_tb.sv), on the netlist written from
-       the routed database of layout run 4
+       the routed database of layout run 4, and again of layout run 10 with the chain order of the
+       clock tree stage (sign-off 10)
      - Both clocks run at 100 MHz with ``scan_en`` high. Each of the 8 chains gets an alternating
        pattern and then a single one, and every bit must reach ``scan_out`` exactly one chain length
        later, inverted where the chain inverts. Chain 7 passes from ``core_clk`` to ``axi_clk``
