@@ -1,5 +1,5 @@
-Sign-off of main and release 1.0
-================================
+Sign-off of main, release 1.0 and release 1.1
+=============================================
 
 Every run below started from a clean checkout with an empty build folder, so that ``make`` rebuilt
 synthesis, layout and views from the committed files. Each rebuild gave the DEF of layout run 4 bit for
@@ -140,3 +140,101 @@ Broken cases and what was not run
 * ``make equiv`` and ``make equiv-placed`` were not run on the release build. The sign-off's own
   ``equiv`` and ``rtl`` checks ran in sign-off 7 and 8.
 * The GDS was not read into a chip-level layout, and no chip-level drop analysis was run.
+
+Release 1.1
+-----------
+
+Release 1.1 carries layout run 10 (power_recovery.rst) and is built from commit e5cc656. As for release
+1.0, every run started from a clean checkout with an empty build folder. The DEF came out as in the
+local build of run 10 (MD5 ``b667a8d5df697acfccf87e7518c1bf6c``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - clean-checkout run of layout run 8
+     - 8cc03ad
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS``; ``make check-views`` failed (hold cells on output ports), stopped
+   * - sign-off 10
+     - e5cc656
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS`` (28 checks); every project check passed
+   * - views
+     - e5cc656
+     - ``make views``, ``make check-views-fails check-pair-fails``
+     - every view written; both broken cases failed as they must
+   * - sign-off 11 (release 1.1)
+     - e5cc656
+     - ``signoff run signoff/zfw.toml --release``
+     - ``SIGNOFF PASS`` (29 checks), nothing open
+
+From the output of sign-off 10 and the project's checks::
+
+    SIGNOFF PASS zfw: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 2.46 % of logic cells, limit 35.00 %
+    core_clk     11091       6     169.4     220.7     241.1      71.7    yes
+    axi_clk         76       0     210.1     213.4     217.3       7.3    yes
+    spread 3.6 ps, limit 10 ps
+    PASS clocks
+    8 passed, 0 failed
+    PASS scan: 8 chains of 1394 to 1395 flops
+    PASS lef: 68 east pins at their west twins' offsets, layers and sizes, on the east edge
+    SS build/views/zfw_SS.lib: 1346 port arcs, 1346 flat timings, largest difference 7.08 ps at
+       clock_to_output_max s_axi_rdata[31] rise axi_clk (model 350.65, flat 357.74)
+    TT ... largest difference 4.57 ps at clock_to_output_max s_axi_rdata[31] rise axi_clk
+    FF ... largest difference 3.30 ps at clock_to_output_max s_axi_rdata[31] rise axi_clk
+    PAIR SS setup worst 530.1 ps over 68 shared pins, at u_east/west_data[0]
+    PAIR SS hold worst 243.3 ps over 68 shared pins, at u_east/west_data[2]
+    PAIR FF setup worst 754.6 ps over 68 shared pins, at u_east/west_data[0]
+    PAIR FF hold worst 128.1 ps over 68 shared pins, at u_east/west_data[2]
+
+The pair passed at TT as well (+676.7 / +168.2 ps). runs/signoff.csv was rewritten from sign-off 10.
+
+.. list-table:: Main figures of sign-off 10
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, ``func``, SS / TT / FF
+     - +62.3 / +177.0 / +234.0 ps
+   * - Hold slack, ``func``, SS / TT / FF
+     - +25.4 / +15.9 / +9.2 ps
+   * - Mean clock arrival at SS, ``core_clk`` / ``axi_clk``
+     - 212.8 / 206.4 ps
+   * - Static drop, VDD / VSS
+     - 1.9587% (13.71 mV) / 1.8151% (12.71 mV)
+   * - Power at the workload, TT
+     - 52.33 mW, 31.65 mW of it in the SRAMs
+   * - Standard-cell area
+     - 8,136.0 um2
+   * - Wire length
+     - 269,602 um
+
+Sign-off 11
+~~~~~~~~~~~
+
+The release run applied the release bars with ``signoff/pending`` empty. From its output::
+
+    PASS  slack        42 of 42 items passed, 676 s
+    PASS  ir           2 of 2 items passed, 1050 s
+    PASS  drc          3 of 3 items passed, 1314 s
+    PASS  mutants      2 of 2 items passed, 1592 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_carrier_cycles=82178 synth_cells=43037 die_area_um2=17662 core_area_um2=17013
+       cell_area_um2=8136 wire_length_um=2.696e+05 power_mw=52.33 period_ns=1.0172
+       setup_slack_ns=0.062319 hold_slack_ns=0.009164 timed_endpoints=46070 exceptions=6
+       excepted_endpoints=16 max_delays_ns=0.5
+    SIGNOFF PASS zfw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` compared the figures with runs/signoff.csv as written by sign-off 10, and they agree. The
+mutant survivors are those of release 1.0 (28, 96 and 105, and 99 set aside by rule), since the RTL and
+the testbench are unchanged. The broken-view cases failed on the views of release 1.1 as they must
+(``FAIL lef east_valid``, ``FAIL liberty SS setup west_valid rise core_clk`` 20.00 ps apart, ``FAIL
+pair SS setup: worst slack -204.9 ps``). ``make equiv`` and ``make equiv-placed`` were not run on the
+release build; the sign-off's equivalence check passed.
