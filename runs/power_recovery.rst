@@ -243,7 +243,8 @@ was stopped after the failed view check, before its release run.
 Not run
 -------
 
-* No sign-off ran on runs 7 and 9, and only the slack check on run 6.
+* No sign-off ran on runs 7 and 9, and only the slack check on run 6. A clean-checkout run of run 7
+  (commit 3b0ea18) was stopped during its sign-off, once the trim had moved to its own stage.
 * ``make equiv`` and ``make equiv-placed`` were not run on these layouts. The sign-off's equivalence
   check of the routed netlist passed in sign-off 9 and 10.
 * The scan wire and the functional hold cells were not reduced further. A walk that charges for skew
