@@ -57,6 +57,12 @@ tools-check:
 	@eqcheck --version
 	@openroad -version
 
+# TESTBENCH RUNS
+# $(call unit_run,TOP,SOURCES,SEED,PARAMETERS,LOG), PARAMETERS of the top as NAME=VALUE
+unit_run = $(SIM) $(2) --top $(1) --seed $(3) $(addprefix -G,$(4)) > $(5) 2>&1
+# $(call bench_run,TOP,SOURCES,PLUSARGS,LOG), where TOP may be a configuration
+bench_run = $(SIM) $(2) --top $(1) $(3) > $(4) 2>&1
+
 # LAYOUT NETLIST
 # $(call write_netlist,ODB,NETLIST)
 write_netlist = PLACED_ODB=$(1) PLACED_NETLIST=$(2) $(PNR) $(TOOLS_DIR)/write_netlist.tcl
