@@ -129,18 +129,40 @@ so the diagonal retires first.
 Normalizing
 ^^^^^^^^^^^
 
-The noise variance ``nv`` (32 bits, unsigned, in the Gram's LSBs) is added to each diagonal entry, which
-stays below 2^37. The largest diagonal entry ``dmax`` bounds every entry by Cauchy-Schwarz, so it sets
-the group exponent ``e = max(0, bitlen(dmax) - 17)``, between 0 and 21. Every entry becomes
-``sat18(rnd(x, e))``, a signed Q1.17 value. Because the diagonal retires first, ``e`` is known a few
-cycles into the pass, and the normalizer needs only a short delay line.
+The noise variance ``nv`` (32 bits, unsigned, in the Gram's LSBs) is added to each diagonal entry, so
+``a_l = A[l][l] + nv`` stays below 2^37. Each layer gets its own power-of-two scale. The layer shift
+
+    ``t_l = floor((bitlen(a_l) - 16) / 2)``, or 10 when ``a_l`` is 0,
+
+puts ``a_l * 2^(-2 t_l)`` in [2^15, 2^17). It runs from -8 (``a_l`` = 1) to 10 (``a_l`` of 2^35 or
+more), a 5-bit signed value. A weak layer has a negative shift and is scaled up. Every entry becomes
+
+    ``A'[i][j] = sat18(rnd(A[i][j], t_i + t_j))``,
+
+where a negative shift is an exact left shift. The entry shift runs from -16 to 20. So
+``A' = D A D`` with ``D = diag(2^-t_l)``, a signed Q1.17 matrix whose diagonal lies in [0.25, 1).
+Cauchy-Schwarz gives ``|A'[i][j]| <= sqrt(A'[i][i] A'[j][j]) < 1``, so the saturation only catches a
+rounding up to 2^17. The diagonal retires first, so every ``t_l`` is known before the first
+off-diagonal entry needs it, and the normalizer keeps a short delay line.
+
+A zero diagonal (a layer with no estimate and ``nv`` = 0) takes the top of the range. Its row and
+column are zero, and the pivot clamp of the factor unit keeps the result defined.
+
+For the weight exponent the normalizer also passes on each layer's noise-free gain
+``G'_l = ceil(A[l][l] * 2^(-2 t_l))`` (an exact left shift for ``t_l <= 0``), limited to 2^17 - 1.
+It is zero only for a layer with no signal.
 
 Factor unit
 ^^^^^^^^^^^
 
 The factor unit works in place in a register file of 36 complex entries of 18 + 18 bits, one entry for
 each ``(i, j)`` with ``i <= j``, plus eight 4-bit exponents. It computes the upper Cholesky factor
-``A = R^H R``, then ``S = R^-1`` and then ``P = S S^H = A^-1``.
+``A' = R^H R`` of the normalized matrix, then ``S = R^-1`` and then ``P = S S^H = A'^-1``.
+
+Equilibration keeps ``P`` far below the old Q8.10 range, so ``P`` has 12 fraction bits, the same
+format as ``S``. Its diagonal is at least ``1/A'[l][l] > 1``. On i.i.d. channels no entry reaches 32.
+Two layers with a correlation of 0.9 reach 29.2 and never saturate in 400 channels, while a
+correlation of 0.99 saturates ``P`` on every channel (see Accuracy).
 
 .. list-table:: Number formats
    :header-rows: 1
@@ -158,8 +180,8 @@ each ``(i, j)`` with ``i <= j``, plus eight 4-bit exponents. It computes the upp
      - Q6.12
      - below 32
    * - ``P``
-     - Q8.10
-     - below 128
+     - Q6.12
+     - below 32
 
 Each result is one accumulation of products followed by a single rounding, so the error does not build
 up with the updates of a right-looking scheme.
@@ -171,7 +193,7 @@ up with the updates of a right-looking scheme.
   ``S[i][j] = -rnd(rnd(sum_m R[i][m] S[m][j], 17) * y_i, 16 - s_i)`` over ``m`` from ``i + 1`` to
   ``j``, then ``S[i][i] = rnd(y_i * 2^s_i, 4)``.
 * Product, for ``i`` from 0 to 7 and ``j`` from ``i`` to 7:
-  ``P[i][j] = rnd(sum_m S[i][m] conj(S[j][m]), 14)`` over ``m`` from ``j`` to 7.
+  ``P[i][j] = rnd(sum_m S[i][m] conj(S[j][m]), 12)`` over ``m`` from ``j`` to 7.
 
 A pivot below one LSB, zero or negative, is clamped to one LSB, so a singular or rounded-away matrix
 gives saturated weights and never an undefined result.
@@ -186,13 +208,64 @@ and looks up a 12-bit seed in a 64-entry table, 32 entries for each octave of ``
 Expansion and weight exponent
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The expansion computes ``W[l][k] = sum_j Ainv[l][j] conj(H[k][j])`` with ``Ainv[l][j] = P[l][j]`` for
-``l <= j`` and ``conj(P[j][l])`` otherwise, and rounds each weight once, ``w = sat16(rnd(acc, q))``. The
-shift ``q`` is fixed before the group starts. Since ``H^H H <= A``, every weight of layer ``l`` satisfies
-``|W[l][k]|^2 <= Ainv[l][l]``. Counted in the units of ``acc`` this gives
-``|acc| < 2^((b + e + 27) / 2)`` with ``b = bitlen(max_l P[l][l])``, so we take
-``q = ceil((b + e + 27) / 2) - 15`` and the weights use the 16-bit range without saturating. The group
-exponent sent north is ``E = q + 3 - e``, and a weight ``w`` stands for ``w * 2^(E - 15)``.
+Since ``A^-1 = D P D``, in Gram units ``A^-1[l][j] = P[l][j] * 2^(1 - t_l - t_j)``, and
+
+    ``W[l][k] = 2^(-t_l) sum_j P[l][j] 2^(-t_j) conj(H[k][j])``.
+
+With ``t_max`` the largest shift of the group, the expansion shifts the estimate operand of layer
+``j`` left by ``u_j = t_max - t_j`` (0 to 18) and accumulates
+``acc = sum_j Ainv[l][j] (conj(H[k][j]) * 2^u_j)`` with ``Ainv[l][j] = P[l][j]`` for ``l <= j`` and
+``conj(P[j][l])`` otherwise. Then ``W[l][k] = acc * 2^(-14 - t_l - t_max)`` in units of full scale.
+
+.. list-table:: Expansion widths
+   :header-rows: 1
+
+   * - Value
+     - Bound
+     - Width
+   * - shifted operand ``conj(H[k][j]) 2^u_j``
+     - ``|H[k][j]|^2 <= a_j`` and ``sqrt(a_j) 2^(-t_j) < 2^8.5``, so below ``2^(8.5 + t_max) <= 2^18.5``
+     - 20-bit signed
+   * - accumulator
+     - 8 terms of two products below ``2^17 * 2^18.5``, below 2^39.5
+     - 41-bit signed
+   * - rounding shift ``q_l``
+     - 0 to 36
+     - 6-bit unsigned
+   * - group exponent ``E``
+     - -19 to 17
+     - 8-bit signed
+
+One group exponent ``E`` serves all layers, as the north format requires, and a weight ``w`` still
+stands for ``w * 2^(E - 15)``. Each weight is rounded once, ``w = sat16(rnd(acc, q_l))``, with
+
+    ``q_l = E - 1 + t_l + t_max``,
+
+so the layers' shifts differ by their ``t`` and every layer's weights are on the same scale. ``E`` is
+the only free choice, and it comes from a bound on the weights that leaves the noise out. With
+``G = H^H H`` and ``x = A^-1 e_l``, ``||W[l,:]||^2 = x^H G x = x_l - nv ||x||^2 <= x_l (1 - nv x_l)``,
+and ``x_l = A^-1[l][l] >= 1/a_l``, so
+
+    ``|W[l][k]|^2 <= ||W[l,:]||^2 <= A^-1[l][l] * G[l][l] / a_l``.
+
+A bound of ``A^-1[l][l]`` alone would let a layer that carries no signal (an unused layer, or a user
+below the noise floor) set ``E`` several bits too high and wipe out the real layers' weights. In the
+engine's units the bound is ``R_l * 2^(1 - 2 t_l)`` with ``R_l = P[l][l] G'_l / A'[l][l]``. After the
+product the factor unit finds ``b_l = min(bitlen(floor(R_l)), 17)`` for every layer with
+``P[l][l] G'_l > 0`` and takes
+
+    ``E = max(1 - t_min - t_max, max_l (floor((b_l + 2) / 2) - t_l))``.
+
+A layer with ``G'_l = 0`` has only zero weights and is left out. The first term is the clamp that
+keeps every ``q_l`` at 0 or more. It binds only when a layer's total energy is below about 64 LSB^2,
+or when no layer carries a signal, and then costs the other layers' weights the difference in
+precision. The largest ``q_l`` is 36, reached when a one-LSB layer (``t`` = -8) with a large
+``P[l][l]`` sets ``E`` while other layers are at full scale (``t`` = 10). Their weights are then
+2^-18 of the weak layer's and round to zero or one LSB.
+
+Because ``E_l`` is the smallest exponent for which the bound fits 16 bits, the weights use the
+16-bit range without saturating, up to the looseness of the bound (a row's norm against its largest
+element).
 
 Lanes and order
 ^^^^^^^^^^^^^^^
@@ -205,35 +278,112 @@ Accuracy
 ^^^^^^^^
 
 The model compares the weights with a double-precision solution of ``(H^H H + s2 I)^-1 H^H`` on
-i.i.d. complex Gaussian channels with an rms of 0.25 of full scale per component, clipped to 16 bits,
-and ``s2 = 0.125 * 10^(-SNR/10)`` (model/accuracy.py, 200 channels per SNR, fixed seeds).
+i.i.d. complex Gaussian channels, clipped to 16 bits, with ``s2 = 2 rms^2 10^(-SNR/10)``. Unless a row
+says otherwise the rms is 0.25 of full scale per component and the SNR is 30 dB. Each row is 200
+channels with a fixed seed (model/accuracy.py). The total error of a channel is
+``||W - W_ref||^2 / ||W_ref||^2`` over all layers, and a layer's own error is that of its row against its
+own reference row. The specification's bound is -60 dB on the worst channel's total error of every
+row but the last two, which are stated only. The rms rows scale ``nv`` with the estimates, so at 8 and
+4 LSB it rounds to 0 and the reference is the plain zero-forcing solution.
 
-.. list-table:: Normalized mean square error of the weights
+.. list-table:: Normalized mean square error of the weights, 200 channels a row
    :header-rows: 1
 
-   * - SNR (dB)
-     - Mean (dB)
-     - Worst (dB)
-   * - 0
+   * - Case
+     - Total, mean (dB)
+     - Total, worst (dB)
+     - Own, worst layer (dB)
+   * - equal layers, 0 dB SNR
+     - -68.3
+     - -66.5
      - -64.2
-     - -62.3
-   * - 10
+   * - equal layers, 10 dB SNR
+     - -68.5
+     - -67.0
+     - -64.7
+   * - equal layers, 20 dB SNR
+     - -68.5
+     - -66.6
+     - -64.2
+   * - equal layers, 30 dB SNR
+     - -68.5
+     - -66.8
+     - -65.0
+   * - one layer 10 dB weaker
+     - -67.7
+     - -65.3
+     - -62.0
+   * - one layer 15 dB weaker
+     - -67.4
+     - -64.7
+     - -57.1
+   * - one layer 20 dB weaker
+     - -67.0
+     - -64.8
+     - -56.7
+   * - layer powers spread evenly over 0 to 20 dB
+     - -67.8
+     - -65.2
+     - -56.9
+   * - one layer empty, 10 dB SNR
+     - -69.0
+     - -67.5
+     - -65.2
+   * - one layer empty, 20 dB SNR
+     - -69.0
+     - -67.3
+     - -65.5
+   * - one layer empty, 30 dB SNR
+     - -69.0
+     - -66.4
+     - -64.9
+   * - equal layers, rms 8192 LSB (0.25 of full scale)
+     - -68.4
+     - -66.9
+     - -64.2
+   * - equal layers, rms 2048 LSB
+     - -68.5
+     - -66.9
+     - -64.8
+   * - equal layers, rms 512 LSB
+     - -68.6
+     - -67.0
+     - -64.3
+   * - equal layers, rms 128 LSB
+     - -68.4
+     - -66.6
+     - -64.2
+   * - equal layers, rms 32 LSB
+     - -68.5
+     - -66.7
+     - -64.6
+   * - equal layers, rms 8 LSB
+     - -68.5
+     - -67.0
+     - -64.6
+   * - equal layers, rms 4 LSB
+     - -68.6
+     - -66.9
+     - -65.1
+   * - one layer 25 dB weaker (not bounded)
+     - -66.5
      - -64.5
-     - -62.9
-   * - 20
-     - -64.4
-     - -60.6
-   * - 30
-     - -64.5
-     - -61.4
+     - -50.5
+   * - one layer 30 dB weaker (not bounded)
+     - -66.0
+     - -64.0
+     - -44.9
 
-The bound of the specification is -60 dB NMSE for such channels. The Q8.10 format of ``P`` sets it:
-``P`` alone is at -66.8 dB, ``S`` at -73.4 dB and the normalized Gram at -96 dB.
+Every bounded row meets -60 dB with at least 4.7 dB to spare. A layer's own error is not bounded.
+With one group exponent the weakest layer sets ``E``, so the stronger layers keep about 9 bits at a
+20 dB spread and their own error lies near -57 dB, whatever precision the inside keeps. The total
+error stays low because the weak layer's large weights dominate it.
 
-The formats limit the spread of layer powers. With one layer 10 dB below the others the error stays at
--66 dB, but at 15 dB it reaches -35 dB on average and at 20 dB the weak layer's inverse saturates
-(-5 dB). The single group exponent of the normalized Gram also costs precision on very weak estimates
-(an rms of 4 LSB gives -10 dB). Both are open items in doc/design_review.rst.
+``P`` in Q6.12 gains about 4 dB over Q8.10. The same model with 14 bits dropped in the product (20
+channels a row) left between 1.3 and 4.3 dB of margin and missed -60 dB on the spread row (-60.0 dB). With two
+layers correlated, ``P`` saturates on 0 of 200 channels at a correlation of 0.9 (largest entry 29.2,
+worst total -66.1 dB at 10 dB SNR and -66.5 dB at 30 dB) and on all 200 at 0.99, where the weights
+are unusable.
 
 Factor schedule
 ---------------

@@ -22,8 +22,8 @@ READ_TO_USE = BANK_READ_LATENCY + 1            # reader registers rd_data
 FIRST_MAC_DELAY = WORD_READS - 1 + READ_TO_USE  # first read to first MAC of a group
 STATE_LATENCY = 1              # a pulse to the control shows as a bank state next cycle
 GRAM_RETIRE_LATENCY = 3        # last-antenna MAC of an entry to ret_valid
-NORMALIZE_LATENCY = 10         # ret_valid of an entry to ld_valid of the same entry
-EXPANSION_WRITE_LATENCY = 4    # last MAC of a weight word to its weight bank write
+NORMALIZE_LATENCY = 3          # ret_valid of an entry to ld_valid of the same entry
+EXPANSION_WRITE_LATENCY = 5    # last MAC of a weight word to its weight bank write
 WEIGHT_READ_LATENCY = 3        # weight bank address to the skid buffer output
 WEIGHT_FIFO_DEPTH = 4
 

@@ -8,7 +8,7 @@ ENTRIES = 36
 # FACTOR TIMING
 LAT_OP = 10               # op result readable from t_last + LAT_OP
 LAT_PIVOT = 28            # y_i and s_i readable from t_last + LAT_PIVOT
-INV_READY_DELAY = 2       # inv_ready first high in t_last + LAT_OP + INV_READY_DELAY
+INV_READY_DELAY = 14      # inv_ready first high in t_last + LAT_OP + INV_READY_DELAY
 
 # WIDTHS
 # Each limit is the worst case that the formats allow, so an assertion here
@@ -28,7 +28,16 @@ LIMITS = {
     "newton_yy": 2 ** 36,
     "newton_m_sq": 2 ** 37,
     "newton_y_h": 2 ** 35,
-    "expansion_acc": 2 ** 36,     # 38-bit signed
+    "layer_shift": 10,            # t from -8 to 10, 5-bit signed
+    "entry_shift": 20,            # t_i + t_j from -16 to 20
+    "normalize_gain": 2 ** 17 - 1,    # G', 17-bit unsigned
+    "bound_product": (2 ** 17 - 1) ** 2,    # P'[l][l] * G'[l], 34-bit unsigned
+    "bound_bits": 17,
+    "operand_shift": 18,          # u = t_max - t_j
+    "expansion_operand": 370727,  # below 2^18.5, 20-bit signed
+    "expansion_acc": 16 * 2 ** 17 * 370727,    # below 2^39.5, 41-bit signed
+    "round_shift": 36,            # q from 0 to 36, 6-bit unsigned
+    "group_exponent": 19,         # E from -19 to 17
 }
 
 largest = {name: 0 for name in LIMITS}
@@ -83,7 +92,7 @@ observer = None
 
 
 def narrow(point, where, part, value, shift, width, negate=False):
-    rounded = rnd(value, shift)
+    rounded = rnd(value, shift) if shift >= 0 else value << -shift
     if negate:
         rounded = -rounded
     result = sat(rounded, width)
@@ -171,23 +180,48 @@ def gram(H):
 
 # NORMALIZE
 
+T_LOW = -8
+T_HIGH = 10
+
+
+def layer_shift(diagonal):
+    """t with diagonal * 2^(-2t) in [2^15, 2^17); a zero diagonal takes the top."""
+    if diagonal == 0:
+        return T_HIGH
+    return track("layer_shift", (bitlen(diagonal) - 16) >> 1)
+
+
 def normalize(entries, nv):
+    """Per-layer scaling A' = D A D, D = diag(2^-t), and the noise-free gains G'."""
     assert 0 <= nv < 2 ** 32
     diagonal = [entries[i][0] + nv for i in range(LAYERS)]
     for value in diagonal:
         assert value >= 0
         track("diag_plus_nv", value)
-    e = max(0, bitlen(max(diagonal)) - 17)
+    t = [layer_shift(value) for value in diagonal]
+    assert all(T_LOW <= value <= T_HIGH for value in t)
+
+    gains = []
+    for i in range(LAYERS):
+        shift = 2 * t[i]
+        signal = entries[i][0]
+        if shift > 0:
+            gain = (signal + (1 << shift) - 1) >> shift
+        else:
+            gain = signal << -shift
+        gains.append(track("normalize_gain", min(gain, 2 ** 17 - 1)))
+
     normalized = []
     for index, (i, j) in enumerate(ENTRY_ORDER):
+        shift = track("entry_shift", t[i] + t[j])
         if i == j:
             assert entries[index][1] == 0
-            normalized.append((narrow("normalize diagonal", (i, j), 0, diagonal[i], e, 18), 0))
+            normalized.append((narrow("normalize diagonal", (i, j), 0, diagonal[i], shift, 18), 0))
         else:
             re, im = entries[index]
-            normalized.append((narrow("normalize", (i, j), 0, re, e, 18),
-                               narrow("normalize", (i, j), 1, im, e, 18)))
-    return e, normalized
+            normalized.append((narrow("normalize", (i, j), 0, re, shift, 18),
+                               narrow("normalize", (i, j), 1, im, shift, 18)))
+    return t, gains, normalized
 
 
 # RECIPROCAL SQUARE ROOT
@@ -293,9 +327,11 @@ SCHEDULE = schedule()
 
 
 # FACTOR VALUES
+PHASE3_SHIFT = 12                 # P' in Q6.12
+P_FRACTION = 24 - PHASE3_SHIFT
 
-def factor(normalized, e):
-    assert len(normalized) == ENTRIES and 0 <= e <= 21
+def factor(normalized):
+    assert len(normalized) == ENTRIES
     assert all(-2 ** 17 <= part < 2 ** 17 for value in normalized for part in value)
     rf = [tuple(value) for value in normalized]
     shift = [0] * LAYERS
@@ -355,18 +391,45 @@ def factor(normalized, e):
                 im += pi
                 track("phase3_acc", re)
                 track("phase3_acc", im)
-            rf[slot(i, j)] = finalize_sum("phase3 sum", i, j, (re, im), 14)
+            rf[slot(i, j)] = finalize_sum("phase3 sum", i, j, (re, im), PHASE3_SHIFT)
 
-    peak = max(rf[slot(l, l)][0] for l in range(LAYERS))
-    assert peak > 0
-    b = bitlen(peak)
-    q = ((b + e + 28) >> 1) - 15
-    E = q + 3 - e
-    assert 0 <= q < 32 and -128 <= E < 128
-
-    return {"P": rf, "q": q, "E": E, "cycles": SCHEDULE["cycles"],
+    return {"P": rf, "cycles": SCHEDULE["cycles"],
             "ops": SCHEDULE["ops"], "phases": SCHEDULE["phases"],
             "pivots": pivots, "cholesky": after_cholesky, "inverse": after_inverse}
+
+
+# EXPONENTS
+# With A' in Q1.17 and P' in Q(17-P_FRACTION).P_FRACTION, A^-1 = D P' D in
+# Gram units is P'[l][j] * 2^(13 - P_FRACTION - t_l - t_j). The bound on row
+# l of W excludes noise: ||W[l,:]||^2 <= A^-1[l][l] * G[l][l] / a_l, read
+# here as R_l = P'[l][l] * G'_l / A'[l][l] with b_l = bitlen(floor(R_l)).
+
+def bound_bits(p, gain, diagonal):
+    product = track("bound_product", p * gain)
+    if product == 0:
+        return None
+    assert 2 ** 15 <= diagonal < 2 ** 17
+    return track("bound_bits", min(bitlen(product // diagonal), 17))
+
+
+def exponents(P, t, gains, normalized):
+    t_max = max(t)
+    t_min = min(t)
+    floor = 13 - P_FRACTION - t_min - t_max
+    E = floor
+    bits = []
+    for l in range(LAYERS):
+        p = P[slot(l, l)][0]
+        assert p >= 0
+        b = bound_bits(p, gains[l], normalized[slot(l, l)][0])
+        bits.append(b)
+        if b is not None:
+            E = max(E, ((b + 14 - P_FRACTION) >> 1) - t[l])
+    q = [track("round_shift", E - 13 + P_FRACTION + t[l] + t_max) for l in range(LAYERS)]
+    u = [track("operand_shift", t_max - t[j]) for j in range(LAYERS)]
+    assert all(value >= 0 for value in q + u)
+    track("group_exponent", E)
+    return {"E": E, "q": q, "u": u, "bits": bits, "floor": floor}
 
 
 # EXPANSION
@@ -383,20 +446,27 @@ def full_inverse(P):
     return A
 
 
-def weight(A, H, q, l, k):
+def operand(H, u, k, j):
+    """conj(H[k][j]) * 2^u_j, exact."""
+    hr, hi = H[k][j]
+    return (track("expansion_operand", hr << u[j]), track("expansion_operand", -hi << u[j]))
+
+
+def weight(A, H, q, u, l, k):
     re = im = 0
     for j in range(LAYERS):
-        hr, hi = H[k][j]
-        pr, pi = multiply(A[l][j], (hr, -hi))
+        pr, pi = multiply(A[l][j], operand(H, u, k, j))
         re += pr
         im += pi
     track("expansion_acc", re)
     track("expansion_acc", im)
-    return narrow("weight", (l, k), 0, re, q, 16), narrow("weight", (l, k), 1, im, q, 16)
+    return narrow("weight", (l, k), 0, re, q[l], 16), narrow("weight", (l, k), 1, im, q[l], 16)
 
 
-def expand(P, q, H, lanes):
-    assert 1 <= lanes <= 3 and 0 <= q < 32
+def expand(P, q, u, H, lanes):
+    assert 1 <= lanes <= 3 and len(q) == LAYERS and len(u) == LAYERS
+    assert all(0 <= value <= LIMITS["round_shift"] for value in q)
+    assert all(0 <= value <= LIMITS["operand_shift"] for value in u)
     assert all(-2 ** 17 <= part < 2 ** 17 for value in P for part in value)
     assert all(-2 ** 15 <= part < 2 ** 15 for row in H for value in row for part in value)
     A = full_inverse(P)
@@ -407,7 +477,7 @@ def expand(P, q, H, lanes):
             for x in range(lanes):
                 l = r * lanes + x
                 if l < LAYERS:
-                    W[l][k] = weight(A, H, q, l, k)
+                    W[l][k] = weight(A, H, q, u, l, k)
     beats = []
     for n in range(BEATS):
         k, p = n >> 2, n & 3
@@ -425,8 +495,17 @@ def unpack_weights(beats):
     return [[H[k][l] for k in range(ANTENNAS)] for l in range(LAYERS)]
 
 
-def group_weights(beats, nv, lanes=2):
+def group(beats, nv, lanes=2):
+    """Every stage of one group, for tests and vector files."""
     H = unpack_beats(beats)
-    e, normalized = normalize(gram(H), nv)
-    result = factor(normalized, e)
-    return result["E"], expand(result["P"], result["q"], H, lanes)
+    t, gains, normalized = normalize(gram(H), nv)
+    result = factor(normalized)
+    scaling = exponents(result["P"], t, gains, normalized)
+    weights = expand(result["P"], scaling["q"], scaling["u"], H, lanes)
+    return {"H": H, "t": t, "gains": gains, "normalized": normalized, "factor": result,
+            "P": result["P"], **scaling, "weights": weights}
+
+
+def group_weights(beats, nv, lanes=2):
+    result = group(beats, nv, lanes)
+    return result["E"], result["weights"]
