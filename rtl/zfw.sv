@@ -268,17 +268,19 @@ module zfw #(
     .ret_seq           (ret_seq)
   );
 
-  logic        ld_valid;
-  logic [5:0]  ld_index;
-  logic [17:0] ld_re;
-  logic [17:0] ld_im;
-  logic        ld_last;
-  logic [4:0]  ld_exp;
-  logic [6:0]  ld_seq;
+  logic         ld_valid;
+  logic [5:0]   ld_index;
+  logic [17:0]  ld_re;
+  logic [17:0]  ld_im;
+  logic         ld_last;
+  logic [39:0]  ld_shift;
+  logic [135:0] ld_gain;
+  logic [6:0]   ld_seq;
 
   zfw_normalize u_normalize (
     .clk       (core_clk),
     .rst_n     (core_rst_sync_n),
+    .scan_en   (scan_en),
     .ret_valid (ret_valid),
     .ret_index (ret_index),
     .ret_re    (ret_re),
@@ -290,7 +292,8 @@ module zfw #(
     .ld_re     (ld_re),
     .ld_im     (ld_im),
     .ld_last   (ld_last),
-    .ld_exp    (ld_exp),
+    .ld_shift  (ld_shift),
+    .ld_gain   (ld_gain),
     .ld_seq    (ld_seq)
   );
 
@@ -298,7 +301,8 @@ module zfw #(
   logic         inv_ready;
   logic [647:0] inv_re;      // slot e in bits 18e+17:18e
   logic [647:0] inv_im;
-  logic [4:0]   inv_q;
+  logic [47:0]  inv_q;       // q_l in bits 6l+5:6l
+  logic [39:0]  inv_u;       // u_j in bits 5j+4:5j
   logic [7:0]   inv_exp;
   logic [6:0]   inv_seq;
   logic         copy;
@@ -312,13 +316,15 @@ module zfw #(
     .ld_re      (ld_re),
     .ld_im      (ld_im),
     .ld_last    (ld_last),
-    .ld_exp     (ld_exp),
+    .ld_shift   (ld_shift),
+    .ld_gain    (ld_gain),
     .ld_seq     (ld_seq),
     .load_ready (load_ready),
     .inv_ready  (inv_ready),
     .inv_re     (inv_re),
     .inv_im     (inv_im),
     .inv_q      (inv_q),
+    .inv_u      (inv_u),
     .inv_exp    (inv_exp),
     .inv_seq    (inv_seq),
     .copy       (copy)
@@ -353,6 +359,7 @@ module zfw #(
     .inv_re           (inv_re),
     .inv_im           (inv_im),
     .inv_q            (inv_q),
+    .inv_u            (inv_u),
     .inv_exp          (inv_exp),
     .inv_seq          (inv_seq),
     .copy             (copy),

@@ -21,7 +21,8 @@ module zfw_expansion #(
   input  logic              inv_ready,
   input  logic [36*18-1:0]  inv_re,
   input  logic [36*18-1:0]  inv_im,
-  input  logic [4:0]        inv_q,
+  input  logic [47:0]       inv_q,
+  input  logic [39:0]       inv_u,
   input  logic [7:0]        inv_exp,
   input  logic [6:0]        inv_seq,
   output logic              copy,
@@ -220,7 +221,9 @@ module zfw_expansion #(
 
   // COEFFICIENT STORE
   // The copy may only land once the previous group's last MAC has read the
-  // store, so it waits in copy_pending after an early take.
+  // store, so it waits in copy_pending after an early take. The operand
+  // shifts are read at issue like the coefficients, so they change with them,
+  // and the estimate sets hold unshifted words, so an early read needs no u.
   logic              store_clk;
   logic              store_busy;
   logic              store_busy_next;
@@ -229,7 +232,8 @@ module zfw_expansion #(
   logic              copy_pending;
   logic [36*18-1:0]  store_re;
   logic [36*18-1:0]  store_im;
-  logic [4:0]        store_q;
+  logic [47:0]       store_q;
+  logic [39:0]       store_u;
   logic [7:0]        store_exp;
   logic [6:0]        store_seq;
 
@@ -260,6 +264,7 @@ module zfw_expansion #(
     store_re <= inv_re;
     store_im <= inv_im;
     store_q <= inv_q;
+    store_u <= inv_u;
     store_exp <= inv_exp;
     store_seq <= inv_seq;
   end
@@ -268,12 +273,15 @@ module zfw_expansion #(
   logic        operand_clk;
   logic        operand_valid;
   logic        operand_first;
+  logic        shifted_valid;
+  logic        shifted_first;
   logic        product_valid;
   logic        product_first;
   logic [63:0] select_word;
   logic [31:0] select_value;
-  logic [15:0] estimate_re;
-  logic [15:0] estimate_im;
+  logic [15:0] operand_re;
+  logic [15:0] operand_im;
+  logic [4:0]  operand_shift;
 
   assign select_word = estimate_word[mac_set][mac_index[2:1]];
   assign select_value = mac_index[0] ? select_word[63:32] : select_word[31:0];
@@ -286,61 +294,92 @@ module zfw_expansion #(
   );
 
   always_ff @(posedge operand_clk) begin
-    estimate_re <= select_value[15:0];
-    estimate_im <= select_value[31:16];
+    operand_re <= select_value[15:0];
+    operand_im <= select_value[31:16];
+    operand_shift <= store_u[5*mac_index +: 5];
+  end
+
+  // SHIFTED STAGE
+  // The estimate c + jd of layer j is shifted left by u_j, exactly, along with
+  // c + d and c - d for the lanes' three products. The shifted c stays within
+  // 20 bits, and the sum and difference within 21, because a layer with a
+  // large u_j has small estimates.
+  logic        shifted_clk;
+  logic [19:0] estimate_re;
+  logic [20:0] estimate_sum;
+  logic [20:0] estimate_difference;
+
+  zfw_clock_gate u_shifted_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
+    estimate_re <= 20'($signed(operand_re)) << operand_shift;
+    estimate_sum <= (21'($signed(operand_re)) + 21'($signed(operand_im))) << operand_shift;
+    estimate_difference <= (21'($signed(operand_re)) - 21'($signed(operand_im))) << operand_shift;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       operand_valid <= 1'b0;
+      shifted_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
       operand_valid <= mac_issue;
-      product_valid <= operand_valid;
+      shifted_valid <= operand_valid;
+      product_valid <= shifted_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     operand_first <= mac_index == 3'd0;
-    product_first <= operand_first;
+    shifted_first <= operand_first;
+    product_first <= shifted_first;
   end
 
   // LANES
-  logic [37:0] acc_re [LANES];
-  logic [37:0] acc_im [LANES];
+  logic [40:0] acc_re [LANES];
+  logic [40:0] acc_im [LANES];
 
   for (genvar x = 0; x < LANES; x++) begin : g_lane
     zfw_expansion_lane #(
       .LANES (LANES),
       .LANE  (x)
     ) u_lane (
-      .clk           (clk),
-      .scan_en       (scan_en),
-      .issue         (mac_issue),
-      .round         (mac_round),
-      .index         (mac_index),
-      .coef_re       (store_re),
-      .coef_im       (store_im),
-      .operand_valid (operand_valid),
-      .estimate_re   (estimate_re),
-      .estimate_im   (estimate_im),
-      .product_valid (product_valid),
-      .product_first (product_first),
-      .acc_re        (acc_re[x]),
-      .acc_im        (acc_im[x])
+      .clk                 (clk),
+      .scan_en             (scan_en),
+      .issue               (mac_issue),
+      .round               (mac_round),
+      .index               (mac_index),
+      .coef_re             (store_re),
+      .coef_im             (store_im),
+      .operand_valid       (operand_valid),
+      .shifted_valid       (shifted_valid),
+      .estimate_re         (estimate_re),
+      .estimate_sum        (estimate_sum),
+      .estimate_difference (estimate_difference),
+      .product_valid       (product_valid),
+      .product_first       (product_first),
+      .acc_re              (acc_re[x]),
+      .acc_im              (acc_im[x])
     );
   end
 
   // ROUND TAG
   // Taken at each round's last issue and held for eight cycles, which covers
-  // the drain below, so q, E and seq stay with the group after the next copy.
+  // the drain below, so each lane's q, E and seq stay with the group after the
+  // next copy.
   logic       done_issue;
+  logic       done_shifted;
   logic       done_product;
   logic       done_acc;
   logic [2:0] tag_base;
   logic [1:0] tag_count;
   logic [4:0] tag_antenna;
-  logic [4:0] tag_q;
+  logic [5:0] tag_q [LANES];
   logic [7:0] tag_exp;
   logic [6:0] tag_seq;
   logic [3:0] layers_left;
@@ -350,11 +389,13 @@ module zfw_expansion #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       done_issue <= 1'b0;
+      done_shifted <= 1'b0;
       done_product <= 1'b0;
       done_acc <= 1'b0;
     end else begin
       done_issue <= round_end;
-      done_product <= done_issue;
+      done_shifted <= done_issue;
+      done_product <= done_shifted;
       done_acc <= done_product;
     end
   end
@@ -364,7 +405,13 @@ module zfw_expansion #(
       tag_base <= 3'(mac_round * 3'(LANES));
       tag_count <= (layers_left < 4'(LANES)) ? 2'(layers_left) : 2'(LANES);
       tag_antenna <= mac_antenna;
-      tag_q <= store_q;
+      for (int x = 0; x < LANES; x++) begin
+        for (int r = 0; r < ROUNDS; r++) begin
+          if (mac_round == 3'(r) && r * LANES + x < 8) begin
+            tag_q[x] <= store_q[6*(r*LANES + x) +: 6];
+          end
+        end
+      end
       tag_exp <= store_exp;
       tag_seq <= store_seq;
     end
@@ -375,8 +422,9 @@ module zfw_expansion #(
   // hold registers and follow one per cycle, so weights leave in layer order.
   logic        emit_valid;
   logic [1:0]  emit_lane;
-  logic [37:0] emit_re;
-  logic [37:0] emit_im;
+  logic [40:0] emit_re;
+  logic [40:0] emit_im;
+  logic [5:0]  emit_shift;
   logic        serial_active;
   logic [1:0]  serial_lane;
 
@@ -385,8 +433,8 @@ module zfw_expansion #(
 
   if (LANES > 1) begin : g_hold
     logic        hold_clk;
-    logic [37:0] hold_re [1:LANES-1];
-    logic [37:0] hold_im [1:LANES-1];
+    logic [40:0] hold_re [1:LANES-1];
+    logic [40:0] hold_im [1:LANES-1];
 
     zfw_clock_gate u_hold_gate (
       .clk         (clk),
@@ -413,6 +461,26 @@ module zfw_expansion #(
       end
     end
 
+    // The rounding shift of the lane that leaves next is picked a cycle ahead,
+    // so that the rounder's shifter starts from a register.
+    logic emit_shift_clk;
+
+    zfw_clock_gate u_emit_shift_gate (
+      .clk         (clk),
+      .enable      (done_product || emit_valid),
+      .test_enable (scan_en),
+      .gated_clk   (emit_shift_clk)
+    );
+
+    always_ff @(posedge emit_shift_clk) begin
+      emit_shift <= tag_q[0];
+      for (int x = 1; x < LANES; x++) begin
+        if (!done_product && emit_lane == 2'(x - 1)) begin
+          emit_shift <= tag_q[x];
+        end
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         serial_active <= 1'b0;
@@ -425,6 +493,7 @@ module zfw_expansion #(
   end else begin : g_single
     assign emit_re = acc_re[0];
     assign emit_im = acc_im[0];
+    assign emit_shift = tag_q[0];
     assign serial_active = 1'b0;
     assign serial_lane = '0;
   end
@@ -446,14 +515,14 @@ module zfw_expansion #(
 
   zfw_expansion_round u_round_re (
     .clk     (round_clk),
-    .shift   (tag_q),
+    .shift   (emit_shift),
     .value   (emit_re),
     .rounded (weight_re)
   );
 
   zfw_expansion_round u_round_im (
     .clk     (round_clk),
-    .shift   (tag_q),
+    .shift   (emit_shift),
     .value   (emit_im),
     .rounded (weight_im)
   );

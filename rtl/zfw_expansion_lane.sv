@@ -11,12 +11,14 @@ module zfw_expansion_lane #(
   input  logic [36*18-1:0]  coef_re,
   input  logic [36*18-1:0]  coef_im,
   input  logic              operand_valid,
-  input  logic [15:0]       estimate_re,     // operand stage, shared by all lanes
-  input  logic [15:0]       estimate_im,
+  input  logic              shifted_valid,
+  input  logic [19:0]       estimate_re,           // c, shifted stage, shared by all lanes
+  input  logic [20:0]       estimate_sum,          // c + d
+  input  logic [20:0]       estimate_difference,   // c - d
   input  logic              product_valid,
   input  logic              product_first,
-  output logic [37:0]       acc_re,
-  output logic [37:0]       acc_im
+  output logic [40:0]       acc_re,
+  output logic [40:0]       acc_im
 );
 
   localparam int ROUNDS = (8 + LANES - 1) / LANES;
@@ -33,12 +35,12 @@ module zfw_expansion_lane #(
     return 8 + 7 * low - (low * (low - 1)) / 2 + high - low - 1;
   endfunction
 
-  function automatic logic [37:0] widen_low(input logic [25:0] part);
-    return {{12{part[25]}}, part};
+  function automatic logic [40:0] widen_low(input logic [28:0] part);
+    return {{12{part[28]}}, part};
   endfunction
 
-  function automatic logic [37:0] widen_high(input logic [25:0] part);
-    return {{4{part[25]}}, part, 8'b0};
+  function automatic logic [40:0] widen_high(input logic [28:0] part);
+    return {{2{part[28]}}, part, 10'b0};
   endfunction
 
   // COEFFICIENT SELECT
@@ -90,85 +92,105 @@ module zfw_expansion_lane #(
     operand_conj <= conj;
   end
 
+  // PRE-ADD STAGE
+  // The coefficient a + jb, conjugated below the diagonal, times the estimate
+  // operand c - jd takes three products: k1 = c (a +- b), k2 = a (c + d) and
+  // k3 = b (c - d), with re = k1 -+ k3 and im = k1 - k2.
+  logic               shifted_clk;
+  logic signed [17:0] shifted_re;
+  logic signed [17:0] shifted_im;
+  logic signed [18:0] shifted_sum;
+  logic               shifted_conj;
+
+  zfw_clock_gate u_shifted_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (shifted_clk)
+  );
+
+  always_ff @(posedge shifted_clk) begin
+    shifted_re <= operand_re;
+    shifted_im <= operand_im;
+    shifted_sum <= operand_conj ? 19'(operand_re) - 19'(operand_im) : 19'(operand_re) + 19'(operand_im);
+    shifted_conj <= operand_conj;
+  end
+
   // PRODUCT STAGE
-  // The estimate is split into a signed high byte and an unsigned low byte,
-  // which cuts each 18x16 product into two 18x8 halves ahead of the register.
+  // Each estimate operand is split into a signed high part and an unsigned low
+  // part of ten bits, which cuts every product into two halves ahead of the
+  // register.
   logic               product_clk;
-  logic signed [8:0]  re_low;
-  logic signed [7:0]  re_high;
-  logic signed [8:0]  im_low;
-  logic signed [7:0]  im_high;
-  logic signed [25:0] ac_low;
-  logic signed [25:0] ac_high;
-  logic signed [25:0] bd_low;
-  logic signed [25:0] bd_high;
-  logic signed [25:0] bc_low;
-  logic signed [25:0] bc_high;
-  logic signed [25:0] ad_low;
-  logic signed [25:0] ad_high;
+  logic signed [10:0] c_low;
+  logic signed [9:0]  c_high;
+  logic signed [10:0] sum_low;
+  logic signed [10:0] sum_high;
+  logic signed [10:0] difference_low;
+  logic signed [10:0] difference_high;
+  logic signed [28:0] k1_low;
+  logic signed [28:0] k1_high;
+  logic signed [28:0] k2_low;
+  logic signed [28:0] k2_high;
+  logic signed [28:0] k3_low;
+  logic signed [28:0] k3_high;
   logic               product_conj;
 
-  assign re_low = $signed({1'b0, estimate_re[7:0]});
-  assign re_high = $signed(estimate_re[15:8]);
-  assign im_low = $signed({1'b0, estimate_im[7:0]});
-  assign im_high = $signed(estimate_im[15:8]);
+  assign c_low = $signed({1'b0, estimate_re[9:0]});
+  assign c_high = $signed(estimate_re[19:10]);
+  assign sum_low = $signed({1'b0, estimate_sum[9:0]});
+  assign sum_high = $signed(estimate_sum[20:10]);
+  assign difference_low = $signed({1'b0, estimate_difference[9:0]});
+  assign difference_high = $signed(estimate_difference[20:10]);
 
   zfw_clock_gate u_product_gate (
     .clk         (clk),
-    .enable      (operand_valid),
+    .enable      (shifted_valid),
     .test_enable (scan_en),
     .gated_clk   (product_clk)
   );
 
   always_ff @(posedge product_clk) begin
-    ac_low <= operand_re * re_low;
-    ac_high <= operand_re * re_high;
-    bd_low <= operand_im * im_low;
-    bd_high <= operand_im * im_high;
-    bc_low <= operand_im * re_low;
-    bc_high <= operand_im * re_high;
-    ad_low <= operand_re * im_low;
-    ad_high <= operand_re * im_high;
-    product_conj <= operand_conj;
+    k1_low <= shifted_sum * c_low;
+    k1_high <= shifted_sum * c_high;
+    k2_low <= shifted_re * sum_low;
+    k2_high <= shifted_re * sum_high;
+    k3_low <= shifted_im * difference_low;
+    k3_high <= shifted_im * difference_high;
+    product_conj <= shifted_conj;
   end
 
   // ACCUMULATE STAGE
-  // Ainv * conj(H) is P * conj(H) on and above the diagonal and conj(P * H)
-  // below it: re = ac +- bd, im = +-bc - ad. Each negation is an inversion
-  // plus 1 at bits 0 and 8, so all terms stay in one carry-save sum.
+  // Each negation is an inversion plus 1 at bits 0 and 10, so all terms stay
+  // in one carry-save sum. k3 is negated on and above the diagonal, k2 always.
   logic        acc_clk;
-  logic [37:0] acc_base_re;
-  logic [37:0] acc_base_im;
-  logic [25:0] bd_low_signed;
-  logic [25:0] bd_high_signed;
-  logic [25:0] bc_low_signed;
-  logic [25:0] bc_high_signed;
-  logic [37:0] carry_re;
-  logic [37:0] carry_im;
-  logic [37:0] sum_re;
-  logic [37:0] sum_im;
+  logic [40:0] acc_base_re;
+  logic [40:0] acc_base_im;
+  logic [28:0] k3_low_signed;
+  logic [28:0] k3_high_signed;
+  logic [40:0] carry_re;
+  logic [40:0] carry_im;
+  logic [40:0] sum_re;
+  logic [40:0] sum_im;
 
   assign acc_base_re = product_first ? '0 : acc_re;
   assign acc_base_im = product_first ? '0 : acc_im;
-  assign bd_low_signed = bd_low ^ {26{product_conj}};
-  assign bd_high_signed = bd_high ^ {26{product_conj}};
-  assign bc_low_signed = bc_low ^ {26{product_conj}};
-  assign bc_high_signed = bc_high ^ {26{product_conj}};
-  assign carry_re = {29'b0, product_conj, 7'b0, product_conj};
-  assign carry_im = {28'b0, product_conj, ~product_conj, 6'b0, product_conj, ~product_conj};
+  assign k3_low_signed = k3_low ^ {29{!product_conj}};
+  assign k3_high_signed = k3_high ^ {29{!product_conj}};
+  assign carry_re = {30'b0, !product_conj, 9'b0, !product_conj};
+  assign carry_im = {30'b0, 1'b1, 9'b0, 1'b1};
 
   assign sum_re = acc_base_re
-                + widen_high(ac_high)
-                + widen_low(ac_low)
-                + widen_high(bd_high_signed)
-                + widen_low(bd_low_signed)
+                + widen_high(k1_high)
+                + widen_low(k1_low)
+                + widen_high(k3_high_signed)
+                + widen_low(k3_low_signed)
                 + carry_re;
 
   assign sum_im = acc_base_im
-                + widen_high(bc_high_signed)
-                + widen_low(bc_low_signed)
-                + widen_high(~ad_high)
-                + widen_low(~ad_low)
+                + widen_high(k1_high)
+                + widen_low(k1_low)
+                + widen_high(~k2_high)
+                + widen_low(~k2_low)
                 + carry_im;
 
   zfw_clock_gate u_acc_gate (

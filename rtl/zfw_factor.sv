@@ -9,14 +9,16 @@ module zfw_factor (
   input  logic [17:0]       ld_re,
   input  logic [17:0]       ld_im,
   input  logic              ld_last,
-  input  logic [4:0]        ld_exp,
+  input  logic [39:0]       ld_shift,
+  input  logic [135:0]      ld_gain,
   input  logic [6:0]        ld_seq,
   output logic              load_ready,
 
   output logic              inv_ready,
   output logic [36*18-1:0]  inv_re,
   output logic [36*18-1:0]  inv_im,
-  output logic [4:0]        inv_q,
+  output logic [47:0]       inv_q,
+  output logic [39:0]       inv_u,
   output logic [7:0]        inv_exp,
   output logic [6:0]        inv_seq,
   input  logic              copy
@@ -43,7 +45,6 @@ module zfw_factor (
   logic [35:0] entry [36];            // {Q, I}
   logic [3:0]  shift [8];             // s_i
   logic [35:0] pending;
-  logic [4:0]  exponent;              // e of the loaded group
 
   logic [2:0]  scale_row;
   logic        pivot_valid;
@@ -56,7 +57,6 @@ module zfw_factor (
 
   logic        result_valid;
   logic [5:0]  result_slot;
-  logic        result_final;
   logic [35:0] result;
 
   logic        write_valid;
@@ -75,10 +75,44 @@ module zfw_factor (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ld_valid && ld_last) begin
-      exponent <= ld_exp;
-      inv_seq <= ld_seq;
+  // GROUP SCALES
+  // Layer shifts, gains and the loaded diagonal A'[l][l] are kept for the
+  // exponents, since the roots overwrite the diagonal slots.
+  logic signed [4:0] layer_shift [8];
+  logic [16:0]       layer_gain [8];
+  logic [16:0]       layer_diagonal [8];    // {A' has 17 bits, A' below its aligned top bit}
+  logic              scale_clk;
+  logic              diagonal_clk;
+
+  zfw_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (ld_valid && ld_last),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    for (int layer = 0; layer < 8; layer++) begin
+      layer_shift[layer] <= ld_shift[5*layer +: 5];
+      layer_gain[layer] <= ld_gain[17*layer +: 17];
+    end
+    inv_seq <= ld_seq;
+  end
+
+  // The diagonal entries load first and in layer order, so they shift in. Any
+  // A'[l][l] that a bound meets lies in [2^15, 2^17), so it is kept aligned to
+  // a top bit at 16, which is implied, with a flag for the 17-bit ones.
+  zfw_clock_gate u_diagonal_gate (
+    .clk         (clk),
+    .enable      (ld_valid && ld_index[5:3] == 3'd0),
+    .test_enable (scan_en),
+    .gated_clk   (diagonal_clk)
+  );
+
+  always_ff @(posedge diagonal_clk) begin
+    layer_diagonal[7] <= {ld_re[16], ld_re[16] ? ld_re[15:0] : {ld_re[14:0], 1'b0}};
+    for (int layer = 0; layer < 7; layer++) begin
+      layer_diagonal[layer] <= layer_diagonal[layer + 1];
     end
   end
 
@@ -111,8 +145,6 @@ module zfw_factor (
   // so the release is delayed to keep the specified op latency.
   logic                     release_valid [RELEASE_DELAY];
   logic [5:0]               release_slot [RELEASE_DELAY];
-  logic                     release_final [RELEASE_DELAY];
-  logic                     finished;
   logic [35:0]              set_mask;
   logic [35:0]              release_mask;
   logic [35:0]              root_mask;
@@ -137,14 +169,10 @@ module zfw_factor (
 
   always_ff @(posedge clk) begin
     release_slot[0] <= result_slot;
-    release_final[0] <= result_final;
     for (int stage = 1; stage < RELEASE_DELAY; stage++) begin
       release_slot[stage] <= release_slot[stage - 1];
-      release_final[stage] <= release_final[stage - 1];
     end
   end
-
-  assign finished = release_valid[RELEASE_DELAY - 1] && release_final[RELEASE_DELAY - 1];
 
   assign set_mask = (issue && last) ? (36'd1 << dest) : 36'd0;
   assign release_mask = release_valid[RELEASE_DELAY - 1] ? (36'd1 << release_slot[RELEASE_DELAY - 1]) : 36'd0;
@@ -195,7 +223,7 @@ module zfw_factor (
     .pivot_row    (pivot_row),
     .result_valid (result_valid),
     .result_slot  (result_slot),
-    .result_final (result_final),
+    .result_final (),
     .result       (result)
   );
 
@@ -263,62 +291,244 @@ module zfw_factor (
     assign inv_im[18*slot +: 18] = entry[slot][35:18];
   end
 
-  // INVERSE EXPONENTS
-  // The inverse is complete in the cycle after the last release. q and E take
-  // two more cycles, the bit length of the largest diagonal entry and then the
-  // sums. The diagonal of P is non-negative, so the bit length of its largest
-  // entry is that of the OR of all eight.
-  logic        complete;
-  logic        peak_valid;
-  logic [16:0] diagonal_or;
-  logic [4:0]  diagonal_bits;
-  logic [4:0]  peak_bits;
-  logic [6:0]  q_sum;
-  logic [4:0]  q;
+  // LAYER BOUNDS
+  // A layer's bound is b_l = min(bitlen(floor(N_l / A'[l][l])), 17) with
+  // N_l = P'[l][l] G'_l. The product ops of the diagonal issue in layer order,
+  // so layer l may start once l + 1 of them have issued and its slot is no
+  // longer pending. The early layers are done while the product still runs.
+  logic [3:0]  diagonal_issued;
+  logic [3:0]  next_layer;
+  logic        multiply_start;
+  logic        multiply_active;
+  logic        multiply_done;
+
+  assign multiply_start = !multiply_active && !multiply_done && !next_layer[3]
+                       && diagonal_issued > next_layer && !pending[next_layer[2:0]];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      complete <= 1'b0;
-      peak_valid <= 1'b0;
+      diagonal_issued <= 4'd0;
+      next_layer <= 4'd0;
+    end else if (ld_valid && ld_last) begin
+      diagonal_issued <= 4'd0;
+      next_layer <= 4'd0;
     end else begin
-      complete <= finished;
-      peak_valid <= complete;
-    end
-  end
-
-  always_comb begin
-    diagonal_or = 17'd0;
-    for (int slot = 0; slot < 8; slot++) begin
-      diagonal_or = diagonal_or | entry[slot][16:0];
-    end
-    diagonal_bits = 5'd0;
-    for (int position = 0; position < 17; position++) begin
-      if (diagonal_or[position]) begin
-        diagonal_bits = 5'(position + 1);
+      if (issue && last && phase == 2'd3 && dest[5:3] == 3'd0) begin
+        diagonal_issued <= diagonal_issued + 4'd1;
+      end
+      if (multiply_start) begin
+        next_layer <= next_layer + 4'd1;
       end
     end
   end
 
+  // Serial product
+  // Four bits of G'_l a cycle, from the bottom: the partial sum keeps its top
+  // 17 bits and the bits below leave into the low register as the gain's own
+  // bits leave it. The first step is taken in the start cycle.
+  logic [1:0]  multiply_step;
+  logic [2:0]  multiply_layer;
+  logic [2:0]  multiply_select;
+  logic        multiply_clk;
+  logic [16:0] multiply_high;
+  logic [19:0] multiply_low;
+  logic [19:0] multiply_gain;
+  logic [16:0] multiply_base;
+  logic [20:0] multiply_sum;
+
+  assign multiply_select = multiply_active ? multiply_layer : next_layer[2:0];
+  assign multiply_gain = multiply_active ? multiply_low : {3'd0, layer_gain[next_layer[2:0]]};
+  assign multiply_base = multiply_active ? multiply_high : 17'd0;
+  assign multiply_sum = 21'(multiply_base) + entry[multiply_select][16:0] * multiply_gain[3:0];
+
   always_ff @(posedge clk) begin
-    if (complete) begin
-      peak_bits <= diagonal_bits;
+    if (!rst_n) begin
+      multiply_active <= 1'b0;
+      multiply_step <= 2'd0;
+      multiply_done <= 1'b0;
+    end else begin
+      if (multiply_start) begin
+        multiply_active <= 1'b1;
+      end else if (multiply_step == 2'd3) begin
+        multiply_active <= 1'b0;
+      end
+      if (multiply_active) begin
+        multiply_step <= multiply_step + 2'd1;
+      end
+      multiply_done <= multiply_active && multiply_step == 2'd3;
     end
   end
 
-  assign q_sum = {2'd0, peak_bits} + {2'd0, exponent} + 7'd28;
-  assign q = 5'((q_sum >> 1) - 7'd15);
+  zfw_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_start || multiply_active),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clk)
+  );
 
-  always_ff @(posedge clk) begin
-    if (peak_valid) begin
-      inv_q <= q;
-      inv_exp <= 8'({3'd0, q} + 8'd3 - {3'd0, exponent});
+  always_ff @(posedge multiply_clk) begin
+    if (multiply_start) begin
+      multiply_layer <= next_layer[2:0];
     end
+    multiply_high <= multiply_sum[20:4];
+    multiply_low <= {multiply_sum[3:0], multiply_gain[19:4]};
+  end
+
+  // Leading zeros of the product
+  // The product stays in the multiplier until the bound below has read it, so
+  // the next layer waits one cycle.
+  logic        zeros_valid;
+  logic        zeros_clk;
+  logic [2:0]  zeros_layer;
+  logic [33:0] product;
+  logic [5:0]  zeros_count;
+  logic [5:0]  leading_zeros;
+
+  assign product = {multiply_high[13:0], multiply_low};
+
+  always_comb begin
+    leading_zeros = 6'd34;
+    for (int position = 0; position < 34; position++) begin
+      if (product[position]) begin
+        leading_zeros = 6'(33 - position);
+      end
+    end
+  end
+
+  zfw_clock_gate u_zeros_gate (
+    .clk         (clk),
+    .enable      (multiply_done),
+    .test_enable (scan_en),
+    .gated_clk   (zeros_clk)
+  );
+
+  always_ff @(posedge zeros_clk) begin
+    zeros_layer <= multiply_layer;
+    zeros_count <= leading_zeros;
+  end
+
+  // Bound bits
+  // With n = bitlen(N_l) and d = bitlen(A'[l][l]), 16 or 17 whenever N_l is not
+  // zero, the quotient has n - d + 1 bits when the top d bits of N_l reach
+  // A'[l][l], else n - d. Both sides are compared shifted to 17 bits.
+  logic               bound_clk;
+  logic               bound_valid;
+  logic [2:0]         bound_layer;
+  logic [4:0]         bound_bits;
+  logic               bound_used;
+  logic signed [4:0]  bound_shift;
+  logic [16:0]        zeros_diagonal;
+  logic [16:0]        product_top;
+  logic               quotient_below;
+  logic [5:0]         quotient_bits;
+
+  assign zeros_diagonal = layer_diagonal[zeros_layer];
+  assign product_top = 17'((product << zeros_count) >> 17);
+  assign quotient_below = zeros_count > 6'd18 - 6'(zeros_diagonal[16]);
+  assign quotient_bits = 6'd18 - zeros_count - 6'(zeros_diagonal[16])
+                       + 6'(product_top >= {1'b1, zeros_diagonal[15:0]});
+
+  zfw_clock_gate u_bound_gate (
+    .clk         (clk),
+    .enable      (zeros_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bound_clk)
+  );
+
+  always_ff @(posedge bound_clk) begin
+    bound_layer <= zeros_layer;
+    bound_used <= zeros_count != 6'd34;
+    bound_shift <= layer_shift[zeros_layer];
+    if (quotient_below) begin
+      bound_bits <= 5'd0;
+    end else if (quotient_bits > 6'd17) begin
+      bound_bits <= 5'd17;
+    end else begin
+      bound_bits <= quotient_bits[4:0];
+    end
+  end
+
+  // GROUP EXPONENT
+  // E is the largest floor((b_l + 2) / 2) - t_l over the layers with a bound,
+  // and at least 1 - t_min - t_max, which keeps every q_l at zero or more. The
+  // peak starts at -32, below any floor, for a group without a bound.
+  logic              peak_clk;
+  logic              peak_last;
+  logic signed [5:0] layer_exponent;
+  logic signed [5:0] peak_exponent;
+  logic signed [4:0] shift_max;
+  logic signed [4:0] shift_min;
+  logic              peak_first;
+
+  assign layer_exponent = $signed({2'd0, 4'((bound_bits + 5'd2) >> 1)}) - 6'(bound_shift);
+  assign peak_first = bound_layer == 3'd0;
+
+  zfw_clock_gate u_peak_gate (
+    .clk         (clk),
+    .enable      (bound_valid),
+    .test_enable (scan_en),
+    .gated_clk   (peak_clk)
+  );
+
+  always_ff @(posedge peak_clk) begin
+    if (bound_used && (peak_first || layer_exponent > peak_exponent)) begin
+      peak_exponent <= layer_exponent;
+    end else if (peak_first) begin
+      peak_exponent <= -6'sd32;
+    end
+    if (peak_first || bound_shift > shift_max) begin
+      shift_max <= bound_shift;
+    end
+    if (peak_first || bound_shift < shift_min) begin
+      shift_min <= bound_shift;
+    end
+  end
+
+  logic              exponent_clk;
+  logic signed [6:0] exponent_floor;
+  logic signed [6:0] exponent_next;
+  logic signed [6:0] group_exponent;
+  logic signed [6:0] round_base;      // E - 1 + t_max
+
+  assign exponent_floor = 7'sd1 - 7'(shift_min) - 7'(shift_max);
+  assign exponent_next = (7'(peak_exponent) > exponent_floor) ? 7'(peak_exponent) : exponent_floor;
+
+  zfw_clock_gate u_exponent_gate (
+    .clk         (clk),
+    .enable      (peak_last),
+    .test_enable (scan_en),
+    .gated_clk   (exponent_clk)
+  );
+
+  always_ff @(posedge exponent_clk) begin
+    group_exponent <= exponent_next;
+    round_base <= exponent_next - 7'sd1 + 7'(shift_max);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      zeros_valid <= 1'b0;
+      bound_valid <= 1'b0;
+      peak_last <= 1'b0;
+    end else begin
+      zeros_valid <= multiply_done;
+      bound_valid <= zeros_valid;
+      peak_last <= bound_valid && bound_layer == 3'd7;
+    end
+  end
+
+  // ROUNDING AND OPERAND SHIFTS
+  for (genvar layer = 0; layer < 8; layer++) begin : g_layer_shift
+    assign inv_q[6*layer +: 6] = 6'(round_base + 7'(layer_shift[layer]));
+    assign inv_u[5*layer +: 5] = 5'(shift_max - layer_shift[layer]);
+  end
+
+  assign inv_exp = 8'(group_exponent);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       inv_ready <= 1'b0;
-    end else if (peak_valid) begin
+    end else if (peak_last) begin
       inv_ready <= 1'b1;
     end else if (copy) begin
       inv_ready <= 1'b0;

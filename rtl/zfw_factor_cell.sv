@@ -163,7 +163,7 @@ module zfw_factor_cell (
 
   // ROUND THE SUM
   // Rounding to nearest with ties away from zero adds 2^(n-1), less one for a
-  // negative value, before the arithmetic shift. Phase 3 drops 14 bits and the
+  // negative value, before the arithmetic shift. Phase 3 drops 12 bits and the
   // other phases drop 17.
   logic               acc_product;
   logic               acc_inverse;
@@ -179,10 +179,10 @@ module zfw_factor_cell (
 
   always_comb begin
     if (acc_product) begin
-      round_re = acc_re + (acc_re[39] ? 40'sd8191 : 40'sd8192);
-      round_im = acc_im + (acc_im[39] ? 40'sd8191 : 40'sd8192);
-      sum_re_rounded = saturate(round_re >>> 14);
-      sum_im_rounded = saturate(round_im >>> 14);
+      round_re = acc_re + (acc_re[39] ? 40'sd2047 : 40'sd2048);
+      round_im = acc_im + (acc_im[39] ? 40'sd2047 : 40'sd2048);
+      sum_re_rounded = saturate(round_re >>> 12);
+      sum_im_rounded = saturate(round_im >>> 12);
     end else begin
       round_re = acc_re + (acc_re[39] ? 40'sd65535 : 40'sd65536);
       round_im = acc_im + (acc_im[39] ? 40'sd65535 : 40'sd65536);
