@@ -136,15 +136,57 @@ $(UNIT_DIR)/%/inputs.sha: FORCE
 
 $(UNIT_DIR)/%/passed: $(UNIT_DIR)/%/inputs.sha
 	@rm -f $@
-	$(SIM) $(call unit_files,$*) --top $* --seed $(UNIT_SEED) > $(@D)/run.log 2>&1 || { tail -20 $(@D)/run.log; exit 1; }
+	$(call unit_run,$*,$(call unit_files,$*),$(UNIT_SEED),,$(@D)/run.log) || { tail -20 $(@D)/run.log; exit 1; }
 	@grep -q '^BENCH PASS' $(@D)/run.log || { tail -20 $(@D)/run.log; echo "$* ended without BENCH PASS"; exit 1; }
+	touch $@
+
+# The expansion testbench also runs at one and three lanes, its own default
+# being two.
+UNIT_LANE_RUNS := zfw_expansion_tb_lanes1 zfw_expansion_tb_lanes3
+
+$(UNIT_DIR)/zfw_expansion_tb_lanes%/inputs.sha: FORCE
+	$(call hash_inputs,$(TOOL_VERSIONS) $(SIM_THREADS) $(UNIT_SEED) $*,$(call unit_files,zfw_expansion_tb) \
+	    $(wildcard tests/cases/*/*))
+
+$(UNIT_DIR)/zfw_expansion_tb_lanes%/passed: $(UNIT_DIR)/zfw_expansion_tb_lanes%/inputs.sha
+	@rm -f $@
+	$(call unit_run,zfw_expansion_tb,$(call unit_files,zfw_expansion_tb),$(UNIT_SEED),LANES=$*,$(@D)/run.log) \
+	    || { tail -20 $(@D)/run.log; exit 1; }
+	@grep -q '^BENCH PASS' $(@D)/run.log || { tail -20 $(@D)/run.log; echo "LANES $* ended without BENCH PASS"; exit 1; }
 	touch $@
 
 .PHONY: model unit
 model:
 	python3 -m pytest -q model
 
-unit: $(foreach bench,$(UNIT_BENCHES),$(UNIT_DIR)/$(bench)/passed)
+unit: $(foreach bench,$(UNIT_BENCHES) $(UNIT_LANE_RUNS),$(UNIT_DIR)/$(bench)/passed)
+
+# TOP LEVEL AT ONE AND TWO LANES
+# Short runs of the top-level testbench with the engine built for one and
+# two lanes by a configuration (tb/zfw_tb_lanes.sv). The sign-off runs every
+# run at the built LANES = 3. Each run must end with BENCH PASS and no
+# BENCH FAIL, and every run goes ahead after a failure.
+LANES_DIR     := $(BUILD)/bench_lanes
+LANES_COUNTS  := 1 2
+LANES_RUNS    := workload stall corner layer_scale
+LANES_SOURCES  = $(RTL_FILES) $(MODEL_FILES) $(call design_field,["bench"]["files"]) tb/zfw_tb_lanes.sv
+
+.PHONY: bench-lanes
+bench-lanes:
+	@mkdir -p $(LANES_DIR)
+	@failed=0; \
+	for lanes in $(LANES_COUNTS); do \
+	    for run in $(LANES_RUNS); do \
+	        log=$(LANES_DIR)/lanes$$lanes-$$run.log; \
+	        $(call bench_run,zfw_tb_lanes$$lanes,$(LANES_SOURCES),+test=$$run,$$log); status=$$?; \
+	        if [ $$status -eq 0 ] && [ "$$(tail -1 $$log)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	            echo "LANES $$lanes, $$run: pass"; \
+	        else \
+	            echo "LANES $$lanes, $$run: FAIL, see $$log"; grep -m 5 'BENCH FAIL\|error' $$log; failed=1; \
+	        fi; \
+	    done; \
+	done; \
+	exit $$failed
 
 # PROOFS
 # Invariants of the expansion under which mutants 96 and 105 of the sign-off's
@@ -183,7 +225,7 @@ signoff: $(SIGNOFF_INPUTS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench model unit formal place equiv-placed early check-plan check-plan-fails
+CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails
 
 .PHONY: all ci
 all: gds layout-picture

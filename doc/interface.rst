@@ -186,7 +186,7 @@ Weight port
 
 A group leaves as 128 beats in order, with ``north_exponent`` and ``north_group`` constant through
 the group. With the engine idle (every estimate bank free and no weight bank full) and ``north_ready``
-high, the first weight beat of a group is taken exactly 3842, 2819 or 2563 ``core_clk`` cycles after the
+high, the first weight beat of a group is taken exactly 3848, 2825 or 2569 ``core_clk`` cycles after the
 edge that samples its beat 127 at the west port, at ``LANES`` = 1, 2 and 3. ``north_data`` and the side signals hold while ``north_valid`` is high and ``north_ready`` is
 low. ``north_valid`` may fall between groups. Beat ``n`` holds the weights of antenna ``n/4`` for layers
 ``2(n mod 4)`` (bits 31:0) and ``2(n mod 4)+1`` (bits 63:32), with I in the low half of each 32-bit

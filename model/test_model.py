@@ -1,3 +1,9 @@
+import os
+
+os.environ.setdefault("OMP_NUM_THREADS", "1")
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "1")
+
+import importlib.util
 import math
 import pathlib
 import random
@@ -27,6 +33,34 @@ def constant_beats(word):
     return [word] * zfw.BEATS
 
 
+def run(H, nv, lanes=2):
+    return zfw.group(zfw.pack_beats(H), nv, lanes)
+
+
+def directed(key):
+    _, H, nv = gen_cases.directed_groups()[key]
+    return H, nv
+
+
+def nmse_db(H, nv, result):
+    """Total NMSE of a group's weights against the double-precision solution."""
+    W = zfw.unpack_weights(result["weights"])
+    values = np.array([[complex(*W[l][k]) for k in range(32)] for l in range(8)]) * 2.0 ** (result["E"] - 15)
+    matrix = np.array([[complex(*value) for value in row] for row in H])
+    reference = accuracy.reference(matrix, nv)
+    return 10 * np.log10(np.sum(np.abs(values - reference) ** 2) / np.sum(np.abs(reference) ** 2))
+
+
+def layer_bound(result, l):
+    """E_l of a layer that the bound includes."""
+    return ((result["bits"][l] + 2) >> 1) - result["t"][l]
+
+
+def zero_row(result, l):
+    W = zfw.unpack_weights(result["weights"])
+    return all(W[l][k] == (0, 0) for k in range(32))
+
+
 # ROUNDING AND SATURATION
 
 @pytest.mark.parametrize("x, n, expected", [
@@ -44,19 +78,33 @@ def test_saturation():
     assert zfw.sat(-2 ** 17, 18) == -2 ** 17
     assert zfw.usat(-1, 8) == 0 and zfw.usat(256, 8) == 255
 
-    # diagonal that rounds up to 2^17
+    # diagonal that rounds up to 2^17 at t = 1, with its gain clamped
     entries = [(0, 0)] * zfw.ENTRIES
-    entries[0] = (2 ** 18 - 1, 0)
-    e, normalized = zfw.normalize(entries, 0)
-    assert e == 1 and normalized[0] == (2 ** 17 - 1, 0)
+    entries[0] = (2 ** 19 - 1, 0)
+    t, gains, normalized = zfw.normalize(entries, 0)
+    assert t[0] == 1 and normalized[0] == (2 ** 17 - 1, 0) and gains[0] == 2 ** 17 - 1
 
     # weights past 16 bits
     P = [(0, 0)] * zfw.ENTRIES
     P[0] = (2 ** 17 - 1, 0)
     H = [[(-32768, 32767)] + [(0, 0)] * 7 for _ in range(32)]
-    beats = zfw.expand(P, 4, H, 2)
+    beats = zfw.expand(P, [4] * 8, [0] * 8, H, 2)
     W = zfw.unpack_weights(beats)
     assert W[0][0] == (-32768, -32768)
+
+
+def test_left_shift_is_exact():
+    assert zfw.narrow("check", None, 0, -1, -16, 18) == -1 << 16
+    assert zfw.narrow("check", None, 0, 3, -3, 18) == 24
+    assert zfw.narrow("check", None, 0, 3, -16, 18) == 2 ** 17 - 1
+    entries = [(0, 0)] * zfw.ENTRIES
+    entries[0] = (1, 0)
+    entries[zfw.slot(0, 1)] = (-1, 1)
+    entries[1] = (5, 0)
+    t, gains, normalized = zfw.normalize(entries, 0)
+    assert t[:2] == [-8, -7] and gains[:2] == [1 << 16, 5 << 14]
+    assert normalized[0] == (1 << 16, 0) and normalized[1] == (5 << 14, 0)
+    assert normalized[zfw.slot(0, 1)] == (-1 << 15, 1 << 15)
 
 
 # LAYOUT
@@ -118,14 +166,72 @@ def test_gram_exact():
 def test_gram_extremes():
     entries = zfw.gram(zfw.unpack_beats(constant_beats(0x8000_8000_8000_8000)))
     assert all(value == (2 ** 36, 0) for value in entries)
-    e, normalized = zfw.normalize(entries, 2 ** 32 - 1)
-    assert e == 20 and normalized[0] == (69632, 0)
+    t, gains, normalized = zfw.normalize(entries, 2 ** 32 - 1)
+    assert t == [10] * 8 and gains == [65536] * 8
+    assert normalized[0] == (69632, 0) and normalized[8] == (65536, 0)
 
 
-def test_exponent_range():
-    assert zfw.normalize([(0, 0)] * zfw.ENTRIES, 0)[0] == 0
-    assert zfw.normalize([(0, 0)] * zfw.ENTRIES, 2 ** 17 - 1)[0] == 0
-    assert zfw.normalize([(0, 0)] * zfw.ENTRIES, 2 ** 17)[0] == 1
+def test_layer_shift_range():
+    assert zfw.layer_shift(0) == 10
+    assert zfw.layer_shift(1) == -8 and zfw.layer_shift(2) == -7
+    for t in range(-7, 11):
+        low = 1 << (15 + 2 * t)
+        assert zfw.layer_shift(low) == t and zfw.layer_shift(low - 1) == t - 1
+        if t < 10:
+            high = (1 << (17 + 2 * t)) - 1
+            assert zfw.layer_shift(high) == t and zfw.layer_shift(high + 1) == t + 1
+    assert zfw.layer_shift(zfw.LIMITS["diag_plus_nv"]) == 10
+
+    # every nonzero diagonal lands in [2^15, 2^17)
+    for bits in range(1, 38):
+        for value in {1 << (bits - 1), (1 << bits) - 1, 3 << max(0, bits - 2)}:
+            if value > zfw.LIMITS["diag_plus_nv"]:
+                continue
+            entries = [(value, 0)] * 8 + [(0, 0)] * 28
+            t, _, normalized = zfw.normalize(entries, 0)
+            assert 2 ** 15 <= normalized[0][0] < 2 ** 17, (value, t[0], normalized[0])
+
+
+def test_normalize_is_D_A_D():
+    rng = random.Random(4)
+    for seed in range(6):
+        H = random_H(seed)
+        for l in range(8):
+            H = gen_cases.with_scaled_layer(H, l, 10 ** -rng.uniform(0, 2.5))
+        nv = rng.choice((0, 1, 0x2_0000, 0xFFFF_FFFF))
+        entries = zfw.gram(H)
+        t, gains, normalized = zfw.normalize(entries, nv)
+        for index, (i, j) in enumerate(zfw.ENTRY_ORDER):
+            scale = 2.0 ** -(t[i] + t[j])
+            value = entries[index]
+            if i == j:
+                value = (value[0] + nv, 0)
+            for part in range(2):
+                exact = value[part] * scale
+                if abs(exact) < 2 ** 17 - 0.5:
+                    assert abs(normalized[index][part] - exact) <= 0.5
+                else:
+                    assert normalized[index][part] == (2 ** 17 - 1 if exact > 0 else -2 ** 17)
+        for i in range(8):
+            assert 2 ** 15 <= normalized[i][0] < 2 ** 17
+            assert gains[i] == min(2 ** 17 - 1, math.ceil(entries[i][0] * 2.0 ** (-2 * t[i])))
+            for j in range(i + 1, 8):
+                re, im = normalized[zfw.slot(i, j)]
+                assert re * re + im * im <= (normalized[i][0] + 2) * (normalized[j][0] + 2)
+
+
+def test_gains():
+    entries = [(0, 0)] * zfw.ENTRIES
+    for l, value in enumerate((0, 1, 3, 2 ** 17 - 1, 2 ** 17 + 1, 2 ** 19 - 1, 2 ** 30 + 5, 2 ** 36)):
+        entries[l] = (value, 0)
+    t, gains, normalized = zfw.normalize(entries, 0)
+    assert t == [10, -8, -7, 0, 1, 1, 7, 10]
+    assert gains == [0, 1 << 16, 3 << 14, 2 ** 17 - 1, 32769, 2 ** 17 - 1, 65537, 65536]
+
+    # with noise, the gain is the signal's share of the diagonal
+    t, gains, normalized = zfw.normalize(entries, 2 ** 20)
+    assert t[0] == 2 and gains[0] == 0 and normalized[0] == (2 ** 16, 0)
+    assert gains[1] == 1 and gains[2] == 1
 
 
 # SPECIAL CASES
@@ -133,37 +239,43 @@ def test_exponent_range():
 def test_all_maximum():
     beats = constant_beats(0x7FFF_7FFF_7FFF_7FFF)
     H = zfw.unpack_beats(beats)
-    e, normalized = zfw.normalize(zfw.gram(H), 0x1000)
-    result = zfw.factor(normalized, e)
+    t, gains, normalized = zfw.normalize(zfw.gram(H), 0x1000)
+    assert t == [10] * 8 and gains == [65533] * 8
+    result = zfw.factor(normalized)
     clamped = zfw.rsqrt(1)
     assert result["pivots"][1:] == [clamped] * 7
+    scaling = zfw.exponents(result["P"], t, gains, normalized)
+    assert (scaling["E"], scaling["q"], scaling["bits"]) == (-1, [18] * 8, [17] * 8)
     E, weights = zfw.group_weights(beats, 0x1000)
     W = zfw.unpack_weights(weights)
-    assert E == 1
+    assert E == -1
     assert all(W[0][k] == (-32768, 32767) for k in range(32))
     assert all(W[l][k] == (0, 0) for l in range(1, 8) for k in range(32))
 
 
 def test_all_minimum():
     beats = constant_beats(0x8000_8000_8000_8000)
-    e, normalized = zfw.normalize(zfw.gram(zfw.unpack_beats(beats)), 0)
-    assert e == 20 and set(normalized) == {(65536, 0)}
-    result = zfw.factor(normalized, e)
+    t, gains, normalized = zfw.normalize(zfw.gram(zfw.unpack_beats(beats)), 0)
+    assert t == [10] * 8 and set(normalized) == {(65536, 0)}
+    result = zfw.factor(normalized)
     assert result["pivots"][1:] == [zfw.rsqrt(1)] * 7
-    assert result["E"] == 0
+    scaling = zfw.exponents(result["P"], t, gains, normalized)
+    assert (scaling["E"], scaling["q"]) == (-1, [18] * 8)
 
 
 def test_all_zero_zero_noise():
     beats = constant_beats(0)
-    e, normalized = zfw.normalize(zfw.gram(zfw.unpack_beats(beats)), 0)
-    assert e == 0 and normalized == [(0, 0)] * zfw.ENTRIES
-    result = zfw.factor(normalized, e)
+    t, gains, normalized = zfw.normalize(zfw.gram(zfw.unpack_beats(beats)), 0)
+    assert t == [10] * 8 and gains == [0] * 8 and normalized == [(0, 0)] * zfw.ENTRIES
+    result = zfw.factor(normalized)
     assert result["pivots"] == [zfw.rsqrt(1)] * 8
     for index, (i, j) in enumerate(zfw.ENTRY_ORDER):
         assert result["P"][index] == ((2 ** 17 - 1, 0) if i == j else (0, 0))
-    assert (result["q"], result["E"]) == (7, 10)
+    scaling = zfw.exponents(result["P"], t, gains, normalized)
+    assert (scaling["E"], scaling["q"], scaling["u"]) == (-19, [0] * 8, [0] * 8)
+    assert scaling["bits"] == [None] * 8
     E, weights = zfw.group_weights(beats, 0)
-    assert E == 10 and weights == [0] * zfw.BEATS
+    assert E == -19 and weights == [0] * zfw.BEATS
 
 
 @pytest.mark.parametrize("nv", [0, 0x20000])
@@ -178,9 +290,10 @@ def test_zero_layer(nv):
 
 def test_lanes_give_equal_weights():
     H = random_H(5)
-    e, normalized = zfw.normalize(zfw.gram(H), 0x4000)
-    result = zfw.factor(normalized, e)
-    beats = [zfw.expand(result["P"], result["q"], H, lanes) for lanes in (1, 2, 3)]
+    t, gains, normalized = zfw.normalize(zfw.gram(H), 0x4000)
+    P = zfw.factor(normalized)["P"]
+    scaling = zfw.exponents(P, t, gains, normalized)
+    beats = [zfw.expand(P, scaling["q"], scaling["u"], H, lanes) for lanes in (1, 2, 3)]
     assert beats[0] == beats[1] == beats[2]
 
 
@@ -188,27 +301,158 @@ def test_exponent_rule_against_double():
     rng = np.random.RandomState(3)
     nv = accuracy.noise_variance(30)
     for _ in range(10):
-        H, H_int = accuracy.random_channel(rng)
+        H, H_int = accuracy.random_channel(rng, [1.0] * 8)
         W, _, _ = accuracy.engine(H_int, nv)
         W_ref = accuracy.reference(H, nv)
         nmse = np.sum(np.abs(W - W_ref) ** 2) / np.sum(np.abs(W_ref) ** 2)
         assert 10 * np.log10(nmse) < -55
 
 
-@pytest.mark.parametrize("snr_db", accuracy.SNRS_DB)
-def test_accuracy_bound(snr_db):
-    assert accuracy.measure(snr_db, channels=40)["worst"] < -60.0
+def test_weights_fill_sixteen_bits():
+    # E is the smallest exponent at which the bound fits, so the largest weight
+    # of a group lies in the top few bits and none saturates
+    for seed in range(8):
+        H = random_H(seed)
+        result = run(H, 0x2_0C4A)
+        W = zfw.unpack_weights(result["weights"])
+        peak = max(abs(part) for row in W for value in row for part in value)
+        assert 2 ** 12 <= peak < 2 ** 15, (seed, peak)
 
+
+# DIRECTED CASES
+# Each asserts the shifts and exponent that the case reaches, and where the
+# weights mean something, their accuracy against the double solution.
+
+def test_weak_layer():
+    H, nv = directed("weak_layer")
+    result = run(H, nv)
+    assert result["t"] == [8] * 7 + [5]
+    assert (result["E"], result["q"], result["u"]) == (3, [18] * 7 + [15], [0] * 7 + [3])
+    assert max(range(8), key=lambda l: layer_bound(result, l)) == 7
+    assert not zero_row(result, 7)
+    assert nmse_db(H, nv, result) <= accuracy.BOUND_DB
+
+
+def test_spread():
+    H, nv = directed("spread")
+    result = run(H, nv)
+    assert result["t"] == [8, 8, 7, 7, 6, 6, 5, 4]
+    assert result["E"] == 3 and result["q"] == [18, 18, 17, 17, 16, 16, 15, 14]
+    assert result["u"] == [0, 0, 1, 1, 2, 2, 3, 4]
+    assert nmse_db(H, nv, result) <= accuracy.BOUND_DB
+
+
+@pytest.mark.parametrize("key, t_empty, floor", [("empty_layer", 1, -8), ("empty_layer_nv0", 10, -17)])
+def test_empty_layer(key, t_empty, floor):
+    H, nv = directed(key)
+    result = run(H, nv)
+    assert result["t"] == [8] * 7 + [t_empty] and result["floor"] == floor
+    assert result["gains"][7] == 0 and result["bits"][7] is None
+
+    # E comes from the other layers alone, and the empty layer's weights are exactly zero
+    assert result["E"] == max(layer_bound(result, l) for l in range(7)) == 0
+    assert zero_row(result, 7)
+    assert all(not zero_row(result, l) for l in range(7))
+    assert nmse_db(H, nv, result) <= accuracy.BOUND_DB
+
+
+def test_small_rms():
+    H, nv = directed("small_rms")
+    assert nv == 0 and max(abs(part) for row in H for value in row for part in value) <= 20
+    result = run(H, nv)
+    assert result["t"] == [-3] * 8
+    assert (result["E"], result["floor"], result["q"]) == (11, 7, [4] * 8)
+    assert nmse_db(H, nv, result) <= accuracy.BOUND_DB
+
+
+def test_layer_shift_ends():
+    # one LSB with no noise is the bottom, full scale and an empty layer the top
+    assert run(*directed("one_lsb"))["t"] == [-8] * 8
+    assert run(*directed("largest_q"))["t"] == [10] * 6 + [7, -8]
+    assert run(*directed("empty_layer_nv0"))["t"][7] == 10
+    assert run(gen_cases.constant_channel(0, 0), 1)["t"] == [-8] * 8
+    t, _, _ = zfw.normalize(zfw.gram(gen_cases.constant_channel(-0x8000, -0x8000)), 0xFFFF_FFFF)
+    assert t == [10] * 8
+
+
+def test_round_shift_ends():
+    # q = 36: the one-LSB layer sets E = 17 with the others at t = 10
+    result = run(*directed("largest_q"))
+    assert result["bits"][6:] == [17, 17] and result["E"] == 17
+    assert result["q"] == [36] * 6 + [33, 18] and result["u"][7] == 18
+    W = zfw.unpack_weights(result["weights"])
+    assert max(abs(part) for l in range(6) for value in W[l] for part in value) <= 1
+    assert not zero_row(result, 7)
+
+    # q = 0 with nonzero weights: the floor holds E when every layer is one LSB
+    result = run(*directed("one_lsb"))
+    assert result["E"] == result["floor"] == 17 and result["q"] == [0] * 8
+    W = zfw.unpack_weights(result["weights"])
+    for l in range(8):
+        assert W[l][l] == gen_cases.turned((8193, 0), -l)
+        assert all(W[l][k] == (0, 0) for k in range(32) if k != l)
+
+
+def test_group_exponent_ends():
+    assert run(gen_cases.constant_channel(0, 0), 0)["E"] == -19
+    assert run(*directed("largest_q"))["E"] == 17
+    assert run(*directed("one_lsb"))["E"] == 17
+    assert run(gen_cases.constant_channel(0, 0), 1)["E"] == 17
+
+
+def test_exponent_ends_are_the_limits():
+    # E = floor((b + 2) / 2) - t_l is at most 9 + 8, and the floor 1 - t_min - t_max
+    # at least 1 - 20. q_l = E - 1 + t_l + t_max then runs from 0 to 36.
+    assert zfw.LIMITS["group_exponent"] == max(((17 + 2) >> 1) - zfw.T_LOW, -(1 - 2 * zfw.T_HIGH))
+    assert zfw.LIMITS["round_shift"] == ((17 + 2) >> 1) - zfw.T_LOW - 1 + 2 * zfw.T_HIGH
+    assert zfw.LIMITS["operand_shift"] == zfw.T_HIGH - zfw.T_LOW
+
+
+# ACCURACY
+
+BOUNDED_ROWS = [(index, row) for index, row in enumerate(accuracy.ROWS) if row[4]]
+
+
+@pytest.mark.parametrize("index, row", BOUNDED_ROWS, ids=[row[0] for _, row in BOUNDED_ROWS])
+def test_accuracy_bound(index, row):
+    name, gains, snr, rms, _ = row
+    result = accuracy.measure(name, gains, snr, rms, accuracy.CHANNELS, seed=index)
+    assert accuracy.CHANNELS == 200
+    assert result["worst"] <= accuracy.BOUND_DB, f"{name}: worst {result['worst']:.1f} dB"
+
+
+# WIDTHS
 
 def test_widths_hold_the_worst_case():
     assert zfw.signed_bits(zfw.LIMITS["gram_acc"]) <= 40
-    assert zfw.signed_bits(zfw.LIMITS["expansion_acc"]) <= 38
+    assert zfw.LIMITS["diag_plus_nv"] < 2 ** 37
     assert zfw.signed_bits(zfw.LIMITS["phase3_acc"]) <= 40
+    assert zfw.LIMITS["expansion_operand"] == math.isqrt(2 ** 37)
+    assert zfw.signed_bits(zfw.LIMITS["expansion_operand"]) <= 20
+    assert zfw.signed_bits(zfw.LIMITS["expansion_acc"]) <= 41
+    assert zfw.LIMITS["normalize_gain"] < 2 ** 17 and zfw.LIMITS["bound_product"] < 2 ** 34
+    assert zfw.LIMITS["round_shift"] < 2 ** 6 and zfw.LIMITS["operand_shift"] < 2 ** 5
+    assert -16 <= zfw.T_LOW and zfw.T_HIGH <= 15
+    assert zfw.signed_bits(zfw.LIMITS["group_exponent"]) <= 8
+
+
+def test_limits_hold_on_extreme_inputs():
     zfw.reset_largest()
-    for word in (0x7FFF_7FFF_7FFF_7FFF, 0x8000_8000_8000_8000, 0x8000_7FFF_8000_7FFF):
-        zfw.group_weights(constant_beats(word), 2 ** 32 - 1)
-        zfw.group_weights(constant_beats(word), 0)
+    for word in (0x7FFF_7FFF_7FFF_7FFF, 0x8000_8000_8000_8000, 0x8000_7FFF_8000_7FFF, 0):
+        for nv in (0, 1, 2 ** 32 - 1):
+            zfw.group_weights(constant_beats(word), nv)
+    for key in gen_cases.directed_groups():
+        run(*directed(key))
+    for _, H, nv in gen_cases.layer_shift_bounds():
+        run(H, nv)
+    for seed in range(4):
+        run(random_H(seed, rms=40000), 0)
+        run(random_H(seed, rms=1), seed)
     assert zfw.largest["gram_acc"] == 2 ** 36
+    assert zfw.largest["layer_shift"] == 10 and zfw.largest["entry_shift"] == 20
+    assert zfw.largest["normalize_gain"] == 2 ** 17 - 1 and zfw.largest["bound_bits"] == 17
+    assert zfw.largest["operand_shift"] == 18 and zfw.largest["round_shift"] == 36
+    assert zfw.largest["group_exponent"] == 19
 
 
 # FACTOR SCHEDULE
@@ -235,9 +479,23 @@ def test_schedule_respects_latencies():
         writer[destination] = op["last"] + (zfw.LAT_PIVOT if pivot else zfw.LAT_OP)
 
 
+# CASE FILES
+
+def load_bench_generator():
+    path = ROOT / "tests" / "cases" / "gen_bench_cases.py"
+    spec = importlib.util.spec_from_file_location("gen_bench_cases", path)
+    module = importlib.util.module_from_spec(spec)
+    spec.loader.exec_module(module)
+    return module
+
+
 def test_cases_are_current():
     for name, (layout, names, lines) in gen_cases.build().items():
         assert gen_cases.write(gen_cases.CASES / name, layout, names, lines, check=True), name
+
+
+def test_bench_cases_are_current():
+    assert load_bench_generator().write_files(check=True)
 
 
 # TIES AND SATURATION IN THE CASE FILES
@@ -245,26 +503,39 @@ def test_cases_are_current():
 # cannot drop a case unnoticed. Events that cannot occur or cannot show are
 # left out: a normalized entry never falls below -2^17, a diagonal entry is
 # never negative, a pivot never exceeds its diagonal entry, and a negative
-# pivot is clamped whichever way it rounds.
+# pivot is clamped whichever way it rounds. The normalizer's events carry
+# the entry shift s = t_i + t_j. A tie needs s > 0, a left shift s < 0, a
+# diagonal entry has an even s, and saturation is possible only for s from
+# 2 to 18.
 CASES = ROOT / "tests" / "cases"
 CASES_BYTES_MAX = 2 * 1024 * 1024
 SIDES = [(side, part) for side in "+-" for part in ("re", "im")]
 FACTOR_POINTS = ["phase1 sum", "phase1 scale", "phase2 sum", "phase2 scale", "phase3 sum"]
 
 
-def expected(points, kinds, sides=SIDES):
-    return {(point, kind, side, part) for point in points for kind in kinds for side, part in sides}
+def expected(points, kinds, sides=SIDES, shifts=None):
+    if shifts is None:
+        return {(point, kind, side, part) for point in points for kind in kinds for side, part in sides}
+    return {(point, kind, side, part, shift) for point in points for kind in kinds for side, part in sides
+            for shift in shifts}
 
 
-NORMALIZE_TIES = expected(["normalize"], ["tie"]) | {("normalize diagonal", "tie", "+", "re")}
-NORMALIZE_SATURATIONS = (expected(["normalize"], ["saturation", "limit"], [("+", "re"), ("+", "im")])
-                         | expected(["normalize diagonal"], ["saturation", "limit"], [("+", "re")]))
+POSITIVE = [("+", "re"), ("+", "im")]
+NORMALIZE_TIES = (expected(["normalize"], ["tie"], shifts=[1, 9, 20])
+                  | expected(["normalize diagonal"], ["tie"], [("+", "re")], [2, 20]))
+NORMALIZE_SATURATIONS = (expected(["normalize"], ["saturation", "limit"], POSITIVE, [2, 9, 18])
+                         | expected(["normalize diagonal"], ["saturation", "limit"], [("+", "re")], [2, 18]))
+NORMALIZE_LEFT_SHIFTS = (expected(["normalize"], ["left shift"], shifts=[-16, -6])
+                         | expected(["normalize diagonal"], ["left shift"], [("+", "re")], [-16]))
 FACTOR_EVENTS = (expected(FACTOR_POINTS, ["tie", "saturation"])
                  | expected(["phase1 pivot", "phase2 diagonal"], ["tie"], [("+", "re")])
                  | expected(["phase1 pivot"], ["saturation"], [("-", "re")])
                  | expected(["phase2 diagonal"], ["saturation"], [("+", "re")])
-                 | expected(["phase2 scale"], ["limit"], [("+", "re"), ("+", "im")]))
+                 | expected(["phase2 scale"], ["limit"], POSITIVE))
 WEIGHT_EVENTS = expected(["weight"], ["tie", "saturation", "limit"])
+EXPONENT_EVENTS = {"layer left out", "no layer included", "bound below one", "bound compare high",
+                   "bound compare low", "bound compare equal, sets E", "bound clamped", "E from the floor",
+                   "E from a layer", "q = 0", "q = 36", "u = 18", "t = -8", "t = 10"}
 
 
 class Narrowings:
@@ -273,13 +544,19 @@ class Narrowings:
 
     def __call__(self, point, where, part, value, shift, rounded, result):
         part = ("re", "im")[part]
-        if shift and value % (1 << shift) == 1 << (shift - 1):
-            self.events.add((point, "tie", "+" if value > 0 else "-", part))
+        found = []
+        if shift > 0 and value % (1 << shift) == 1 << (shift - 1):
+            found.append(("tie", "+" if value > 0 else "-"))
+        if shift < 0 and value:
+            found.append(("left shift", "+" if value > 0 else "-"))
         if rounded != result:
             side = "+" if rounded > 0 else "-"
-            self.events.add((point, "saturation", side, part))
+            found.append(("saturation", side))
             if abs(rounded - result) == 1:
-                self.events.add((point, "limit", side, part))
+                found.append(("limit", side))
+        for kind, side in found:
+            event = (point, kind, side, part)
+            self.events.add(event + (shift,) if point.startswith("normalize") else event)
 
 
 def traced(function, *args):
@@ -303,6 +580,15 @@ def complex_values(folder, name, width):
             for value in case_values(folder, name)]
 
 
+def unpacked(word, width, signed):
+    values = [(word >> (width * l)) & ((1 << width) - 1) for l in range(8)]
+    return [zfw.to_signed(value, width) for value in values] if signed else values
+
+
+def packed_values(folder, name, width, signed=False):
+    return [unpacked(word, width, signed) for word in case_values(folder, name)]
+
+
 def gram_file_cases():
     beats = case_values("gram", "beats.hex")
     noise = case_values("gram", "noise_var.hex")
@@ -312,19 +598,23 @@ def gram_file_cases():
 
 def factor_file_cases():
     entries = complex_values("factor", "normalized.hex", 18)
-    exponents = case_values("factor", "exponent.hex")
-    assert len(entries) == 36 * len(exponents) == 36 * case_values("factor", "count.hex")[0]
-    return [(entries[36 * matrix:36 * (matrix + 1)], e) for matrix, e in enumerate(exponents)]
+    shifts = packed_values("factor", "layer_shift.hex", 5, signed=True)
+    gains = packed_values("factor", "gain.hex", 17)
+    assert len(entries) == 36 * len(shifts) == 36 * case_values("factor", "count.hex")[0]
+    assert len(gains) == len(shifts)
+    return [(entries[36 * matrix:36 * (matrix + 1)], t, gain)
+            for matrix, (t, gain) in enumerate(zip(shifts, gains))]
 
 
 def expansion_file_cases():
     beats = case_values("expansion", "beats.hex")
     inverse = complex_values("expansion", "inverse.hex", 18)
-    shifts = case_values("expansion", "q.hex")
-    assert len(beats) == 128 * len(shifts) and len(inverse) == 36 * len(shifts)
-    assert len(shifts) == case_values("expansion", "count.hex")[0]
-    return [(inverse[36 * group:36 * (group + 1)], q, zfw.unpack_beats(beats[128 * group:128 * (group + 1)]))
-            for group, q in enumerate(shifts)]
+    q = packed_values("expansion", "q.hex", 6)
+    u = packed_values("expansion", "u.hex", 5)
+    assert len(beats) == 128 * len(q) and len(inverse) == 36 * len(q) and len(u) == len(q)
+    assert len(q) == case_values("expansion", "count.hex")[0]
+    return [(inverse[36 * group:36 * (group + 1)], q[group], u[group],
+             zfw.unpack_beats(beats[128 * group:128 * (group + 1)])) for group in range(len(q))]
 
 
 def gram_results(cases):
@@ -333,18 +623,31 @@ def gram_results(cases):
 
 def factor_results(cases):
     results = []
-    for normalized, e in cases:
+    for normalized, t, gains in cases:
         try:
-            result = zfw.factor(normalized, e)
+            result = zfw.factor(normalized)
+            scaling = zfw.exponents(result["P"], t, gains, normalized)
         except AssertionError as error:
             results.append(str(error))
             continue
-        results.append([result[key] for key in ("cholesky", "pivots", "inverse", "P", "q", "E")])
+        results.append([result[key] for key in ("cholesky", "pivots", "inverse", "P")]
+                       + [scaling[key] for key in ("E", "q", "u")])
     return results
 
 
 def weight_results(cases):
-    return [zfw.expand(P, q, H, 1) for P, q, H in cases]
+    return [zfw.expand(P, q, u, H, 1) for P, q, u, H in cases]
+
+
+def test_case_files_agree_with_the_model():
+    for (H, nv), t, gains in zip(gram_file_cases(), packed_values("gram", "layer_shift.hex", 5, True),
+                                 packed_values("gram", "gain.hex", 17)):
+        assert zfw.normalize(zfw.gram(H), nv)[:2] == (t, gains)
+    for (normalized, t, gains), q, u, E in zip(factor_file_cases(), packed_values("factor", "q.hex", 6),
+                                               packed_values("factor", "u.hex", 5),
+                                               case_values("factor", "group_exponent.hex")):
+        scaling = zfw.exponents(zfw.factor(normalized)["P"], t, gains, normalized)
+        assert (scaling["q"], scaling["u"], scaling["E"]) == (q, u, zfw.to_signed(E, 8))
 
 
 def test_observer_changes_nothing():
@@ -352,48 +655,106 @@ def test_observer_changes_nothing():
     plain = zfw.group_weights(beats, 0x1000)
     traced_result, seen = traced(zfw.group_weights, beats, 0x1000)
     assert traced_result == plain and seen
-    assert traced(zfw.normalize, [(3, 0)] + [(0, 0)] * 35, 2 ** 17)[1] == {("normalize diagonal", "tie", "+", "re")}
+    assert traced(zfw.normalize, [(2, 0)] + [(0, 0)] * 35, 2 ** 17)[1] == {("normalize diagonal", "tie", "+", "re", 2)}
 
 
-@pytest.mark.parametrize("exponent", [1, 9, 20])
-def test_gram_cases_hold_ties(exponent):
-    seen = [traced(zfw.normalize, zfw.gram(H), nv) for H, nv in gram_file_cases()]
-    assert any(e == exponent and NORMALIZE_TIES <= events for (e, _), events in seen)
+def gram_events():
+    return [traced(zfw.normalize, zfw.gram(H), nv)[1] for H, nv in gram_file_cases()]
+
+
+@pytest.mark.parametrize("shift", [1, 2, 9, 20])
+def test_gram_cases_hold_ties(shift):
+    wanted = {event for event in NORMALIZE_TIES if event[4] == shift}
+    assert wanted and any(wanted <= events for events in gram_events())
 
 
 def test_gram_cases_hold_saturation():
-    seen = [traced(zfw.normalize, zfw.gram(H), nv) for H, nv in gram_file_cases()]
-    saturating = [e for (e, _), events in seen if NORMALIZE_SATURATIONS <= events]
-    assert saturating and min(saturating) == 1 and max(saturating) >= 18
-    # at e = 1 the diagonal entry reaches 2^17 through a tie
-    assert any(e == 1 and ("normalize diagonal", "tie", "+", "re") in events and NORMALIZE_SATURATIONS <= events
-               for (e, _), events in seen)
+    seen = gram_events()
+    for shift in (2, 9, 18):
+        wanted = {event for event in NORMALIZE_SATURATIONS if event[4] == shift}
+        assert any(wanted <= events for events in seen), shift
+    # at s = 2 the diagonal entry reaches 2^17 through a tie
+    assert any({("normalize diagonal", "tie", "+", "re", 2), ("normalize diagonal", "limit", "+", "re", 2)} <= events
+               for events in seen)
+
+
+def test_gram_cases_hold_left_shifts():
+    assert any(NORMALIZE_LEFT_SHIFTS <= events for events in gram_events())
+
+
+def test_gram_cases_reach_every_layer_shift():
+    diagonals = set()
+    for H, nv in gram_file_cases():
+        diagonals |= {value + nv for value, _ in zfw.gram(H)[:8]}
+    for t in range(zfw.T_LOW, zfw.T_HIGH + 1):
+        low = max(1, 1 << (15 + 2 * t)) if t > zfw.T_LOW else 1
+        high = (1 << (17 + 2 * t)) - 1 if t < zfw.T_HIGH else zfw.LIMITS["diag_plus_nv"]
+        assert {low, high} <= diagonals, t
+    assert 0 in diagonals
 
 
 def test_factor_cases_hold_ties_and_saturation():
     seen = set()
-    for normalized, e in factor_file_cases():
-        seen |= traced(zfw.factor, normalized, e)[1]
+    for normalized, _, _ in factor_file_cases():
+        seen |= traced(zfw.factor, normalized)[1]
     assert FACTOR_EVENTS <= seen, sorted(FACTOR_EVENTS - seen)
+
+
+def test_factor_cases_hold_every_exponent_case():
+    seen = set()
+    for normalized, t, gains in factor_file_cases():
+        seen |= gen_cases.exponent_events(zfw.factor(normalized)["P"], t, gains, normalized)
+    assert EXPONENT_EVENTS <= seen, sorted(EXPONENT_EVENTS - seen)
 
 
 def test_expansion_cases_hold_ties_and_saturation():
     seen = set()
-    for P, q, H in expansion_file_cases():
-        seen |= traced(zfw.expand, P, q, H, 1)[1]
+    for P, q, u, H in expansion_file_cases():
+        seen |= traced(zfw.expand, P, q, u, H, 1)[1]
     assert WEIGHT_EVENTS <= seen, sorted(WEIGHT_EVENTS - seen)
+
+
+def test_expansion_cases_reach_every_shift_bit():
+    # every bit of q with a nonzero accumulator, every bit of u with a nonzero
+    # estimate, and ties at the largest q
+    q_bits = set()
+    u_bits = set()
+    top_ties = set()
+
+    def observe(point, where, part, value, shift, rounded, result):
+        if value:
+            q_bits.update(bit for bit in range(6) if shift >> bit & 1)
+        if shift == 36 and value % (1 << 36) == 1 << 35:
+            top_ties.add(("+" if value > 0 else "-", part))
+
+    for P, q, u, H in expansion_file_cases():
+        for j in range(8):
+            if any(H[k][j] != (0, 0) for k in range(32)):
+                u_bits.update(bit for bit in range(5) if u[j] >> bit & 1)
+        zfw.observer = observe
+        try:
+            zfw.expand(P, q, u, H, 1)
+        finally:
+            zfw.observer = None
+    assert q_bits == set(range(6)) and u_bits == set(range(5))
+    assert top_ties == {(side, part) for side in "+-" for part in (0, 1)}
 
 
 def mutated_narrow(event):
     """zfw.narrow with one narrowing done wrong: a tie of the given sign rounded
-    toward zero, or a rounded value past the given side wrapped instead of
-    saturated (for a limit, only a value exactly one step past)."""
-    point, kind, side, part = event
+    toward zero, a rounded value past the given side wrapped instead of
+    saturated (for a limit, only a value exactly one step past), or a left
+    shift one place short. A normalizer event is wrong only at its shift."""
+    point, kind, side, part = event[:4]
     narrow = zfw.narrow
 
     def wrong(name, where, index, value, shift, width, negate=False):
         result = narrow(name, where, index, value, shift, width, negate)
-        if name != point or ("re", "im")[index] != part:
+        if name != point or ("re", "im")[index] != part or (len(event) == 5 and shift != event[4]):
+            return result
+        if kind == "left shift":
+            if value and (value > 0) == (side == "+"):
+                return zfw.sat(value << (-shift - 1), width)
             return result
         rounded = zfw.rnd(value, shift)
         if kind == "tie":
@@ -409,10 +770,14 @@ def mutated_narrow(event):
     return wrong
 
 
+def event_id(event):
+    return " ".join(map(str, event))
+
+
 # Each wrong narrowing must change what a testbench compares, so that no
 # later saturation or clamp hides it.
-@pytest.mark.parametrize("event", sorted(NORMALIZE_TIES | NORMALIZE_SATURATIONS | FACTOR_EVENTS | WEIGHT_EVENTS),
-                         ids=" ".join)
+@pytest.mark.parametrize("event", sorted(NORMALIZE_TIES | NORMALIZE_SATURATIONS | NORMALIZE_LEFT_SHIFTS,
+                                         key=str) + sorted(FACTOR_EVENTS | WEIGHT_EVENTS), ids=event_id)
 def test_cases_catch_a_wrong_narrowing(event, monkeypatch):
     if event[0].startswith("normalize"):
         cases, results = gram_file_cases(), gram_results
@@ -425,9 +790,69 @@ def test_cases_catch_a_wrong_narrowing(event, monkeypatch):
     assert results(cases) != right
 
 
+# EXPONENT RULE MUTANTS
+# Each is the exponent logic with one likely slip. The factor case files
+# must show every one of them.
+
+def mutated_exponents(change):
+    def exponents(P, t, gains, normalized):
+        t_max, t_min = max(t), min(t)
+        floor = 1 - t_min - t_max
+        if change == "floor from t_max alone":
+            floor = 1 - 2 * t_max
+        E = floor if change != "no floor" else None
+        for l in range(8):
+            product = P[zfw.slot(l, l)][0] * gains[l]
+            diagonal = normalized[zfw.slot(l, l)][0]
+            if product == 0:
+                if change != "left-out layer counted":
+                    continue
+                b = 0
+            else:
+                n, d = product.bit_length(), diagonal.bit_length()
+                if n < d:
+                    b = 0
+                elif change == "strict compare":
+                    b = n - d + 1 if product > diagonal << (n - d) else n - d
+                else:
+                    b = n - d + 1 if product >= diagonal << (n - d) else n - d
+                if change != "no clamp":
+                    b = min(b, 15 if change == "clamp at 15" else 17)
+            bound = ((b + 2) >> 1) - t[l] if change != "bound rounded up" else ((b + 3) >> 1) - t[l]
+            E = bound if E is None else max(E, bound)
+        if E is None:
+            E = floor
+        offset = t_min if change == "q from t_min" else t_max
+        q = [E - 1 + t[l] + offset for l in range(8)]
+        u = [t_max - value for value in t]
+        if change == "u from t_min":
+            u = [value - t_min for value in t]
+        return {"E": E, "q": q, "u": u, "bits": [], "floor": floor}
+
+    return exponents
+
+
+@pytest.mark.parametrize("change", ["strict compare", "no clamp", "clamp at 15", "left-out layer counted",
+                                    "no floor", "floor from t_max alone", "bound rounded up", "q from t_min",
+                                    "u from t_min"])
+def test_cases_catch_a_wrong_exponent(change, monkeypatch):
+    cases = factor_file_cases()
+    right = factor_results(cases)
+    monkeypatch.setattr(zfw, "exponents", mutated_exponents(change))
+    assert factor_results(cases) != right
+
+
+def test_exponent_mutant_model_matches_the_model():
+    for normalized, t, gains in factor_file_cases():
+        P = zfw.factor(normalized)["P"]
+        expected_scaling = zfw.exponents(P, t, gains, normalized)
+        scaling = mutated_exponents(None)(P, t, gains, normalized)
+        assert [scaling[key] for key in ("E", "q", "u")] == [expected_scaling[key] for key in ("E", "q", "u")]
+
+
 def test_cases_fit_the_testbenches():
     assert len(gram_file_cases()) <= 62
-    assert len(factor_file_cases()) <= 32
+    assert len(factor_file_cases()) <= 48
     assert len(expansion_file_cases()) <= 32
     assert sum(path.stat().st_size for path in CASES.rglob("*") if path.is_file()) < CASES_BYTES_MAX
 

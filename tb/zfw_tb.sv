@@ -4,8 +4,8 @@ module zfw_tb;
 
   // CASE TABLE
   // Indices follow tests/cases/gen_bench_cases.py.
-  localparam int ESTIMATE_GROUPS = 40;
-  localparam int CASES = 53;
+  localparam int ESTIMATE_GROUPS = 46;
+  localparam int CASES = 61;
   localparam int WORKLOAD_CASES = 32;
   localparam int CASE_ALL_MAX = 32;
   localparam int CASE_ALL_MAX_NV0 = 33;
@@ -23,6 +23,14 @@ module zfw_tb;
   localparam int CASE_NV_FIRST = 45;
   localparam int CASE_NV_LAST = 46;
   localparam int CASE_NV_RANDOM = 47;
+  localparam int CASE_WEAK_LAYER = 53;         // layer 7 20 dB weaker
+  localparam int CASE_SPREAD = 54;             // powers spread over 20 dB
+  localparam int CASE_EMPTY_LAYER = 55;        // layer 7 empty, 30 dB SNR
+  localparam int CASE_EMPTY_LAYER_NV0 = 56;    // layer 7 empty, t_7 = 10
+  localparam int CASE_SMALL_RMS = 57;          // rms 4 LSB
+  localparam int CASE_ONE_LSB = 58;            // t = -8, E = 17, q = 0
+  localparam int CASE_LARGEST_Q = 59;          // t = 10 and -8, E = 17, q = 36, u = 18
+  localparam int CASE_ZERO_NV1 = 60;           // t = -8 with no signal, E = 17
   localparam logic [31:0] NV_WORK = 32'h0200_0000;
   localparam string DATA = "tests/cases/bench/";
 
@@ -1055,9 +1063,9 @@ module zfw_tb;
   // takes its first weight beat, with the engine idle and north_ready high.
   function automatic int idle_latency();
     case (lanes)
-      1: return 3842;
-      2: return 2819;
-      default: return 2563;
+      1: return 3848;
+      2: return 2825;
+      default: return 2569;
     endcase
   endfunction
 
@@ -1382,22 +1390,20 @@ module zfw_tb;
 
   // SPECIAL VALUES
   // Random backpressure throughout, and NOISE_VAR changes before every start.
-  task automatic test_corner();
-    int start;
-    int list [16];
+  typedef int case_list_t [$];
 
-    list = '{CASE_ALL_MAX, CASE_ALL_MAX_NV0, CASE_MINUS_ONE_NV0, CASE_ZERO_NV0, CASE_ZERO_NVMAX, CASE_ZERO_LAYER,
-             CASE_ZERO_LAYER_NV0, CASE_CLIPPED, CASE_EQUAL_LAYERS_NV0, CASE_TINY_NV0, CASE_ILL, CASE_NVMAX,
-             CASE_NV0, CASE_NV_RANDOM, CASE_NV_RANDOM + 1, CASE_NV_RANDOM + 2};
+  task automatic send_cases(case_list_t list, int percent);
+    int start;
+
     set_other_carriers(2'd1, 2'd2, 2'd3, 3, 300);
     idle_random = 1'b1;
     ready_mode = READY_RANDOM;
-    ready_percent = 70;
+    ready_percent = percent;
     configure(2'd0, NV_WORK, 1'b1);
-    watchdog_cycles = core_edges + 28 * G;
+    watchdog_cycles = core_edges + (list.size() + 12) * G;
 
     start = core_edges + 64;
-    for (int i = 0; i < 16; i++) begin
+    foreach (list[i]) begin
       wait_until(start - 40);
       write_register(REG_NOISE_VAR, case_nv(list[i]));
       if (i % 2 == 0) begin
@@ -1412,7 +1418,46 @@ module zfw_tb;
 
     wait_groups(8 * G);
     settle(4 * G);
-    check_counters(16, 16, 0, 0, 0, 0, "at the end");
+    check_counters(list.size(), list.size(), 0, 0, 0, 0, "at the end");
+  endtask
+
+  // The directed cases of the per-layer scale, by run. Each run takes its own
+  // cases, layer_scale takes them all, and corner sends the new ones after
+  // the special values of release 1.1, because the sign-off takes no more
+  // than twelve runs.
+  function automatic case_list_t scale_cases(string name);
+    case_list_t list;
+    case (name)
+      "weak_layer": list = '{CASE_WEAK_LAYER};
+      "spread": list = '{CASE_SPREAD};
+      "empty_layer": list = '{CASE_EMPTY_LAYER, CASE_EMPTY_LAYER_NV0};
+      "small_rms": list = '{CASE_SMALL_RMS};
+      "maximum": list = '{CASE_ALL_MAX, CASE_ALL_MAX_NV0, CASE_MINUS_ONE_NV0};
+      "range_ends": list = '{CASE_ONE_LSB, CASE_LARGEST_Q, CASE_ZERO_NV0, CASE_ZERO_NV1};
+      "corner": list = '{CASE_WEAK_LAYER, CASE_SPREAD, CASE_EMPTY_LAYER, CASE_EMPTY_LAYER_NV0, CASE_SMALL_RMS,
+                         CASE_ONE_LSB, CASE_LARGEST_Q, CASE_ZERO_NV1};
+      default: list = '{CASE_WEAK_LAYER, CASE_SPREAD, CASE_EMPTY_LAYER, CASE_EMPTY_LAYER_NV0, CASE_SMALL_RMS,
+                        CASE_ONE_LSB, CASE_LARGEST_Q, CASE_ZERO_NV1, CASE_ALL_MAX, CASE_ZERO_NV0};
+    endcase
+    return list;
+  endfunction
+
+  task automatic test_corner();
+    case_list_t list;
+    case_list_t scale;
+
+    list = '{CASE_ALL_MAX, CASE_ALL_MAX_NV0, CASE_MINUS_ONE_NV0, CASE_ZERO_NV0, CASE_ZERO_NVMAX, CASE_ZERO_LAYER,
+             CASE_ZERO_LAYER_NV0, CASE_CLIPPED, CASE_EQUAL_LAYERS_NV0, CASE_TINY_NV0, CASE_ILL, CASE_NVMAX,
+             CASE_NV0, CASE_NV_RANDOM, CASE_NV_RANDOM + 1, CASE_NV_RANDOM + 2};
+    scale = scale_cases("corner");
+    foreach (scale[i]) begin
+      list.push_back(scale[i]);
+    end
+    send_cases(list, 70);
+  endtask
+
+  task automatic test_layer_scale(string name);
+    send_cases(scale_cases(name), 80);
   endtask
 
   // CORE RESET IN MID-TRAFFIC
@@ -2248,6 +2293,8 @@ module zfw_tb;
       "config": test_config();
       "stall": test_stall();
       "corner": test_corner();
+      "weak_layer", "spread", "empty_layer", "small_rms", "maximum", "range_ends", "layer_scale":
+        test_layer_scale(test_name);
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "reset_length": test_reset_length();

@@ -9,7 +9,8 @@ module expansion_top (
   input  logic              inv_ready,
   input  logic [36*18-1:0]  inv_re,
   input  logic [36*18-1:0]  inv_im,
-  input  logic [4:0]        inv_q,
+  input  logic [47:0]       inv_q,
+  input  logic [39:0]       inv_u,
   input  logic [7:0]        inv_exp,
   input  logic [6:0]        inv_seq,
   input  logic              wb_free
@@ -33,6 +34,7 @@ module expansion_top (
     .inv_re           (inv_re),
     .inv_im           (inv_im),
     .inv_q            (inv_q),
+    .inv_u            (inv_u),
     .inv_exp          (inv_exp),
     .inv_seq          (inv_seq),
     .copy             (),

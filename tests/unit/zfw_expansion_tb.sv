@@ -46,7 +46,8 @@ module zfw_expansion_tb #(
   logic              inv_ready;
   logic [36*18-1:0]  inv_re;
   logic [36*18-1:0]  inv_im;
-  logic [4:0]        inv_q;
+  logic [47:0]       inv_q;
+  logic [39:0]       inv_u;
   logic [7:0]        inv_exp;
   logic [6:0]        inv_seq;
   logic              copy;
@@ -86,6 +87,7 @@ module zfw_expansion_tb #(
     .inv_re           (inv_re),
     .inv_im           (inv_im),
     .inv_q            (inv_q),
+    .inv_u            (inv_u),
     .inv_exp          (inv_exp),
     .inv_seq          (inv_seq),
     .copy             (copy),
@@ -118,20 +120,24 @@ module zfw_expansion_tb #(
 
   // VECTORS
   // Groups 0 to file_groups-1 come from the case files. The corner groups
-  // after them use extreme values and any q, checked against the model below.
+  // after them use extreme values and any q and u, checked against the model
+  // below. Their estimates keep the shifted operand within the 20 bits that
+  // the layer shifts guarantee.
   int          file_groups;
   int          group_count;
   logic [7:0]  file_count [1];
   logic [63:0] file_beat [FILES_MAX*128];
   logic [35:0] file_inverse [FILES_MAX*36];
-  logic [7:0]  file_q [FILES_MAX];
+  logic [47:0] file_q [FILES_MAX];
+  logic [39:0] file_u [FILES_MAX];
   logic [7:0]  file_exp [FILES_MAX];
   logic [63:0] file_weight [FILES_MAX*128];
 
   logic [63:0] group_beat [MAX_GROUPS][128];
   logic [17:0] group_p_re [MAX_GROUPS][36];
   logic [17:0] group_p_im [MAX_GROUPS][36];
-  logic [4:0]  group_q [MAX_GROUPS];
+  logic [47:0] group_q [MAX_GROUPS];
+  logic [39:0] group_u [MAX_GROUPS];
   logic [7:0]  group_exp [MAX_GROUPS];
   logic [63:0] group_weight [MAX_GROUPS][128];
 
@@ -168,6 +174,8 @@ module zfw_expansion_tb #(
     return 16'(value);
   endfunction
 
+  localparam longint OPERAND_LIMIT = 370727;    // below 2^18.5
+
   // Weight beat n of a group from the expansion's arithmetic.
   function automatic logic [63:0] model_beat(input int group, input int beat);
     logic [63:0] word;
@@ -195,13 +203,13 @@ module zfw_expansion_tb #(
           b = -b;
         end
         estimate = group_beat[group][4 * antenna + j / 2];
-        c = longint'($signed(estimate[32 * (j % 2) +: 16]));
-        d = longint'($signed(estimate[32 * (j % 2) + 16 +: 16]));
+        c = longint'($signed(estimate[32 * (j % 2) +: 16])) <<< group_u[group][5 * j +: 5];
+        d = longint'($signed(estimate[32 * (j % 2) + 16 +: 16])) <<< group_u[group][5 * j +: 5];
         sum_re += a * c + b * d;
         sum_im += b * c - a * d;
       end
-      word[32 * half +: 16] = saturated(rounded(sum_re, int'(group_q[group])));
-      word[32 * half + 16 +: 16] = saturated(rounded(sum_im, int'(group_q[group])));
+      word[32 * half +: 16] = saturated(rounded(sum_re, int'(group_q[group][6 * layer +: 6])));
+      word[32 * half + 16 +: 16] = saturated(rounded(sum_im, int'(group_q[group][6 * layer +: 6])));
     end
     return word;
   endfunction
@@ -216,12 +224,18 @@ module zfw_expansion_tb #(
     endcase
   endfunction
 
-  function automatic logic [15:0] corner_estimate();
+  // An estimate part whose value shifted by u stays within OPERAND_LIMIT.
+  function automatic logic [15:0] corner_estimate(input int u);
+    longint limit;
+    limit = OPERAND_LIMIT >>> u;
+    if (limit > 32767) begin
+      limit = 32767;
+    end
     case ($urandom % 5)
-      0: return 16'h8000;
-      1: return 16'h7FFF;
+      0: return (OPERAND_LIMIT >>> u) >= 32768 ? 16'h8000 : 16'(-limit);
+      1: return 16'(limit);
       2: return 16'h0000;
-      default: return 16'($urandom);
+      default: return 16'(longint'($urandom_range(2 * limit, 0)) - limit);
     endcase
   endfunction
 
@@ -250,21 +264,25 @@ module zfw_expansion_tb #(
     end
     for (int index = 0; index < FILES_MAX; index++) begin
       file_q[index] = 'x;
+      file_u[index] = 'x;
       file_exp[index] = 'x;
     end
     $readmemh({folder, "/beats.hex"}, file_beat, 0, file_groups * 128 - 1);
     $readmemh({folder, "/inverse.hex"}, file_inverse, 0, file_groups * 36 - 1);
     $readmemh({folder, "/q.hex"}, file_q, 0, file_groups - 1);
+    $readmemh({folder, "/u.hex"}, file_u, 0, file_groups - 1);
     $readmemh({folder, "/group_exponent.hex"}, file_exp, 0, file_groups - 1);
     $readmemh({folder, "/weights.hex"}, file_weight, 0, file_groups * 128 - 1);
     if ($isunknown(file_beat[file_groups * 128 - 1]) || $isunknown(file_weight[file_groups * 128 - 1])
         || $isunknown(file_inverse[file_groups * 36 - 1]) || $isunknown(file_q[file_groups - 1])
+        || $isunknown(file_u[file_groups - 1])
         || $isunknown(file_exp[file_groups - 1])) begin
       $fatal(1, "BENCH FAIL: a case file in %s is short", folder);
     end
 
     for (int group = 0; group < file_groups; group++) begin
-      group_q[group] = file_q[group][4:0];
+      group_q[group] = file_q[group];
+      group_u[group] = file_u[group];
       group_exp[group] = file_exp[group];
       for (int word = 0; word < 128; word++) begin
         group_beat[group][word] = file_beat[128 * group + word];
@@ -284,14 +302,21 @@ module zfw_expansion_tb #(
 
     group_count = file_groups + CORNER_GROUPS;
     for (int group = file_groups; group < group_count; group++) begin
-      group_q[group] = (group == file_groups) ? 5'd0 : (group == file_groups + 1) ? 5'd31 : 5'($urandom);
+      for (int layer = 0; layer < 8; layer++) begin
+        group_q[group][6 * layer +: 6] = (group == file_groups) ? 6'd0 : (group == file_groups + 1) ? 6'd36
+                                         : 6'($urandom_range(36, 0));
+        group_u[group][5 * layer +: 5] = (group == file_groups) ? 5'd18 : 5'($urandom_range(18, 0));
+      end
       group_exp[group] = 8'($urandom);
       for (int slot = 0; slot < 36; slot++) begin
         group_p_re[group][slot] = corner_part();
         group_p_im[group][slot] = corner_part();
       end
       for (int word = 0; word < 128; word++) begin
-        group_beat[group][word] = {corner_estimate(), corner_estimate(), corner_estimate(), corner_estimate()};
+        group_beat[group][word] = {corner_estimate(group_u[group][5 * (2 * (word % 4) + 1) +: 5]),
+                                   corner_estimate(group_u[group][5 * (2 * (word % 4) + 1) +: 5]),
+                                   corner_estimate(group_u[group][5 * (2 * (word % 4)) +: 5]),
+                                   corner_estimate(group_u[group][5 * (2 * (word % 4)) +: 5])};
       end
       for (int word = 0; word < 128; word++) begin
         group_weight[group][word] = model_beat(group, word);
@@ -451,6 +476,7 @@ module zfw_expansion_tb #(
       inv_re = pack_inverse(slot_group[slot], 1'b0);
       inv_im = pack_inverse(slot_group[slot], 1'b1);
       inv_q = group_q[slot_group[slot]];
+      inv_u = group_u[slot_group[slot]];
       inv_exp = group_exp[slot_group[slot]];
       inv_seq = 7'(slot_seq[slot]);
     end else begin
@@ -458,7 +484,8 @@ module zfw_expansion_tb #(
         inv_re[18 * slot +: 18] = 18'($urandom);
         inv_im[18 * slot +: 18] = 18'($urandom);
       end
-      inv_q = 5'($urandom);
+      inv_q = {$urandom, $urandom};
+      inv_u = {$urandom, $urandom};
       inv_exp = 8'($urandom);
       inv_seq = 7'($urandom);
     end

@@ -2,7 +2,7 @@
 // Unit testbench for the factor unit against the model's matrices, results and schedule.
 module zfw_factor_tb;
 
-  localparam int MAX_MATRICES = 32;
+  localparam int MAX_MATRICES = 48;
   localparam int ENTRIES = 36;
   localparam int OPS = 108;
   localparam int INVERSE_FIRST_OP = 36;     // first phase-2 op in issue order
@@ -20,13 +20,15 @@ module zfw_factor_tb;
   logic [17:0]      ld_re;
   logic [17:0]      ld_im;
   logic             ld_last;
-  logic [4:0]       ld_exp;
+  logic [39:0]      ld_shift;
+  logic [135:0]     ld_gain;
   logic [6:0]       ld_seq;
   logic             load_ready;
   logic             inv_ready;
   logic [36*18-1:0] inv_re;
   logic [36*18-1:0] inv_im;
-  logic [4:0]       inv_q;
+  logic [47:0]      inv_q;
+  logic [39:0]      inv_u;
   logic [7:0]       inv_exp;
   logic [6:0]       inv_seq;
   logic             copy;
@@ -40,13 +42,15 @@ module zfw_factor_tb;
     .ld_re      (ld_re),
     .ld_im      (ld_im),
     .ld_last    (ld_last),
-    .ld_exp     (ld_exp),
+    .ld_shift   (ld_shift),
+    .ld_gain    (ld_gain),
     .ld_seq     (ld_seq),
     .load_ready (load_ready),
     .inv_ready  (inv_ready),
     .inv_re     (inv_re),
     .inv_im     (inv_im),
     .inv_q      (inv_q),
+    .inv_u      (inv_u),
     .inv_exp    (inv_exp),
     .inv_seq    (inv_seq),
     .copy       (copy)
@@ -57,12 +61,14 @@ module zfw_factor_tb;
   int          matrix_count;
   logic [7:0]  count_file [1];
   logic [35:0] normalized_file [MAX_MATRICES * ENTRIES];
-  logic [7:0]  exponent_file [MAX_MATRICES];
+  logic [39:0] layer_shift_file [MAX_MATRICES];
+  logic [135:0] gain_file [MAX_MATRICES];
   logic [35:0] cholesky_file [MAX_MATRICES * ENTRIES];
   logic [3:0]  shift_file [MAX_MATRICES * 8];
   logic [35:0] triangular_file [MAX_MATRICES * ENTRIES];
   logic [35:0] inverse_file [MAX_MATRICES * ENTRIES];
-  logic [7:0]  q_file [MAX_MATRICES];
+  logic [47:0] q_file [MAX_MATRICES];
+  logic [39:0] u_file [MAX_MATRICES];
   logic [7:0]  group_exponent_file [MAX_MATRICES];
   logic [15:0] cycles_file [MAX_MATRICES];
   logic [43:0] schedule_file [OPS];
@@ -103,22 +109,26 @@ module zfw_factor_tb;
       $fatal(1, "BENCH FAIL: %0d matrices in %s", matrix_count, folder);
     end
     expect_lines({folder, "/normalized.hex"}, matrix_count * ENTRIES);
-    expect_lines({folder, "/exponent.hex"}, matrix_count);
+    expect_lines({folder, "/layer_shift.hex"}, matrix_count);
+    expect_lines({folder, "/gain.hex"}, matrix_count);
     expect_lines({folder, "/cholesky.hex"}, matrix_count * ENTRIES);
-    expect_lines({folder, "/shift.hex"}, matrix_count * 8);
+    expect_lines({folder, "/pivot_shift.hex"}, matrix_count * 8);
     expect_lines({folder, "/triangular.hex"}, matrix_count * ENTRIES);
     expect_lines({folder, "/inverse.hex"}, matrix_count * ENTRIES);
     expect_lines({folder, "/q.hex"}, matrix_count);
+    expect_lines({folder, "/u.hex"}, matrix_count);
     expect_lines({folder, "/group_exponent.hex"}, matrix_count);
     expect_lines({folder, "/cycles.hex"}, matrix_count);
     expect_lines({folder, "/schedule.hex"}, OPS);
     $readmemh({folder, "/normalized.hex"}, normalized_file);
-    $readmemh({folder, "/exponent.hex"}, exponent_file);
+    $readmemh({folder, "/layer_shift.hex"}, layer_shift_file);
+    $readmemh({folder, "/gain.hex"}, gain_file);
     $readmemh({folder, "/cholesky.hex"}, cholesky_file);
-    $readmemh({folder, "/shift.hex"}, shift_file);
+    $readmemh({folder, "/pivot_shift.hex"}, shift_file);
     $readmemh({folder, "/triangular.hex"}, triangular_file);
     $readmemh({folder, "/inverse.hex"}, inverse_file);
     $readmemh({folder, "/q.hex"}, q_file);
+    $readmemh({folder, "/u.hex"}, u_file);
     $readmemh({folder, "/group_exponent.hex"}, group_exponent_file);
     $readmemh({folder, "/cycles.hex"}, cycles_file);
     $readmemh({folder, "/schedule.hex"}, schedule_file);
@@ -147,6 +157,7 @@ module zfw_factor_tb;
   endtask
 
   // RUN STATE
+  bit loading = 1'b0;                       // a load drives the sequence number
   int running_matrix = -1;                  // matrix whose schedule is checked
   int base_cycle;                           // first phase-1 issue
   int op_index;
@@ -268,16 +279,32 @@ module zfw_factor_tb;
   end
 
   // DRIVERS
+  // The shifts, gains and sequence number are taken with ld_valid && ld_last
+  // alone, so they carry random values in every other cycle, and the shifts
+  // and gains in the other cycles of a load as well.
+  function automatic logic [135:0] random_wide();
+    return {$urandom, $urandom, $urandom, $urandom, $urandom};
+  endfunction
+
   task automatic idle_inputs();
     ld_valid <= 1'b0;
     ld_index <= 6'd0;
     ld_re <= 18'd0;
     ld_im <= 18'd0;
     ld_last <= 1'b0;
-    ld_exp <= 5'd0;
-    ld_seq <= 7'd0;
+    ld_shift <= 40'(random_wide());
+    ld_gain <= random_wide();
+    ld_seq <= 7'($urandom);
     copy <= 1'b0;
   endtask
+
+  always @(negedge clk) begin
+    if (!loading) begin
+      ld_shift <= 40'(random_wide());
+      ld_gain <= random_wide();
+      ld_seq <= 7'($urandom);
+    end
+  end
 
   task automatic apply_reset(input int length);
     running_matrix = -1;
@@ -293,13 +320,15 @@ module zfw_factor_tb;
     while (load_ready !== 1'b1) begin
       @(negedge clk);
     end
+    loading = 1'b1;
     for (int slot = 0; slot < ENTRIES; slot++) begin
       ld_valid <= 1'b1;
       ld_index <= 6'(slot);
       ld_re <= normalized_file[matrix * ENTRIES + slot][17:0];
       ld_im <= normalized_file[matrix * ENTRIES + slot][35:18];
       ld_last <= (slot == ENTRIES - 1);
-      ld_exp <= exponent_file[matrix][4:0];
+      ld_shift <= slot == ENTRIES - 1 ? layer_shift_file[matrix] : 40'(random_wide());
+      ld_gain <= slot == ENTRIES - 1 ? gain_file[matrix] : random_wide();
       ld_seq <= seq;
       if (slot == ENTRIES - 1) begin
         base_cycle = cycle + 1;
@@ -317,7 +346,17 @@ module zfw_factor_tb;
     end
     ld_valid <= 1'b0;
     ld_last <= 1'b0;
+    loading = 1'b0;
   endtask
+
+  // The model's count, unless +inv_ready_cycles gives another to try.
+  function automatic int expected_cycles(input int matrix);
+    int cycles;
+    if ($value$plusargs("inv_ready_cycles=%d", cycles)) begin
+      return cycles;
+    end
+    return int'(cycles_file[matrix]);
+  endfunction
 
   // Waits for inv_ready, checks the inverse, holds it, then copies it.
   task automatic finish_matrix(input int matrix, input logic [6:0] seq, input int hold);
@@ -333,8 +372,9 @@ module zfw_factor_tb;
       @(negedge clk);
     end
     ready_cycle = cycle - base_cycle;
-    if (ready_cycle != int'(cycles_file[matrix])) begin
-      fail($sformatf("matrix %0d: inv_ready after %0d cycles, expected %0d", matrix, ready_cycle, cycles_file[matrix]));
+    if (ready_cycle != expected_cycles(matrix)) begin
+      fail($sformatf("matrix %0d: inv_ready after %0d cycles, expected %0d", matrix, ready_cycle,
+                     expected_cycles(matrix)));
     end
     if (op_index != OPS) begin
       fail($sformatf("matrix %0d: %0d ops issued, expected %0d", matrix, op_index, OPS));
@@ -347,9 +387,11 @@ module zfw_factor_tb;
       if (compare_slots(matrix, "inverse") != 0) begin
         fail($sformatf("matrix %0d: inverse differs", matrix));
       end
-      if (8'(inv_q) !== q_file[matrix] || inv_exp !== group_exponent_file[matrix] || inv_seq !== seq) begin
-        fail($sformatf("matrix %0d: q %0d E %0d seq %0d, expected q %0d E %0d seq %0d", matrix, inv_q,
-                       $signed(inv_exp), inv_seq, q_file[matrix], $signed(group_exponent_file[matrix]), seq));
+      if (inv_q !== q_file[matrix] || inv_u !== u_file[matrix] || inv_exp !== group_exponent_file[matrix]
+          || inv_seq !== seq) begin
+        fail($sformatf("matrix %0d: q %h u %h E %0d seq %0d, expected q %h u %h E %0d seq %0d", matrix, inv_q, inv_u,
+                       $signed(inv_exp), inv_seq, q_file[matrix], u_file[matrix],
+                       $signed(group_exponent_file[matrix]), seq));
       end
       if (wait_cycle < hold) begin
         @(negedge clk);
@@ -372,6 +414,7 @@ module zfw_factor_tb;
     join_none
     repeat (after) @(negedge clk);
     disable fork;
+    loading = 1'b0;
     apply_reset(length);
     resets_applied++;
   endtask
@@ -413,7 +456,7 @@ module zfw_factor_tb;
     end
 
     $display("matrices checked: %0d, resets: %0d, cycles to inv_ready: %0d", matrices_checked, resets_applied,
-             cycles_file[0]);
+             expected_cycles(0));
     if (matrices_checked != 2 * matrix_count + $size(reset_after)) begin
       fail("not every matrix was checked");
     end

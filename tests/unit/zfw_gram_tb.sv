@@ -7,7 +7,6 @@ module zfw_gram_tb;
   localparam int GROUP_CYCLES = 1152;
   localparam int READ_TO_RETIRE = 1127;     // first read of a group to its first retire, lane idle
   localparam int READY_TO_RETIRE = 5;       // cycle with load_ready sampled to the first retire
-  localparam int RETIRE_TO_LOAD = 11;       // normalizer latency
   localparam int NEVER = -1000000;
 
   localparam int FREE = 0;
@@ -47,7 +46,8 @@ module zfw_gram_tb;
   logic [17:0] ld_re;
   logic [17:0] ld_im;
   logic        ld_last;
-  logic [4:0]  ld_exp;
+  logic [39:0] ld_shift;
+  logic [135:0] ld_gain;
   logic [6:0]  ld_seq;
 
   zfw_gram u_gram (
@@ -77,6 +77,7 @@ module zfw_gram_tb;
   zfw_normalize u_normalize (
     .clk       (clk),
     .rst_n     (rst_n),
+    .scan_en   (1'b0),
     .ret_valid (ret_valid),
     .ret_index (ret_index),
     .ret_re    (ret_re),
@@ -88,7 +89,8 @@ module zfw_gram_tb;
     .ld_re     (ld_re),
     .ld_im     (ld_im),
     .ld_last   (ld_last),
-    .ld_exp    (ld_exp),
+    .ld_shift  (ld_shift),
+    .ld_gain   (ld_gain),
     .ld_seq    (ld_seq)
   );
 
@@ -99,8 +101,11 @@ module zfw_gram_tb;
   logic [63:0] beats_file [MAX_GROUPS * 128];
   logic [31:0] noise_file [MAX_GROUPS];
   logic [79:0] gram_file [MAX_GROUPS * 36];
-  logic [7:0]  exponent_file [MAX_GROUPS];
+  logic [39:0] shift_file [MAX_GROUPS];
+  logic [135:0] gain_file [MAX_GROUPS];
   logic [35:0] normalized_file [MAX_GROUPS * 36];
+  logic [7:0]  latency_file [1];
+  int          retire_to_load;        // ret_valid of an entry to ld_valid of the same entry
 
   function automatic int data_lines(input string path);
     int    file;
@@ -140,13 +145,18 @@ module zfw_gram_tb;
     read_file_check({folder, "/beats.hex"}, group_count * 128);
     read_file_check({folder, "/noise_var.hex"}, group_count);
     read_file_check({folder, "/gram.hex"}, group_count * 36);
-    read_file_check({folder, "/exponent.hex"}, group_count);
+    read_file_check({folder, "/layer_shift.hex"}, group_count);
+    read_file_check({folder, "/gain.hex"}, group_count);
     read_file_check({folder, "/normalized.hex"}, group_count * 36);
+    read_file_check({folder, "/latency.hex"}, 1);
     $readmemh({folder, "/beats.hex"}, beats_file);
     $readmemh({folder, "/noise_var.hex"}, noise_file);
     $readmemh({folder, "/gram.hex"}, gram_file);
-    $readmemh({folder, "/exponent.hex"}, exponent_file);
+    $readmemh({folder, "/layer_shift.hex"}, shift_file);
+    $readmemh({folder, "/gain.hex"}, gain_file);
     $readmemh({folder, "/normalized.hex"}, normalized_file);
+    $readmemh({folder, "/latency.hex"}, latency_file);
+    retire_to_load = int'(latency_file[0]);
   endtask
 
   function automatic logic [63:0] vector_word(input int group, input int word);
@@ -165,8 +175,12 @@ module zfw_gram_tb;
     return gram_file[group * 36 + entry][79:40];
   endfunction
 
-  function automatic logic [4:0] vector_exp(input int group);
-    return exponent_file[group][4:0];
+  function automatic logic [39:0] vector_shift(input int group);
+    return shift_file[group];
+  endfunction
+
+  function automatic logic [135:0] vector_gain(input int group);
+    return gain_file[group];
   endfunction
 
   function automatic logic [17:0] vector_norm_re(input int group, input int entry);
@@ -178,33 +192,67 @@ module zfw_gram_tb;
   endfunction
 
   // DIRECTED GROUPS
-  // Two groups on antennas 0 to 3 alone, whose results follow by hand, for the rounding
-  // and saturation rules. In the first the noise variance sets e = 1, so odd entries of
-  // both signs are ties. In the second layer 1 is layer 0 times j with a power of
-  // 2^18 - 1, so entries 0, 1 and 8 round to 2^17 and saturate.
+  // Two groups on antennas 0 to 3 alone, whose results follow from the rules
+  // below rather than from the model. In the first the noise variance puts
+  // every layer at t = 1, so every entry shifts by 2, and entries of both
+  // signs fall half way. In the second layer 0 has a power of 2^19 - 2 and
+  // layer 1 is j times it, so entries 0, 1 and 8 round to 2^17 at t = 1 and
+  // saturate, and the gain of both layers is clamped. Layers 2 to 7 are
+  // empty there and take t = 10.
   int directed_re [2][4][8] = '{
     '{'{1, -1, 3, -3, 5, -7, 9, -2}, '{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}},
-    '{'{511, 0, 0, 0, 0, 0, 0, 0}, '{31, 0, 0, 0, 0, 0, 0, 0}, '{6, 0, 0, 0, 0, 0, 0, 0}, '{5, 0, 0, 0, 0, 0, 0, 0}}};
+    '{'{724, 0, 0, 0, 0, 0, 0, 0}, '{10, 0, 0, 0, 0, 0, 0, 0}, '{3, 0, 0, 0, 0, 0, 0, 0}, '{1, 0, 0, 0, 0, 0, 0, 0}}};
   int directed_im [2][4][8] = '{
     '{'{0, 2, -1, 1, -3, 0, 4, 1}, '{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}, '{0, 0, 0, 0, 0, 0, 0, 0}},
-    '{'{0, 511, 0, 0, 0, 0, 0, 0}, '{0, 31, 0, 0, 0, 0, 0, 0}, '{0, 6, 0, 0, 0, 0, 0, 0}, '{0, 5, 0, 0, 0, 0, 0, 0}}};
+    '{'{0, 724, 0, 0, 0, 0, 0, 0}, '{0, 10, 0, 0, 0, 0, 0, 0}, '{0, 3, 0, 0, 0, 0, 0, 0}, '{0, 1, 0, 0, 0, 0, 0, 0}}};
   int directed_nv [2] = '{32'h0002_0000, 0};
 
-  function automatic longint round_half(input longint value);
-    return value >= 0 ? (value + 1) >>> 1 : -((1 - value) >>> 1);
+  function automatic int layer_shift_of(input longint diagonal);
+    int length;
+
+    if (diagonal == 0) begin
+      return 10;
+    end
+    length = 0;
+    for (int bit_index = 0; bit_index < 40; bit_index++) begin
+      if (diagonal[bit_index]) begin
+        length = bit_index + 1;
+      end
+    end
+    return (length - 16) >>> 1;
   endfunction
 
-  function automatic logic [17:0] normalize_half(input longint value);
-    longint rounded;
+  // Round half away from zero for a positive shift, exact left shift otherwise, then saturate.
+  function automatic logic [17:0] normalize_value(input longint value, input int shift);
+    longint result;
 
-    rounded = round_half(value);
-    return rounded > 131071 ? 18'h1ffff : 18'(rounded);
+    if (shift > 0) begin
+      result = value >= 0 ? (value + (longint'(1) <<< (shift - 1))) >>> shift
+                          : -((-value + (longint'(1) <<< (shift - 1))) >>> shift);
+    end else begin
+      result = value <<< -shift;
+    end
+    if (result > 131071) begin
+      return 18'h1ffff;
+    end
+    if (result < -131072) begin
+      return 18'h20000;
+    end
+    return 18'(result);
+  endfunction
+
+  function automatic logic [16:0] gain_of(input longint signal, input int shift);
+    longint result;
+
+    result = 2 * shift > 0 ? (signal + (longint'(1) <<< (2 * shift)) - 1) >>> (2 * shift) : signal <<< (-2 * shift);
+    return result > 131071 ? 17'h1ffff : 17'(result);
   endfunction
 
   task automatic add_directed_groups();
     int     group;
     int     entry;
     int     layer;
+    int     shift [8];
     longint value_re;
     longint value_im;
 
@@ -222,7 +270,6 @@ module zfw_gram_tb;
                                           16'(directed_re[kind][word / 4][layer])};
       end
       noise_file[group] = directed_nv[kind];
-      exponent_file[group] = 8'd1;
 
       // diagonal entries first, as the entry order has them
       entry = 0;
@@ -240,9 +287,13 @@ module zfw_gram_tb;
               end
               gram_file[group * 36 + entry] = {40'(value_im), 40'(value_re)};
               if (row == column) begin
+                shift[row] = layer_shift_of(value_re + longint'(noise_file[group]));
+                shift_file[group][5 * row +: 5] = 5'(shift[row]);
+                gain_file[group][17 * row +: 17] = gain_of(value_re, shift[row]);
                 value_re = value_re + longint'(noise_file[group]);
               end
-              normalized_file[group * 36 + entry] = {normalize_half(value_im), normalize_half(value_re)};
+              normalized_file[group * 36 + entry] = {normalize_value(value_im, shift[row] + shift[column]),
+                                                     normalize_value(value_re, shift[row] + shift[column])};
               entry++;
             end
           end
@@ -496,8 +547,9 @@ module zfw_gram_tb;
         end else begin
           slot = taken[load_next];
           vector = slot_vector[slot];
-          if (cycle != slot_retire[slot] + load_entry + RETIRE_TO_LOAD) begin
-            fail($sformatf("load entry %0d at %0d, retired at %0d", load_entry, cycle, slot_retire[slot] + load_entry));
+          if (cycle != slot_retire[slot] + load_entry + retire_to_load) begin
+            fail($sformatf("load entry %0d at %0d, retired at %0d, expected %0d cycles later", load_entry, cycle,
+                           slot_retire[slot] + load_entry, retire_to_load));
           end
           if (int'(ld_index) != load_entry || ld_last != (load_entry == 35)) begin
             fail($sformatf("load index %0d last %0d, expected %0d", ld_index, ld_last, load_entry));
@@ -506,9 +558,12 @@ module zfw_gram_tb;
             fail($sformatf("slot %0d entry %0d: load %h %h, expected %h %h", slot, load_entry,
                            ld_re, ld_im, vector_norm_re(vector, load_entry), vector_norm_im(vector, load_entry)));
           end
-          if (ld_exp !== vector_exp(vector) || ld_seq !== slot_seq(slot)) begin
-            fail($sformatf("slot %0d: exponent %0d seq %h, expected %0d %h", slot, ld_exp, ld_seq,
-                           vector_exp(vector), slot_seq(slot)));
+          if (ld_seq !== slot_seq(slot)) begin
+            fail($sformatf("slot %0d: seq %h, expected %h", slot, ld_seq, slot_seq(slot)));
+          end
+          if (load_entry == 35 && (ld_shift !== vector_shift(vector) || ld_gain !== vector_gain(vector))) begin
+            fail($sformatf("slot %0d: ld_shift %h ld_gain %h with ld_last, expected %h %h", slot, ld_shift, ld_gain,
+                           vector_shift(vector), vector_gain(vector)));
           end
           if (load_entry == 0) begin
             slot_load[slot] = cycle;
@@ -614,6 +669,9 @@ module zfw_gram_tb;
       path = "tests/cases/gram";
     end
     read_cases(path);
+
+    // +retire_to_load tries another normalizer latency than the model's
+    void'($value$plusargs("retire_to_load=%d", retire_to_load));
     add_directed_groups();
     watchdog_cycles = (group_count * 10 + 20) * GROUP_CYCLES;
 
@@ -668,7 +726,7 @@ module zfw_gram_tb;
              groups_loaded, intervals_checked, stalls_seen, cycle);
     $display("latency, first read to first load entry with the lane idle: %0d cycles", first_read_to_load);
     $display("latency, load_ready sampled to first retire, first load entry, ld_last: %0d, %0d, %0d cycles",
-             READY_TO_RETIRE, READY_TO_RETIRE + RETIRE_TO_LOAD, READY_TO_RETIRE + 35 + RETIRE_TO_LOAD);
+             READY_TO_RETIRE, READY_TO_RETIRE + retire_to_load, READY_TO_RETIRE + 35 + retire_to_load);
     if (groups_loaded != 3 * group_count + 2 || intervals_checked != group_count - 1 || stalls_seen == 0) begin
       fail("a phase did not exercise what it should");
     end
