@@ -73,40 +73,30 @@ proc distance {from to} {
 # The tree was built for the latch where placement left it, but the latch
 # moves to the end of its domain's new stretch, which can be a die away
 # from its leaf buffer (85 ps of slew on its clock pin in layout run 11).
-# It takes the nearest leaf of its domain's ungated tree instead, and a
-# leaf buffer left without a sink is removed.
-proc hook_lockup_clock {latch domain} {
-    set here [location $latch]
-    set nearest ""
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match "clkbuf_leaf_*_$domain" [$inst getName]]} {
-            continue
-        }
-        set reach [distance [location $inst] $here]
-        if {$nearest eq "" || $reach < $nearest_reach} {
-            set nearest $inst
-            set nearest_reach $reach
-        }
-    }
-    if {$nearest eq ""} {
-        error "no leaf buffer of $domain for [$latch getName]"
-    }
+# An ungated leaf near it is no better, since it sits above the clock gates
+# and reaches the latch 80 ps before the flops (run 12). So the latch takes
+# the clock of the flop that launches into it, and a leaf buffer left
+# without a sink is removed.
+proc hook_lockup_clock {latch launch_flop} {
     set clock_pin [$latch findITerm CLK]
     set old_net [$clock_pin getNet]
-    set new_net [[$nearest findITerm Y] getNet]
+    set new_net [[$launch_flop findITerm CLK] getNet]
+    if {$new_net eq "NULL"} {
+        error "[$launch_flop getName] has no clock net for [$latch getName]"
+    }
     if {$old_net eq $new_net} {
         return
     }
     $clock_pin disconnect
     $clock_pin connect $new_net
     set sinks [lmap iterm [$old_net getITerms] {expr {[$iterm getIoType] eq "INPUT" ? $iterm : [continue]}}]
-    if {![llength $sinks]} {
-        foreach iterm [$old_net getITerms] {
-            odb::dbInst_destroy [$iterm getInst]
-        }
+    set drivers [lmap iterm [$old_net getITerms] {expr {[$iterm getIoType] eq "OUTPUT" ? [$iterm getInst] : [continue]}}]
+    if {![llength $sinks] && [llength $drivers] == 1 && [string match BUF* [[[lindex $drivers 0] getMaster] getName]]} {
+        odb::dbInst_destroy [lindex $drivers 0]
         odb::dbNet_destroy $old_net
     }
 }
+
 # Greedy walk from a point: the nearest flop that is left comes next.
 proc walk_flops {flops here} {
     set left [lmap inst $flops {list $inst [location $inst]}]
@@ -309,7 +299,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             set previous_net [output_net $latch Q]
             $latch setLocation [to_dbu $last_x] [to_dbu $last_y]
             $latch setPlacementStatus PLACED
-            hook_lockup_clock $latch $previous_domain
+            hook_lockup_clock $latch $last_flop
             puts $scan_report "chain $chain lockup [$latch getName] $previous_domain to $domain"
         }
         foreach inst [lrange $pool 0 [expr {$count - 1}]] {
@@ -323,6 +313,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             }
             set last_x $x
             set last_y $y
+            set last_flop $inst
             incr length
             puts $scan_report "chain $chain flop $length [$inst getName] $domain"
         }
