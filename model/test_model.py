@@ -850,6 +850,34 @@ def test_exponent_mutant_model_matches_the_model():
         assert [scaling[key] for key in ("E", "q", "u")] == [expected_scaling[key] for key in ("E", "q", "u")]
 
 
+# STUCK BIT IN THE BOUND PRODUCT
+# Bit 1 of P'[l][l] held at 0 where it enters N_l = P'[l][l] G'_l must change
+# E in cases that the corner run of the top-level testbench sends. Their
+# indices follow the testbench's case table.
+CORNER_BOUND_CASES = (47, 49)
+
+
+def stuck_bound_bit(P):
+    cleared = [list(value) for value in P]
+    for l in range(8):
+        cleared[zfw.slot(l, l)][0] &= ~2
+    return cleared
+
+
+def test_corner_cases_catch_a_stuck_bound_bit():
+    bench = load_bench_generator()
+    rng = random.Random(bench.SEED)
+    groups = bench.estimate_groups(rng)
+    caught = []
+    for index, (group, nv, _) in enumerate(bench.case_list(rng)):
+        result = zfw.group(bench.pack(groups[group][1]), nv)
+        scaling = zfw.exponents(stuck_bound_bit(result["P"]), result["t"], result["gains"], result["normalized"])
+        if scaling["E"] != result["E"]:
+            assert zfw.expand(result["P"], scaling["q"], scaling["u"], result["H"], 2) != result["weights"]
+            caught.append(index)
+    assert set(CORNER_BOUND_CASES) <= set(caught)
+
+
 def test_cases_fit_the_testbenches():
     assert len(gram_file_cases()) <= 62
     assert len(factor_file_cases()) <= 48

@@ -21,6 +21,13 @@ NV_LAST = 0x10000000        # the value left after that run
 NV_MAX = 0xFFFFFFFF
 LANE_COUNTS = (1, 2, 3)
 
+# Noise variances, by random channel, that put the quotient N_l / A'[l][l] of
+# the layer that sets E just above 2^13, with bit 1 of P'[l][l] set. Clearing
+# that bit in the bound's product then lowers E, which no other case shows.
+# They stand in for two of the random noise variances that the corner run
+# sends, because the testbench's case table has a fixed size.
+NV_BOUND_STEP = {4: 0x038624AA, 6: 0x00415CDB}
+
 # The model's directed cases of the per-layer scale, in the order the
 # testbench's case table names them.
 DIRECTED = ("weak_layer", "spread", "empty_layer", "empty_layer_nv0", "small_rms", "one_lsb", "largest_q")
@@ -125,7 +132,10 @@ def case_list(rng):
     ]
     for index in range(6):
         noise = int(2.0 ** rng.uniform(10.0, 32.0)) & NV_MAX
-        cases.append((4 + index, noise, "random noise variance"))
+        if 4 + index in NV_BOUND_STEP:
+            cases.append((4 + index, NV_BOUND_STEP[4 + index], "noise variance at a step of the layer bound"))
+        else:
+            cases.append((4 + index, noise, "random noise variance"))
 
     directed = gen_cases.directed_groups()
     group = first + 8
