@@ -1,8 +1,9 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, each time from the requirements and the plan
-alone, by working concrete cases through it. Every finding below is fixed in the plan as built. The
+The plan was reviewed twice before the RTL was written, and the per-layer scale of release 2.0 once
+more before its RTL, each time from the requirements and the plan alone, by working concrete cases
+through it. Every finding below is fixed in the plan as built. The
 last column names the test or run that covers it; the state of each is in the README's table and in
 signoff/pending.
 
@@ -147,10 +148,60 @@ Found since
    * - C5
      - medium
      - The model's accuracy sweep: with one layer 15 dB weaker than the others at 30 dB SNR the weights
-       reach -34 dB NMSE on average, and at 20 dB the weak layer's inverse saturates in Q8.10 (-5 dB).
-       Very weak estimates (an rms of 4 LSB) lose precision to the single group exponent of the
-       normalized Gram.
-     - Open. The bound of -60 dB holds for layers within 10 dB of each other. A fix needs a power-of-two
-       scale per layer carried from the factor unit into the expansion, which changes the expansion's
-       datapath, so it waits for a decision on the architecture and its own review.
-     - ``model/accuracy.py`` (imbalance table); ``test_accuracy_bound`` for the balanced case
+       reached -34 dB NMSE on average, and at 20 dB the weak layer's inverse saturated in Q8.10 (-5 dB).
+       Very weak estimates (an rms of 4 LSB) lost precision to the single group exponent of the
+       normalized Gram (-10 dB).
+     - Closed in release 2.0 by a power-of-two scale for each layer (plan, Normalizing and Expansion and
+       weight exponent). Worst total error -64.8 dB at 20 dB weaker and -66.9 dB at 4 LSB.
+     - ``test_accuracy_bound`` for every bounded row of the plan's accuracy table; bench run ``corner``
+       (groups with one layer 20 dB weaker, a 20 dB spread and an rms of 4 LSB)
+
+Review of the per-layer scale
+-----------------------------
+
+The change for C5 was reviewed from the requirements, its plan and the design of release 1.1, with a
+numerical emulation of the plan on the release model. The plan as built carries every fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - high
+     - Seven layers at an rms of 0.25 of full scale, layer 7 empty, 30 dB SNR. The empty layer's
+       diagonal is ``nv`` alone, so a bound of ``A^-1[7][7]`` sets ``E`` seven bits too high and the
+       real layers' weights lose 7 bits (-35.9 dB). With ``nv`` = 1 every weight rounds to 0, and with
+       ``nv`` = 0 the result depended on an undefined shift.
+     - ``E`` comes from ``A^-1[l][l] G[l][l] / a_l``, which leaves the noise out, and a layer with
+       ``G'_l`` = 0 is left out. A zero diagonal takes the top of the shift's range.
+     - accuracy rows "one layer empty" at 10, 20 and 30 dB SNR; ``test_empty_layer`` with ``nv`` > 0
+       and ``nv`` = 0; bench run ``corner`` (both empty-layer groups)
+   * - L2
+     - high
+     - One layer 20 dB weaker: the weak layer sets ``E``, the strong layers keep about 9 bits, and their
+       own error lies near -57.6 dB. Over a 20 dB spread most channels miss -60 dB per layer, and with
+       ``P`` in Q8.10 the total error at 15 dB reached -58.1 dB on one channel.
+     - The bound of -60 dB applies to the total error of every row, and each layer's own error is
+       stated. ``P`` moves to Q6.12, and a sweep over correlated channels states its saturation.
+     - accuracy rows for 10, 15 and 20 dB and the spread; ``test_weak_layer``, ``test_spread``; the
+       correlated sweep of model/accuracy.py
+   * - L3
+     - medium
+     - The rounding shift ``q_l`` runs from -3 to 33 with the bound of release 1.1, beyond the rounder's
+       0 to 31, and the RTL would truncate 33 to 1 and saturate every weight.
+     - ``q_l`` runs from 0 to 36 (plan, Expansion widths). ``E`` is at least ``1 - t_min - t_max``,
+       which keeps ``q_l`` from going negative, and the rounder takes a 6-bit shift.
+     - ``test_round_shift_ends``, ``test_exponent_ends_are_the_limits``; bench run ``corner`` (groups
+       with ``q`` = 0 and ``q`` = 36)
+   * - L4
+     - medium
+     - The drop on VDD had 0.29 mV of margin (about 1.1 mW at the workload), and 2,000 added cells at
+       release 1.1's mean power would use about 0.9 mW of it.
+     - A budget of 1.0 mW at TT for the change, read at placement with the workload's activity and
+       again at sign-off, with the drop read before closure.
+     - runs/layer_scale.rst (power at placement and at sign-off, drop of the sign-off)

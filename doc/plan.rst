@@ -93,20 +93,20 @@ estimates until the RTL fixes them, and the bench measures the built design.
      - Margin to 147,456
    * - 1
      - 2048
-     - 145,276
-     - 2,180
+     - 145,282
+     - 2,174
    * - 2
      - 1152
-     - 82,428
-     - 65,028
+     - 82,434
+     - 65,022
    * - 3
      - 1152
-     - 82,172
-     - 65,284
+     - 82,178
+     - 65,278
 
 The budget of 150 us is 147,456 cycles, exactly 72 x 2048, so at ``LANES`` = 1 the pipeline latency
 of the first and last groups must stay under three group intervals. Over 5,000 groups at ``LANES`` = 1
-every group takes the same 6,010 cycles from its start to its last weight beat, so no backlog builds.
+every group takes the same 6,016 cycles from its start to its last weight beat, so no backlog builds.
 
 Arithmetic
 ----------
@@ -406,16 +406,18 @@ scaling multiply and the Newton steps.
    * - product, terms issued
      - 472 to 591
    * - inverse finished (``inv_ready``)
-     - 603
+     - 615
    * - load before the first issue (retire, normalize, 36 entries)
-     - 49
+     - 42
    * - copy
      - 1
 
 There are 332 terms. Each Cholesky row waits 28 cycles for its pivot, which is where the recursion is
-paid eight times. From the start of a retire pass to a free register file takes 653 of the 1152 cycles,
-so the copy is done at least 500 cycles before the next group starts to retire at ``LANES`` = 2 and 3,
-and 1391 cycles before at ``LANES`` = 1. The Gram lane's interlock is therefore idle in steady traffic
+paid eight times. The weight exponent takes 14 cycles after the last result, since the bound of each
+layer is formed while the product still runs and only layer 7's waits for its last op. From the start
+of a retire pass to a free register file takes 658 of the 1152 cycles, so the copy is done at least
+494 cycles before the next group starts to retire at ``LANES`` = 2 and 3, and 1390 cycles before at
+``LANES`` = 1. The Gram lane's interlock is therefore idle in steady traffic
 and acts only when the expansion is held up.
 
 Memories
@@ -563,10 +565,17 @@ fixed at RTL freeze.
      - 112.32 x 157.248 um
    * - core (1.08 um margins)
      - 110.16 x 154.44 um, 17,013 um2, 57.2% at the start
+   * - release 2.0 in the same core (44,659 cells from synthesis)
+     - 58.75% at the start
 
 The RTL is frozen at commit 0dba86d, with ``LANES`` = 3 and this outline: a die of 112.32 x 157.248 um
 (17,662 um2) and a core of 110.16 x 154.44 um (17,013 um2). From there on an RTL change needs a reason
-from a report, a review or a failing test.
+from a report, a review or a failing test. Release 2.0 lifted the freeze for the per-layer scale alone (review item
+C5), which changed the normalizer, the factor unit's exponent state and product rounding, and the
+expansion. The RTL is frozen again at commit 15d7cd7, with the same outline and ``LANES`` = 3.
+
+The per-layer scale of release 2.0 added about 1,600 cells. It keeps the outline, so the core starts
+at 58.75% instead of 57.2%, and the plan check holds the start to that figure within 2 points.
 
 The width is a whole number of 2.16 um steps, on which the rows, the M4 tracks and the SRAM pins
 coincide, and the core top is on that step too, so the north-east SRAMs sit flush with it with their

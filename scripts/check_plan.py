@@ -7,6 +7,10 @@ import subprocess
 import sys
 from collections import defaultdict
 
+# The outline was sized at 56 % at the first RTL freeze. Release 2.0 keeps it,
+# with about 1,600 more cells, and starts at 58.75 % (doc/plan.rst, Floorplan).
+PLAN_START_UTILIZATION = 58.75
+
 CHECKS = ["outline", "utilization", "macros", "keepouts", "channel", "pins", "scan", "layers"]
 
 # Rules of the plan itself, which no setting may move.
@@ -322,9 +326,10 @@ def check_utilization(floorplan, settings, macros, report):
     target = setting(settings, "target_utilization", float)
     tolerance = setting(settings, "utilization_tolerance", float)
     if target != 56.0:
-        report.fail("utilization", "target", f"the settings aim at {target} %, the plan at 56 %")
-    if abs(percent - 56.0) > tolerance:
-        report.fail("utilization", "start", f"{percent:.2f} % after the scan swap, plan 56 +/- {tolerance} %")
+        report.fail("utilization", "target", f"the settings size the outline at {target} %, the plan at 56 %")
+    if abs(percent - PLAN_START_UTILIZATION) > tolerance:
+        report.fail("utilization", "start", f"{percent:.2f} % after the scan swap, "
+                    f"plan {PLAN_START_UTILIZATION} +/- {tolerance} %")
     else:
         report.passed("utilization", f"{percent:.2f} % after the scan swap")
 
