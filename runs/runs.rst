@@ -9,7 +9,9 @@ fed every strap and failed only on the pending rows that no longer applied; sign
 (power_grid.rst). Sign-off 6 to 8 rebuilt run 4 bit for bit from clean checkouts of main;
 sign-off 8 is the release run of release 1.0 (release.rst). Runs 5 to 10 recovered hold cells, power
 and threshold voltage on the same placement (power_recovery.rst); sign-off 9 ran on run 5, and sign-off
-10 and 11 are the clean-checkout runs of release 1.1 on run 10.
+10 and 11 are the clean-checkout runs of release 1.1 on run 10. Runs 11 to 13 are the layouts of release 2.0's RTL
+(layer_scale.rst). Sign-off 12 on run 11 failed the clock slew of the lockup latch, and sign-off 13 on
+run 13 passed every check but ``record``, which still held release 1.1's figures.
 
 .. list-table::
    :header-rows: 1
@@ -124,3 +126,33 @@ and threshold voltage on the same placement (power_recovery.rst); sign-off 9 ran
      - 0
      - 8,136.0 standard cells, 60.91%
      - power_recovery.rst
+   * - 11
+     - release 2.0 RTL (per-layer scale), 44,659 cells, flow of run 10
+     - final, GDS
+     - +55.0
+     - 0
+     - +25.8 / +8.6
+     - 0
+     - 0
+     - 8,317.4 standard cells, 61.97%
+     - layer_scale.rst
+   * - 12
+     - as 11, lockup latch on the nearest ungated leaf
+     - final, GDS
+     - +55.1
+     - 0
+     - +27.5 / +9.8
+     - 0
+     - 0
+     - not kept (database overwritten by run 13)
+     - layer_scale.rst
+   * - 13
+     - as 11, lockup latch on its launching flop's clock
+     - final, GDS
+     - +55.0
+     - 0
+     - +27.6 / +9.4
+     - 0
+     - 0
+     - 8,310.0 standard cells, 61.93%
+     - layer_scale.rst
