@@ -2,17 +2,26 @@ Verification
 ============
 
 We test the engine against its specification (doc/plan.rst and doc/interface.rst) and the
-bit-exact reference model (model/zfw_model.py), both of which came before the RTL. The top-level
-testbench (tb/zfw_tb.sv) is self-checking. It is written from the interface note and the model's
-vectors, and it reads nothing inside the design. Its twelve runs are the plusargs in design.json, and
-the sign-off command runs them on the RTL and on the synthesized and final netlists. Six unit
-testbenches (tests/unit, ``make unit``) check each unit against the model's case files. The model
-tests (model/test_model.py, ``make model``) hold the model to the rounding rules, the accuracy bound,
-the factor schedule and the group pipeline. The sign-off command adds coverage, mutants, equivalence
-and the gate-level runs. Our own checks (tools/checks.mk) add a four-state run and a scan shift
-simulation.
+bit-exact reference model (model/zfw_model.py), both of which came before the RTL. In release 2.0,
+which gives every layer its own power-of-two scale (review item C5), the model and its arithmetic
+(commit cfd860a) again came before the RTL (commit 15d7cd7). The top-level testbench (tb/zfw_tb.sv)
+is self-checking. It is written from the interface note and the model's vectors, and it reads nothing
+inside the design. Its twelve runs are the plusargs in design.json, the most that the sign-off
+command takes, and the command runs them on the RTL and on the synthesized and final netlists. Every
+run of release 1.1 is kept, with expected values renewed from the new model. Six unit testbenches
+(tests/unit, ``make unit``) check each unit against the model's case files, and the expansion's
+bench runs at ``LANES`` = 1, 2 and 3. The model tests (model/test_model.py, ``make model``) hold the
+model to the rounding rules, the widths, the layer shift and exponent rules, the accuracy bound, the
+factor schedule and the group pipeline. The sign-off command adds coverage, mutants, equivalence and
+the gate-level runs. Our own checks (tools/checks.mk) add a four-state run and a scan shift
+simulation, and ``make formal`` proves the invariants behind two surviving mutants. ``make ci``
+includes the sign-off's bench, mutants and coverage on the RTL, ``bench-lanes``, ``model``, ``unit``
+and ``formal``.
 
-The bench runs at the built ``LANES`` = 3, so G is 1152 cycles. A reset model in the bench
+The bench reads the lane count from ``STATUS`` and takes G, the idle latency and the expected weights
+for that count. The sign-off runs it at the built ``LANES`` = 3, so G is 1152 cycles. ``make
+bench-lanes`` builds the engine for one and two lanes through a configuration (tb/zfw_tb_lanes.sv)
+and runs ``workload``, ``stall``, ``corner`` and ``layer_scale`` on it. A reset model in the bench
 (tb/zfw_tb_reset_model.sv) puts each reset into effect at the second edge of its clock after the pin
 falls and releases it at the fourth edge after the pin rises, as the interface note states. Three
 checkers judge the ports against that model in every cycle of every run:
@@ -25,10 +34,13 @@ checkers judge the ports against that model in every cycle of every run:
   reset, the stream held while stalled, and every beat, exponent, group number and ``north_last``
   against the model
 
-Unless a row says otherwise, a bench result comes from sign-off 8 (the release run of release 1.0) on
-layout run 4. The RTL and testbench are unchanged on main, and sign-off 10 and 11 on layout run 10
-(release 1.1) gave the same bench, coverage and mutant results. The unit and model results come from ``make unit`` and
-``make model`` on commit c043907 (six benches passed, 128 model tests passed).
+Unless a row says otherwise, a result comes from sign-off 13, the ``make signoff`` run on layout run
+13. That layout was built from the inputs of commit e902b1e, with the RTL frozen at 15d7cd7. Its bench
+check passed 16 of 16 items, among them the twelve runs on the RTL, and our own checks ran in the
+same ``make signoff``. On commit 43d6a49, whose RTL is that of 15d7cd7, ``make unit`` passed all eight
+runs, ``make model`` passed 202 tests, ``make formal`` passed its four cases and ``make bench-lanes``
+passed all eight runs. ``make bench-lanes`` had also passed on commit ed9ed57, before the corner
+run's cases 47 and 49 changed.
 
 Resets
 ------
@@ -140,35 +152,65 @@ Function, throughput and netlists
      - Result
    * - Sustained workload and ``carrier_cycles``
      - run ``workload`` (``test_workload``), and the goal ``bench_carrier_cycles`` in
-       signoff/zfw.limits.toml; model ``test_carrier_cycles``
+       signoff/zfw.limits.toml; ``make bench-lanes`` at ``LANES`` = 1 and 2; model
+       ``test_carrier_cycles``
      - 69 groups of carrier 2 start exactly G apart among the groups of the other three carriers. Most
        spread their beats over the interval, every third sends beat 127 in the last cycle allowed,
        and every eighth comes as one burst. All 69 must arrive bit-exact with no drop, and the first
-       must reach north exactly 2563 cycles after its beat 127. ``carrier_cycles`` runs from the edge
-       that samples the first start to the edge that takes the last weight beat.
-     - 82,178 cycles against at most 147,456. The pipeline model (model/pipeline.py) gives 82,172 at
-       ``LANES`` = 3 and 145,276 at ``LANES`` = 1
+       must reach north exactly the idle latency of the interface note after its beat 127 (3848, 2825
+       and 2569 cycles at ``LANES`` = 1, 2 and 3). ``carrier_cycles`` runs from the edge that samples
+       the first start to the edge that takes the last weight beat.
+     - 82,184 cycles against at most 147,456, and 145,287 and 82,440 at ``LANES`` = 1 and 2
+       (``make bench-lanes``). The pipeline model (model/pipeline.py) gives 145,282, 82,434 and 82,178
+       at ``LANES`` = 1, 2 and 3
    * - Activity for power
      - sign-off power check, on the activity of run ``workload``
-     - The activity of the 85,044.7 ns workload is annotated on 100% of 209,922 pins, and the power is
+     - The activity of the 85,044.7 ns workload is annotated on 100% of 212,731 pins, and the power is
        computed at TT.
-     - 52.55 mW, 4,469 nJ (estimate, see below)
+     - 50.061 mW, 31.647 mW of it in the SRAMs, 4,257 nJ (estimate, see below)
    * - Bit-exact weights against the model
      - north checker in every run, against tests/cases/bench (written from the model by
        tests/cases/gen_bench_cases.py); run ``corner``; unit ``zfw_gram_tb``, ``zfw_factor_tb`` and
        ``zfw_expansion_tb``
-     - Every weight beat, ``north_exponent``, ``north_group`` and ``north_last`` is compared over 53
-       cases on 40 estimate sets. ``corner`` sends 16 special groups with ``north_ready`` high 70% of
-       cycles, among them all maximum, all minus one, all zero, a zero layer, clipped, equal layers,
-       ill-conditioned, and ``NOISE_VAR`` at 0 and at its maximum. The unit benches compare each unit's
-       results and schedule with the model's case files, which include directed rounding-tie and saturation cases.
+     - Every weight beat, ``north_exponent``, ``north_group`` and ``north_last`` is compared over 61
+       cases on 46 estimate sets. ``corner`` sends 24 groups with ``north_ready`` high 70% of cycles.
+       Sixteen are the special groups of release 1.1, among them all maximum, all minus one, all zero,
+       a zero layer, clipped, equal layers, ill-conditioned, and ``NOISE_VAR`` at 0 and at its maximum.
+       Eight are the directed cases of the per-layer scale (next row). The unit benches compare each
+       unit's results and schedule with the model's case files, among them the layer shifts ``t``, the
+       gains ``G'``, ``P'``, ``E``, ``q`` and ``u``. The case files include directed rounding ties,
+       saturations and left shifts at the normalizer.
      - pass on the RTL and both netlists; unit pass
+   * - Per-layer scale at the ends of its ranges
+     - run ``corner`` (cases 53 to 60); run ``layer_scale`` in ``make bench-lanes``; model
+       ``test_weak_layer``, ``test_spread``, ``test_empty_layer``, ``test_small_rms``,
+       ``test_layer_shift_ends``, ``test_round_shift_ends``, ``test_group_exponent_ends``
+     - The eight groups, with the values that the model gives:
+
+       * one layer 20 dB weaker (``t`` = 8 on seven layers and 5 on the weak one, ``q`` = 18 and 15,
+         ``E`` = 3)
+       * layer powers spread over 20 dB (``E`` = 3)
+       * layer 7 empty, with ``nv`` at 30 dB SNR (``E`` = 0) and with ``nv`` = 0 (``t_7`` = 10,
+         ``E`` = 0)
+       * rms 4 LSB with ``nv`` = 0 (``t`` = -3, ``q`` = 4, ``E`` = 11)
+       * one LSB a layer, each layer on its own antenna (``t`` = -8, ``q`` = 0, ``E`` = 17 from the
+         clamp)
+       * six full-scale layers with a one-LSB layer (``q`` = 36, ``u`` = 18, ``E`` = 17)
+       * all zero with ``nv`` = 1 (``t`` = -8, ``E`` = 17)
+
+       Case 35 of release 1.1 (all zero, ``nv`` = 0) reaches ``E`` = -19 and ``t`` = 10, so ``t``,
+       ``q`` and ``E`` each reach both ends of their ranges. ``layer_scale`` sends the eight with cases
+       32 and 35 and ``north_ready`` high 80% of cycles.
+     - pass on the RTL and both netlists; pass at ``LANES`` = 1 and 2; model pass
    * - Accuracy bound of -60 dB NMSE
-     - model ``test_accuracy_bound`` (40 channels at each of 0, 10, 20 and 30 dB SNR);
-       model/accuracy.py (200 channels each)
-     - Weights of the model against a double-precision solution on random Gaussian channels. The RTL is
-       tied to the model only through the bit-exact runs above.
-     - pass; worst -60.6 dB at 20 dB SNR, for layers within 10 dB of each other
+     - model ``test_accuracy_bound``, one test for each bounded row of the plan's accuracy table, on
+       the 200 channels of that row in model/accuracy.py
+     - Weights of the model against a double-precision solution on random Gaussian channels. The 18
+       bounded rows are equal layers at 0 to 30 dB SNR, one layer 10, 15 and 20 dB weaker, powers
+       spread over 20 dB, one layer empty at 10 to 30 dB SNR, and estimate rms from 8192 down to 4 LSB.
+       The rows for 25 and 30 dB weaker and each layer's own error are stated in the plan, not
+       bounded. The RTL is tied to the model only through the bit-exact runs above.
+     - pass; worst bounded row -64.7 dB (one layer 15 dB weaker)
    * - Read and write of one register in one cycle
      - run ``registers``; unit ``zfw_axi_regs_tb``
      - For ``CONTROL``, ``CARRIER`` and ``NOISE_VAR``, the read must return the value from before the
@@ -221,14 +263,12 @@ Function, throughput and netlists
      - unit pass; not run at top level
    * - Scan shift through every chain
      - ``make scan-shift`` (tools/checks.mk, tests/scan/zfw_scan_tb.sv), on the netlist written from
-       the routed database of layout run 4, and again of layout run 10 with the chain order of the
-       clock tree stage (sign-off 10)
+       the routed database of layout run 13, with the chain order of the clock tree stage
      - Both clocks run at 100 MHz with ``scan_en`` high. Each of the 8 chains gets an alternating
        pattern and then a single one, and every bit must reach ``scan_out`` exactly one chain length
        later, inverted where the chain inverts. Chain 7 passes from ``core_clk`` to ``axi_clk``
        through its lockup latch.
-     - ``SCAN PASS``: chains of 1394 and 1395 flops, 1459 or 1460 bits compared on each, none wrong
-       (project checks on layout run 4)
+     - ``SCAN PASS``: chains of 1426 and 1427 flops, 1491 or 1492 bits compared on each, none wrong
    * - Four-state run after reset
      - ``make xprop`` (tools/checks.mk, tests/xprop/zfw_xprop_tb.sv), on the RTL
      - Every register and memory starts unknown, and both resets are held for 8 cycles of their clocks
@@ -236,15 +276,18 @@ Function, throughput and netlists
        ``north_last``, ``east_valid``, ``east_start``, ``scan_out``, the AXI readies, valids and
        responses) must be known in every cycle, and each data output whenever it is valid. The run
        reads every register and sends one group with ``north_ready`` low one cycle in four.
-     - ``XPROP PASS``, 3246 core cycles, 170 north beats, 36 reads (project checks on layout run 4)
+     - ``XPROP PASS``, 3252 core cycles, 3250 AXI cycles, 171 north beats, 36 reads, one group
    * - Coverage
      - sign-off coverage, all twelve runs on the RTL
-     - Lines and branches of the RTL. Four points in constant functions are not counted.
-     - lines 100% (1106 of 1106), branches 100% (469 of 469), against at least 90%
+     - Lines and branches of the RTL. Four points in constant functions are not counted. Not covered:
+       rtl/zfw_rsqrt.sv:129 and :132 (lines and branches) and the branches rtl/zfw_normalize.sv:214 and
+       :215 (see below).
+     - lines 99.834% (1200 of 1202), branches 99.211% (503 of 507), against at least 90%
    * - Mutants
      - sign-off mutants, all twelve runs on the RTL
-     - 30 mutants drawn over all modules and 20 more in control logic.
-     - 96.7% (29 of 30) against at least 85%, and 90% (18 of 20) against at least 70% (sign-off 8)
+     - 30 mutants over all modules and 20 more in control logic, drawn again on the RTL of release
+       2.0.
+     - 96.667% (29 of 30) against at least 85%, and 90% (18 of 20) against at least 70%
    * - Surviving mutants 96 and 105
      - ``make formal`` (tests/formal/expansion_properties.py)
      - Unbounded proofs (PDR) on the expansion with every input free, from any power-up state, in
@@ -253,24 +296,38 @@ Function, throughput and netlists
        ``exp_rd_en`` is high, and whenever ``land_valid`` is high, the address, word and set that the
        mutant would hold equal the RTL's, so every use inside the expansion sees the same value. Each
        proof has a case without its condition, which must fail and does.
-     - 4 passed, 0 failed (``make formal`` on commit b9d7509); 96 and 105 are equivalent at the block's ports, with the step through the
-       bank switch read from the RTL (below)
+     - 4 passed, 0 failed (``make formal`` on commit 43d6a49); 96 and 105 are equivalent at the
+       block's ports, with the step through the bank switch read from the RTL (below)
+   * - Surviving mutant 19
+     - none
+     - The enable of the factor's group-scale clock gate stuck at 1 (below).
+     - neither killed nor proved
+   * - Mutant 21 of an earlier draw
+     - run ``corner`` (cases 47 and 49); model ``test_corner_cases_catch_a_stuck_bound_bit``
+     - Bit 1 of ``P'[l][l]`` stuck at 0 in the exponent stage's serial product (rtl/zfw_factor.sv:342).
+       It survived a partial sign-off run on the same RTL before commit e902b1e. Cases 47 and 49 now
+       take noise variances found by search, so that the bound's quotient ``R_l`` of the layer that
+       sets ``E`` lies just above 2^13 (within 1.5), and clearing the bit changes ``E`` and every
+       weight of both groups. With the mutation applied to a copy of the RTL, ``corner`` fails at
+       ``LANES`` = 1, 2 and 3.
+     - killed, not among the survivors of sign-off 13
    * - Final netlist equal to the synthesized netlist
      - sign-off ``equiv``
-     - The equivalence checker gives a full proof of 190 outputs, the next state, clock and reset
-       of all 11,160 registers, and 444 SRAM inputs, with ``scan_en`` at 0 and ``scan_out`` left out.
+     - The equivalence checker gives a full proof of 190 outputs, the next states of all 11,419
+       registers with their clocks and resets, and 444 SRAM inputs, with ``scan_en`` at 0 and
+       ``scan_out`` left out.
      - pass
    * - Synthesized netlist equal to the RTL
      - sign-off ``rtl``; ``make equiv`` and ``make equiv-placed`` (Makefile)
-     - The sign-off proves 190 outputs and 10,124 of 11,160 register next states. 1036 of 34,114
-       compare points, in the expansion lanes' accumulators, rest on 64 random runs of 20,000 cycles
-       instead of a proof.
-     - pass, not a full proof (see below)
+     - The sign-off proves 190 of 190 outputs and 10,431 of 11,419 register next states. 988 of
+       34,889 compare points, in the expansion lanes' accumulators, rest on 64 random runs of 20,000
+       cycles instead of a proof.
+     - pass, not a full proof; ``make equiv`` and ``make equiv-placed`` not run (see below)
    * - Gate-level runs
      - sign-off ``gatesim``
      - All twelve runs on the synthesized and the final netlist, each from three random starts and from
        all ones (96 runs). Cells take their function from Liberty, with no delay.
-     - pass
+     - pass, 24 of 24 items
 
 Not run or weak
 ---------------
@@ -288,38 +345,58 @@ Not run or weak
 * No top-level run places a start in the cycle of a register update, or a counter event in the cycle of
   a read of that counter. Both are tried in unit benches only.
 * A low ``north_ready`` meets a group boundary only at random.
-* Three mutants of the sign-off's draw survive every run. Two are proved equivalent by ``make
-  formal``: 96 (rtl/zfw_expansion.sv:122, the set comparison in ``block_free`` stuck true) and 105
-  (rtl/zfw_expansion.sv:168, ``read_next`` stuck true as the condition of the read address update).
-  The proof of 105 ends at the expansion's ``exp_rd_addr`` port, which differs in cycles with
+* Three mutants of sign-off 13's draw survive every run. Two are proved equivalent by ``make
+  formal``: 96 (rtl/zfw_expansion.sv:123, ``mac_set == read_set`` stuck at 1 in ``block_free``) and
+  105 (rtl/zfw_expansion.sv:169, ``read_next`` stuck at 1 as the condition of the read address
+  update). The proof of 105 ends at the expansion's ``exp_rd_addr`` port, which differs in cycles with
   ``exp_rd_en`` low. That the bank switch passes the address to a bank only together with
-  ``exp_rd_en`` is read from its port multiplexer, not proved. Mutant 28 (rtl/zfw_factor.sv:79, the
-  condition ``ld_valid && ld_last`` stuck true, so that the group exponent and sequence number load in
-  every cycle) is neither killed nor proved. It can change the factor's outputs only if the
-  normalizer's exponent and sequence number change between a group's last load beat and its copy to
-  the expansion, which the Gram unit's interlock should prevent. A proof needs the Gram, normalize,
-  factor and expansion units together, and none was tried.
+  ``exp_rd_en`` is read from its port multiplexer, not proved.
+* Mutant 19 (rtl/zfw_factor.sv:89, ``u_factor.u_scale_gate.enable`` stuck at 1) is neither killed nor
+  proved. It is the factor's group-scale load condition, the same kind as mutant 28 of release 1.1.
+  With the gate always open, the layer shifts, gains and sequence number load in every cycle. That can
+  change the factor's outputs only if the normalizer's ``ld_shift``, ``ld_gain`` or ``ld_seq`` change
+  between a group's last load beat and its copy to the expansion, which the Gram unit's interlock
+  prevents. This argument is read from the RTL. A proof needs the Gram unit, the normalizer, the
+  factor unit and the expansion together.
 * Control mutant 99 (rtl/zfw_bank_switch.sv:38, ``write_hit[b] || gram_hit[b]`` stuck at 1 in the
-  logic of ``bank_enable``) was set aside by the sign-off's rule in sign-off 8, without a proof, and
-  redrawn. The rule sets aside a survivor whose only change is to a RAM's pins while it is idle, reads
+  logic of ``bank_enable``) was set aside by the sign-off's rule in sign-off 8 and again in sign-off
+  13, without a proof, and redrawn. The rule sets aside a survivor whose only change is to a RAM's pins while it is idle, reads
   that no output uses, one address bit inverted at every access, or a change that appears only in scan
   mode, with a clock gate's test pin high. Mutant 99 holds the enable of estimate bank 0
   (``u_bank_switch.u_bank_0``) high in every cycle. In cycles in which no port uses the bank, the bank
   then reads address 0 with its write low. Its read register loads only on the edge after a read by
   the Gram unit or the expansion, so no output uses these reads. The mutant therefore falls under the
   first two parts of the rule, a RAM's pins while idle and reads that no output uses.
-* The sign-off's proof of the synthesized netlist against the RTL leaves 1036 of 34,114 compare points
-  to random simulation, and no proof covers ``scan_en`` high or ``scan_out``. We keep no result of
-  ``make equiv`` or ``make equiv-placed`` on the netlists of layout run 4.
+* The sign-off's proof of the synthesized netlist against the RTL leaves 988 of 34,889 compare points
+  to random simulation, and no proof covers ``scan_en`` high or ``scan_out``. ``make equiv`` and
+  ``make equiv-placed`` were not run on release 2.0's layout, and we keep no result of them on the
+  netlists of layout run 13.
 * The gate-level runs and the scan shift simulation run without delays. Shift and functional timing
-  rest on static timing in sign-off 8.
+  rest on static timing in sign-off 13.
 * The four-state run covers the RTL only, with one reset at power-on and one group.
-* The accuracy is measured on the model alone. It holds for layers within 10 dB of each other. With
-  one layer 15 dB weaker the mean error is -34.4 dB, and at 20 dB it is -5.2 dB (review item C5). The
-  worst case at 20 dB SNR leaves 0.6 dB of margin.
-* The top-level bench runs only at ``LANES`` = 3. The vectors for ``LANES`` = 1 and 2 are present but
-  no run uses them, and the ingress and expansion unit benches run at ``LANES`` = 2. ``LANES`` = 1
-  is checked only in the model.
-* The power figure takes its activity from a run without delays, so glitch power is left out, and the
-  SRAMs count at the specification's 2.5 mW each. It is an estimate.
+* Coverage misses two entries of the reciprocal square root's seed table (rtl/zfw_rsqrt.sv:129 and
+  :132, entries 57 and 60), which no pivot of the twelve runs selects. The model checks the table
+  against the RTL (``test_seed_table_matches_rtl``) and its own result for every legal pivot
+  (``test_rsqrt_every_pivot``). It also misses the saturation arms of the normalizer's output
+  (rtl/zfw_normalize.sv:214 and :215). Only a rounding up to 2^17 reaches them, and no top-level group
+  does. The Gram unit bench covers them.
+* Cases 47 and 49 of the corner run gave up their random noise variances (0x165436 and 0x7E4) for the
+  ones found by search. 0x7E4 was the only small non-zero noise variance in the corner run. The
+  smallest non-zero one on a group with signal is now 0x20C4A (cases 53 to 55), and ``nv`` = 1 comes
+  only with the all-zero group.
+* The runs ``weak_layer``, ``spread``, ``empty_layer``, ``small_rms``, ``maximum`` and ``range_ends``
+  exist in the bench only, and neither the sign-off nor a make target runs them. Their groups are all
+  in ``corner``, and ``make bench-lanes`` runs ``layer_scale``, which sends them together.
+* The accuracy is measured on the model alone, on 200 channels a row with fixed seeds. On the same
+  channels the model of release 1.1 misses -60 dB on the rows for 15 and 20 dB weaker, the spread and
+  rms 4 LSB, and it also reads -59.2 dB (20 dB SNR), -59.9 dB (30 dB SNR), -59.8 dB (rms 512 LSB) and
+  -57.9 dB (empty layer, 10 dB SNR), although its own sweep on other seeds had met -60 dB. A sweep of
+  200 channels can therefore miss worse channels, and release 2.0's margin of 4.7 dB is that of these
+  seeds. A layer's own error is stated, not bounded.
+* The top level runs at ``LANES`` = 1 and 2 only in ``make bench-lanes``, with four runs. The reset,
+  framing, configuration and register runs, the gate-level runs, coverage and mutants are at
+  ``LANES`` = 3 only, and the ingress unit bench runs at ``LANES`` = 2 only.
+* The power figure takes its activity from a run without delays, so glitch power is left out. The
+  SRAMs' 31.647 mW rests on their typical Liberty power plus the specification's 2.5 mW each. It is
+  an estimate.
 * Coverage is of lines and branches only. The mutants are a drawn sample of 50.
