@@ -4,8 +4,25 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 10 and from the clean-checkout runs of release 1.1 (sign-off 10 and its
-release run, sign-off 11, both SIGNOFF PASS), unless a figure names another run.
+figures come from layout run 13 and sign-off 13 of release 2.0, both on the same inputs as the release
+build, unless a figure names another run. Sign-off 13 failed only the record of figures, which still
+held those of release 1.1.
+
+Release 2.0
+-----------
+
+Release 2.0 gives every layer of a group its own power-of-two scale in the normalizer and the expansion
+(ZFW engine plan, Arithmetic), so that the weights keep their accuracy when the layers of a group differ
+widely in power. The block was laid out again from synthesis with the same outline, pins, power grid,
+floorplan and flow. For the chip:
+
+* The weights and group exponents differ bit for bit from those of release 1.x for the same estimates
+  and noise variance. Expected values taken from release 1.x no longer apply.
+* The ports, the pins, the north format (16-bit Q1.15 I and Q, one signed 8-bit group exponent, the
+  order of beats) and the form of the timing views are unchanged.
+* The first weight beat of a group comes 6 cycles later than in release 1.x. It is taken 3848, 2825 or
+  2569 ``core_clk`` cycles after beat 127 at ``LANES`` = 1, 2 and 3 (Interface of the ZFW engine, Weight
+  port).
 
 Row of instances
 ----------------
@@ -14,7 +31,7 @@ All four instances are placed in R0 and abut east to west with no gap, the east 
 edge of the next. Each east pin lies at the offset, on the layer and with the size of its west twin, so
 the 68 pins of a shared edge connect by abutment and need no routing.
 
-.. list-table:: Pins of each edge (abstract LEF of layout run 10)
+.. list-table:: Pins of each edge (abstract LEF of layout run 13)
    :header-rows: 1
 
    * - Edge
@@ -124,23 +141,23 @@ each side of an abutted pair keeps its own hold margin. Each west input is captu
 its pin and each east output is launched by a flop next to its pin.
 
 Two abutted instances were timed across their shared edge from the Liberty models (``make check-pair``,
-layout run 10, sign-off 10), with both instances clocked from one point:
+layout run 13), with both instances clocked from one point:
 
-.. list-table:: Worst slack across a shared edge, 68 pins (layout run 10 models)
+.. list-table:: Worst slack across a shared edge, 68 pins (layout run 13 models)
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - +530.1 ps
-     - +243.3 ps
+     - +500.7 ps
+     - +245.5 ps
    * - TT
-     - +676.7 ps
-     - +168.2 ps
+     - +656.7 ps
+     - +169.1 ps
    * - FF
-     - +754.6 ps
-     - +128.1 ps
+     - +739.2 ps
+     - +128.4 ps
 
 Skew between the ``core_clk`` pins of two neighbours comes off these slacks. A later clock at the
 eastern instance reduces the hold slack, which is smallest at FF.
@@ -185,13 +202,12 @@ twice. ``make check-views`` scales the delay arcs by the derates of the function
 it compares them with the derated flat timing, and ``make check-pair`` applies the same derates to the
 models.
 
-Without that scaling, the view checks of the clean-checkout run of release 1.0 (sign-off 7) give a
-largest difference of 25.4, 17.9 and 14.2 ps at SS, TT and FF (25.3, 17.8 and 14.1 ps for release 1.1), in place of the scaled figures given
-under Views. A timer that leaves the delay arcs without derates is optimistic for both checks. The max
-clock-to-output reads short, which hides setup violations at the chip's capturing registers, and the
-min clock-to-output reads long, which hides hold violations. Split by arc, the same comparison puts the
-25.4 ps on a max arc (``s_axi_awready``) and finds the min arcs up to 18.0 ps long at SS
-(``s_axi_rvalid``).
+Without that scaling, the view checks of layout run 13 give a largest difference of 26.5, 18.7 and
+14.2 ps at SS, TT and FF, in place of the scaled figures given under Views. A timer that leaves the
+delay arcs without derates is optimistic for both checks. The max clock-to-output reads short, which
+hides setup violations at the chip's capturing registers, and the min clock-to-output reads long, which
+hides hold violations. Split by arc, the same comparison puts the 26.5 ps on a max arc (``scan_out[7]``
+from ``axi_clk``) and finds the min arcs up to 19.6 ps long at SS (``east_data[41]``).
 
 Clocks
 ------
@@ -209,49 +225,49 @@ root with rising edges aligned, because the block times transfers between them a
 
    * - Clock
      - Corner
-     - Mean (sign-off 10)
-     - Latest (layout run 10)
+     - Mean (sign-off 13)
+     - Latest (layout run 13)
      - Budget
    * - ``core_clk``
      - SS
-     - 212.8 ps
-     - 241.1 ps
+     - 224.5 ps
+     - 250.0 ps
      - 350 ps
    * - ``core_clk``
      - TT
-     - 155.8 ps
-     - 176.4 ps
+     - 166.0 ps
+     - 184.0 ps
      -
    * - ``core_clk``
      - FF
-     - 124.1 ps
-     - 140.6 ps
+     - 132.9 ps
+     - 147.6 ps
      -
    * - ``axi_clk``
      - SS
-     - 206.4 ps
-     - 217.3 ps
+     - 224.4 ps
+     - 235.5 ps
      - 350 ps
    * - ``axi_clk``
      - TT
-     - 153.5 ps
-     - 160.6 ps
+     - 166.7 ps
+     - 174.0 ps
      -
    * - ``axi_clk``
      - FF
-     - 123.5 ps
-     - 128.5 ps
+     - 134.2 ps
+     - 139.3 ps
      -
 
 The mean is the sign-off's reference for the port budgets, midway between early and late arrival with
 the 5% derates, over the rising-edge flops. The latest is the late arrival without derates over every
-register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 253.2 ps.
-The six SRAM clock pins arrive earlier than the flops on purpose, at 169.4 to 185.0 ps at SS (late
+register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 262.5 ps.
+The six SRAM clock pins arrive earlier than the flops on purpose, at 184.5 to 197.1 ps at SS (late
 arrival without derates), so that SRAM writes need little hold repair.
 
 The Liberty models carry the insertion delay as min and max clock-tree-path arcs against the transition
 at the clock pin. They are written without a driver, so they read less than the table above. At SS and
-0 ps transition the layout run 10 models give 139.6 to 217.8 ps for ``core_clk`` and 189.2 to 208.2 ps
+0 ps transition the layout run 13 models give 156.1 to 228.4 ps for ``core_clk`` and 207.1 to 226.1 ps
 for ``axi_clk`` (rising edge), SRAM clock pins included. The chip's clock tree can balance to these arcs.
 
 Resets
@@ -289,7 +305,7 @@ Power
 
 The supply pins are vertical M9 straps, alternating VDD and VSS.
 
-.. list-table:: M9 supply pins (abstract LEF of layout run 10)
+.. list-table:: M9 supply pins (abstract LEF of layout run 13)
    :header-rows: 1
 
    * - Rail
@@ -314,7 +330,7 @@ of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap mu
 strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
 rail) and nowhere else.
 
-.. list-table:: Static IR drop from the feed points (sign-off 10)
+.. list-table:: Static IR drop from the feed points (sign-off 13)
    :header-rows: 1
 
    * - Rail
@@ -322,15 +338,15 @@ rail) and nowhere else.
      - Limit
      - Margin
    * - VDD
-     - 1.96% (13.71 mV)
+     - 1.93% (13.5 mV)
      - 2%
-     - 0.04 points
+     - 0.07 points
    * - VSS
-     - 1.82% (12.71 mV)
+     - 1.79% (12.5 mV)
      - 2%
-     - 0.18 points
+     - 0.21 points
 
-The analysis in sign-off 10 ran at TT with the activity of the workload, 52.33 mW in all, and found the
+The analysis in sign-off 13 ran at TT with the activity of the workload, 50.06 mW in all, and found the
 worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
 thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
 block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
@@ -346,28 +362,28 @@ synchronizer flops are on no chain, so the patterns cannot set them. Both reset 
 through shift and capture, and have been high for at least four cycles of each clock before the test
 starts.
 
-.. list-table:: Chains in the routed layout (layout run 10)
+.. list-table:: Chains in the routed layout (layout run 13)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Clock
-   * - 0 to 3
-     - 1395 each
+   * - 0 to 5
+     - 1427 each
      - ``core_clk``
-   * - 4 to 6
-     - 1394 each
+   * - 6
+     - 1426
      - ``core_clk``
    * - 7
-     - 1394
-     - 1320 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
+     - 1426
+     - 1352 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
 
-The chains hold 11,156 flops, taken in the order of the clock tree, so that the order of bits in a
+The chains hold 11,414 flops, taken in the order of the clock tree, so that the order of bits in a
 chain follows the tree and not the placement. ``make check-chains`` counts the lengths in the routed DEF
 by following each ``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the
 chain report of the clock tree stage, from which the scan shift simulation takes them. The shift
 constraints carry the same 40 ps allowance between the two clock pins as the functional ones, and
-sign-off 10 passed the shift mode at SS, TT and FF.
+sign-off 13 passed the shift mode at SS, TT and FF.
 
 SRAM estimates
 --------------
@@ -375,24 +391,27 @@ SRAM estimates
 ``fakeram7_128x64`` comes with one typical Liberty view. The block reads it at SS and FF as well and
 derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
 
-* The timing of every path that touches an SRAM at SS and FF. The worst hold path at FF in sign-off 10
-  is one of them, as it ends at a write-data pin of ``u_weight_out.u_weight_bank_0``.
-* The power at the workload, 52.33 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 10).
+* The timing of every path that touches an SRAM at SS and FF. In sign-off 13 the worst hold path into
+  an SRAM at FF has +9.3 ps and ends at a write-data pin of ``u_weight_out.u_weight_bank_1``.
+* The power at the workload, 50.06 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 13).
 * The static IR drop in the Power section.
 
 Known limits
 ------------
 
-* Layer-power imbalance (Design review, C5, open). The weights meet the specification's -60 dB NMSE
-  only while the layers of a group lie within 10 dB of each other in power. In the model's accuracy
-  sweep at 30 dB SNR, one layer 15 dB weaker than the rest gives -34 dB on average, and at 20 dB weaker
-  that layer's inverse saturates (-5 dB). Very weak estimates (an rms of 4 LSB) also lose precision to
-  the single exponent of the normalized Gram.
-* Static IR drop. VDD is 0.04 points under the limit (1.9587%, sign-off 10) on estimated SRAM power,
+* Layer-power imbalance (Design review, C5, closed in release 2.0). The weights meet the
+  specification's -60 dB NMSE with one layer up to 20 dB weaker than the rest, with layer powers spread
+  over 20 dB and with estimates down to an rms of 4 LSB (ZFW engine plan, Accuracy). The weakest layer
+  sets the group exponent, so at a spread of 20 dB the stronger layers' own error lies near -57 dB,
+  which is stated and not bounded. With two layers correlated at 0.99 the inverse saturates and the
+  weights are unusable, while at 0.9 none of 200 channels saturates.
+* Static IR drop. VDD is 0.07 points under the limit (1.9284%, sign-off 13) on estimated SRAM power,
   before the chip's own drop is added. Fed at the ends of M9 straps that run to the die's edges, as a
   grid that meets the block only at its boundary would feed them, VDD read 2.0641% on release 1.0
   (runs/power_grid.rst), so the chip's straps must run onto the pins.
-* Hold at FF. The worst hold slack is +9.2 ps (sign-off 10), on an SRAM path with estimated timing.
+* Hold at FF. The worst hold slack is +7.2 ps (sign-off 13), from ``scan_in[3]`` into the scan input of
+  ``u_ingress.wr_data[42]`` in functional mode, and rests on the port's minimum input delay of 0 ps. The
+  worst SRAM path, with estimated timing, has +9.3 ps.
 
 Views
 -----
@@ -436,8 +455,8 @@ Two checks hold the views to the layout:
 * ``make check-views`` checks that every east pin in the LEF sits at the offset, on the layer and with
   the size of its west twin, on the east edge. It then compares every port arc of each Liberty model with
   flat timing of the routed database at SS, TT and FF, which reads the same SDC copy and times gates the
-  same way, and requires them to agree within 10 ps. On layout run 10 all 68 east pins match, and the
-  largest difference over 1346 arcs is 7.1 ps at SS, 4.6 ps at TT and 3.3 ps at FF (sign-off 10).
+  same way, and requires them to agree within 10 ps. On layout run 13 all 68 east pins match, and the
+  largest difference over 1346 arcs is 6.0 ps at SS, 3.9 ps at TT and 2.7 ps at FF.
 * ``make check-pair`` builds two abutted instances from the Liberty models and times their shared edge
   at SS, TT and FF with the clocks, uncertainty and derates of the functional constraints. The results
   are in the table under Port timing.
