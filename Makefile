@@ -189,11 +189,16 @@ bench-lanes:
 	exit $$failed
 
 # PROOFS
-# Invariants of the expansion under which mutants 96 and 105 of the sign-off's
-# draw change nothing at the block's ports, each with a case that must fail.
+# Invariants under which mutants 96 and 105 (expansion) and 19 (the factor's
+# group-scale clock gate) of the sign-off's draw change nothing at the block's
+# ports, each with cases that must fail. The second script runs even after the
+# first fails.
 .PHONY: formal
 formal:
-	python3 tests/formal/expansion_properties.py --out build/formal
+	@status=0; \
+	python3 tests/formal/expansion_properties.py --out build/formal || status=1; \
+	python3 tests/formal/scale_properties.py --out build/formal || status=1; \
+	exit $$status
 
 # SIGN-OFF
 # The whole run reads the netlist and the layout that signoff/zfw.toml names.
