@@ -14,7 +14,7 @@ bench runs at ``LANES`` = 1, 2 and 3. The model tests (model/test_model.py, ``ma
 model to the rounding rules, the widths, the layer shift and exponent rules, the accuracy bound, the
 factor schedule and the group pipeline. The sign-off command adds coverage, mutants, equivalence and
 the gate-level runs. Our own checks (tools/checks.mk) add a four-state run and a scan shift
-simulation, and ``make formal`` proves the invariants behind two surviving mutants. ``make ci``
+simulation, and ``make formal`` proves the invariants behind three surviving mutants. ``make ci``
 includes the sign-off's bench, mutants and coverage on the RTL, ``bench-lanes``, ``model``, ``unit``
 and ``formal``.
 
@@ -38,7 +38,7 @@ Unless a row says otherwise, a result comes from sign-off 13, the ``make signoff
 13. That layout was built from the inputs of commit e902b1e, with the RTL frozen at 15d7cd7. Its bench
 check passed 16 of 16 items, among them the twelve runs on the RTL, and our own checks ran in the
 same ``make signoff``. On commit 43d6a49, whose RTL is that of 15d7cd7, ``make unit`` passed all eight
-runs, ``make model`` passed 202 tests, ``make formal`` passed its four cases and ``make bench-lanes``
+runs, ``make model`` passed 202 tests, ``make formal`` passed its four cases of the expansion (and, on commit 68d8239, all 15 with mutant 19's) and ``make bench-lanes``
 passed all eight runs. ``make bench-lanes`` had also passed on commit ed9ed57, before the corner
 run's cases 47 and 49 changed.
 
@@ -299,9 +299,19 @@ Function, throughput and netlists
      - 4 passed, 0 failed (``make formal`` on commit 43d6a49); 96 and 105 are equivalent at the
        block's ports, with the step through the bank switch read from the RTL (below)
    * - Surviving mutant 19
-     - none
-     - The enable of the factor's group-scale clock gate stuck at 1 (below).
-     - neither killed nor proved
+     - ``make formal`` (tests/formal/scale_properties.py)
+     - The enable of the factor's group-scale clock gate stuck at 1, so that ``layer_shift``,
+       ``layer_gain`` and ``inv_seq`` load in every cycle. Unbounded proofs (PDR), in every cycle after
+       the first reset, from any power-up state, with ``scan_en`` low. ``scale_read``, on the factor
+       unit: registers that load in every cycle, as the mutant's do, equal the real ones in every cycle
+       in which these are read, given that the scale inputs hold from the last load beat until the
+       register file is free, that a load starts only while it is free, and that ``copy`` comes only
+       while ``inv_ready`` is high. ``load_hold``, on the Gram unit, the normalizer and the factor unit
+       with ``copy`` free, proves the first two. ``ready_fall`` proves that ``inv_ready`` falls only
+       after a copy or a reset, and ``copy_ready``, on the expansion at ``LANES`` = 3, that the copy
+       comes only while ``inv_ready`` is high. Seven cases drop a condition and must fail.
+     - 11 passed, 0 failed (``make formal`` on commit 68d8239, 6 min 56 s); 19 is equivalent in the
+       functional mode at ``LANES`` = 3
    * - Mutant 21 of an earlier draw
      - run ``corner`` (cases 47 and 49); model ``test_corner_cases_catch_a_stuck_bound_bit``
      - Bit 1 of ``P'[l][l]`` stuck at 0 in the exponent stage's serial product (rtl/zfw_factor.sv:342).
@@ -351,13 +361,13 @@ Not run or weak
   update). The proof of 105 ends at the expansion's ``exp_rd_addr`` port, which differs in cycles with
   ``exp_rd_en`` low. That the bank switch passes the address to a bank only together with
   ``exp_rd_en`` is read from its port multiplexer, not proved.
-* Mutant 19 (rtl/zfw_factor.sv:89, ``u_factor.u_scale_gate.enable`` stuck at 1) is neither killed nor
-  proved. It is the factor's group-scale load condition, the same kind as mutant 28 of release 1.1.
-  With the gate always open, the layer shifts, gains and sequence number load in every cycle. That can
-  change the factor's outputs only if the normalizer's ``ld_shift``, ``ld_gain`` or ``ld_seq`` change
-  between a group's last load beat and its copy to the expansion, which the Gram unit's interlock
-  prevents. This argument is read from the RTL. A proof needs the Gram unit, the normalizer, the
-  factor unit and the expansion together.
+* The proof of mutant 19 (rtl/zfw_factor.sv:89, the factor's group-scale load, the same kind as
+  mutant 28 of release 1.1, which was never settled) covers the functional mode at the built
+  ``LANES`` = 3. It does not cover ``scan_en`` high or a functional run after scan shift without a
+  reset, nor ``LANES`` = 1 and 2. Joining its four proofs rests on the units sharing one clock and the
+  synchronized core reset, which is read from rtl/zfw.sv. The factor proofs free the sequencer's
+  ``position`` and ``offered`` registers and the scoreboard, which only adds behaviours. The case
+  ``load_hold`` took 137 s here and up to 549 s on a loaded machine, against a limit of 1200 s.
 * Control mutant 99 (rtl/zfw_bank_switch.sv:38, ``write_hit[b] || gram_hit[b]`` stuck at 1 in the
   logic of ``bank_enable``) was set aside by the sign-off's rule in sign-off 8 and again in sign-off
   13, without a proof, and redrawn. The rule sets aside a survivor whose only change is to a RAM's pins while it is idle, reads

@@ -1,5 +1,5 @@
-Sign-off of main, release 1.0 and release 1.1
-=============================================
+Sign-off of main, releases 1.0, 1.1 and 2.0
+===========================================
 
 Every run below started from a clean checkout with an empty build folder, so that ``make`` rebuilt
 synthesis, layout and views from the committed files. Each rebuild gave the DEF of layout run 4 bit for
@@ -238,3 +238,87 @@ the testbench are unchanged. The broken-view cases failed on the views of releas
 (``FAIL lef east_valid``, ``FAIL liberty SS setup west_valid rise core_clk`` 20.00 ps apart, ``FAIL
 pair SS setup: worst slack -204.9 ps``). ``make equiv`` and ``make equiv-placed`` were not run on the
 release build; the sign-off's equivalence check passed.
+
+Release 2.0
+-----------
+
+Release 2.0 carries layout run 13 (layer_scale.rst) and is built from commit 25fe75a. Every run started
+from a clean checkout with an empty build folder, and the DEF came out as in the local build of run 13
+(MD5 ``fddd997771aa0fe526a2a196f6434cf1``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - sign-off 14
+     - 25fe75a
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS`` (27 checks); every project check passed
+   * - views
+     - 25fe75a
+     - ``make views``, ``make check-views-fails check-pair-fails``
+     - every view written; both broken cases failed as they must
+   * - sign-off 15
+     - 25fe75a
+     - ``signoff run signoff/zfw.toml --release``
+     - ``SIGNOFF PASS`` (28 checks), with ``lock`` not applicable
+   * - sign-off 16 (release 2.0)
+     - 25fe75a
+     - ``signoff run signoff/zfw.toml --release``
+     - ``SIGNOFF PASS`` (29 checks), nothing open
+
+The checkout of sign-off 14 and 15 lay where the specification's locked limits could not be reached,
+so ``lock`` was not applicable there and compared nothing. The same checkout, moved beside them, gave
+sign-off 16 with ``lock`` passing, on the same build folder. From the output of sign-off 14, 16 and the
+project's checks::
+
+    SIGNOFF PASS zfw: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 2.85 % of logic cells, limit 35.00 %
+    core_clk     11349       6     184.5     233.9     250.0      65.4    yes
+    axi_clk         76       0     228.5     231.9     235.5       7.0    yes
+    spread 3.5 ps, limit 10 ps
+    8 passed, 0 failed
+    PASS scan: 8 chains of 1426 to 1427 flops
+    PASS lef: 68 east pins at their west twins' offsets, layers and sizes, on the east edge
+    SS build/views/zfw_SS.lib: 1346 port arcs, 1346 flat timings, largest difference 6.03 ps at
+       clock_to_output_max scan_out[7] rise axi_clk (model 430.75, flat 436.78)
+    TT ... largest difference 3.92 ps at clock_to_output_max scan_out[7] rise axi_clk
+    FF ... largest difference 2.73 ps at clock_to_output_max scan_out[7] rise axi_clk
+    PAIR SS setup worst 500.7 ps over 68 shared pins, at u_east/west_data[51]
+    PAIR SS hold worst 245.5 ps over 68 shared pins, at u_east/west_data[61]
+    PAIR FF setup worst 739.2 ps over 68 shared pins, at u_east/west_data[51]
+    PAIR FF hold worst 128.4 ps over 68 shared pins, at u_east/west_data[61]
+    SIGNOFF PASS zfw: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The pair passed at TT as well (+656.7 / +169.1 ps). runs/signoff.csv was rewritten from sign-off 14.
+
+.. list-table:: Main figures of sign-off 14
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, SS / TT / FF
+     - +61.7 / +210.8 / +262.4 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +26.9 / +16.4 / +7.2 ps
+   * - power at the workload, TT
+     - 50.061 mW (SRAMs 31.647 mW, estimate)
+   * - static drop, VDD / VSS
+     - 1.9284% / 1.7894%
+   * - cells from synthesis, standard-cell area
+     - 44,659, 8,310.0 um2
+   * - wire length
+     - 277,907 um
+   * - coverage, lines / branches
+     - 99.8% / 99.2%
+   * - mutants, all / control
+     - 96.7% (29 of 30) / 90% (18 of 20)
+
+The commits after 25fe75a change documents, records, the formal proofs' files and the Makefile's
+``formal`` target, and no input of synthesis, layout, views or sign-off. ``make equiv`` and
+``make equiv-placed`` were not run on the release build; the sign-off's equivalence checks passed.

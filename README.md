@@ -9,73 +9,85 @@ east.
 
 ![Routed layout, registers coloured by unit](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.tcl` from the routed database of layout run 10, shows the
+The picture, drawn by `scripts/layout_picture.tcl` from the routed database of layout run 13, shows the
 registers coloured by unit: green `u_forward` (the forwarding flops at the west and east edges),
 yellow `u_ingress` and `u_bank_switch` with the four estimate SRAMs in the west column, cyan `u_gram`,
 magenta `u_normalize` and `u_factor`, red `u_expansion`, dark green `u_weight_out` with the two weight
 SRAMs in the north-east corner, and dark purple `u_control`, `u_axi_regs` and the reset synchronizers.
 Other cells are not highlighted.
 
-**Release 1.1, signed off.** Release 1.1 is built from commit e5cc656 on a clean checkout. There,
-`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` (sign-off 10, 28 checks, the outline goal
-among them) and every project check passed, `make views` wrote the hand-off views, and `signoff run
-signoff/zfw.toml --release` gave `SIGNOFF PASS` (29 checks, nothing open) (sign-off 11). The layout is layout run 10. It keeps the
-placement, the RTL and the constraints of release 1.0 and recovers what hold repair had spent: the scan
-chains are ordered along the clock tree, the forwarding ports' hold cells are trimmed with FF timed
-alone, only hold repair uses the hold cells, and SLVT cells go to LVT after routing where the slack
-allows. Hold repair adds 1,930 cells instead of 5,156, the SLVT share is 2.46% instead of 11.46%, and
-the power at the workload is 52.33 mW instead of 52.55 mW (runs/power_recovery.rst). `signoff/pending`
-is empty. The RTL is frozen at commit 0dba86d with `LANES` = 3 and an outline of 112.32 x 157.248 um.
-The design has one hardened level, so flat timing across a hierarchy does not apply. runs/release.rst
-records these runs. The commits after e5cc656 change documents and records, and no input of
-synthesis, layout, views or sign-off.
+**Release 2.0, signed off.** Release 2.0 is built from commit 25fe75a on a clean checkout. There,
+`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` (sign-off 14) and every project check passed,
+`make views` wrote the hand-off views, `make check-views-fails check-pair-fails` failed the broken views
+as they must, and `signoff run signoff/zfw.toml --release` gave `SIGNOFF PASS` with 29 checks and
+nothing open (sign-off 16). The layout is layout run 13, which the clean checkout rebuilt bit for bit.
+`signoff/pending` is empty. The design has one hardened level, so flat timing across a hierarchy does
+not apply. runs/release.rst records these runs, and runs/layer_scale.rst the change. The commits after
+25fe75a change documents, records and the formal proofs, and no input of synthesis, layout, views or
+sign-off.
 
-**Release 1.0** is rebuilt bit for bit from commit ddebd87 (layout run 4, sign-off 7 and 8).
+Release 2.0 gives every layer its own power-of-two scale (doc/plan.rst, Arithmetic), which closes the
+design review's C5: one layer 20 dB weaker than the others, layer powers spread over 20 dB and
+estimates with an rms of 4 LSB now meet -60 dB, where release 1.1 gave -1.0, -2.6 and -4.0 dB. The RTL
+freeze was lifted for this change alone and the RTL is frozen again at commit 15d7cd7, with `LANES` = 3
+and the outline of 112.32 x 157.248 um. For the chip:
 
-Two margins are thin. The static drop on VDD is 1.96% against 2%, and it holds only if the chip feeds
+- The weights and group exponents differ bit for bit from release 1.x for the same estimates and noise
+  variance. Ports, pins, the north format (16-bit Q1.15 I/Q, one signed 8-bit group exponent, beat
+  order) and the form of the timing views are unchanged.
+- The first weight beat of a group leaves 6 cycles later than in release 1.x (3848, 2825 or 2569
+  cycles after beat 127 at `LANES` = 1, 2 and 3, doc/interface.rst).
+- The power at the workload falls from 52.33 to 50.06 mW and the drop on VDD from 1.96% to 1.93%.
+
+**Release 1.1** is rebuilt bit for bit from commit e5cc656 (layout run 10, sign-off 10 and 11), and
+**release 1.0** from commit ddebd87 (layout run 4, sign-off 7 and 8).
+
+Two margins are thin. The static drop on VDD is 1.93% against 2%, and it holds only if the chip feeds
 both ends of every M9 strap at the pins and the SRAMs draw no more than their typical power plus 2.5 mW
-each. Hold at FF is +9.2 ps, on a write-data pin of a weight SRAM whose timing view is typical only.
-Both are estimates that rest on that view.
+each, so it is an estimate. Hold at FF is +7.2 ps, on `scan_in[3]` into the scan input of an ingress
+flop.
 
 ## Targets
 
-Figures are from sign-off 10 and the project's own checks in the same run, on layout run 10
+Figures are from sign-off 14 and the project's own checks in the same run, on layout run 13
 (runs/release.rst), unless the row says otherwise.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +62.3 ps (`core_clk`, `func`) | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +25.4 ps at SS, +9.2 ps at FF (thin, SRAM path, estimate) | met |
-| SLVT share | at most 35% of cells | 2.46% (`make check-slvt`) | met |
-| Clock insertion delay at SS | at most 350 ps | 241.1 ps, SRAM clock pins included (`make check-clocks`) | met |
-| Clock skew at SS | at most 80 ps | 71.7 ps with SRAM pins (`make check-clocks`) | met |
-| Static IR drop per rail | at most 2% | 1.96% VDD (thin, estimate), 1.82% VSS, fed at both ends of every M9 strap | met |
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +61.7 ps (`core_clk`, `func`) | met |
+| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +26.9 ps at SS, +7.2 ps at FF (thin) | met |
+| SLVT share | at most 35% of cells | 2.85% (`make check-slvt`) | met |
+| Clock insertion delay at SS | at most 350 ps | 250.0 ps, SRAM clock pins included (`make check-clocks`) | met |
+| Clock skew at SS | at most 80 ps | 65.4 ps with SRAM pins (`make check-clocks`) | met |
+| Static IR drop per rail | at most 2% | 1.93% VDD (thin, estimate), 1.79% VSS, fed at both ends of every M9 strap | met |
 | Forwarded estimate bus | at most 3 cycles, equal in every instance | 2 cycles in every state, every bench run | met |
-| Forwarding ranks | within 10 ps | capture and launch clock pins spread 3.6 ps (`make check-clocks`) | met |
-| 69 groups of one carrier (`carrier_cycles`) | at most 147,456 cycles | 82,178 (bench, `LANES` = 3) | met |
-| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | 7.1 / 4.6 / 3.3 ps over 1,346 arcs (`make check-views`) | met |
-| Two abutted instances from the Liberty views | setup and hold met at SS and FF | SS +530.1 / +243.3 ps, TT +676.7 / +168.2 ps, FF +754.6 / +128.1 ps (`make check-pair`) | met |
+| Forwarding ranks | within 10 ps | capture and launch clock pins spread 3.5 ps (`make check-clocks`) | met |
+| 69 groups of one carrier (`carrier_cycles`) | at most 147,456 cycles | 82,184 (bench, `LANES` = 3); 145,287 and 82,440 at `LANES` = 1 and 2 (`make bench-lanes`) | met |
+| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | 6.0 / 3.9 / 2.7 ps over 1,346 arcs (`make check-views`) | met |
+| Two abutted instances from the Liberty views | setup and hold met at SS and FF | SS +500.7 / +245.5 ps, TT +656.7 / +169.1 ps, FF +739.2 / +128.4 ps (`make check-pair`) | met |
 | East pins at their west twins in the LEF | same offset and layer | 68 of 68 (`make check-views`) | met |
-| Cells | about 50,000 (at most 100,000) | 42,863 logic cells from synthesis, 47,815 placed without taps and fill | met |
-| Utilization at the start | 56% | 57.3% after the scan swap (`make check-plan`) | met |
+| Cells | about 50,000 (at most 100,000) | 44,659 cells from synthesis, 48,651 placed without taps and fill | met |
+| Utilization at the start | 56% when the outline was sized | 58.75% after the scan swap, in the outline sized at the first RTL freeze (`make check-plan`) | outline kept |
 | Outline | height 1.4 x width, at most 17,662.1 um2 | 112.32 x 157.248 um, 17,662.1 um2 (sign-off goal) | met |
-| Weight accuracy (model) | -60 dB NMSE | worst -60.6 dB over 800 random channels | met, layers within 10 dB |
-| Coverage | 90% of lines and branches | 100% and 100% | met |
+| Weight accuracy (model) | -60 dB NMSE, worst of 200 channels | worst -64.7 dB over 18 bounded rows, layers up to 20 dB apart and rms down to 4 LSB (doc/plan.rst, Accuracy) | met |
+| Coverage | 90% of lines and branches | 99.8% and 99.2% | met |
 | Mutants | 85% and 70% caught | 96.7% and 90% | met |
-| Scan | 8 chains, balanced within one flop | 1394 to 1395 flops, shift simulation through the routed netlist passes (`make scan-shift`, `make check-chains`) | met |
+| Scan | 8 chains, balanced within one flop | 1426 to 1427 flops, shift simulation through the routed netlist passes (`make scan-shift`, `make check-chains`) | met |
 | Four-state simulation after reset | no control output unknown | passes (`make xprop`) | met |
 | DRC and LVS | no error class beyond a stock block's | pass | met |
-| Power at the workload | | 52.33 mW at TT, 31.65 mW of it in the SRAMs (estimate) | |
-| Hold repair cells (recovery) | at most 2,560 | 1,930 (`scripts/hold_cells.py`) | met |
+| Power at the workload | | 50.06 mW at TT, 31.65 mW of it in the SRAMs (estimate) | |
+| Power of the per-layer scale | at most +1.0 mW at TT | -2.0 mW at placement (`scripts/placed_power.tcl`), -2.27 mW at sign-off | met |
+| Hold repair cells | at most 2,560 | 1,807 (`scripts/hold_cells.py`) | met |
 
 The SRAMs come with a typical-only timing view, which the constraints derate by 10%, and with typical
 power, to which the specification adds 2.5 mW each. Every timing figure of a path through an SRAM, the
-power and the drop therefore rest on that model and are estimates. The accuracy bound holds for layers
-within 10 dB of each other; a weaker layer saturates the inverse (doc/design_review.rst, C5, open).
-doc/verification.rst lists what the benches cover and what they do not. Of the three mutants that no
-run tells from the RTL, two are proved to change nothing that the expansion passes on (`make formal`; for 105, that
-the bank switch ignores an idle read address is read from the RTL), and one (28, in the factor's
-load) is neither killed nor proved.
+power and the drop therefore rest on that model and are estimates. The starting utilization is above
+the 56% at which the outline was sized, because release 2.0 keeps that outline with about 1,600 more
+cells; the plan check holds the start to the plan's 58.75%. doc/verification.rst lists what the benches
+cover and what they do not. The three mutants that no run tells from the RTL are proved to change
+nothing at the block's ports (`make formal`): 96 and 105 in the expansion, where for 105 that the bank
+switch ignores an idle read address is read from the RTL, and 19 in the factor's load of the group's
+scales, in the functional mode at `LANES` = 3.
 
 ## Layout of the repository
 
@@ -86,7 +98,7 @@ load) is neither killed nor proved.
 | `rtl/` | the SystemVerilog RTL, one module per file; `zfw.sv` is the top |
 | `models/` | behavioural models of the SRAM macro and the two kit cells that the RTL instantiates |
 | `tb/` | the self-checking top-level testbench |
-| `tests/` | unit testbenches, the four-state and scan shift benches, the expansion's property proofs in `tests/formal/`, generated vectors in `tests/cases/` |
+| `tests/` | unit testbenches, the four-state and scan shift benches, the property proofs behind surviving mutants in `tests/formal/`, generated vectors in `tests/cases/` |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | the layout scripts, one per stage, with their settings in `flow/settings.tcl` |
 | `scripts/` | the plan, SLVT, clock and view checks, the hold cell count and the layout picture |
@@ -102,8 +114,8 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 - `make` builds the design to a routed, filled GDS (`build/pnr/6_final.gds`) and its picture; `make views` writes the hand-off views into `build/views`.
 - `make ci` is the test command. It runs the testbench under the sign-off command
-  (`signoff run signoff/zfw.toml --only lock,design,bench,mutants,coverage`), the model tests, the unit testbenches, the
-  proofs of the expansion's invariants behind two surviving mutants (`make formal`), the flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the
+  (`signoff run signoff/zfw.toml --only lock,design,bench,mutants,coverage`), the top-level testbench at one and two lanes (`make bench-lanes`), the model tests, the unit testbenches, the
+  proofs behind three surviving mutants (`make formal`), the flow through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the
   placed DEF and the plan check, and ends with a line `N passed, N failed`. `.ci/run` calls it.
 - `make signoff` builds to GDS, runs the whole sign-off and then the project's own checks (four-state and scan shift simulations, SLVT share, clock insertion and skew, the plan and chain checks, the views against flat timing and the abutted pair).
 
