@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 import argparse
 import pathlib
-import re
 import subprocess
 import sys
+
+from pdr_proof import prove
 
 # PROPERTIES
 # Each case is inserted into a copy of the expansion before its endmodule and
@@ -105,30 +106,7 @@ def run_case(name, expected, text, root, seconds):
         if subprocess.run(["yosys", "-p", script], stdout=log, stderr=subprocess.STDOUT).returncode != 0:
             return False, f"model not built, see {work / 'model.log'}"
 
-    # PROOF
-    (work / "proof.sby").write_text(f"""[options]
-mode prove
-timeout {seconds}
-
-[engines]
-abc pdr
-
-[script]
-read_rtlil model.il
-prep -top expansion_top
-
-[files]
-{work / 'model.il'}
-""")
-    with open(work / "proof.log", "w") as log:
-        subprocess.run(["sby", "-f", "-d", str(work / "proof"), str(work / "proof.sby")], stdout=log,
-                       stderr=subprocess.STDOUT)
-    done = re.findall(r"DONE \((\w+), rc=\d+\)", (work / "proof.log").read_text())
-    if not done:
-        return False, f"no verdict, see {work / 'proof.log'}"
-    if done[-1] != expected:
-        return False, f"{done[-1]}, expected {expected}, see {work / 'proof.log'}"
-    return True, done[-1]
+    return prove(work, "expansion_top", expected, seconds)
 
 
 def main():
