@@ -1,6 +1,7 @@
 TOP    := zfw
 DESIGN := design.json
 CONFIG := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)-eco.toml
 BUILD  := build
 
 SHELL := /bin/bash
@@ -76,7 +77,10 @@ synth: $(SYNTH_NETLIST)
 # flow/flow.mk holds the layout stages through placement.
 include flow/flow.mk
 include tools/checks.mk
+VIEWS_LAYOUT := build/eco/pnr
 include flow/views.mk
+include eco/eco.mk
+include eco/tests.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
@@ -201,31 +205,60 @@ formal:
 	exit $$status
 
 # SIGN-OFF
-# The whole run reads the netlist and the layout that signoff/zfw.toml names.
-# Mutants and coverage join the bench now that every run passes.
+# Release 2.1 is release 2.0's routed layout with the ECO of eco/ applied. The
+# whole run judges the ECO'd design with its own configuration, which holds
+# it to the release's layout through its [frozen] table. Mutants and coverage
+# join the bench of either configuration.
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
-SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+SIGNOFF_INPUTS := $(ECO_NETLIST) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(ECO_PNR)/7_3_eco_repair.def \
+    $(ECO_CHAINS)
+BASE_INPUTS    := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
     SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
     SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
+ECO_CHECKS     := CHECKS_DIR=$(ECO_DIR)/checks XPROP_SOURCES="$(ECO_RTL_FILES) $(MODEL_FILES)" \
+    CLOCK_DB=$(ECO_PNR)/6_final.odb CLOCK_SPEF=$(ECO_PNR)/6_final.spef SCAN_ODB=$(ECO_PNR)/6_final.odb \
+    SCAN_REPORT=$(ECO_CHAINS) SLVT_INPUT=$(ECO_PNR)/6_final.def
 
-.PHONY: bench early signoff
+.PHONY: bench early signoff signoff-base eco-checks eco-check-plan eco-check-chains
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS)
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
+# The plan check reads the ECO's placement before routing and fill, with the
+# release's floorplan for the starting utilization, and the chains on the
+# routed layout.
+eco-check-plan: $(ECO_PNR)/7_3_eco_repair.def
+	python3 scripts/check_plan.py --settings flow/settings.tcl \
+	    --floorplan $(LAYOUT_DIR)/1_2_scan_swap.def --placed $<
+
+eco-check-chains: $(ECO_PNR)/6_final.def
+	python3 scripts/check_plan.py --settings flow/settings.tcl --only scan --placed $<
+
+# The four-state simulation of the patched RTL, scan shift through the ECO
+# netlist, the SLVT share and the clock trees of the ECO'd layout.
+eco-checks: $(SIGNOFF_INPUTS)
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
 # The whole run, then the project's own checks on the same layout. A failure
 # of the first still runs the second, and either fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-check-plan eco-check-chains check-views check-pair || status=1; \
+	exit $$status
+
+# Release 2.0 alone, as it was signed off.
+signoff-base: $(BASE_INPUTS)
+	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-plan check-chains check-views check-pair $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks check-plan check-chains $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -233,7 +266,7 @@ signoff: $(SIGNOFF_INPUTS)
 CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails
 
 .PHONY: all ci
-all: gds layout-picture
+all: gds layout-picture eco
 
 ci:
 	@passed=0; failed=0; failures=""; \

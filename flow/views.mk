@@ -3,12 +3,13 @@
 # root.
 
 VIEWS_DIR     := build/views
+VIEWS_LAYOUT  ?= $(LAYOUT_DIR)
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF
 VIEWS_MODES   := func shift
-VIEWS_ODB     := $(LAYOUT_DIR)/6_final.odb
-VIEWS_SPEF    := $(LAYOUT_DIR)/6_final.spef
-VIEWS_ENV     := LAYOUT_RESULTS=$(LAYOUT_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEWS_THREADS) \
+VIEWS_ODB     := $(VIEWS_LAYOUT)/6_final.odb
+VIEWS_SPEF    := $(VIEWS_LAYOUT)/6_final.spef
+VIEWS_ENV     := LAYOUT_RESULTS=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEWS_THREADS) \
     TIMER_SETUP=$(TIMER_SETUP)
 VIEWS_TIMER   := $(TIMER)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/func_model.sdc
@@ -20,7 +21,7 @@ VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.gds zfw.lef zfw.v zfw.spef $(VIEWS_MODES:
 views_run = $(PNR) -log $(VIEWS_DIR)/logs/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
 # LAYOUT
-$(VIEWS_DIR)/zfw.gds: $(LAYOUT_DIR)/6_final.gds
+$(VIEWS_DIR)/zfw.gds: $(VIEWS_LAYOUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -58,10 +59,10 @@ views: $(VIEWS)
 	@ls -l $(VIEWS)
 
 # FLAT PORT TIMING
-$(VIEWS_DIR)/flat/port_timing_%.txt: $(VIEWS_MODEL_SDC) $(LAYOUT_DIR)/6_final.def $(VIEWS_SPEF) \
+$(VIEWS_DIR)/flat/port_timing_%.txt: $(VIEWS_MODEL_SDC) $(VIEWS_LAYOUT)/6_final.def $(VIEWS_SPEF) \
         scripts/flat_port_timing.tcl flow/settings.tcl $(TIMER_SETUP)
 	@mkdir -p $(@D)
-	FLAT_CORNER=$* FLAT_LAYOUT=$(LAYOUT_DIR) FLAT_SDC=$< FLAT_OUTPUT=$@.next TIMER_SETUP=$(TIMER_SETUP) \
+	FLAT_CORNER=$* FLAT_LAYOUT=$(VIEWS_LAYOUT) FLAT_SDC=$< FLAT_OUTPUT=$@.next TIMER_SETUP=$(TIMER_SETUP) \
 	    $(VIEWS_TIMER) scripts/flat_port_timing.tcl > $(@D)/port_timing_$*.log 2>&1 || \
 	    { tail -20 $(@D)/port_timing_$*.log; exit 1; }
 	mv $@.next $@
