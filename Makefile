@@ -263,7 +263,8 @@ signoff-base: $(BASE_INPUTS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails
+CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails \
+    eco-src-fails eco-bench eco-model eco-unit eco-bench-lanes eco-synth
 
 .PHONY: all ci
 all: gds layout-picture eco

@@ -1,16 +1,17 @@
 # PATCHED SOURCES
 # The frozen sources stay as they are. The patches in eco/ go onto a copy,
 # in the order of ECO_PATCHES, and each patch named there must exist.
-ECO_DIR      := $(BUILD)/eco
+ECO_DIR      ?= $(BUILD)/eco
 ECO_SRC      := $(ECO_DIR)/src
 ECO_PNR      := $(ECO_DIR)/pnr
 ECO_BASE_DIR ?= build/pnr
 ECO_COPIED   := rtl tb tests model models
 ECO_PATCHES  ?= rtl model tests
+ECO_PATCH_DIR ?= eco
 
 $(ECO_DIR)/stamps/src.sha: FORCE
 	$(call hash_inputs,$(ECO_PATCHES),$(shell find $(ECO_COPIED) -type f | sort) \
-	    $(wildcard $(foreach part,$(ECO_PATCHES),eco/$(part).patch)))
+	    $(wildcard $(foreach part,$(ECO_PATCHES),$(ECO_PATCH_DIR)/$(part).patch)))
 
 # A patch that looks reversed or already applied fails here instead of
 # being applied backwards.
@@ -18,10 +19,11 @@ $(ECO_SRC)/patched: $(ECO_DIR)/stamps/src.sha
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
 	cp -r $(ECO_COPIED) $(ECO_SRC)/
 	@for part in $(ECO_PATCHES); do \
-	    test -f eco/$$part.patch || { echo "eco/$$part.patch is missing"; exit 1; }; \
-	    echo "patch eco/$$part.patch"; \
-	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < eco/$$part.patch || \
-	        { echo "eco/$$part.patch does not apply"; exit 1; }; \
+	    file=$(ECO_PATCH_DIR)/$$part.patch; \
+	    test -f $$file || { echo "$$file is missing"; exit 1; }; \
+	    echo "patch $$file"; \
+	    patch -d $(ECO_SRC) -p1 --fuzz=0 --batch --forward --no-backup-if-mismatch < $$file || \
+	        { echo "$$file does not apply"; exit 1; }; \
 	done
 	touch $@
 

@@ -21,7 +21,7 @@ if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(3); then echo "$(strip $(1) $(2
 else echo "$(strip $(1) $(2)): FAIL, see $(3)"; tail -5 $(3); failed=1; fi
 endef
 
-.PHONY: eco-model eco-unit eco-bench-lanes eco-bench eco-formal eco-tests
+.PHONY: eco-model eco-unit eco-bench-lanes eco-bench eco-formal eco-tests eco-src-fails
 
 eco-model: $(ECO_SRC)/patched
 	@status=0; \
@@ -41,9 +41,10 @@ eco-unit: $(ECO_SRC)/patched
 eco-bench-lanes: $(ECO_SRC)/patched
 	@$(MAKE) --no-print-directory bench-lanes LANES_DIR=$(ECO_LANES_DIR) LANES_SOURCES="$(ECO_LANES_SOURCES)"
 
-# The sign-off's bench on the patched sources, with its own folder.
+# The sign-off's bench and coverage on the patched sources, with a folder of
+# their own. The whole sign-off draws the mutants.
 eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench --out $(ECO_DIR)/signoff_bench
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(ECO_DIR)/signoff_bench
 
 eco-tests: eco-model eco-unit eco-bench-lanes
 
@@ -54,3 +55,19 @@ eco-formal: $(ECO_SRC)/patched
 	cd $(ECO_SRC) && { python3 tests/formal/expansion_properties.py --out ../formal || status=1; \
 	python3 tests/formal/scale_properties.py --out ../formal || status=1; }; \
 	exit $$status
+
+# The broken case moves one context line of the RTL patch, which must then
+# fail to apply, and fail the target, with no fuzz.
+ECO_BROKEN := $(ECO_DIR)/broken
+
+eco-src-fails:
+	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN)/patches
+	@cp $(foreach part,$(ECO_PATCHES),eco/$(part).patch) $(ECO_BROKEN)/patches/
+	@sed -i '0,/^   logic /s/^\(   logic .*\)$$/\1  \/\/ moved/' $(ECO_BROKEN)/patches/rtl.patch
+	@! cmp -s eco/rtl.patch $(ECO_BROKEN)/patches/rtl.patch || { echo "the broken patch equals the patch"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-src ECO_DIR=$(ECO_BROKEN)/tree ECO_PATCH_DIR=$(ECO_BROKEN)/patches \
+	        > $(ECO_BROKEN)/eco_src.log 2>&1; then \
+	    echo "eco-src applied a broken patch"; exit 1; fi
+	@grep -q 'rtl.patch does not apply' $(ECO_BROKEN)/eco_src.log || \
+	    { tail -20 $(ECO_BROKEN)/eco_src.log; echo "eco-src failed for another reason"; exit 1; }
+	@echo "eco-src fails on a patch whose context moved, as it must"
