@@ -99,6 +99,7 @@ $(eval $(call eco_stage,7_4_eco_route,eco/route.tcl,$(ECO_PNR)/7_3_eco_repair.od
 $(eval $(call eco_stage,6_final,eco/final.tcl,$(ECO_PNR)/7_4_eco_route.odb))
 
 $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.spef: $(ECO_PNR)/6_final.odb ;
+$(ECO_PNR)/7_3_eco_repair.def: $(ECO_PNR)/7_3_eco_repair.odb ;
 
 # The chains as the scan stage leaves them, for the scan shift simulation.
 ECO_CHAINS := $(ECO_PNR)/reports/7_2_eco_scan_chains.rpt
