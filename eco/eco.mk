@@ -104,8 +104,6 @@ $(ECO_PNR)/7_3_eco_repair.def: $(ECO_PNR)/7_3_eco_repair.odb ;
 # The chains as the scan stage leaves them, for the scan shift simulation.
 ECO_CHAINS := $(ECO_PNR)/reports/7_2_eco_scan_chains.rpt
 
-$(ECO_CHAINS): $(ECO_PNR)/7_2_eco_scan.odb ;
-
 # GDS
 $(ECO_PNR)/stamps/6_final_gds.sha: FORCE
 	$(call hash_inputs,$(shell $(LAYOUT_PYTHON) -c 'import klayout; print(klayout.__version__)' 2>&1),\
