@@ -1,10 +1,10 @@
 Design review
 =============
 
-The plan was reviewed twice before the RTL was written, and the per-layer scale of release 2.0 once
-more before its RTL, each time from the requirements and the plan alone, by working concrete cases
-through it. Every finding below is fixed in the plan as built. The
-last column names the test or run that covers it; the state of each is in the README's table and in
+The plan was reviewed twice before the RTL was written, the per-layer scale of release 2.0 once more
+before its RTL, and the counter of release 2.1 before its patch, each time from the requirements and
+the plan alone, by working concrete cases through it. Every finding below is fixed in the plan as
+built. The last column names the test or run that covers it; the state of each is in the README's table and in
 signoff/pending.
 
 First review
@@ -205,3 +205,73 @@ numerical emulation of the plan on the release model. The plan as built carries 
      - A budget of 1.0 mW at TT for the change, read at placement with the workload's activity and
        again at sign-off, with the drop read before closure.
      - runs/layer_scale.rst (power at placement and at sign-off, drop of the sign-off)
+
+Review of the clamped-group counter
+-----------------------------------
+
+The counter of release 2.1 was reviewed from the requirements, its plan and the design of release 2.0,
+with the sign-off command's notes on functional ECOs. The plan as built carries every fix. Setup, the
+static drop, the hold-repair cells and the clock skew were found to have room for a patch of this size.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The saturation and clamp logic also sees values that are thrown away. A pivot operation narrows
+       the loaded ``A'[i][i]`` with the previous group's shift, so ``A'[0][0]`` = 0.8 after a shift of 0
+       gives 104,858^2 / 2^16 = 167,773, above 131,071, and saturates on a result that is dropped. The
+       clamp sees R, S and P values between pivots, and the gated rounders hold their last outputs.
+       Tapped as it stands, the counter counts nearly every group.
+     - Every event is a qualified pulse: a valid pivot at or below zero, the inner narrowing only on
+       sums that are used (not the inverse's diagonal), the outer narrowing only on results written
+       back, the rounders only with a valid weight.
+     - ``test_dropped_results_do_not_count``, ``test_clean_directed_groups_do_not_count``; bench runs
+       ``workload`` and ``corner`` (the count read after every group, clean groups whose dropped pivot
+       results saturate); factor unit bench
+   * - E2
+     - medium
+     - At ``LANES`` = 1, and at 3 after a north stall, the copy of group n+1 reloads the expansion's
+       store about five cycles before group n's last weight. A flag kept beside the store gives group
+       n the flag of n+1, so with one clamped group k, group k-1 is counted. The total stays right, so
+       a count read only at the end of a run passes.
+     - The factor's flag rides with the group's tag into the emitting stage. The rounders' flag is a
+       sticky flag of its own, restarted at the group's first weight.
+     - ``test_next_copy_before_last_weight``; bench runs ``stall`` and ``corner`` at ``LANES`` = 1
+       (``make eco-bench-lanes``) and ``stall`` at 3; expansion unit bench at ``LANES`` = 1 and 3
+   * - E3
+     - medium
+     - The eight chains hold 1,426 or 1,427 flops, each a stretch of one clock's tree walk. About 20
+       new flops, 16 in one place, stitched into the nearest chain take it to about 1,442 and break
+       the one-flop balance of the flow and the plan check.
+     - After insertion the chain boundaries move along the walk (scan input reconnections only), so
+       every chain grows by 2 or 3. Chain 7's lockup latch stays, and the chain report is written
+       again.
+     - chain check on the ECO layout (``make eco-check-chains``); scan shift through every chain of
+       the ECO netlist (``make eco-checks``)
+   * - E4
+     - medium
+     - The counter sits beside the AXI read logic, where chain 7 ends in its 76-flop ``axi_clk``
+       stretch. A counter flop on an ``axi_clk`` leaf misses one-cycle core events, stitched into
+       that stretch it changes domain inside a chain without a lockup latch, and the equivalence
+       check fails on its clock source.
+     - Each new flop takes the clock net of its cone in the resynthesized netlist and that net's
+       nearest leaf, and joins only a chain stretch of its own domain.
+     - sign-off equiv and rtl (clock source of every register); clock check and scan shift on the
+       ECO layout (``make eco-checks``)
+   * - E5
+     - medium
+     - Repair on the touched paths resizes cells of release 2.0, which detailed placement then moves,
+       so the frozen placement fails and ``cells_moved`` is not 0. ``nets_rerouted`` counts neighbours
+       and clock trunks that the router moves, and ``cells_added`` counts repair buffers, so goals set
+       from synthesis alone fail.
+     - Every instance of release 2.0 is ``dont_touch`` during repair and locked during detailed
+       placement. ``cells_moved`` is held at 0, the cell goals come from the patch with a written
+       allowance, and ``nets_rerouted`` is bounded from a trial ECO run.
+     - sign-off frozen and goals of signoff/zfw-eco.toml on the ECO layout

@@ -278,8 +278,41 @@ Register interface
      - RO
      - 0
      - [15:0]
+   * - 0x02C
+     - ``GROUPS_CLAMPED``
+     - RO
+     - 0
+     - [15:0] groups whose weights are not zero-forcing weights (from release 2.1)
 
 Counters are 16 bits, stop at 0xFFFF, and are cleared only by the core reset. Unused bits read 0.
+Before release 2.1, offset 0x02C was not in the map and answered ``SLVERR``.
+
+Clamped groups
+^^^^^^^^^^^^^^
+
+The engine keeps the weights of a singular or nearly singular group defined: a pivot of the
+factorization that is zero, negative or rounded away is taken as one LSB, and every narrowing that
+overflows saturates (doc/plan.rst, Arithmetic). The weights of such a group are sent like any other,
+but they are no longer zero-forcing weights. It happens when a layer slot has no estimate and the
+noise variance is 0, when two layers can't be told apart (a correlation of 0.99 saturates ``P'`` on
+every channel of the accuracy sweep), and, rarely, when a weight lands on the edge of its range.
+``GROUPS_CLAMPED`` counts these groups, once each, if any of these events belongs to the group:
+
+* a valid pivot at or below zero reaches the reciprocal square root and is clamped,
+* the factor cell's rounding of an accumulated sum saturates where that sum is used, which leaves out
+  the inverse's diagonal,
+* the factor cell's result narrowing saturates on a result that is written back as ``R``, ``S`` or
+  ``P'``, which excludes the scaled result of a pivot operation (the pivot leaves through the
+  reciprocal square root),
+* a weight saturates in the expansion's rounding.
+
+Saturation and clamping of values that the engine throws away never count. A group counts when its
+last weight is written to its weight bank, which is before beat 0 of the group is presented on
+``north_data``. ``GROUPS_CLAMPED`` can therefore be ahead of ``GROUPS_SENT`` by the groups that wait in
+the two weight banks. Groups dropped by the ingress (``DROP_NO_BANK``, ``DROP_ABORTED``,
+``DROP_LATE``) never reach the factor unit and are never counted. The only loss of a group after its
+estimates are complete is a core reset, which also clears the counter. The AXI reset leaves the
+counter as it is.
 
 Requests that meet
 ------------------
@@ -307,6 +340,19 @@ Requests that meet
      - the transfer is dropped, no response follows, the configuration returns to reset values
    * - a counter event and an AXI read of that counter in the same cycle
      - the read returns the value before the event
+   * - the last weight of a counted group written in the same cycle as an AXI read of
+       ``GROUPS_CLAMPED``
+     - the read returns the value before the group
+   * - a read of ``GROUPS_CLAMPED`` after beat 0 of a counted group was presented on ``north_data``
+     - the group is counted
+   * - a group dropped by the ingress in the same cycle as another group's count
+     - both counters advance, and a read in that cycle returns both old values
+   * - a core reset while a counted or clamped group is in flight
+     - the group is lost and ``GROUPS_CLAMPED`` returns to 0
+   * - an AXI reset
+     - ``GROUPS_CLAMPED`` keeps its value, a read in progress is dropped
+   * - a write to ``GROUPS_CLAMPED``
+     - ignored with ``OKAY``
 
 Scan
 ----

@@ -121,7 +121,8 @@ Gram
 The Gram lane forms the 36 upper-triangle entries ``A[i][j] = sum_k conj(H[k][i]) H[k][j]`` (``i <= j``)
 exactly. A product of two Q1.15 values is at most 2^31 in LSBs of 2^-30, and a complex entry sums 32
 antennas of two products, so every entry is within 2^36 and 40-bit signed accumulators are exact. The
-entries are visited in a fixed order, the eight diagonal entries first and then ``(0,1)`` to ``(0,7)``,
+normalizer reads bits 38:0 of each accumulator, which hold every such value exactly, so synthesis
+removes bit 39 of the ring, which nothing reads. The entries are visited in a fixed order, the eight diagonal entries first and then ``(0,1)`` to ``(0,7)``,
 ``(1,2)`` to ``(1,7)`` and so on to ``(6,7)``. The 36 accumulators form a ring that advances one place
 for every MAC. The first antenna initializes an entry and the last one retires it to the normalizer,
 so the diagonal retires first.
@@ -196,7 +197,8 @@ up with the updates of a right-looking scheme.
   ``P[i][j] = rnd(sum_m S[i][m] conj(S[j][m]), 12)`` over ``m`` from ``j`` to 7.
 
 A pivot below one LSB, zero or negative, is clamped to one LSB, so a singular or rounded-away matrix
-gives saturated weights and never an undefined result.
+gives saturated weights and never an undefined result. From release 2.1 every group with a clamped
+pivot, or with a saturation of a value that is kept, is counted (doc/interface.rst, Clamped groups).
 
 The diagonal cell computes ``1/sqrt(d)`` for the clamped 18-bit pivot ``d``. It shifts ``d`` left by an
 even amount ``2s`` into ``m`` with ``2^15 <= m < 2^17``, so ``s = (17 - bitlen(d)) / 2`` rounded down,
@@ -263,9 +265,16 @@ precision. The largest ``q_l`` is 36, reached when a one-LSB layer (``t`` = -8) 
 ``P[l][l]`` sets ``E`` while other layers are at full scale (``t`` = 10). Their weights are then
 2^-18 of the weak layer's and round to zero or one LSB.
 
-Because ``E_l`` is the smallest exponent for which the bound fits 16 bits, the weights use the
-16-bit range without saturating, up to the looseness of the bound (a row's norm against its largest
-element).
+Because ``E`` is the smallest exponent for which the bound fits 16 bits, the weights use the 16-bit
+range, up to the looseness of the bound (a row's norm against its largest element). A weight can
+still saturate at the edge of the range. For a layer that is orthogonal to the others the bound is
+exact, since its row has one weight, and when ``b_l`` is odd ``E`` leaves no margin:
+``2(E + t_l) = b_l + 1`` while ``R_l`` may lie just below ``2^b_l``. ``P`` rounded to 12 fraction bits
+can exceed the exact inverse by more than that gap. Each layer alone on its own antenna at 125 LSB
+with ``nv`` = 376 gives ``t_l`` = -1, ``P[l][l]`` = 8389, ``b_l`` = 13, ``E`` = 8 and ``q_l`` = 5, and
+``rnd(8389 * 125, 5)`` = 32770 saturates with nothing else clamped. None of 1,000 orthogonal groups
+with random amplitudes and noise variances, nor of 1,000 dense random groups, saturated a weight.
+Release 2.1 counts such a group in ``GROUPS_CLAMPED``.
 
 Lanes and order
 ^^^^^^^^^^^^^^^
@@ -572,7 +581,8 @@ The RTL is frozen at commit 0dba86d, with ``LANES`` = 3 and this outline: a die 
 (17,662 um2) and a core of 110.16 x 154.44 um (17,013 um2). From there on an RTL change needs a reason
 from a report, a review or a failing test. Release 2.0 lifted the freeze for the per-layer scale alone (review item
 C5), which changed the normalizer, the factor unit's exponent state and product rounding, and the
-expansion. The RTL is frozen again at commit 15d7cd7, with the same outline and ``LANES`` = 3.
+expansion. The RTL is frozen again at commit 15d7cd7, with the same outline and ``LANES`` = 3. Release 2.1
+leaves it as it is and adds the clamped-group counter as an ECO (ECO of release 2.1, below).
 
 The per-layer scale of release 2.0 added about 1,600 cells. It keeps the outline, so the core starts
 at 58.75% instead of 57.2%, and the plan check holds the start to that figure within 2 points.
@@ -612,3 +622,98 @@ The static drop is analysed at the typical corner with the workload's activity a
 SRAM, fed only at the two ends of every M9 strap, where the chip's grid meets the block (see
 doc/integration.rst). The block is held to the whole 2% at those points. The chip's own drop above them
 is the chip's budget, since the drops of the two levels add.
+
+ECO of release 2.1
+------------------
+
+Release 2.1 adds ``GROUPS_CLAMPED`` (doc/interface.rst, Clamped groups) as a functional ECO on the
+routed layout of release 2.0, so that the layout of release 2.0 stays as it is apart from the added
+logic.
+
+What is frozen
+^^^^^^^^^^^^^^
+
+Release 2.0 is the frozen design: its RTL, testbench and bench data, memory and cell models,
+constraints, layout stage scripts and synthesis script stay as they are, and ``make`` rebuilds layout
+run 13 from them bit for bit (DEF MD5 fddd997771aa0fe526a2a196f6434cf1). Its bench, mutants and
+coverage keep running in CI. Every change of the ECO is a patch in eco/:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Contents
+   * - ``eco/rtl.patch``
+     - the qualified pulses, the flag that rides with the group's tag, the rounders' sticky flag, the
+       counter in ``zfw_control`` and the decode in ``zfw_axi_regs``
+   * - ``eco/model.patch``
+     - the flag per group in the model, from the same events, and its tests
+   * - ``eco/tests.patch``
+     - the directed groups and expected counts in the bench data and its generator, the read after
+       every group in the testbench, the control unit bench, hook-ups in the other unit benches
+
+``make eco-src`` copies the sources to build/eco/src and applies the patches there with no fuzz, so a
+patch that no longer applies fails the build and CI.
+
+How the ECO is built
+^^^^^^^^^^^^^^^^^^^^
+
+The patched RTL is synthesized with the flow's synthesis script, SDC and Liberty. No tool computes a
+functional patch, so the ECO copies logic from that netlist into the routed database in stages, each
+with its own checkpoint in build/eco/pnr:
+
+* ``7_1_eco_cones`` reads ``6_final`` of release 2.0 and takes out its fill. It copies the fan-in cones
+  of the 21 new flops and of the changed registers (``eco/changed_registers.txt``: the AXI read data and
+  the two response flags) back to registers, ports, macro outputs and constants, whose names match in
+  both netlists. The changed registers' D pins move to the copied cones, and the gates that then drive
+  nothing are removed. Each new flop takes the clock net that its cone in the resynthesized netlist
+  gives it and the nearest leaf of that net (E4): ``store_clamped`` a leaf of the store's clock gate, the
+  others ``core_clk`` leaves. New cells are placed beside the cells they connect to, with every cell of
+  release 2.0 locked.
+* ``7_2_eco_scan`` swaps the new flops to scan flops and joins each to a chain stretch of its own clock
+  domain. The chain boundaries then move along the tree walk, by scan input reconnections only, so that
+  every chain grows by 2 or 3 and the chains stay within one flop of each other (E3). Chain 7's lockup
+  latch keeps the clock of its launching flop, and the chain report is written again.
+* ``7_3_eco_repair`` repairs slew, capacitance, setup and hold with every instance of release 2.0
+  ``dont_touch`` and locked (E5). Repair may add buffers on new nets and size new cells only.
+* ``7_4_eco_route`` runs an incremental global route over the nets whose pins changed, detailed route
+  and fill.
+* ``6_final`` writes the database, DEF, netlist and parasitics under the release's names.
+
+The whole ECO takes about 90 s and gives the same DEF on every run.
+
+Frozen table and goals
+^^^^^^^^^^^^^^^^^^^^^^
+
+The ECO'd design has its own sign-off configuration, signoff/zfw-eco.toml. It includes the same locked
+limits and names the patched RTL, its resynthesized netlist and the ECO database. Its ``[frozen]``
+table compares the final layout with release 2.0's routed DEF and keeps the ports, pins, pin order,
+outline, placement and clock tree. The placement lists the removed decode cells under ``except``, and
+the clock tree the new flops, since both are the change itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Derivation
+   * - ``cells_moved``
+     - 0
+     - every cell of release 2.0 is locked during placement
+   * - ``cells_resized``
+     - 0
+     - every cell of release 2.0 is ``dont_touch`` during repair
+   * - ``cells_added``
+     - 450
+     - the patch copies 369 gates and 21 flops, and repair may add a buffer or hold cell on each of the
+       55 new or rewired register inputs and on new nets, 60 in all
+   * - ``cells_removed``
+     - 130
+     - the release's read data and response decode is 114 gates, with up to 16 of its buffers and hold
+       cells on it
+   * - ``nets_rerouted``
+     - 1,400
+     - the trial ECO rerouted 1,120 nets, 512 of them new or removed with their cells and 608 whose wires
+       the router moved, neighbours and clock trunks among them. The bound leaves a quarter more.
+
+The equivalence checks compare the ECO netlist with the resynthesized patched RTL.
