@@ -49,7 +49,7 @@ proc draw_picture {image_file groups} {
         incr group
     }
 
-    save_image -resolution 0.1 $image_file
+    save_image -resolution 0.2 $image_file
 }
 
 puts "new cells: [join [lmap kind {copied flops repair} {list $kind [llength [dict get $groups $kind]]}] {, }]"
