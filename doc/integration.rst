@@ -4,9 +4,21 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 13 and sign-off 13 of release 2.0, both on the same inputs as the release
-build, unless a figure names another run. Sign-off 13 failed only the record of figures, which still
-held those of release 1.1.
+figures come from layout run 14 and sign-off 17 of release 2.1, both on the same inputs as the release
+build, unless a figure names another run.
+
+Release 2.1
+-----------
+
+Release 2.1 adds one read-only register, ``GROUPS_CLAMPED`` at 0x02C, which counts the groups whose
+weights are not zero-forcing weights because the factorization clamped a pivot or a narrowing
+saturated (Interface of the ZFW engine, Clamped groups). It was made as an ECO on the routed layout of
+release 2.0: no cell of release 2.0 moved or changed size, 396 cells were added and 116 removed. For
+the chip:
+
+* Offset 0x02C now answers ``OKAY`` with the count, where it answered ``SLVERR`` before.
+* The ports, the pins and their order, the outline, the north format, the weights, the latency and
+  the form of the timing views are unchanged. The views are written again from the ECO'd layout.
 
 Release 2.0
 -----------
@@ -31,7 +43,7 @@ All four instances are placed in R0 and abut east to west with no gap, the east 
 edge of the next. Each east pin lies at the offset, on the layer and with the size of its west twin, so
 the 68 pins of a shared edge connect by abutment and need no routing.
 
-.. list-table:: Pins of each edge (abstract LEF of layout run 13)
+.. list-table:: Pins of each edge (abstract LEF of layout run 14)
    :header-rows: 1
 
    * - Edge
@@ -141,9 +153,9 @@ each side of an abutted pair keeps its own hold margin. Each west input is captu
 its pin and each east output is launched by a flop next to its pin.
 
 Two abutted instances were timed across their shared edge from the Liberty models (``make check-pair``,
-layout run 13), with both instances clocked from one point:
+layout run 14), with both instances clocked from one point:
 
-.. list-table:: Worst slack across a shared edge, 68 pins (layout run 13 models)
+.. list-table:: Worst slack across a shared edge, 68 pins (layout run 14 models)
    :header-rows: 1
 
    * - Corner
@@ -153,8 +165,8 @@ layout run 13), with both instances clocked from one point:
      - +500.7 ps
      - +245.5 ps
    * - TT
-     - +656.7 ps
-     - +169.1 ps
+     - +656.6 ps
+     - +169.2 ps
    * - FF
      - +739.2 ps
      - +128.4 ps
@@ -202,12 +214,12 @@ twice. ``make check-views`` scales the delay arcs by the derates of the function
 it compares them with the derated flat timing, and ``make check-pair`` applies the same derates to the
 models.
 
-Without that scaling, the view checks of layout run 13 give a largest difference of 26.5, 18.7 and
-14.2 ps at SS, TT and FF, in place of the scaled figures given under Views. A timer that leaves the
+Without that scaling, the view checks of layout run 14 give a largest difference of 26.1, 18.6 and
+14.3 ps at SS, TT and FF, in place of the scaled figures given under Views. A timer that leaves the
 delay arcs without derates is optimistic for both checks. The max clock-to-output reads short, which
 hides setup violations at the chip's capturing registers, and the min clock-to-output reads long, which
-hides hold violations. Split by arc, the same comparison puts the 26.5 ps on a max arc (``scan_out[7]``
-from ``axi_clk``) and finds the min arcs up to 19.6 ps long at SS (``east_data[41]``).
+hides hold violations. Split by arc on layout run 13, the same comparison put 26.5 ps on a max arc
+(``scan_out[7]`` from ``axi_clk``) and found the min arcs up to 19.6 ps long at SS (``east_data[41]``).
 
 Clocks
 ------
@@ -225,45 +237,47 @@ root with rising edges aligned, because the block times transfers between them a
 
    * - Clock
      - Corner
-     - Mean (sign-off 13)
-     - Latest (layout run 13)
+     - Mean (sign-off 17)
+     - Latest (layout run 14)
      - Budget
    * - ``core_clk``
      - SS
-     - 224.5 ps
-     - 250.0 ps
+     - 225.0 ps
+     - 250.3 ps
      - 350 ps
    * - ``core_clk``
      - TT
-     - 166.0 ps
-     - 184.0 ps
+     - 166.3 ps
+     - 184.0 ps (run 13)
      -
    * - ``core_clk``
      - FF
-     - 132.9 ps
-     - 147.6 ps
+     - 133.2 ps
+     - 147.6 ps (run 13)
      -
    * - ``axi_clk``
      - SS
-     - 224.4 ps
-     - 235.5 ps
+     - 224.2 ps
+     - 235.3 ps
      - 350 ps
    * - ``axi_clk``
      - TT
-     - 166.7 ps
-     - 174.0 ps
+     - 166.6 ps
+     - 174.0 ps (run 13)
      -
    * - ``axi_clk``
      - FF
-     - 134.2 ps
-     - 139.3 ps
+     - 134.0 ps
+     - 139.3 ps (run 13)
      -
 
 The mean is the sign-off's reference for the port budgets, midway between early and late arrival with
 the 5% derates, over the rising-edge flops. The latest is the late arrival without derates over every
-register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 262.5 ps.
-The six SRAM clock pins arrive earlier than the flops on purpose, at 184.5 to 197.1 ps at SS (late
-arrival without derates), so that SRAM writes need little hold repair.
+register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 262.8 ps.
+The latest arrivals at TT and FF were measured on layout run 13 only. The ECO moved no clock buffer and
+hung its 21 flops on existing leaves, where they arrive within -7.0 to +4.1 ps of the mean at SS. The
+six SRAM clock pins arrive earlier than the flops on purpose, at 184.5 to 197.1 ps at SS (late arrival
+without derates, layout run 13, unchanged by the ECO), so that SRAM writes need little hold repair.
 
 The Liberty models carry the insertion delay as min and max clock-tree-path arcs against the transition
 at the clock pin. They are written without a driver, so they read less than the table above. At SS and
@@ -305,7 +319,7 @@ Power
 
 The supply pins are vertical M9 straps, alternating VDD and VSS.
 
-.. list-table:: M9 supply pins (abstract LEF of layout run 13)
+.. list-table:: M9 supply pins (abstract LEF of layout run 14)
    :header-rows: 1
 
    * - Rail
@@ -330,7 +344,7 @@ of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap mu
 strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
 rail) and nowhere else.
 
-.. list-table:: Static IR drop from the feed points (sign-off 13)
+.. list-table:: Static IR drop from the feed points (sign-off 17)
    :header-rows: 1
 
    * - Rail
@@ -346,7 +360,7 @@ rail) and nowhere else.
      - 2%
      - 0.21 points
 
-The analysis in sign-off 13 ran at TT with the activity of the workload, 50.06 mW in all, and found the
+The analysis in sign-off 17 ran at TT with the activity of the workload, 50.11 mW in all, and found the
 worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
 thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
 block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
@@ -362,28 +376,29 @@ synchronizer flops are on no chain, so the patterns cannot set them. Both reset 
 through shift and capture, and have been high for at least four cycles of each clock before the test
 starts.
 
-.. list-table:: Chains in the routed layout (layout run 13)
+.. list-table:: Chains in the routed layout (layout run 14)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Clock
-   * - 0 to 5
-     - 1427 each
+   * - 0 to 2
+     - 1430 each
      - ``core_clk``
-   * - 6
-     - 1426
+   * - 3 to 6
+     - 1429 each
      - ``core_clk``
    * - 7
-     - 1426
-     - 1352 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
+     - 1429
+     - 1355 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
 
-The chains hold 11,414 flops, taken in the order of the clock tree, so that the order of bits in a
+The chains hold 11,435 flops, taken in the order of the clock tree, so that the order of bits in a
 chain follows the tree and not the placement. ``make check-chains`` counts the lengths in the routed DEF
 by following each ``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the
-chain report of the clock tree stage, from which the scan shift simulation takes them. The shift
-constraints carry the same 40 ps allowance between the two clock pins as the functional ones, and
-sign-off 13 passed the shift mode at SS, TT and FF.
+chain report of the ECO's scan stage, from which the scan shift simulation takes them. The ECO joined
+its 21 flops to ``core_clk`` stretches and moved the chain boundaries, so every chain grew by 2 or 3.
+The shift constraints carry the same 40 ps allowance between the two clock pins as the functional ones,
+and sign-off 17 passed the shift mode at SS, TT and FF.
 
 SRAM estimates
 --------------
@@ -391,9 +406,9 @@ SRAM estimates
 ``fakeram7_128x64`` comes with one typical Liberty view. The block reads it at SS and FF as well and
 derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
 
-* The timing of every path that touches an SRAM at SS and FF. In sign-off 13 the worst hold path into
+* The timing of every path that touches an SRAM at SS and FF. In sign-off 17 the worst hold path into
   an SRAM at FF has +9.3 ps and ends at a write-data pin of ``u_weight_out.u_weight_bank_1``.
-* The power at the workload, 50.06 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 13).
+* The power at the workload, 50.11 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 17).
 * The static IR drop in the Power section.
 
 Known limits
@@ -404,20 +419,23 @@ Known limits
   over 20 dB and with estimates down to an rms of 4 LSB (ZFW engine plan, Accuracy). The weakest layer
   sets the group exponent, so at a spread of 20 dB the stronger layers' own error lies near -57 dB,
   which is stated and not bounded. With two layers correlated at 0.99 the inverse saturates and the
-  weights are unusable, while at 0.9 none of 200 channels saturates.
-* Static IR drop. VDD is 0.07 points under the limit (1.9284%, sign-off 13) on estimated SRAM power,
+  weights are unusable, while at 0.9 none of 200 channels saturates. From release 2.1 such groups are
+  counted in ``GROUPS_CLAMPED``.
+* Static IR drop. VDD is 0.07 points under the limit (1.9291%, sign-off 17) on estimated SRAM power,
   before the chip's own drop is added. Fed at the ends of M9 straps that run to the die's edges, as a
   grid that meets the block only at its boundary would feed them, VDD read 2.0641% on release 1.0
   (runs/power_grid.rst), so the chip's straps must run onto the pins.
-* Hold at FF. The worst hold slack is +7.2 ps (sign-off 13), from ``scan_in[3]`` into the scan input of
-  ``u_ingress.wr_data[42]`` in functional mode, and rests on the port's minimum input delay of 0 ps. The
-  worst SRAM path, with estimated timing, has +9.3 ps.
+* Hold at FF. The worst hold slack is +9.3 ps (sign-off 17), into a write-data pin of
+  ``u_weight_out.u_weight_bank_1``, with estimated SRAM timing. In release 2.0 it was +7.2 ps, from
+  ``scan_in[3]`` into the scan input of ``u_ingress.wr_data[42]``. The ECO's chain boundaries moved, and
+  ``scan_in[3]`` now enters at ``u_ingress.wr_data[31]``.
 
 Views
 -----
 
-``make gds`` writes the merged GDS of the routed design, ``build/pnr/6_final.gds``. ``make views``
-writes every hand-off view into ``build/views``, all from the routed database:
+``make`` builds release 2.0's routed layout, applies the ECO and writes the merged GDS of the ECO'd
+design, ``build/eco/pnr/6_final.gds``. ``make views`` writes every hand-off view into ``build/views``,
+all from the ECO'd database:
 
 .. list-table::
    :header-rows: 1
@@ -427,7 +445,7 @@ writes every hand-off view into ``build/views``, all from the routed database:
      - Notes
    * - layout
      - ``zfw.gds``
-     - a copy of ``build/pnr/6_final.gds``
+     - a copy of ``build/eco/pnr/6_final.gds``
    * - abstract
      - ``zfw.lef``
      - pins, with M1 to M8 blocked over the whole die; M9 free for the chip's straps
@@ -455,7 +473,7 @@ Two checks hold the views to the layout:
 * ``make check-views`` checks that every east pin in the LEF sits at the offset, on the layer and with
   the size of its west twin, on the east edge. It then compares every port arc of each Liberty model with
   flat timing of the routed database at SS, TT and FF, which reads the same SDC copy and times gates the
-  same way, and requires them to agree within 10 ps. On layout run 13 all 68 east pins match, and the
+  same way, and requires them to agree within 10 ps. On layout run 14 all 68 east pins match, and the
   largest difference over 1346 arcs is 6.0 ps at SS, 3.9 ps at TT and 2.7 ps at FF.
 * ``make check-pair`` builds two abutted instances from the Liberty models and times their shared edge
   at SS, TT and FF with the clocks, uncertainty and derates of the functional constraints. The results

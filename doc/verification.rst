@@ -339,6 +339,50 @@ Function, throughput and netlists
        all ones (96 runs). Cells take their function from Liberty, with no delay.
      - pass, 24 of 24 items
 
+The clamped-group counter of release 2.1
+----------------------------------------
+
+Release 2.1 adds ``GROUPS_CLAMPED`` as an ECO (doc/plan.rst, ECO of release 2.1). Its model and tests
+are patches (eco/model.patch, eco/tests.patch) on the frozen model, testbench and bench data, and make
+runs them on the patched copy in build/eco/src. The sign-off's configuration of the ECO'd design
+(signoff/zfw-eco.toml) runs the twelve patched runs, coverage, mutants and the gate-level runs on the
+patched RTL and the ECO netlist. ``make ci`` runs the patched bench with coverage (``make eco-bench``),
+``make eco-model``, ``make eco-unit`` and ``make eco-bench-lanes``, and the whole sign-off draws the
+mutants.
+
+* Model: the flag of a group comes from the same qualified events as the RTL (doc/interface.rst,
+  Clamped groups). The factor model returns each pivot before the clamp and the set of kept
+  narrowings that saturated, the expansion model the weights that saturated, and ``count_clamped``
+  the counter with its stop at 0xFFFF. 26 new tests (``make eco-model``, 228 in all) cover the clamp
+  cases, ``P'`` saturating alone at a correlation of 0.99, every one of 200 channels counting at 0.99
+  and none at 0.9, the weight saturation on a clean factorization and its mechanism, clean groups and
+  dropped pivot results that must not count (E1), and the copy of the next group five cycles before
+  the last weight at ``LANES`` = 1 (E2).
+* Directed groups: two layers at a correlation of 0.99 (``P'`` alone), the first, a middle and the last
+  weight saturating alone, Walsh-orthogonal layers at ``A'`` = 0.8 whose dropped pivot results
+  saturate and must not count, equal and correlated layers at the working noise variance, and the
+  all-maximum group. The existing empty-layer and equal-layer groups with ``nv`` = 0 give the pivot
+  clamp.
+* Testbench: a reader reads ``GROUPS_CLAMPED`` after every group and compares it with the model's
+  running count, and the end of each run fails if a group went unread. Every group whose beat 0 was
+  presented north by the read's handshake edge must be counted. ``corner`` sends clamped groups next
+  to clean ones, ``stall`` alternates them under north stalls (E2), ``framing`` sends a clamped group
+  once after three dropped copies (count 1, not 4), ``core_reset`` reads 0 during the reset and
+  counts the first group after it, and ``registers`` reads 0x02C (``OKAY``, a write ignored with
+  ``OKAY``) and 0x030 (``SLVERR``). ``make eco-bench-lanes`` runs ``workload``, ``stall``, ``corner``
+  and ``layer_scale`` at ``LANES`` = 1 and 2, where the copy of the next group always comes before the
+  last weight.
+* Unit benches (``make eco-unit``): a new control bench drives 65,656 events and checks the stop at
+  0xFFFF, the clear by the core reset and 90 reads in the cycle of an event. The register bench checks
+  0x02C and 0x030, the factor and expansion benches the flags of their case files.
+* Each new check was seen to fail on a broken copy: a flag kept beside the store (E2), a dropped pivot
+  result counted and the clamp without its valid (E1), each rounder tap removed, the flag not restarted,
+  counting per cycle or never, aborted groups counted, no clear by reset, and 0x02C answering
+  ``SLVERR``.
+* Mutants drawn on the patched RTL: 96.7% and 90%, with the same three survivors as release 2.0 (19,
+  96 and 105). ``make eco-formal`` runs the proofs of ``make formal`` on the patched RTL, and all
+  pass. Coverage of the patched RTL is 99.9% of lines and 99.4% of branches.
+
 Not run or weak
 ---------------
 
@@ -410,3 +454,20 @@ Not run or weak
   SRAMs' 31.647 mW rests on their typical Liberty power plus the specification's 2.5 mW each. It is
   an estimate.
 * Coverage is of lines and branches only. The mutants are a drawn sample of 50.
+* Several parts of the counter's taps can never be the only cause of a count, so a mutant on them
+  would survive: a clamped pivot always saturates ``S[i][i]`` and ``P'``, and every saturation of
+  ``R`` or ``S`` in the case files and random groups comes with a ``P'`` saturation. The pivot clamp
+  tap, the result narrowing's tap, the imaginary part of the pivot (always 0) and the inverse
+  diagonal's exclusion are therefore not exercised alone, and the rounders' valid is redundant with
+  the flag's restart at every group's first weight. The sign-off's draw on the patched RTL took none
+  of them.
+* At ``LANES`` = 3 only ``stall`` reaches the case of review item E2, and ``make eco-bench-lanes``
+  covers ``LANES`` = 1 and 2. A read in the cycle of a count is tried in the control unit bench only,
+  with a bench flop standing in for the read register.
+* The bench allows a group that reaches beat 0 within 16 cycles of the weight stream going free to be
+  counted or not, an assumption of the bench that the interface note does not state. No read needed
+  it.
+* The ECO copies 369 gates by structure. 75 of them compute, on random words, the same function as
+  an existing net, which is not proved, so the copy is larger than needed. The cone stage checks on
+  random words that no register outside eco/changed_registers.txt changed, which missed a left-out
+  ``write_error`` in a trial. The sign-off's equivalence check is the real guard.

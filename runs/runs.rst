@@ -11,7 +11,9 @@ sign-off 8 is the release run of release 1.0 (release.rst). Runs 5 to 10 recover
 and threshold voltage on the same placement (power_recovery.rst); sign-off 9 ran on run 5, and sign-off
 10 and 11 are the clean-checkout runs of release 1.1 on run 10. Runs 11 to 13 are the layouts of release 2.0's RTL
 (layer_scale.rst). Sign-off 12 on run 11 failed the clock slew of the lockup latch, and sign-off 13 on
-run 13 passed every check but ``record``, which still held release 1.1's figures.
+run 13 passed every check but ``record``, which still held release 1.1's figures. Run 14 is the ECO of
+release 2.1 on run 13 (eco_counter.rst); sign-off 17 ran on it in the working checkout, and sign-off 18
+and 19 are the release runs from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -156,3 +158,13 @@ run 13 passed every check but ``record``, which still held release 1.1's figures
      - 0
      - 8,310.0 standard cells, 61.93%
      - layer_scale.rst
+   * - 14
+     - release 2.0 with eco/rtl.patch (45,136 cells resynthesized), ECO stages on run 13
+     - final, GDS
+     - +42.4
+     - 0
+     - +27.6 / +9.5
+     - 0
+     - 0
+     - 8,343.7 standard cells, 62.13%
+     - eco_counter.rst
