@@ -1,5 +1,5 @@
-Sign-off of main, releases 1.0, 1.1 and 2.0
-===========================================
+Sign-off of main, releases 1.0, 1.1, 2.0 and 2.1
+=================================================
 
 Every run below started from a clean checkout with an empty build folder, so that ``make`` rebuilt
 synthesis, layout and views from the committed files. Each rebuild gave the DEF of layout run 4 bit for
@@ -322,3 +322,91 @@ The pair passed at TT as well (+656.7 / +169.1 ps). runs/signoff.csv was rewritt
 The commits after 25fe75a change documents, records, the formal proofs' files and the Makefile's
 ``formal`` target, and no input of synthesis, layout, views or sign-off. ``make equiv`` and
 ``make equiv-placed`` were not run on the release build; the sign-off's equivalence checks passed.
+
+Release 2.1
+-----------
+
+Release 2.1 carries layout run 14, the ECO of eco_counter.rst on layout run 13, and is built from
+commit 9caea7d. Every run started from a clean checkout beside the specification's locked limits with
+an empty build folder. ``make signoff`` rebuilt release 2.0's layout and the ECO, and both DEFs came
+out as in the local builds (run 13 MD5 ``fddd997771aa0fe526a2a196f6434cf1``, run 14 MD5
+``47ac65553572dd1e82e2f76c13bebc75``). The figures therefore equal those of sign-off 17 in the working
+checkout, and runs/signoff.csv came out the same from both.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - sign-off 18
+     - 9caea7d
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS`` (29 checks); every project check passed
+   * - views
+     - 9caea7d
+     - ``make views``, ``make check-views-fails check-pair-fails``, ``make eco-formal``
+     - every view written; both broken cases failed as they must; the proofs on the patched RTL passed (15 cases)
+   * - sign-off 19 (release 2.1)
+     - 9caea7d
+     - ``signoff run signoff/zfw-eco.toml --release``
+     - ``SIGNOFF PASS`` (30 checks), nothing open; ``lock``, ``frozen``, ``goals`` and ``record`` passed
+
+From the output of sign-off 18 and the project's checks on the ECO'd layout::
+
+    PASS  frozen       7 of 7 items passed
+            note: placement: frozen.except allows 116 changes
+            note: clock_tree: frozen.except allows 21 changes
+    PASS  equiv        6 of 6 items passed
+    PASS  goals        7 of 7 items passed
+    PASS  mutants      2 of 2 items passed
+            note: survivor 19 (all): build/eco/src/rtl/zfw_factor.sv:93: u_factor.u_scale_gate.enable stuck at 1
+            note: survivor 96 (control): build/eco/src/rtl/zfw_expansion.sv:125: 'mac_set == read_set' stuck at 1
+            note: survivor 105 (control): build/eco/src/rtl/zfw_expansion.sv:171: u_expansion.read_next stuck at 1
+    SIGNOFF PASS zfw-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 2.88 % of logic cells, limit 35.00 %
+    core_clk     11370       6     184.8     234.3     250.3      65.5    yes
+    axi_clk         76       0     228.3     231.6     235.3       7.0    yes
+    PASS scan: 8 chains of 1429 to 1430 flops
+    8 passed, 0 failed
+    PASS liberty SS: every port arc within 10 ps of flat timing
+    VIEWS PASS
+    PAIR SS setup worst 500.7 ps over 68 shared pins, at u_east/west_data[51]
+    PAIR SS hold worst 245.5 ps over 68 shared pins, at u_east/west_data[61]
+    PAIR FF hold worst 128.4 ps over 68 shared pins, at u_east/west_data[61]
+
+Sign-off 18's figures line gives the same setup and hold slack, power, cell area and wire length as
+sign-off 17. Its report was emptied by sign-off 19 in the same folder, so the slacks at TT and FF and
+the power split below are read from sign-off 17's report, on the same DEF.
+
+.. list-table:: Main figures of sign-off 17 and 18
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, SS / TT / FF
+     - +51.9 / +210.6 / +263.1 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +27.4 / +16.4 / +9.3 ps
+   * - power at the workload, TT
+     - 50.111 mW (SRAMs 31.647 mW, estimate)
+   * - static drop, VDD / VSS
+     - 1.9291% / 1.7900%
+   * - cells from synthesis, standard-cell area
+     - 45,136, 8,343.7 um2
+   * - wire length
+     - 282,087 um
+   * - coverage, lines / branches
+     - 99.9% / 99.4%
+   * - mutants, all / control
+     - 96.7% (29 of 30) / 90% (18 of 20)
+   * - frozen: cells added / removed / resized / moved, nets rerouted
+     - 396 / 116 / 0 / 0, 1,120
+
+The DRC deck ran on 39 of the die's 192 windows, as the sign-off draws them, and its markers lie in the
+13 rules that stock blocks break too. The commits after 9caea7d change documents, records and the ECO's
+picture, and no input of synthesis, layout, views or sign-off. ``make equiv`` and ``make equiv-placed``
+were not run on the release build; the sign-off's equivalence checks passed.
