@@ -410,3 +410,7 @@ The DRC deck ran on 39 of the die's 192 windows, as the sign-off draws them, and
 13 rules that stock blocks break too. The commits after 9caea7d change documents, records and the ECO's
 picture, and no input of synthesis, layout, views or sign-off. ``make equiv`` and ``make equiv-placed``
 were not run on the release build; the sign-off's equivalence checks passed.
+
+Sign-off 20 ran ``make signoff-base`` at commit c1ab0af on the working build, whose release 2.0 layout
+is layout run 13 bit for bit. It gave ``SIGNOFF PASS zfw: 29 passed`` with ``lock`` and ``record``
+passing, and the four-state, scan shift, SLVT, clock, plan and chain checks of release 2.0 passed.

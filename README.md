@@ -42,8 +42,9 @@ configuration, `signoff/zfw-eco.toml`, includes the same locked limits and holds
   the timing views are unchanged.
 
 **Release 2.0** is rebuilt bit for bit from commit 25fe75a (layout run 13, sign-off 14 and 16). This
-checkout still builds its layout as the ECO's start, and `make signoff-base` runs its configuration,
-which was not run on this commit. **Release 1.1** is rebuilt from commit e5cc656
+checkout still builds its layout as the ECO's start, and `make signoff-base` on it gave `SIGNOFF PASS`
+with 29 checks (sign-off 20, at commit c1ab0af, on the working build), with lock and record passing
+and every project check of release 2.0 passing. **Release 1.1** is rebuilt from commit e5cc656
 (layout run 10, sign-off 10 and 11), and **release 1.0** from commit ddebd87 (layout run 4, sign-off 7
 and 8).
 
