@@ -1,7 +1,6 @@
 TOP    := zfw
 DESIGN := design.json
 CONFIG := signoff/$(TOP).toml
-ECO_CONFIG := signoff/$(TOP)-eco.toml
 BUILD  := build
 
 SHELL := /bin/bash
@@ -77,10 +76,7 @@ synth: $(SYNTH_NETLIST)
 # flow/flow.mk holds the layout stages through placement.
 include flow/flow.mk
 include tools/checks.mk
-VIEWS_LAYOUT := build/eco/pnr
 include flow/views.mk
-include eco/eco.mk
-include eco/tests.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
@@ -161,7 +157,11 @@ $(UNIT_DIR)/zfw_expansion_tb_lanes%/passed: $(UNIT_DIR)/zfw_expansion_tb_lanes%/
 
 .PHONY: model unit
 model:
-	python3 -m pytest -q model
+	@status=0; \
+	python3 -m pytest -q model || status=1; \
+	python3 model/gen_cases.py --check || status=1; \
+	python3 tests/cases/gen_bench_cases.py --check || status=1; \
+	exit $$status
 
 unit: $(foreach bench,$(UNIT_BENCHES) $(UNIT_LANE_RUNS),$(UNIT_DIR)/$(bench)/passed)
 
@@ -204,69 +204,59 @@ formal:
 	python3 tests/formal/scale_properties.py --out build/formal || status=1; \
 	exit $$status
 
+# RELEASE 2.0 SOCKET
+# The [frozen] table holds ports, pins and outline to release 2.0's routed
+# DEF, which is rebuilt from its own commit in a worktree of its own and must
+# come out bit for bit.
+SOCKET_COMMIT := 25fe75a
+SOCKET_MD5    := fddd997771aa0fe526a2a196f6434cf1
+SOCKET_DIR    := $(BUILD)/socket
+SOCKET_DEF    := $(SOCKET_DIR)/build/pnr/6_final.def
+
+$(SOCKET_DEF):
+	rm -rf $(SOCKET_DIR) && git worktree prune
+	git worktree add --detach $(SOCKET_DIR) $(SOCKET_COMMIT)
+	$(MAKE) -C $(SOCKET_DIR) --no-print-directory build/pnr/6_final.def > $(BUILD)/socket.log 2>&1 \
+	    || { tail -20 $(BUILD)/socket.log; exit 1; }
+	@test "$$(md5sum < $@ | cut -d' ' -f1)" = $(SOCKET_MD5) || \
+	    { echo "$@ is not release 2.0's routed DEF"; mv $@ $@.wrong; exit 1; }
+
+.PHONY: socket
+socket: $(SOCKET_DEF)
+
 # SIGN-OFF
-# Release 2.1 is release 2.0's routed layout with the ECO of eco/ applied. The
-# whole run judges the ECO'd design with its own configuration, which holds
-# it to the release's layout through its [frozen] table. Mutants and coverage
-# join the bench of either configuration.
+# Mutants and coverage join the bench.
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
-SIGNOFF_INPUTS := $(ECO_NETLIST) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(ECO_PNR)/7_3_eco_repair.def
-BASE_INPUTS    := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
     SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
     SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
-ECO_CHECKS     := CHECKS_DIR=$(ECO_DIR)/checks XPROP_SOURCES="$(ECO_RTL_FILES) $(MODEL_FILES)" \
-    CLOCK_DB=$(ECO_PNR)/6_final.odb CLOCK_SPEF=$(ECO_PNR)/6_final.spef SCAN_ODB=$(ECO_PNR)/6_final.odb \
-    SCAN_REPORT=$(ECO_CHAINS) SLVT_INPUT=$(ECO_PNR)/6_final.def
 
-.PHONY: bench early signoff signoff-base eco-checks eco-check-plan eco-check-chains
+.PHONY: bench early signoff
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS)
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
-# The plan check reads the ECO's placement before routing and fill, with the
-# release's floorplan for the starting utilization, and the chains on the
-# routed layout.
-eco-check-plan: $(ECO_PNR)/7_3_eco_repair.def
-	python3 scripts/check_plan.py --settings flow/settings.tcl \
-	    --floorplan $(LAYOUT_DIR)/1_2_scan_swap.def --placed $<
-
-eco-check-chains: $(ECO_PNR)/6_final.def
-	python3 scripts/check_plan.py --settings flow/settings.tcl --only scan --placed $<
-
-# The four-state simulation of the patched RTL, scan shift through the ECO
-# netlist, the SLVT share and the clock trees of the ECO'd layout.
-eco-checks: $(SIGNOFF_INPUTS)
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
-
 # The whole run, then the project's own checks on the same layout. A failure
 # of the first still runs the second, and either fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-check-plan eco-check-chains check-views check-pair || status=1; \
-	exit $$status
-
-# Release 2.0 alone, as it was signed off.
-signoff-base: $(BASE_INPUTS)
-	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-plan check-chains $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory checks check-plan check-chains check-views check-pair $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails \
-    eco-src-fails eco-bench eco-model eco-unit eco-bench-lanes eco-synth
+CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails
 
 .PHONY: all ci
-all: gds layout-picture eco
+all: gds layout-picture
 
 ci:
 	@passed=0; failed=0; failures=""; \

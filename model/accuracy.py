@@ -56,6 +56,7 @@ def measure(name, gains_db, snr_db=30, rms=RMS, channels=CHANNELS, seed=0, corre
     totals = []
     layer_worst = np.full(zfw.LAYERS, -np.inf)
     saturated = 0
+    clamped = 0
     largest_p = 0
     for _ in range(channels):
         H, H_int = random_channel(rng, gains, rms, correlation)
@@ -70,9 +71,11 @@ def measure(name, gains_db, snr_db=30, rms=RMS, channels=CHANNELS, seed=0, corre
         peak = max(abs(part) for value in result["P"] for part in value)
         largest_p = max(largest_p, peak)
         saturated += peak >= 2 ** 17 - 1
+        clamped += result["clamped"]
     totals = np.array(totals)
     return {"name": name, "snr": snr_db, "nv": nv, "mean": db(totals.mean()), "worst": db(totals.max()),
-            "layers": layer_worst, "saturated": saturated, "largest_p": largest_p, "channels": channels}
+            "layers": layer_worst, "saturated": saturated, "clamped": clamped, "largest_p": largest_p,
+            "channels": channels}
 
 
 def weaker(db_down):
@@ -128,10 +131,10 @@ def main():
         print(f"{'':<32} per layer, worst dB: {per_layer}")
     print()
     print("two layers correlated, P' saturation")
-    print(f"{'correlation':>11} {'SNR dB':>6} {'saturated':>10} {'largest P':>10} {'worst dB':>9}")
+    print(f"{'correlation':>11} {'SNR dB':>6} {'saturated':>10} {'counted':>7} {'largest P':>10} {'worst dB':>9}")
     for correlation, row in correlated_sweep(channels):
         print(f"{correlation:>11} {row['snr']:>6} {row['saturated']:>5} of {row['channels']:<3} "
-              f"{row['largest_p']:>10} {row['worst']:>9.1f}")
+              f"{row['clamped']:>7} {row['largest_p']:>10} {row['worst']:>9.1f}")
     print()
     print("largest intermediate magnitudes over these channels, widths as signed values")
     print(f"{'value':>18} {'largest':>14} {'bits':>5} {'worst case':>14} {'bits':>5}")

@@ -22,6 +22,11 @@ EXPANSION_GROUPS_MAX = 32
 FULL = 8192                     # rms of a component, 0.25 of full scale
 NV_30DB = 0x0002_0C4A           # 30 dB SNR at that rms
 
+# With one layer of 125 LSB alone on its antenna and this noise variance,
+# R_l = 8191.8 lies just below 2^13, b_l = 13 and P'[l][l] = 8389 exceeds the
+# inverse by 1.1e-4, so the weight rounds to 32770 and saturates.
+WEIGHT_NV = 376
+
 
 # CHANNELS
 
@@ -91,6 +96,31 @@ def largest_shift_channel():
     return H
 
 
+def correlated_channel(rng, correlation):
+    """Layer 1 shares the given part of layer 0's channel."""
+    H = random_channel(rng, FULL)
+    own = math.sqrt(1 - correlation ** 2)
+    for row in H:
+        row[1] = tuple(max(-32768, min(32767, round(correlation * first + own * second)))
+                       for first, second in zip(row[0], row[1]))
+    return H
+
+
+def orthogonal_channel(amplitudes, antennas):
+    """Layer l is amplitudes[l], turned by l quarter turns, on antennas[l] alone."""
+    H = [list(row) for row in constant_channel(0, 0)]
+    for l in range(zfw.LAYERS):
+        H[antennas[l]][l] = turned((amplitudes[l], 0), l)
+    return H
+
+
+def walsh_channel(value):
+    """Layer l is (value, value) in the Walsh pattern of row l + 1, so the
+    layers are orthogonal and of equal power."""
+    return [[(walsh(k, l + 1) * value, walsh(k, l + 1) * value) for l in range(zfw.LAYERS)]
+            for k in range(zfw.ANTENNAS)]
+
+
 # GROUPS
 # Each is (name, H, nv). The directed groups are the model's directed cases,
 # which the top-level testbench sends as well.
@@ -123,6 +153,16 @@ def directed_groups():
         "small_rms": ("rms 4 LSB, zero noise variance", random_channel(rng, 4), 0),
         "one_lsb": ("one LSB a layer on its own antenna, zero noise variance", one_lsb_channel(), 0),
         "largest_q": ("six full-scale layers and a one-LSB layer, q = 36", largest_shift_channel(), 0),
+        "correlated": ("layers 0 and 1 at a correlation of 0.99, 30 dB SNR",
+                       correlated_channel(rng, 0.99), NV_30DB),
+        "first_weight": ("orthogonal layers, the first weight saturates in I",
+                         orthogonal_channel([125] + [150] * 7, range(8)), WEIGHT_NV),
+        "middle_weight": ("orthogonal layers, one weight saturates in I",
+                          orthogonal_channel([150] * 4 + [125] + [150] * 3, [0, 1, 2, 3, 16, 5, 6, 7]),
+                          WEIGHT_NV),
+        "last_weight": ("orthogonal layers, the last weight saturates in Q",
+                        orthogonal_channel([150] * 7 + [125], list(range(7)) + [31]), WEIGHT_NV),
+        "walsh": ("orthogonal layers at A' = 0.8, 30 dB SNR", walsh_channel(10362), NV_30DB),
     }
 
 
@@ -815,6 +855,9 @@ def build():
     files["factor/group_exponent.hex"] = (
         f"{count} lines: group exponent E, 8 bits signed", names,
         [hex_value(scaling["E"], 8) for scaling in scalings])
+    files["factor/clamped.hex"] = (
+        f"{count} lines: 1 where a pivot is clamped or a kept result saturates, as inv_clamped", names,
+        [hex_value(int(result["clamped"]), 1) for result in results])
     files["factor/cycles.hex"] = (
         f"{count} lines: cycles from the first phase-1 issue to inv_ready, 16 bits", names,
         [hex_value(result["cycles"], 16) for result in results])
@@ -829,10 +872,13 @@ def build():
     names = [case[0] for case in expansion_set]
     count = len(names)
     weights = []
+    saturated = []
     for _, H, P, q, u, _ in expansion_set:
-        per_lanes = [zfw.expand(P, q, u, H, lanes) for lanes in (1, 2, 3)]
+        points = set()
+        per_lanes = [zfw.expand(P, q, u, H, lanes, points) for lanes in (1, 2, 3)]
         assert per_lanes[0] == per_lanes[1] == per_lanes[2]
         weights.append(per_lanes[0])
+        saturated.append(bool(points))
     files["expansion/count.hex"] = ("number of groups, 8 bits", names, [hex_value(count, 8)])
     files["expansion/inverse.hex"] = (
         f"{count} groups x 36 lines: inverse P', slot 0..35 as {{im[17:0], re[17:0]}}", names,
@@ -852,6 +898,9 @@ def build():
     files["expansion/weights.hex"] = (
         f"{count} groups x 128 lines: weight beat 0..127, 64 bits, equal for LANES 1, 2 and 3",
         names, [hex_value(word, 64) for group in weights for word in group])
+    files["expansion/saturated.hex"] = (
+        f"{count} lines: 1 where a weight of the group saturates", names,
+        [hex_value(int(flag), 1) for flag in saturated])
     return files
 
 

@@ -408,6 +408,216 @@ def test_exponent_ends_are_the_limits():
     assert zfw.LIMITS["operand_shift"] == zfw.T_HIGH - zfw.T_LOW
 
 
+# CLAMPED GROUPS
+
+def traced_flag(beats, nv):
+    """The group and its flag read from the narrowing trace instead: a pivot
+    below one LSB, or any saturation after the normalizer."""
+    points = set()
+
+    def observe(point, where, part, value, shift, rounded, result):
+        if point == "phase1 pivot" and part == 0 and result < 1:
+            points.add("pivot clamp")
+        if rounded != result and not point.startswith("normalize"):
+            points.add(point)
+
+    zfw.observer = observe
+    try:
+        result = zfw.group(beats, nv)
+    finally:
+        zfw.observer = None
+    return result, points
+
+
+def saturated_weights(result):
+    """(layer, antenna, part) of every weight that saturates."""
+    found = set()
+
+    def observe(point, where, part, value, shift, rounded, result):
+        if point == "weight" and rounded != result:
+            found.add(where + (part,))
+
+    zfw.observer = observe
+    try:
+        zfw.expand(result["P"], result["q"], result["u"], result["H"], 1)
+    finally:
+        zfw.observer = None
+    return found
+
+
+def dropped_pivot_results(result, shifts):
+    """The scaled results of the pivot ops that the factor cell drops. The
+    cell scales the pivot by the diagonal entry still loaded in its slot,
+    with the previous group's s_i."""
+    values = []
+    for i, pivot in enumerate(result["factor"]["pivot_values"]):
+        values.append(zfw.rnd(pivot * result["normalized"][i][0], 16 - shifts[i]))
+    return values
+
+
+def bound_quotient(result, l):
+    """R_l = P'[l][l] G'_l / A'[l][l], exact."""
+    return result["P"][l][0] * result["gains"][l] / result["normalized"][l][0]
+
+
+@pytest.mark.parametrize("key, layer", [("empty_layer_nv0", 7), ("equal_layers_nv0", 5), ("all_zero_nv0", 0)])
+def test_pivot_clamp_counts(key, layer):
+    if key == "equal_layers_nv0":
+        H, nv = gen_cases.with_copied_layer(random_H(6), 2, 5), 0
+    elif key == "all_zero_nv0":
+        H, nv = gen_cases.constant_channel(0, 0), 0
+    else:
+        H, nv = directed(key)
+    result = run(H, nv)
+    pivots = result["factor"]["pivot_values"]
+    assert pivots[layer] < 1 and all(d >= 1 for d in pivots[:layer])
+    assert result["clamped"]
+
+    # a clamped pivot takes y at s = 8, which always saturates S[i][i] and P'
+    assert result["factor"]["pivots"][layer] == zfw.rsqrt(1)
+    assert {"phase2 diagonal", "phase3 sum"} <= set(result["factor"]["saturated"])
+
+
+def test_correlated_layers_saturate_the_product_alone():
+    H, nv = directed("correlated")
+    result = run(H, nv)
+    assert all(d >= 1 for d in result["factor"]["pivot_values"])
+    assert result["factor"]["saturated"] == ["phase3 sum"]
+    assert not result["weight_saturated"] and result["clamped"]
+
+
+def test_correlated_sweep_counts_every_saturated_product():
+    for correlation, row in accuracy.correlated_sweep():
+        assert row["clamped"] == row["saturated"] == (row["channels"] if correlation == 0.99 else 0)
+
+
+@pytest.mark.parametrize("key, place", [("first_weight", (0, 0, 0)), ("middle_weight", (4, 16, 0)),
+                                        ("last_weight", (7, 31, 1))])
+def test_weight_saturates_on_a_clean_factor(key, place):
+    H, nv = directed(key)
+    result = run(H, nv)
+    assert all(d >= 1 for d in result["factor"]["pivot_values"]) and not result["factor"]["saturated"]
+    assert saturated_weights(result) == {place}
+    assert result["weight_saturated"] and result["clamped"]
+
+    # E leaves no margin at an odd b_l: R_l lies within 2^-15 of 2^13, and
+    # P'[l][l] rounded to 12 fraction bits exceeds the exact inverse by more
+    l = place[0]
+    quotient = bound_quotient(result, l)
+    assert result["bits"][l] == 13 and 2 ** 13 * (1 - 2 ** -15) < quotient < 2 ** 13
+    assert result["E"] == ((13 + 2) >> 1) - result["t"][l]
+    excess = result["P"][l][0] * result["normalized"][l][0] / 2 ** 29 - 1
+    assert excess > 1 - quotient / 2 ** 13
+
+
+def test_orthogonal_layers_meet_the_bound_exactly():
+    # one layer alone on its antenna: |W[l][k]|^2 equals the bound up to the
+    # rounding of P', A' and G', so a weight saturates wherever R_l lies just
+    # below an odd power of two and P' rounds up
+    found = []
+    for amplitude in range(120, 131):
+        for nv in range(0, 1024, 8):
+            H = gen_cases.orthogonal_channel([amplitude] * 8, range(8))
+            result = run(H, nv)
+            if result["weight_saturated"]:
+                l = min(where[0] for where in saturated_weights(result))
+                assert result["bits"][l] % 2 == 1
+                assert bound_quotient(result, l) > 2 ** result["bits"][l] * (1 - 2 ** -13)
+                assert not result["factor"]["clamped"]
+                found.append((amplitude, nv))
+    assert found
+
+
+@pytest.mark.parametrize("key", ["weak_layer", "spread", "empty_layer", "small_rms", "one_lsb", "largest_q", "walsh"])
+def test_clean_directed_groups_do_not_count(key):
+    result = run(*directed(key))
+    assert not result["clamped"]
+
+
+def test_random_groups_do_not_count():
+    for seed in range(8):
+        for nv in (0, 0x2_0C4A, 0x200_0000):
+            assert not run(random_H(seed), nv)["clamped"], (seed, nv)
+
+
+def test_dropped_results_do_not_count():
+    # every pivot op of the Walsh group saturates in the cell's dropped
+    # result, after a clean group (s = 0) and after a clamped one (s = 8)
+    result = run(*directed("walsh"))
+    assert not result["clamped"]
+    assert all(d >= 2 ** 16.5 for d in result["factor"]["pivot_values"])
+    for shifts in ([0] * 8, [8] * 8):
+        assert all(value > 2 ** 17 - 1 for value in dropped_pivot_results(result, shifts))
+
+    # the same holds for nearly every clean group after a clamped one
+    clean = run(random_H(3), 0x2_0C4A)
+    assert not clean["clamped"]
+    assert all(value > 2 ** 17 - 1 for value in dropped_pivot_results(clean, [8] * 8))
+
+
+def test_flag_matches_the_trace():
+    gram_set, factor_set, expansion_set = gen_cases.case_sets()
+    for name, H, nv in gram_set:
+        result, points = traced_flag(zfw.pack_beats(H), nv)
+        assert result["clamped"] == bool(points), name
+        assert result["weight_saturated"] == ("weight" in points), name
+    for name, normalized, _, _ in factor_set:
+        result = zfw.factor(normalized)
+        assert result["clamped"] == (any(d < 1 for d in result["pivot_values"]) or bool(result["saturated"])), name
+
+
+def test_factor_flag_follows_the_product():
+    # In every case file matrix a clamped pivot, R or S that saturates also
+    # saturates P', so only P' and the weights decide the count.
+    for name, normalized, _, _ in gen_cases.case_sets()[1]:
+        result = zfw.factor(normalized)
+        assert result["clamped"] == ("phase3 sum" in result["saturated"]), name
+
+
+def test_count_stops_at_its_maximum():
+    assert zfw.count_clamped(0, True) == 1 and zfw.count_clamped(7, False) == 7
+    assert zfw.count_clamped(0xFFFE, True) == 0xFFFF and zfw.count_clamped(0xFFFF, True) == 0xFFFF
+
+
+def test_case_files_hold_flags_in_both_orders():
+    # The unit testbenches run their cases back to back, so a clean case must
+    # follow a flagged one, and the other way round.
+    for folder, name in (("factor", "clamped.hex"), ("expansion", "saturated.hex")):
+        flags = case_values(folder, name)
+        assert set(flags) == {0, 1}
+        pairs = set(zip(flags, flags[1:]))
+        assert {(0, 1), (1, 0)} <= pairs, folder
+
+
+def test_case_files_hold_the_flags_of_the_model():
+    flags = case_values("factor", "clamped.hex")
+    assert len(flags) == len(factor_file_cases())
+    assert flags == [int(zfw.factor(normalized)["clamped"]) for normalized, _, _ in factor_file_cases()]
+    flags = case_values("expansion", "saturated.hex")
+    assert len(flags) == len(expansion_file_cases())
+    for flag, (P, q, u, H) in zip(flags, expansion_file_cases()):
+        points = set()
+        zfw.expand(P, q, u, H, 1, points)
+        assert flag == int(bool(points))
+
+
+@pytest.mark.parametrize("lanes", [1, 2, 3])
+def test_next_copy_before_last_weight(lanes):
+    # The copy of the next group reaches the expansion's store before this
+    # group's last weight is written at LANES = 1 always, and at 2 and 3
+    # after a north stall, so a flag kept beside the store would move to the
+    # group before.
+    def early(run):
+        groups = [group for group in run.groups if group.copy is not None]
+        return [after.copy - group.weight_done for group, after in zip(groups, groups[1:])
+                if after.copy < group.weight_done]
+
+    steady = early(pipeline.carrier_run(lanes))
+    stalled = early(pipeline.stall_run(lanes)[0])
+    assert stalled and set(stalled) == {-pipeline.EXPANSION_WRITE_LATENCY}
+    assert (len(steady) == 68) if lanes == 1 else not steady
+
+
 # ACCURACY
 
 BOUNDED_ROWS = [(index, row) for index, row in enumerate(accuracy.ROWS) if row[4]]
@@ -432,6 +642,7 @@ def test_widths_hold_the_worst_case():
     assert zfw.signed_bits(zfw.LIMITS["expansion_acc"]) <= 41
     assert zfw.LIMITS["normalize_gain"] < 2 ** 17 and zfw.LIMITS["bound_product"] < 2 ** 34
     assert zfw.LIMITS["round_shift"] < 2 ** 6 and zfw.LIMITS["operand_shift"] < 2 ** 5
+    assert zfw.LIMITS["groups_clamped"] == 2 ** 16 - 1
     assert -16 <= zfw.T_LOW and zfw.T_HIGH <= 15
     assert zfw.signed_bits(zfw.LIMITS["group_exponent"]) <= 8
 
@@ -748,8 +959,8 @@ def mutated_narrow(event):
     point, kind, side, part = event[:4]
     narrow = zfw.narrow
 
-    def wrong(name, where, index, value, shift, width, negate=False):
-        result = narrow(name, where, index, value, shift, width, negate)
+    def wrong(name, where, index, value, shift, width, negate=False, saturated=None):
+        result = narrow(name, where, index, value, shift, width, negate, saturated)
         if name != point or ("re", "im")[index] != part or (len(event) == 5 and shift != event[4]):
             return result
         if kind == "left shift":

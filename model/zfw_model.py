@@ -38,6 +38,7 @@ LIMITS = {
     "expansion_acc": 16 * 2 ** 17 * 370727,    # below 2^39.5, 41-bit signed
     "round_shift": 36,            # q from 0 to 36, 6-bit unsigned
     "group_exponent": 19,         # E from -19 to 17
+    "groups_clamped": 2 ** 16 - 1,    # GROUPS_CLAMPED, stops at 0xFFFF
 }
 
 largest = {name: 0 for name in LIMITS}
@@ -91,13 +92,17 @@ def usat(x, width):
 observer = None
 
 
-def narrow(point, where, part, value, shift, width, negate=False):
+def narrow(point, where, part, value, shift, width, negate=False, saturated=None):
+    """rnd and sat of one part. A saturating result adds its point to the set
+    saturated, where one is given."""
     rounded = rnd(value, shift) if shift >= 0 else value << -shift
     if negate:
         rounded = -rounded
     result = sat(rounded, width)
     if observer is not None:
         observer(point, where, part, value, shift, rounded, result)
+    if saturated is not None and result != rounded:
+        saturated.add(point)
     return result
 
 
@@ -330,18 +335,25 @@ SCHEDULE = schedule()
 PHASE3_SHIFT = 12                 # P' in Q6.12
 P_FRACTION = 24 - PHASE3_SHIFT
 
+# Every narrowing below gives a result that the unit keeps. The cell also
+# narrows values that it drops (the scaled result of a pivot op and the sum
+# of the inverse's diagonal op), which the model leaves out.
+
 def factor(normalized):
     assert len(normalized) == ENTRIES
     assert all(-2 ** 17 <= part < 2 ** 17 for value in normalized for part in value)
     rf = [tuple(value) for value in normalized]
     shift = [0] * LAYERS
+    pivots = []
+    saturated = set()
 
     def finalize_sum(point, i, j, acc, bits):
-        return tuple(narrow(point, (i, j), part, value, bits, 18) for part, value in enumerate(acc))
+        return tuple(narrow(point, (i, j), part, value, bits, 18, saturated=saturated)
+                     for part, value in enumerate(acc))
 
     def finalize_scaled(t, i, j, name, point, negate=False):
         y, s = rf[slot(i, i)][0], shift[i]
-        return tuple(narrow(point, (i, j), part, track(name, value * y), 16 - s, 18, negate)
+        return tuple(narrow(point, (i, j), part, track(name, value * y), 16 - s, 18, negate, saturated)
                      for part, value in enumerate(t))
 
     # PHASE 1 CHOLESKY
@@ -357,12 +369,13 @@ def factor(normalized):
                 track("phase1_acc", im)
             t = finalize_sum("phase1 pivot" if i == j else "phase1 sum", i, j, (re, im), 17)
             if i == j:
+                pivots.append(t[0])
                 y, s = rsqrt(t[0])
                 rf[slot(i, i)] = (y, 0)
                 shift[i] = s
             else:
                 rf[slot(i, j)] = finalize_scaled(t, i, j, "phase1_scale", "phase1 scale")
-    pivots = [(rf[slot(i, i)][0], shift[i]) for i in range(LAYERS)]
+    roots = [(rf[slot(i, i)][0], shift[i]) for i in range(LAYERS)]
     after_cholesky = list(rf)
 
     # PHASE 2 TRIANGULAR INVERSE
@@ -378,7 +391,7 @@ def factor(normalized):
             t = finalize_sum("phase2 sum", i, j, (re, im), 17)
             rf[slot(i, j)] = finalize_scaled(t, i, j, "phase2_scale", "phase2 scale", negate=True)
         y = rf[slot(i, i)][0]
-        rf[slot(i, i)] = (narrow("phase2 diagonal", (i, i), 0, y << shift[i], 4, 18), 0)
+        rf[slot(i, i)] = (narrow("phase2 diagonal", (i, i), 0, y << shift[i], 4, 18, saturated=saturated), 0)
     after_inverse = list(rf)
 
     # PHASE 3 PRODUCT
@@ -395,7 +408,9 @@ def factor(normalized):
 
     return {"P": rf, "cycles": SCHEDULE["cycles"],
             "ops": SCHEDULE["ops"], "phases": SCHEDULE["phases"],
-            "pivots": pivots, "cholesky": after_cholesky, "inverse": after_inverse}
+            "pivots": roots, "cholesky": after_cholesky, "inverse": after_inverse,
+            "pivot_values": pivots, "saturated": sorted(saturated),
+            "clamped": any(d < 1 for d in pivots) or bool(saturated)}
 
 
 # EXPONENTS
@@ -452,7 +467,7 @@ def operand(H, u, k, j):
     return (track("expansion_operand", hr << u[j]), track("expansion_operand", -hi << u[j]))
 
 
-def weight(A, H, q, u, l, k):
+def weight(A, H, q, u, l, k, saturated=None):
     re = im = 0
     for j in range(LAYERS):
         pr, pi = multiply(A[l][j], operand(H, u, k, j))
@@ -460,10 +475,11 @@ def weight(A, H, q, u, l, k):
         im += pi
     track("expansion_acc", re)
     track("expansion_acc", im)
-    return narrow("weight", (l, k), 0, re, q[l], 16), narrow("weight", (l, k), 1, im, q[l], 16)
+    return (narrow("weight", (l, k), 0, re, q[l], 16, saturated=saturated),
+            narrow("weight", (l, k), 1, im, q[l], 16, saturated=saturated))
 
 
-def expand(P, q, u, H, lanes):
+def expand(P, q, u, H, lanes, saturated=None):
     assert 1 <= lanes <= 3 and len(q) == LAYERS and len(u) == LAYERS
     assert all(0 <= value <= LIMITS["round_shift"] for value in q)
     assert all(0 <= value <= LIMITS["operand_shift"] for value in u)
@@ -477,7 +493,7 @@ def expand(P, q, u, H, lanes):
             for x in range(lanes):
                 l = r * lanes + x
                 if l < LAYERS:
-                    W[l][k] = weight(A, H, q, u, l, k)
+                    W[l][k] = weight(A, H, q, u, l, k, saturated)
     beats = []
     for n in range(BEATS):
         k, p = n >> 2, n & 3
@@ -495,15 +511,27 @@ def unpack_weights(beats):
     return [[H[k][l] for k in range(ANTENNAS)] for l in range(LAYERS)]
 
 
+# CLAMPED GROUPS
+# A group counts once in GROUPS_CLAMPED when a pivot is clamped, a result of
+# the factor unit saturates, or a weight saturates. The normalizer's
+# saturation is left out.
+
 def group(beats, nv, lanes=2):
     """Every stage of one group, for tests and vector files."""
     H = unpack_beats(beats)
     t, gains, normalized = normalize(gram(H), nv)
     result = factor(normalized)
     scaling = exponents(result["P"], t, gains, normalized)
-    weights = expand(result["P"], scaling["q"], scaling["u"], H, lanes)
+    saturated = set()
+    weights = expand(result["P"], scaling["q"], scaling["u"], H, lanes, saturated)
     return {"H": H, "t": t, "gains": gains, "normalized": normalized, "factor": result,
-            "P": result["P"], **scaling, "weights": weights}
+            "P": result["P"], **scaling, "weights": weights, "weight_saturated": bool(saturated),
+            "clamped": result["clamped"] or bool(saturated)}
+
+
+def count_clamped(count, clamped):
+    """GROUPS_CLAMPED after a group's last weight is written."""
+    return track("groups_clamped", min(count + int(clamped), LIMITS["groups_clamped"]))
 
 
 def group_weights(beats, nv, lanes=2):

@@ -160,6 +160,7 @@ module zfw #(
   logic        exp_release;
   logic [1:0]  exp_release_bank;
   logic        ev_sent;
+  logic        ev_clamped;
   logic [11:0] bank_state;
   logic [1:0]  weight_full;
   logic [15:0] groups_started;
@@ -168,6 +169,7 @@ module zfw #(
   logic [15:0] drop_aborted;
   logic [15:0] drop_late;
   logic [15:0] beats_ignored;
+  logic [15:0] groups_clamped;
 
   zfw_control u_control (
     .clk               (core_clk),
@@ -198,13 +200,15 @@ module zfw #(
     .ev_late           (ev_late),
     .ev_ignored        (ev_ignored),
     .ev_sent           (ev_sent),
+    .ev_clamped        (ev_clamped),
     .bank_state        (bank_state),
     .groups_started    (groups_started),
     .groups_sent       (groups_sent),
     .drop_no_bank      (drop_no_bank),
     .drop_aborted      (drop_aborted),
     .drop_late         (drop_late),
-    .beats_ignored     (beats_ignored)
+    .beats_ignored     (beats_ignored),
+    .groups_clamped    (groups_clamped)
   );
 
   // ESTIMATE BANKS
@@ -305,29 +309,31 @@ module zfw #(
   logic [39:0]  inv_u;       // u_j in bits 5j+4:5j
   logic [7:0]   inv_exp;
   logic [6:0]   inv_seq;
+  logic         inv_clamped;
   logic         copy;
 
   zfw_factor u_factor (
-    .clk        (core_clk),
-    .rst_n      (core_rst_sync_n),
-    .scan_en    (scan_en),
-    .ld_valid   (ld_valid),
-    .ld_index   (ld_index),
-    .ld_re      (ld_re),
-    .ld_im      (ld_im),
-    .ld_last    (ld_last),
-    .ld_shift   (ld_shift),
-    .ld_gain    (ld_gain),
-    .ld_seq     (ld_seq),
-    .load_ready (load_ready),
-    .inv_ready  (inv_ready),
-    .inv_re     (inv_re),
-    .inv_im     (inv_im),
-    .inv_q      (inv_q),
-    .inv_u      (inv_u),
-    .inv_exp    (inv_exp),
-    .inv_seq    (inv_seq),
-    .copy       (copy)
+    .clk         (core_clk),
+    .rst_n       (core_rst_sync_n),
+    .scan_en     (scan_en),
+    .ld_valid    (ld_valid),
+    .ld_index    (ld_index),
+    .ld_re       (ld_re),
+    .ld_im       (ld_im),
+    .ld_last     (ld_last),
+    .ld_shift    (ld_shift),
+    .ld_gain     (ld_gain),
+    .ld_seq      (ld_seq),
+    .load_ready  (load_ready),
+    .inv_ready   (inv_ready),
+    .inv_re      (inv_re),
+    .inv_im      (inv_im),
+    .inv_q       (inv_q),
+    .inv_u       (inv_u),
+    .inv_exp     (inv_exp),
+    .inv_seq     (inv_seq),
+    .inv_clamped (inv_clamped),
+    .copy        (copy)
   );
 
   // EXPANSION
@@ -338,6 +344,7 @@ module zfw #(
   logic        wb_done;
   logic [7:0]  wb_exp;
   logic [6:0]  wb_seq;
+  logic        wb_clamped;
 
   zfw_expansion #(
     .LANES (LANES)
@@ -362,6 +369,7 @@ module zfw #(
     .inv_u            (inv_u),
     .inv_exp          (inv_exp),
     .inv_seq          (inv_seq),
+    .inv_clamped      (inv_clamped),
     .copy             (copy),
     .wb_free          (wb_free),
     .wb_wr_en         (wb_wr_en),
@@ -369,8 +377,11 @@ module zfw #(
     .wb_wr_data       (wb_wr_data),
     .wb_done          (wb_done),
     .wb_exp           (wb_exp),
-    .wb_seq           (wb_seq)
+    .wb_seq           (wb_seq),
+    .wb_clamped       (wb_clamped)
   );
+
+  assign ev_clamped = wb_done && wb_clamped;
 
   // WEIGHT STREAM
   zfw_weight_out u_weight_out (
@@ -430,7 +441,8 @@ module zfw #(
     .drop_no_bank   (drop_no_bank),
     .drop_aborted   (drop_aborted),
     .drop_late      (drop_late),
-    .beats_ignored  (beats_ignored)
+    .beats_ignored  (beats_ignored),
+    .groups_clamped (groups_clamped)
   );
 
 endmodule

@@ -41,11 +41,12 @@ module zfw_axi_regs (
   input  logic [15:0] drop_no_bank,
   input  logic [15:0] drop_aborted,
   input  logic [15:0] drop_late,
-  input  logic [15:0] beats_ignored
+  input  logic [15:0] beats_ignored,
+  input  logic [15:0] groups_clamped
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5a465701;
-  localparam logic [9:0]  LAST_INDEX = 10'd10;
+  localparam logic [9:0]  LAST_INDEX = 10'd11;
 
   // WRITE HANDSHAKE
   // Ready is a flop, raised the cycle after both valids are seen, because an
@@ -153,6 +154,7 @@ module zfw_axi_regs (
       10'd8: read_value = {16'd0, drop_aborted};
       10'd9: read_value = {16'd0, drop_late};
       10'd10: read_value = {16'd0, beats_ignored};
+      10'd11: read_value = {16'd0, groups_clamped};
       default: read_value = 32'd0;
     endcase
   end

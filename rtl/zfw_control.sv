@@ -32,6 +32,7 @@ module zfw_control (
   input  logic        ev_late,
   input  logic        ev_ignored,
   input  logic        ev_sent,
+  input  logic        ev_clamped,
 
   output logic [11:0] bank_state,
   output logic [15:0] groups_started,
@@ -39,7 +40,8 @@ module zfw_control (
   output logic [15:0] drop_no_bank,
   output logic [15:0] drop_aborted,
   output logic [15:0] drop_late,
-  output logic [15:0] beats_ignored
+  output logic [15:0] beats_ignored,
+  output logic [15:0] groups_clamped
 );
 
   localparam logic [2:0] FREE = 3'd0;
@@ -175,13 +177,13 @@ module zfw_control (
   assign bank_state = {state[3], state[2], state[1], state[0]};
 
   // ERROR COUNTERS
-  logic [5:0]  event_pulse;
-  logic [15:0] count [6];
+  logic [6:0]  event_pulse;
+  logic [15:0] count [7];
 
-  assign event_pulse = {ev_ignored, ev_late, ev_aborted, ev_no_bank, ev_sent, ev_start};
+  assign event_pulse = {ev_clamped, ev_ignored, ev_late, ev_aborted, ev_no_bank, ev_sent, ev_start};
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (!rst_n) begin
         count[i] <= 16'd0;
       end else if (event_pulse[i] && count[i] != 16'hffff) begin
@@ -196,5 +198,6 @@ module zfw_control (
   assign drop_aborted = count[3];
   assign drop_late = count[4];
   assign beats_ignored = count[5];
+  assign groups_clamped = count[6];
 
 endmodule

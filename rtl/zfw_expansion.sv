@@ -25,6 +25,7 @@ module zfw_expansion #(
   input  logic [39:0]       inv_u,
   input  logic [7:0]        inv_exp,
   input  logic [6:0]        inv_seq,
+  input  logic              inv_clamped,
   output logic              copy,
 
   input  logic              wb_free,
@@ -33,7 +34,8 @@ module zfw_expansion #(
   output logic [63:0]       wb_wr_data,
   output logic              wb_done,
   output logic [7:0]        wb_exp,
-  output logic [6:0]        wb_seq
+  output logic [6:0]        wb_seq,
+  output logic              wb_clamped
 );
 
   localparam int ROUNDS = (8 + LANES - 1) / LANES;
@@ -236,6 +238,7 @@ module zfw_expansion #(
   logic [39:0]       store_u;
   logic [7:0]        store_exp;
   logic [6:0]        store_seq;
+  logic              store_clamped;
 
   assign copy_request = take || copy_pending;
   assign store_busy_next = copy || (store_busy && !group_end);
@@ -267,6 +270,7 @@ module zfw_expansion #(
     store_u <= inv_u;
     store_exp <= inv_exp;
     store_seq <= inv_seq;
+    store_clamped <= inv_clamped;
   end
 
   // OPERAND STAGE
@@ -382,6 +386,7 @@ module zfw_expansion #(
   logic [5:0] tag_q [LANES];
   logic [7:0] tag_exp;
   logic [6:0] tag_seq;
+  logic       tag_clamped;
   logic [3:0] layers_left;
 
   assign layers_left = 4'd8 - 4'(mac_round) * 4'(LANES);
@@ -414,6 +419,7 @@ module zfw_expansion #(
       end
       tag_exp <= store_exp;
       tag_seq <= store_seq;
+      tag_clamped <= store_clamped;
     end
   end
 
@@ -505,6 +511,8 @@ module zfw_expansion #(
   logic [4:0] round_antenna;
   logic [15:0] weight_re;
   logic [15:0] weight_im;
+  logic        weight_re_saturated;
+  logic        weight_im_saturated;
 
   zfw_clock_gate u_round_gate (
     .clk         (clk),
@@ -514,17 +522,19 @@ module zfw_expansion #(
   );
 
   zfw_expansion_round u_round_re (
-    .clk     (round_clk),
-    .shift   (emit_shift),
-    .value   (emit_re),
-    .rounded (weight_re)
+    .clk       (round_clk),
+    .shift     (emit_shift),
+    .value     (emit_re),
+    .rounded   (weight_re),
+    .saturated (weight_re_saturated)
   );
 
   zfw_expansion_round u_round_im (
-    .clk     (round_clk),
-    .shift   (emit_shift),
-    .value   (emit_im),
-    .rounded (weight_im)
+    .clk       (round_clk),
+    .shift     (emit_shift),
+    .value     (emit_im),
+    .rounded   (weight_im),
+    .saturated (weight_im_saturated)
   );
 
   always_ff @(posedge clk) begin
@@ -538,6 +548,19 @@ module zfw_expansion #(
   always_ff @(posedge round_clk) begin
     round_layer <= tag_base + 3'(emit_lane);
     round_antenna <= tag_antenna;
+  end
+
+  // WEIGHT SATURATION
+  // The rounders hold their last outputs between weights, so only cycles
+  // with round_valid count. The flag restarts at each group's first weight.
+  logic weight_saturated;
+
+  always_ff @(posedge clk) begin
+    if (round_valid && round_layer == 3'd0 && round_antenna == 5'd0) begin
+      weight_saturated <= weight_re_saturated || weight_im_saturated;
+    end else if (round_valid && (weight_re_saturated || weight_im_saturated)) begin
+      weight_saturated <= 1'b1;
+    end
   end
 
   // BEAT PACKING
@@ -584,5 +607,6 @@ module zfw_expansion #(
 
   assign wb_exp = tag_exp;
   assign wb_seq = tag_seq;
+  assign wb_clamped = tag_clamped || weight_saturated;
 
 endmodule

@@ -3,7 +3,8 @@ module zfw_expansion_round (
   input  logic        clk,        // gated by the caller
   input  logic [5:0]  shift,
   input  logic [40:0] value,
-  output logic [15:0] rounded
+  output logic [15:0] rounded,
+  output logic        saturated   // with rounded, held like it
 );
 
   // SHIFT STAGE
@@ -49,5 +50,13 @@ module zfw_expansion_round (
   assign sum = {clipped[16], clipped} + 18'(increment);
   assign in_range = (&sum[17:15]) | ~(|sum[17:15]);
   assign rounded = in_range ? sum[15:0] : {sum[17], {15{~sum[17]}}};
+
+  // SATURATION
+  // Read from the shift stage rather than from in_range, which waits for the
+  // increment's carry. The increment moves only 32767 and -32769 across the
+  // range.
+  assign saturated = !shifted_fits
+                  || (shifted[16] != shifted[15] && !(increment && shifted == 17'h17fff))
+                  || (increment && shifted == 17'h07fff);
 
 endmodule

@@ -21,6 +21,7 @@ module zfw_factor (
   output logic [39:0]       inv_u,
   output logic [7:0]        inv_exp,
   output logic [6:0]        inv_seq,
+  output logic              inv_clamped,
   input  logic              copy
 );
 
@@ -63,6 +64,9 @@ module zfw_factor (
   logic [5:0]  write_slot;
   logic [35:0] write_data;
   logic [35:0] write_enable;
+
+  logic        cell_saturated;
+  logic        pivot_clamped;
 
   // LOAD
   always_ff @(posedge clk) begin
@@ -224,7 +228,8 @@ module zfw_factor (
     .result_valid (result_valid),
     .result_slot  (result_slot),
     .result_final (),
-    .result       (result)
+    .result       (result),
+    .saturated    (cell_saturated)
   );
 
   // DIAGONAL CELL
@@ -235,18 +240,29 @@ module zfw_factor (
   end
 
   zfw_rsqrt u_rsqrt (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .start (pivot_valid),
-    .pivot (pivot),
-    .done  (root_done),
-    .root  (root),
-    .shift (root_shift)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .start         (pivot_valid),
+    .pivot         (pivot),
+    .pivot_clamped (pivot_clamped),
+    .done          (root_done),
+    .root          (root),
+    .shift         (root_shift)
   );
 
   always_ff @(posedge clk) begin
     if (root_done) begin
       shift[root_row] <= root_shift;
+    end
+  end
+
+  // CLAMP FLAG
+  // Cleared with the load that takes inv_seq and read with it at the copy.
+  always_ff @(posedge clk) begin
+    if (ld_valid && ld_last) begin
+      inv_clamped <= 1'b0;
+    end else if (pivot_clamped || cell_saturated) begin
+      inv_clamped <= 1'b1;
     end
   end
 

@@ -26,7 +26,8 @@ module zfw_factor_cell (
   output logic        result_valid,
   output logic [5:0]  result_slot,
   output logic        result_final,
-  output logic [35:0] result          // {Q, I}
+  output logic [35:0] result,         // {Q, I}
+  output logic        saturated       // pulse, a kept sum or result saturated
 );
 
   localparam logic [1:0] PHASE_CHOLESKY = 2'd1;
@@ -48,6 +49,24 @@ module zfw_factor_cell (
       return -18'sd131072;
     end
     return value[17:0];
+  endfunction
+
+  // Whether rnd(value, n) leaves the 18-bit range, compared ahead of the
+  // rounding adder.
+  function automatic logic rounds_over(input logic signed [39:0] value, input int n);
+    logic signed [39:0] high;
+    logic signed [39:0] low;
+    high = (40'sd1 <<< (n + 17)) - (40'sd1 <<< (n - 1));
+    low = -(40'sd1 <<< (n + 17)) - (40'sd1 <<< (n - 1));
+    return value >= high || value <= low;
+  endfunction
+
+  // Whether value >>> shift leaves the 18-bit range, that is whether a bit from
+  // 17 + shift up differs from the sign.
+  function automatic logic shifts_over(input logic signed [35:0] value, input logic [4:0] shift);
+    logic [35:0] above;
+    above = ~((36'd1 << (6'd17 + 6'(shift))) - 36'd1);
+    return |((value ^ {36{value[35]}}) & above);
   endfunction
 
   // READ REGISTER
@@ -310,5 +329,22 @@ module zfw_factor_cell (
     result_final <= sum_op.final_op;
     result <= {saturate(sum_im >>> sum_shift), saturate(sum_re >>> sum_shift)};
   end
+
+  // KEPT SATURATION
+  // Both narrowings also see values that are thrown away. The inverse's
+  // diagonal replaces its sum by 2^12, and a pivot op's scaled result is
+  // dropped, often saturated. Neither may count, so the sum is taken only
+  // beside acc_valid and the result only beside result_valid.
+  logic sum_overflow;
+  logic result_saturated;
+
+  assign sum_overflow = acc_product ? (rounds_over(acc_re, 12) || rounds_over(acc_im, 12))
+                                    : (rounds_over(acc_re, 17) || rounds_over(acc_im, 17));
+
+  always_ff @(posedge clk) begin
+    result_saturated <= shifts_over(sum_re, sum_shift) || shifts_over(sum_im, sum_shift);
+  end
+
+  assign saturated = (acc_valid && !acc_inverse_diagonal && sum_overflow) || (result_valid && result_saturated);
 
 endmodule

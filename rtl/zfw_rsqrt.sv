@@ -4,6 +4,7 @@ module zfw_rsqrt (
   input  logic        rst_n,
   input  logic        start,          // pulse, pivot valid
   input  logic [17:0] pivot,          // signed Q1.17
+  output logic        pivot_clamped,  // pulse, with a start whose pivot is clamped
   output logic        done,           // pulse, 23 cycles after start
   output logic [16:0] root,           // y, Q1.16
   output logic [3:0]  shift           // s
@@ -47,6 +48,7 @@ module zfw_rsqrt (
   // CLAMP AND NORMALIZE
   // A pivot below one LSB, zero or negative, is taken as one LSB.
   assign clamped = (pivot[17] || pivot == 18'd0) ? 17'd1 : pivot[16:0];
+  assign pivot_clamped = start && (pivot[17] || pivot == 18'd0);
 
   always_comb begin
     normalize_shift = 4'd8;

@@ -4,8 +4,8 @@ module zfw_tb;
 
   // CASE TABLE
   // Indices follow tests/cases/gen_bench_cases.py.
-  localparam int ESTIMATE_GROUPS = 46;
-  localparam int CASES = 61;
+  localparam int ESTIMATE_GROUPS = 51;
+  localparam int CASES = 69;
   localparam int WORKLOAD_CASES = 32;
   localparam int CASE_ALL_MAX = 32;
   localparam int CASE_ALL_MAX_NV0 = 33;
@@ -31,6 +31,14 @@ module zfw_tb;
   localparam int CASE_ONE_LSB = 58;            // t = -8, E = 17, q = 0
   localparam int CASE_LARGEST_Q = 59;          // t = 10 and -8, E = 17, q = 36, u = 18
   localparam int CASE_ZERO_NV1 = 60;           // t = -8 with no signal, E = 17
+  localparam int CASE_CORRELATED = 61;         // P' saturates alone
+  localparam int CASE_FIRST_WEIGHT = 62;       // weight (0, 0) saturates alone, in I
+  localparam int CASE_MIDDLE_WEIGHT = 63;      // weight (4, 16) saturates alone, in I
+  localparam int CASE_LAST_WEIGHT = 64;        // weight (7, 31) saturates alone, in Q
+  localparam int CASE_WALSH = 65;              // clean, every dropped pivot result saturates
+  localparam int CASE_EQUAL_LAYERS = 66;       // counts at NV_WORK
+  localparam int CASE_CORRELATED_WORK = 67;    // counts at NV_WORK
+  localparam int CASE_ALL_MAX_NV50 = 68;       // counts at the noise variance of case 50
   localparam logic [31:0] NV_WORK = 32'h0200_0000;
   localparam string DATA = "tests/cases/bench/";
 
@@ -46,6 +54,7 @@ module zfw_tb;
   localparam logic [11:0] REG_DROP_ABORTED = 12'h020;
   localparam logic [11:0] REG_DROP_LATE = 12'h024;
   localparam logic [11:0] REG_BEATS_IGNORED = 12'h028;
+  localparam logic [11:0] REG_GROUPS_CLAMPED = 12'h02C;
   localparam logic [31:0] ID_VALUE = 32'h5A46_5701;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -322,6 +331,8 @@ module zfw_tb;
   logic [15:0] exponents [CASES];
   logic [31:0] layout [2];
   logic [64:0] estimate_fill [ESTIMATE_GROUPS * 128];
+  logic [7:0]  clamped_fill [CASES];
+  bit          clamped_flag [CASES];    // the group counts in GROUPS_CLAMPED
 
   function automatic int case_estimate(int index);
     return int'(case_table[index][47:32]);
@@ -339,10 +350,12 @@ module zfw_tb;
     end
     for (int i = 0; i < CASES; i++) begin
       case_table[i] = {16'hFFFF, 32'd0};
+      clamped_fill[i] = 8'hFF;
     end
     $readmemh({DATA, "layout.hex"}, layout);
     $readmemh({DATA, "estimates.hex"}, estimate_fill);
     $readmemh({DATA, "cases.hex"}, case_table);
+    $readmemh({DATA, "clamped.hex"}, clamped_fill);
     if (layout[0] != ESTIMATE_GROUPS || layout[1] != CASES) begin
       fail($sformatf("%slayout.hex gives %0d estimate groups and %0d cases, the bench expects %0d and %0d",
                      DATA, layout[0], layout[1], ESTIMATE_GROUPS, CASES));
@@ -360,6 +373,11 @@ module zfw_tb;
         fail($sformatf("%scases.hex has no valid entry %0d", DATA, i));
         finish_run();
       end
+      if (clamped_fill[i] > 8'd1) begin
+        fail($sformatf("%sclamped.hex has no entry %0d", DATA, i));
+        finish_run();
+      end
+      clamped_flag[i] = clamped_fill[i][0];
     end
   endtask
 
@@ -607,6 +625,30 @@ module zfw_tb;
     north_next = next_seq;
   endfunction
 
+  // CLAMPED-GROUP COUNT
+  // A group counts when its last weight is written to a weight bank, which
+  // is before its beat 0 is presented north. A read of GROUPS_CLAMPED taken
+  // at edge H therefore counts every group presented by H. The next group is
+  // not counted if it is presented more than PRESENT_MARGIN cycles after the
+  // weight stream became free, and may be counted either way within them.
+  localparam int PRESENT_MARGIN = 16;
+
+  int clamped_count = 0;          // flags of the groups delivered since the last core reset
+  int reset_epoch = 0;            // core resets that took effect
+  int present_edge [$];           // beat 0 of a group seen at north, since the last core reset
+  int present_done [$];           // the edge that took that group's last beat, -1 before
+  bit present_flag [$];
+  bit present_open = 1'b0;
+  int count_triggers = 0;         // groups delivered, each asks for one read
+  int count_reads = 0;
+  int count_skipped = 0;          // reads that a core reset overtook
+  int count_either = 0;           // reads that allowed the next group either way
+  int count_flagged = 0;          // delivered groups that count
+
+  function automatic int counted(int count, bit flag);
+    return (count + int'(flag) > 16'hFFFF) ? 16'hFFFF : count + int'(flag);
+  endfunction
+
   function automatic void flush_north();
     for (int s = 0; s < 128; s++) begin
       seq_kind[s] = KIND_NONE;
@@ -615,6 +657,12 @@ module zfw_tb;
     north_next = 0;
     north_beat = 0;
     north_case = -1;
+    clamped_count = 0;
+    reset_epoch++;
+    present_edge.delete();
+    present_done.delete();
+    present_flag.delete();
+    present_open = 1'b0;
   endfunction
 
   function automatic int outstanding(int kind);
@@ -709,9 +757,31 @@ module zfw_tb;
         seq_done[north_seq] = core_edges + 1;
         delivered++;
         north_next = (north_seq + 1) % 128;
+        clamped_count = counted(clamped_count, clamped_flag[north_case]);
+        count_flagged += int'(clamped_flag[north_case]);
+        count_triggers++;
+      end
+      if (present_open) begin
+        present_done[present_done.size() - 1] = core_edges + 1;
+        present_open = 1'b0;
       end
       north_beat = 0;
     end
+  endfunction
+
+  // Beat 0 of a group on the bus, launched at the last edge.
+  function automatic void log_presented();
+    int s;
+    bit flag;
+    s = int'(north_group);
+    flag = 1'b0;
+    if ((seq_kind[s] == KIND_MUST || seq_kind[s] == KIND_MAY) && seq_case[s] >= 0) begin
+      flag = clamped_flag[seq_case[s]];
+    end
+    present_edge.push_back(core_edges);
+    present_done.push_back(-1);
+    present_flag.push_back(flag);
+    present_open = 1'b1;
   endfunction
 
   // The ready for the next edge is chosen first, then the beat that edge
@@ -741,6 +811,10 @@ module zfw_tb;
         fail($sformatf("north stream changed while stalled: valid %b last %b exponent %h group %0d data %h, was %h",
                        north_valid, north_last, north_exponent, north_group, north_data, north_previous));
       end
+      if (core_rst_int && !core_reset_applied && north_valid === 1'b1 && north_beat == 0 && !present_open &&
+          !$isunknown(north_group)) begin
+        log_presented();
+      end
       if (core_rst_int && !core_reset_applied && north_valid === 1'b1 && ready) begin
         take_north_beat();
       end
@@ -754,6 +828,21 @@ module zfw_tb;
   // Inputs change at the core falling edge after an AXI rising edge (the drive
   // point) and are judged at the next core falling edge (the sample point).
   int response_delay_max = 2;
+  int read_handshake = 0;         // core edge of the last read handshake
+  bit axi_busy = 1'b0;
+
+  // The test and the count reader share the master. Whoever drives the AXI
+  // pins directly, or resets the AXI domain, holds it as well.
+  task automatic take_axi();
+    while (axi_busy) begin
+      @(negedge core_clk);
+    end
+    axi_busy = 1'b1;
+  endtask
+
+  function automatic void give_axi();
+    axi_busy = 1'b0;
+  endfunction
 
   task automatic to_drive_point();
     @(posedge axi_clk);
@@ -794,6 +883,7 @@ module zfw_tb;
     bit done;
     int delay;
 
+    take_axi();
     to_drive_point();
     s_axi_awaddr <= address;
     s_axi_awprot <= 3'(random32(STREAM_AXI));
@@ -825,12 +915,14 @@ module zfw_tb;
       to_drive_point();
     end
     s_axi_bready <= 1'b0;
+    give_axi();
   endtask
 
   task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     bit done;
     int delay;
 
+    take_axi();
     to_drive_point();
     s_axi_araddr <= address;
     s_axi_arprot <= 3'(random32(STREAM_AXI));
@@ -839,6 +931,7 @@ module zfw_tb;
     while (!done) begin
       to_sample_point();
       done = s_axi_arready === 1'b1;
+      read_handshake = core_edges + 1;
       to_drive_point();
     end
     s_axi_arvalid <= 1'b0;
@@ -858,6 +951,7 @@ module zfw_tb;
       to_drive_point();
     end
     s_axi_rready <= 1'b0;
+    give_axi();
   endtask
 
   task automatic write_register(logic [11:0] address, logic [31:0] data);
@@ -912,6 +1006,12 @@ module zfw_tb;
         fail($sformatf("%s reads %0d %s, expected %0d", names[i], data, when, expected[i]));
       end
     end
+
+    // with no group in flight every delivered group has been counted
+    read_register(REG_GROUPS_CLAMPED, data);
+    if (outstanding(KIND_MUST) + outstanding(KIND_MAY) == 0 && data !== 32'(clamped_count)) begin
+      fail($sformatf("GROUPS_CLAMPED reads %0d %s, expected %0d", data, when, clamped_count));
+    end
   endtask
 
   task automatic read_counter(input logic [11:0] address, output int value);
@@ -957,8 +1057,10 @@ module zfw_tb;
   endtask
 
   task automatic pulse_axi_reset(int cycles);
+    take_axi();
     to_drive_point();
     pulse_axi_reset_here(cycles);
+    give_axi();
   endtask
 
   task automatic pulse_axi_reset_here(int cycles);
@@ -977,6 +1079,87 @@ module zfw_tb;
   function automatic int core_release_edge();
     return core_edges + 4;
   endfunction
+
+  // COUNT READER
+  // Reads GROUPS_CLAMPED once for every group delivered, and judges the value
+  // by the groups presented north around the read.
+  task automatic judge_clamped_read(logic [31:0] data, logic [1:0] response, int handshake, int epoch);
+    int low;
+    int last;
+    int next;
+    int free_edge;
+    bit either;
+
+    low = 0;
+    last = -1;
+    foreach (present_edge[i]) begin
+      if (present_edge[i] <= handshake) begin
+        low = counted(low, present_flag[i]);
+        last = i;
+      end
+    end
+
+    // the next group can be presented only once the last one has left
+    free_edge = handshake;
+    if (last >= 0) begin
+      while (epoch == reset_epoch && present_done[last] < 0) begin
+        @(negedge core_clk);
+      end
+      if (epoch == reset_epoch && present_done[last] > free_edge) begin
+        free_edge = present_done[last];
+      end
+    end
+    wait_until(free_edge + PRESENT_MARGIN);
+    if (epoch != reset_epoch) begin
+      count_skipped++;
+      return;
+    end
+
+    next = last + 1;
+    either = next < present_edge.size() && present_edge[next] <= free_edge + PRESENT_MARGIN && present_flag[next];
+    count_either += int'(either);
+    count_reads++;
+    if (response !== OKAY) begin
+      fail($sformatf("read of GROUPS_CLAMPED at edge %0d: rresp %b", handshake, response));
+    end else if (data !== 32'(low) && !(either && data === 32'(counted(low, 1'b1)))) begin
+      fail($sformatf("GROUPS_CLAMPED reads %0d at edge %0d, expected %0d%s", data, handshake, low,
+                     either ? $sformatf(" or %0d", counted(low, 1'b1)) : ""));
+    end
+  endtask
+
+  initial begin : count_reader
+    logic [31:0] data;
+    logic [1:0] response;
+    int epoch;
+    forever begin
+      while (count_reads + count_skipped >= count_triggers) begin
+        @(negedge core_clk);
+      end
+      epoch = reset_epoch;
+      axi_read(REG_GROUPS_CLAMPED, data, response);
+      if (epoch != reset_epoch) begin
+        count_skipped++;
+      end else begin
+        judge_clamped_read(data, response, read_handshake, epoch);
+      end
+    end
+  end
+
+  task automatic wait_count_reads();
+    int limit;
+    limit = core_edges + 4 * G;
+    while (count_reads + count_skipped < count_triggers && core_edges < limit) begin
+      @(negedge core_clk);
+    end
+    if (count_reads + count_skipped != count_triggers) begin
+      fail($sformatf("GROUPS_CLAMPED was read after %0d of %0d groups", count_reads + count_skipped, count_triggers));
+    end
+    if (count_triggers > 0) begin
+      note($sformatf("GROUPS_CLAMPED read after %0d groups, %0d of them counting, %0d reads lost to a core reset, %0d %s",
+                     count_reads + count_skipped, count_flagged, count_skipped, count_either,
+                     "allowing the next group either way"));
+    end
+  endtask
 
   // STATUS
   task automatic read_status(output logic [31:0] status);
@@ -1154,19 +1337,19 @@ module zfw_tb;
     plan_group(start, 2'd1, 0);
     void'(expect_group(0, KIND_MUST));
 
-    // 127 beats
+    // 127 beats; the dropped groups would count in GROUPS_CLAMPED
     start = start + G + 100;
     spread_offsets(G, 1'b0);
-    plan_beats(start, 2'd1, case_estimate(1), 0, 126, 1'b1);
-    void'(expect_group(1, KIND_NEVER));
+    plan_beats(start, 2'd1, case_estimate(CASE_ALL_MAX), 0, 126, 1'b1);
+    void'(expect_group(CASE_ALL_MAX, KIND_NEVER));
     late_edge = start + G;
     plan_stray(late_edge + 20, 2'd1, 3);
 
     // beat 127 one cycle after the last allowed one
     start = start + G + 100;
     spread_offsets(G + 1, 1'b1);
-    plan_group(start, 2'd1, 2);
-    void'(expect_group(2, KIND_NEVER));
+    plan_group(start, 2'd1, CASE_ALL_MAX);
+    void'(expect_group(CASE_ALL_MAX, KIND_NEVER));
 
     // beat 127 in the last allowed cycle
     start = start + G + 100;
@@ -1200,17 +1383,21 @@ module zfw_tb;
     wait_cycles(20);
     check_counters(4, -1, 0, 0, 2, 5, "after the stray beats");
 
-    // a start inside a group
+    // a start inside a group; the aborted and the kept group both count, and
+    // GROUPS_CLAMPED must take the kept one alone
     start = core_edges + 16;
     compact_offsets();
-    plan_beats(start, 2'd1, case_estimate(5), 0, 59, 1'b1);
-    void'(expect_group(5, KIND_NEVER));
-    plan_group(start + 60, 2'd1, 6);
-    void'(expect_group(6, KIND_MUST));
+    plan_beats(start, 2'd1, case_estimate(CASE_ALL_MAX), 0, 59, 1'b1);
+    void'(expect_group(CASE_ALL_MAX, KIND_NEVER));
+    plan_group(start + 60, 2'd1, CASE_ALL_MAX);
+    void'(expect_group(CASE_ALL_MAX, KIND_MUST));
 
     wait_groups(8 * G);
     settle(4 * G);
     check_counters(6, 3, 0, 1, 2, 5, "after the framing faults");
+    if (clamped_count != 1) begin
+      fail($sformatf("bench: %0d counting groups delivered in the framing run, expected 1", clamped_count));
+    end
     if (skipped_never != 3) begin
       fail($sformatf("north_group skipped %0d dropped groups, expected 3", skipped_never));
     end
@@ -1299,6 +1486,17 @@ module zfw_tb;
   endtask
 
   // LONG NORTH STALL
+  // Every other group counts in GROUPS_CLAMPED, so that the groups that the
+  // expansion runs back to back after the stall alternate.
+  function automatic int stall_case(int group);
+    case (group % 6)
+      1: return CASE_ALL_MAX;
+      3: return CASE_EQUAL_LAYERS;
+      5: return CASE_CORRELATED_WORK;
+      default: return (group + 11) % WORKLOAD_CASES;
+    endcase
+  endfunction
+
   task automatic test_stall();
     int first;
     int start;
@@ -1319,9 +1517,8 @@ module zfw_tb;
     for (int group = 0; group < 14; group++) begin
       start = group < 12 ? first + group * G : stall_end + (group - 9) * G;
       spread_offsets(G, group % 2 == 1);
-      plan_group(start, 2'd3, (group + 11) % WORKLOAD_CASES);
-      void'(expect_group((group + 11) % WORKLOAD_CASES,
-                         start >= stall_start && start <= stall_end + G ? KIND_MAY : KIND_MUST));
+      plan_group(start, 2'd3, stall_case(group));
+      void'(expect_group(stall_case(group), start >= stall_start && start <= stall_end + G ? KIND_MAY : KIND_MUST));
     end
     watchdog_cycles = stall_end + 14 * G;
 
@@ -1364,8 +1561,8 @@ module zfw_tb;
     first = core_edges + 32;
     for (int group = 0; group < 8; group++) begin
       compact_offsets();
-      plan_group(first + group * G, 2'd3, 20 + group);
-      void'(expect_group(20 + group, KIND_MAY));
+      plan_group(first + group * G, 2'd3, stall_case(group + 19));
+      void'(expect_group(stall_case(group + 19), KIND_MAY));
     end
     watchdog_cycles = first + 8 * G + 65540 + 16 * G;
     wait_until(first + 8 * G);
@@ -1442,6 +1639,15 @@ module zfw_tb;
     return list;
   endfunction
 
+  // Cases of GROUPS_CLAMPED: single weights that saturate first, in the
+  // middle and last in their groups, P' saturated alone and a clamped pivot.
+  // The Walsh group is clean, and its pivot ops saturate in the results that
+  // the factor cell drops, after a clean group and after a counting one.
+  function automatic case_list_t clamp_cases();
+    return '{CASE_FIRST_WEIGHT, CASE_WALSH, CASE_MIDDLE_WEIGHT, CASE_LAST_WEIGHT, CASE_WALSH, CASE_CORRELATED,
+             CASE_EMPTY_LAYER_NV0, CASE_WALSH};
+  endfunction
+
   task automatic test_corner();
     case_list_t list;
     case_list_t scale;
@@ -1450,6 +1656,10 @@ module zfw_tb;
              CASE_ZERO_LAYER_NV0, CASE_CLIPPED, CASE_EQUAL_LAYERS_NV0, CASE_TINY_NV0, CASE_ILL, CASE_NVMAX,
              CASE_NV0, CASE_NV_RANDOM, CASE_NV_RANDOM + 1, CASE_NV_RANDOM + 2};
     scale = scale_cases("corner");
+    foreach (scale[i]) begin
+      list.push_back(scale[i]);
+    end
+    scale = clamp_cases();
     foreach (scale[i]) begin
       list.push_back(scale[i]);
     end
@@ -1476,11 +1686,12 @@ module zfw_tb;
     configure(2'd1, noise_var, 1'b1);
     watchdog_cycles = core_edges + 24 * G;
 
+    // the second group counts in GROUPS_CLAMPED, which the reset clears
     first = core_edges + 64;
     for (int group = 0; group < 8; group++) begin
       spread_offsets(G, 1'b0);
-      plan_group(first + group * G, 2'd1, CASE_NV_RANDOM + 3);
-      void'(expect_group(CASE_NV_RANDOM + 3, group < 2 ? KIND_MUST : KIND_MAY));
+      plan_group(first + group * G, 2'd1, group == 1 ? CASE_ALL_MAX_NV50 : CASE_NV_RANDOM + 3);
+      void'(expect_group(group == 1 ? CASE_ALL_MAX_NV50 : CASE_NV_RANDOM + 3, group < 2 ? KIND_MUST : KIND_MAY));
     end
 
     // reset in mid-fill once two groups have arrived; groups in flight are lost
@@ -1498,7 +1709,7 @@ module zfw_tb;
         // a start in the first cycle the ingress can take it
         release_edge = core_release_edge();
         compact_offsets();
-        plan_group(release_edge, 2'd1, CASE_NV_RANDOM + 3);
+        plan_group(release_edge, 2'd1, CASE_ALL_MAX_NV50);
       end
       begin
         wait_cycles(6);
@@ -1507,10 +1718,14 @@ module zfw_tb;
         if (value != 0) begin
           fail($sformatf("GROUPS_STARTED reads %0d during the core reset", value));
         end
+        read_counter(REG_GROUPS_CLAMPED, value);
+        if (value != 0) begin
+          fail($sformatf("GROUPS_CLAMPED reads %0d during the core reset", value));
+        end
       end
     join
     wait_core_released();
-    void'(expect_group(CASE_NV_RANDOM + 3, KIND_MUST));
+    void'(expect_group(CASE_ALL_MAX_NV50, KIND_MUST));
     wait_until(release_edge + 40);
     check_status(12'h001, 2'b00, 1'b0, "while the first group after the core reset fills");
     check_configuration(2'd1, noise_var, 1'b1, "after the core reset");
@@ -1562,17 +1777,19 @@ module zfw_tb;
     configure(2'd2, NV_WORK, 1'b1);
     watchdog_cycles = core_edges + 20 * G;
 
+    // group 2 counts in GROUPS_CLAMPED, which the AXI reset keeps
     first = core_edges + 64;
     for (int group = 0; group < 4; group++) begin
       spread_offsets(G, 1'b1);
-      plan_group(first + group * G, 2'd2, 12 + group);
+      plan_group(first + group * G, 2'd2, group == 2 ? CASE_ALL_MAX : 12 + group);
       if (group < 3) begin
-        void'(expect_group(12 + group, KIND_MUST));
+        void'(expect_group(group == 2 ? CASE_ALL_MAX : 12 + group, KIND_MUST));
       end
     end
 
     // reset while group 2 fills, with a read waiting through it
     wait_until(first + 2 * G + G / 3);
+    take_axi();
     to_drive_point();
     axi_rst_n <= 1'b0;
     while (axi_rst_int !== 1'b0) begin
@@ -1599,10 +1816,12 @@ module zfw_tb;
     end
     to_drive_point();
     s_axi_rready <= 1'b0;
+    give_axi();
     check_configuration(2'd0, 32'd0, 1'b0, "after the AXI reset");
 
     // a write waits through a second reset
     wait_cycles(40);
+    take_axi();
     to_drive_point();
     axi_rst_n <= 1'b0;
     while (axi_rst_int !== 1'b0) begin
@@ -1631,6 +1850,7 @@ module zfw_tb;
     end
     to_drive_point();
     s_axi_bready <= 1'b0;
+    give_axi();
     check_register(REG_CARRIER, 32'd2, "CARRIER written in the first cycle after the AXI reset");
 
     // groups 0 to 2 finish; group 3 started while disabled
@@ -1649,18 +1869,22 @@ module zfw_tb;
   endtask
 
   // MINIMUM RESET LENGTHS
-  task automatic fill_pipeline(logic [1:0] tag, int groups, int case_base, int kind);
+  // The first group takes first_case where one is given.
+  task automatic fill_pipeline(logic [1:0] tag, int groups, int case_base, int kind, int first_case = -1);
     int start;
+    int case_index;
     start = core_edges + 32;
     for (int group = 0; group < groups; group++) begin
+      case_index = (group == 0 && first_case >= 0) ? first_case : case_base + group;
       spread_offsets(G, 1'b1);
-      plan_group(start + group * G, tag, case_base + group);
-      void'(expect_group(case_base + group, kind));
+      plan_group(start + group * G, tag, case_index);
+      void'(expect_group(case_index, kind));
     end
   endtask
 
   task automatic test_reset_length();
     int removed;
+    int value;
     logic [31:0] noise_var;
 
     set_other_carriers(2'd1, 2'd2, 2'd3, 3, 350);
@@ -1669,13 +1893,18 @@ module zfw_tb;
     configure(2'd0, noise_var, 1'b1);
     watchdog_cycles = core_edges + 40 * G;
 
-    // core reset alone, eight core cycles, in the middle of a north group
-    fill_pipeline(2'd0, 4, 17, KIND_MAY);
+    // core reset alone, eight core cycles, in the middle of a north group that
+    // counts in GROUPS_CLAMPED
+    fill_pipeline(2'd0, 4, 17, KIND_MAY, CASE_ALL_MAX);
     while (north_beat != 64) begin
       @(negedge core_clk);
     end
     removed = cancel_beats(2'd0, core_edges + 2, core_edges + 3 * G);
     note($sformatf("core reset at beat 64 of a north group, %0d planned beats of this carrier removed", removed));
+    read_counter(REG_GROUPS_CLAMPED, value);
+    if (value != 1) begin
+      fail($sformatf("GROUPS_CLAMPED reads %0d while the group that counts leaves north, expected 1", value));
+    end
     pulse_core_reset(8);
     wait_core_released();
     check_counters(0, 0, 0, 0, 0, 0, "after a core reset of eight cycles");
@@ -1688,7 +1917,7 @@ module zfw_tb;
     settle(4 * G);
 
     // AXI reset alone, eight AXI cycles; the groups inside finish
-    fill_pipeline(2'd0, 3, 21, KIND_MUST);
+    fill_pipeline(2'd0, 3, 21, KIND_MUST, CASE_EQUAL_LAYERS);
     wait_cycles(2 * G + 400);
     pulse_axi_reset(8);
     wait_axi_released();
@@ -1699,14 +1928,16 @@ module zfw_tb;
 
     // both together, each at its own minimum
     configure(2'd0, noise_var, 1'b1);
-    fill_pipeline(2'd0, 4, 24, KIND_MAY);
+    fill_pipeline(2'd0, 4, 24, KIND_MAY, CASE_CORRELATED_WORK);
     wait_cycles(3 * G + 300);
     void'(cancel_beats(2'd0, core_edges + 2, core_edges + 2 * G));
+    take_axi();
     to_drive_point();
     fork
       pulse_core_reset(8);
       pulse_axi_reset_here(8);
     join
+    give_axi();
     wait_core_released();
     wait_axi_released();
     check_configuration(2'd0, 32'd0, 1'b0, "after both resets of minimum length");
@@ -1734,6 +1965,19 @@ module zfw_tb;
     end
     #(real'(picoseconds) / 1000.0);
   endtask
+
+  // A random workload case, or in one draw of four a case that counts in
+  // GROUPS_CLAMPED at NV_WORK.
+  function automatic int random_case();
+    int index;
+    index = random_below(STREAM_TEST, WORKLOAD_CASES);
+    case (index % 12)
+      3: return CASE_ALL_MAX;
+      7: return CASE_EQUAL_LAYERS;
+      11: return CASE_CORRELATED_WORK;
+      default: return index;
+    endcase
+  endfunction
 
   task automatic test_reset_random();
     int start;
@@ -1770,7 +2014,7 @@ module zfw_tb;
       while (start < traffic_end) begin
         int choice;
         choice = random_below(STREAM_TEST, 10);
-        case_index = random_below(STREAM_TEST, WORKLOAD_CASES);
+        case_index = random_case();
         group_start.push_back(start);
         if (choice < 6) begin
           spread_offsets(G - random_below(STREAM_TEST, G / 2), 1'b1);
@@ -1811,6 +2055,7 @@ module zfw_tb;
       end
       note($sformatf("%s reset of %0d cycles in random traffic",
                      kind == 0 ? "core" : kind == 1 ? "AXI" : "core and AXI", length));
+      take_axi();
       random_phase_delay();
       if (kind != 1) begin
         core_rst_n = 1'b0;
@@ -1824,6 +2069,7 @@ module zfw_tb;
       axi_rst_n = 1'b1;
       wait_core_released();
       wait_axi_released();
+      give_axi();
       ready_mode = READY_HIGH;
 
       if (kind != 1) begin
@@ -1845,7 +2091,7 @@ module zfw_tb;
         next_seq = started % 128;
       end
       compact_offsets();
-      case_index = random_below(STREAM_TEST, WORKLOAD_CASES);
+      case_index = random_case();
       plan_group(core_edges + 16, tag, case_index);
       void'(expect_group(case_index, KIND_MUST));
       wait_groups(8 * G);
@@ -2038,7 +2284,7 @@ module zfw_tb;
     check_configuration(2'd1, noise_var, 1'b1, "after writes of byte 0 alone");
 
     // read-only registers ignore writes
-    for (int address = 0; address <= int'(REG_BEATS_IGNORED); address += 4) begin
+    for (int address = 0; address <= int'(REG_GROUPS_CLAMPED); address += 4) begin
       if (address == int'(REG_CONTROL) || address == int'(REG_CARRIER) || address == int'(REG_NOISE_VAR)) begin
         continue;
       end
@@ -2053,8 +2299,8 @@ module zfw_tb;
     check_configuration(2'd1, noise_var, 1'b1, "after writes to read-only registers");
 
     // unmapped offsets
-    unmapped = '{12'h02C, 12'h030, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC,
-                 12'(12'h02C + 4 * random_below(STREAM_TEST, 1000))};
+    unmapped = '{12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC,
+                 12'(12'h030 + 4 * random_below(STREAM_TEST, 1000))};
     for (int i = 0; i < 10; i++) begin
       axi_read(unmapped[i], data, response);
       if (response !== SLVERR || data !== 32'd0) begin
@@ -2295,6 +2541,7 @@ module zfw_tb;
       "corner": test_corner();
       "weak_layer", "spread", "empty_layer", "small_rms", "maximum", "range_ends", "layer_scale":
         test_layer_scale(test_name);
+      "clamped": send_cases(clamp_cases(), 80);
       "core_reset": test_core_reset();
       "axi_reset": test_axi_reset();
       "reset_length": test_reset_length();
@@ -2303,6 +2550,7 @@ module zfw_tb;
       "registers": test_registers();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    wait_count_reads();
     finish_run();
   end
 

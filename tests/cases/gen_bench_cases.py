@@ -32,6 +32,12 @@ NV_BOUND_STEP = {4: 0x038624AA, 6: 0x00415CDB}
 # testbench's case table names them.
 DIRECTED = ("weak_layer", "spread", "empty_layer", "empty_layer_nv0", "small_rms", "one_lsb", "largest_q")
 
+# The model's directed cases of GROUPS_CLAMPED. Three more cases count at the
+# noise variance of a run that keeps NOISE_VAR for all its groups: NV_WORK,
+# and that of case 50 in the core reset run.
+CLAMP_DIRECTED = ("correlated", "first_weight", "middle_weight", "last_weight", "walsh")
+CORE_RESET_CASE = 50
+
 
 # ESTIMATE GROUPS
 
@@ -103,6 +109,9 @@ def estimate_groups(rng):
         if key != "empty_layer_nv0":
             name, matrix, _ = directed[key]
             groups.append((f"{name.split(',')[0]} (model case {key})", matrix))
+    for key in CLAMP_DIRECTED:
+        name, matrix, _ = directed[key]
+        groups.append((f"{name.split(',')[0]} (model case {key})", matrix))
     return groups
 
 
@@ -145,7 +154,29 @@ def case_list(rng):
         if key != "empty_layer":
             group += 1
     cases.append((first + 2, 1, "all zero, noise variance 1"))
+
+    for key in CLAMP_DIRECTED:
+        name, _, nv = directed[key]
+        cases.append((group, nv, name))
+        group += 1
+    cases += [
+        (first + 5, NV_WORK, "two equal layers"),
+        (group - len(CLAMP_DIRECTED), NV_WORK, "layers 0 and 1 at a correlation of 0.99"),
+        (first + 0, cases[CORE_RESET_CASE][1], f"all maximum, at the noise variance of case {CORE_RESET_CASE}"),
+    ]
     return cases
+
+
+def clamped_text(result):
+    """What makes a group count in GROUPS_CLAMPED."""
+    causes = []
+    rows = [str(row) for row, pivot in enumerate(result["factor"]["pivot_values"]) if pivot < 1]
+    if rows:
+        causes.append("pivots " + " ".join(rows) + " clamped")
+    causes += result["factor"]["saturated"]
+    if result["weight_saturated"]:
+        causes.append("weight")
+    return "; ".join(causes) if causes else "clean"
 
 
 # FILES
@@ -173,6 +204,13 @@ def build():
     files["cases.hex"] = lines
 
     files["layout.hex"] = [f"{len(groups):08x} // estimate groups", f"{len(cases):08x} // cases"]
+
+    # The flag does not depend on LANES, as the weights do not.
+    lines = []
+    for index, (group, noise, label) in enumerate(cases):
+        result = zfw_model.group(packed[group], noise)
+        lines.append(f"{int(result['clamped'])} // case {index}: {clamped_text(result)}")
+    files["clamped.hex"] = lines
 
     for lanes in LANE_COUNTS:
         weights = []

@@ -42,7 +42,7 @@ module zfw_axi_regs_tb;
   logic        core_in_reset;
   logic [11:0] bank_state;
   logic [1:0]  weight_full;
-  logic [15:0] counter [6];
+  logic [15:0] counter [7];
 
   zfw_reset_sync u_reset_sync (
     .clk       (clk),
@@ -85,7 +85,8 @@ module zfw_axi_regs_tb;
     .drop_no_bank   (counter[2]),
     .drop_aborted   (counter[3]),
     .drop_late      (counter[4]),
-    .beats_ignored  (counter[5])
+    .beats_ignored  (counter[5]),
+    .groups_clamped (counter[6])
   );
 
   // BENCH STATE
@@ -157,6 +158,7 @@ module zfw_axi_regs_tb;
       10'd8: return {16'd0, counter[3]};
       10'd9: return {16'd0, counter[4]};
       10'd10: return {16'd0, counter[5]};
+      10'd11: return {16'd0, counter[6]};
       default: return 32'd0;
     endcase
   endfunction
@@ -270,7 +272,7 @@ module zfw_axi_regs_tb;
     core_in_reset = 1'($urandom());
     bank_state = 12'($urandom());
     weight_full = 2'($urandom());
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       counter[i] = 16'($urandom());
     end
 
@@ -331,7 +333,7 @@ module zfw_axi_regs_tb;
     end
     if (read_fires) begin
       logic [1:0] resp;
-      resp = (read_addr[11:2] > 10'd10) ? SLVERR : OKAY;
+      resp = (read_addr[11:2] > 10'd11) ? SLVERR : OKAY;
       r_expect.push_back({resp, model_read(read_addr)});
       slverr_reads += int'(resp == SLVERR);
       read_busy = 0;
@@ -341,7 +343,7 @@ module zfw_axi_regs_tb;
     end
     if (write_fires) begin
       logic [1:0] resp;
-      resp = (write_addr[11:2] > 10'd10) ? SLVERR : OKAY;
+      resp = (write_addr[11:2] > 10'd11) ? SLVERR : OKAY;
       model_write(write_addr, write_data, write_strb);
       b_expect.push_back(resp);
       slverr_writes += int'(resp == SLVERR);
@@ -465,15 +467,22 @@ module zfw_axi_regs_tb;
     write(12'h014, 32'h0, 4'b1111);
 
     // Unmapped offsets answer SLVERR and read zero
-    expect_read(12'h02c, 32'd0, SLVERR);
+    expect_read(12'h030, 32'd0, SLVERR);
     expect_read(12'hffc, 32'd0, SLVERR);
     expect_read(12'h400, 32'd0, SLVERR);
-    write(12'h02c, 32'hffff_ffff, 4'b1111);
+    write(12'h030, 32'hffff_ffff, 4'b1111);
     write(12'h80c, 32'hffff_ffff, 4'b1111);
     expect_read(12'h00c, 32'h55bb_77dd, OKAY);
 
+    // GROUPS_CLAMPED is the last register, read-only
+    write(12'h02c, 32'hffff_ffff, 4'b1111);
+    read(12'h02c);
+    if (read_got_resp !== OKAY || read_got[31:16] !== 16'd0) begin
+      fail($sformatf("GROUPS_CLAMPED read gave %h/%b", read_got, read_got_resp));
+    end
+
     // Status and counters are read live
-    for (int i = 4; i <= 10; i++) begin
+    for (int i = 4; i <= 11; i++) begin
       read(12'(4 * i));
     end
 

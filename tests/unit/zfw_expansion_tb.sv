@@ -50,6 +50,7 @@ module zfw_expansion_tb #(
   logic [39:0]       inv_u;
   logic [7:0]        inv_exp;
   logic [6:0]        inv_seq;
+  logic              inv_clamped;
   logic              copy;
   logic              wb_free;
   logic              wb_wr_en;
@@ -58,6 +59,7 @@ module zfw_expansion_tb #(
   logic              wb_done;
   logic [7:0]        wb_exp;
   logic [6:0]        wb_seq;
+  logic              wb_clamped;
   logic              wr_en;
   logic [1:0]        wr_bank;
   logic [6:0]        wr_addr;
@@ -90,6 +92,7 @@ module zfw_expansion_tb #(
     .inv_u            (inv_u),
     .inv_exp          (inv_exp),
     .inv_seq          (inv_seq),
+    .inv_clamped      (inv_clamped),
     .copy             (copy),
     .wb_free          (wb_free),
     .wb_wr_en         (wb_wr_en),
@@ -97,7 +100,8 @@ module zfw_expansion_tb #(
     .wb_wr_data       (wb_wr_data),
     .wb_done          (wb_done),
     .wb_exp           (wb_exp),
-    .wb_seq           (wb_seq)
+    .wb_seq           (wb_seq),
+    .wb_clamped       (wb_clamped)
   );
 
   zfw_bank_switch u_bank_switch (
@@ -132,6 +136,7 @@ module zfw_expansion_tb #(
   logic [39:0] file_u [FILES_MAX];
   logic [7:0]  file_exp [FILES_MAX];
   logic [63:0] file_weight [FILES_MAX*128];
+  logic [0:0]  file_saturated [FILES_MAX];
 
   logic [63:0] group_beat [MAX_GROUPS][128];
   logic [17:0] group_p_re [MAX_GROUPS][36];
@@ -140,6 +145,7 @@ module zfw_expansion_tb #(
   logic [39:0] group_u [MAX_GROUPS];
   logic [7:0]  group_exp [MAX_GROUPS];
   logic [63:0] group_weight [MAX_GROUPS][128];
+  bit          group_saturated [MAX_GROUPS];    // a weight of the group saturates
 
   function automatic int slot_of(input int row, input int column);
     int low;
@@ -214,6 +220,47 @@ module zfw_expansion_tb #(
     return word;
   endfunction
 
+  // Whether any weight of a group leaves the 16-bit range before saturation.
+  function automatic bit model_saturates(input int group);
+    int          slot;
+    longint      a;
+    longint      b;
+    longint      c;
+    longint      d;
+    longint      sum_re;
+    longint      sum_im;
+    longint      shifted;
+    logic [63:0] estimate;
+    for (int antenna = 0; antenna < 32; antenna++) begin
+      for (int layer = 0; layer < 8; layer++) begin
+        sum_re = 0;
+        sum_im = 0;
+        for (int j = 0; j < 8; j++) begin
+          slot = slot_of(layer, j);
+          a = longint'($signed(group_p_re[group][slot]));
+          b = longint'($signed(group_p_im[group][slot]));
+          if (layer > j) begin
+            b = -b;
+          end
+          estimate = group_beat[group][4 * antenna + j / 2];
+          c = longint'($signed(estimate[32 * (j % 2) +: 16])) <<< group_u[group][5 * j +: 5];
+          d = longint'($signed(estimate[32 * (j % 2) + 16 +: 16])) <<< group_u[group][5 * j +: 5];
+          sum_re += a * c + b * d;
+          sum_im += b * c - a * d;
+        end
+        shifted = rounded(sum_re, int'(group_q[group][6 * layer +: 6]));
+        if (shifted > 32767 || shifted < -32768) begin
+          return 1'b1;
+        end
+        shifted = rounded(sum_im, int'(group_q[group][6 * layer +: 6]));
+        if (shifted > 32767 || shifted < -32768) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
   function automatic logic [17:0] corner_part();
     case ($urandom % 6)
       0: return 18'h20000;
@@ -273,10 +320,14 @@ module zfw_expansion_tb #(
     $readmemh({folder, "/u.hex"}, file_u, 0, file_groups - 1);
     $readmemh({folder, "/group_exponent.hex"}, file_exp, 0, file_groups - 1);
     $readmemh({folder, "/weights.hex"}, file_weight, 0, file_groups * 128 - 1);
+    for (int index = 0; index < FILES_MAX; index++) begin
+      file_saturated[index] = 'x;
+    end
+    $readmemh({folder, "/saturated.hex"}, file_saturated, 0, file_groups - 1);
     if ($isunknown(file_beat[file_groups * 128 - 1]) || $isunknown(file_weight[file_groups * 128 - 1])
         || $isunknown(file_inverse[file_groups * 36 - 1]) || $isunknown(file_q[file_groups - 1])
         || $isunknown(file_u[file_groups - 1])
-        || $isunknown(file_exp[file_groups - 1])) begin
+        || $isunknown(file_exp[file_groups - 1]) || $isunknown(file_saturated[file_groups - 1])) begin
       $fatal(1, "BENCH FAIL: a case file in %s is short", folder);
     end
 
@@ -297,6 +348,11 @@ module zfw_expansion_tb #(
           $fatal(1, "BENCH FAIL: case %0d beat %0d, the bench model gives %h, the file %h", group, word,
                  model_beat(group, word), group_weight[group][word]);
         end
+      end
+      group_saturated[group] = model_saturates(group);
+      if (group_saturated[group] !== file_saturated[group][0]) begin
+        $fatal(1, "BENCH FAIL: case %0d, the bench model gives saturation %b, the file %b", group,
+               group_saturated[group], file_saturated[group][0]);
       end
     end
 
@@ -321,6 +377,7 @@ module zfw_expansion_tb #(
       for (int word = 0; word < 128; word++) begin
         group_weight[group][word] = model_beat(group, word);
       end
+      group_saturated[group] = model_saturates(group);
     end
   endtask
 
@@ -329,6 +386,7 @@ module zfw_expansion_tb #(
   int slot_group [MAX_SLOTS];
   int slot_seq [MAX_SLOTS];
   int slot_phase [MAX_SLOTS];
+  bit slot_clamped [MAX_SLOTS];       // inv_clamped, set on a group with saturating weights only after the first pass
   int slot_inv_delay [MAX_SLOTS];     // cycles after the previous copy, or after the epoch start
   int slot_load_delay [MAX_SLOTS];    // cycles after the previous take before loading, -1 for at once
   int slot_drain_delay [MAX_SLOTS];   // cycles from wb_done until its weight bank is free, in bank order
@@ -347,6 +405,8 @@ module zfw_expansion_tb #(
     slot_group[slot_count] = group;
     slot_seq[slot_count] = slot_count % 128;
     slot_phase[slot_count] = phase;
+    slot_clamped[slot_count] = (slot_count % 4 == 1 || slot_count % 4 == 2)
+                               && (!group_saturated[group] || slot_count >= group_count);
     slot_inv_delay[slot_count] = inv_delay;
     slot_load_delay[slot_count] = load_delay;
     slot_drain_delay[slot_count] = drain_delay;
@@ -403,6 +463,7 @@ module zfw_expansion_tb #(
   int weight_stalls;
   int beats_checked;
   int groups_done;
+  int clamped_done;
 
   task automatic clear_model();
     for (int bank = 0; bank < 4; bank++) begin
@@ -479,6 +540,7 @@ module zfw_expansion_tb #(
       inv_u = group_u[slot_group[slot]];
       inv_exp = group_exp[slot_group[slot]];
       inv_seq = 7'(slot_seq[slot]);
+      inv_clamped = slot_clamped[slot];
     end else begin
       for (int slot = 0; slot < 36; slot++) begin
         inv_re[18 * slot +: 18] = 18'($urandom);
@@ -488,6 +550,7 @@ module zfw_expansion_tb #(
       inv_u = {$urandom, $urandom};
       inv_exp = 8'($urandom);
       inv_seq = 7'($urandom);
+      inv_clamped = 1'($urandom);
     end
 
     // weight banks
@@ -771,6 +834,12 @@ module zfw_expansion_tb #(
             fail($sformatf("slot %0d: wb_exp %h wb_seq %0d, expected %h %0d", slot, wb_exp, wb_seq,
                            group_exp[group], slot_seq[slot]));
           end
+          if (wb_clamped !== (slot_clamped[slot] || group_saturated[group])) begin
+            fail($sformatf("slot %0d (case %0d): wb_clamped %b, expected %b from inv_clamped %b and weights %s", slot,
+                           group, wb_clamped, slot_clamped[slot] || group_saturated[group], slot_clamped[slot],
+                           group_saturated[group] ? "saturating" : "in range"));
+          end
+          clamped_done += int'(wb_clamped === 1'b1);
           if (slot_last_mac[slot] == NEVER) begin
             fail("wb_done before the last MAC");
           end else begin
@@ -858,6 +927,7 @@ module zfw_expansion_tb #(
     weight_stalls = 0;
     beats_checked = 0;
     groups_done = 0;
+    clamped_done = 0;
     reset_cycles = 0;
 
     reset_request = 1'b1;
@@ -930,8 +1000,9 @@ module zfw_expansion_tb #(
     $display("copies held for the last MAC: %0d, cycles with no free weight bank: %0d", copies_waiting, weight_stalls);
     $display("latency: take to first MAC %0d, take to first weight write %0d, last MAC to wb_done %0d cycles",
              first_mac_lead, take_to_write[0], mac_to_done[0]);
+    $display("groups with wb_clamped: %0d", clamped_done);
     if (groups_done != group_count + 18 + 3 || sweep_reads < 900 || takes_in_window == 0 || takes_idle == 0
-        || copies_waiting == 0 || weight_stalls == 0) begin
+        || copies_waiting == 0 || weight_stalls == 0 || clamped_done == 0 || clamped_done == groups_done) begin
       fail("a phase did not exercise what it should");
     end
     if (errors == 0) begin

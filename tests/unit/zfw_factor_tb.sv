@@ -31,29 +31,31 @@ module zfw_factor_tb;
   logic [39:0]      inv_u;
   logic [7:0]       inv_exp;
   logic [6:0]       inv_seq;
+  logic             inv_clamped;
   logic             copy;
 
   zfw_factor u_factor (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .scan_en    (1'b0),
-    .ld_valid   (ld_valid),
-    .ld_index   (ld_index),
-    .ld_re      (ld_re),
-    .ld_im      (ld_im),
-    .ld_last    (ld_last),
-    .ld_shift   (ld_shift),
-    .ld_gain    (ld_gain),
-    .ld_seq     (ld_seq),
-    .load_ready (load_ready),
-    .inv_ready  (inv_ready),
-    .inv_re     (inv_re),
-    .inv_im     (inv_im),
-    .inv_q      (inv_q),
-    .inv_u      (inv_u),
-    .inv_exp    (inv_exp),
-    .inv_seq    (inv_seq),
-    .copy       (copy)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .scan_en     (1'b0),
+    .ld_valid    (ld_valid),
+    .ld_index    (ld_index),
+    .ld_re       (ld_re),
+    .ld_im       (ld_im),
+    .ld_last     (ld_last),
+    .ld_shift    (ld_shift),
+    .ld_gain     (ld_gain),
+    .ld_seq      (ld_seq),
+    .load_ready  (load_ready),
+    .inv_ready   (inv_ready),
+    .inv_re      (inv_re),
+    .inv_im      (inv_im),
+    .inv_q       (inv_q),
+    .inv_u       (inv_u),
+    .inv_exp     (inv_exp),
+    .inv_seq     (inv_seq),
+    .inv_clamped (inv_clamped),
+    .copy        (copy)
   );
 
   // CASES
@@ -71,6 +73,7 @@ module zfw_factor_tb;
   logic [39:0] u_file [MAX_MATRICES];
   logic [7:0]  group_exponent_file [MAX_MATRICES];
   logic [15:0] cycles_file [MAX_MATRICES];
+  logic [0:0]  clamped_file [MAX_MATRICES];
   logic [43:0] schedule_file [OPS];
 
   function automatic int data_lines(input string path);
@@ -119,6 +122,7 @@ module zfw_factor_tb;
     expect_lines({folder, "/u.hex"}, matrix_count);
     expect_lines({folder, "/group_exponent.hex"}, matrix_count);
     expect_lines({folder, "/cycles.hex"}, matrix_count);
+    expect_lines({folder, "/clamped.hex"}, matrix_count);
     expect_lines({folder, "/schedule.hex"}, OPS);
     $readmemh({folder, "/normalized.hex"}, normalized_file);
     $readmemh({folder, "/layer_shift.hex"}, layer_shift_file);
@@ -131,6 +135,7 @@ module zfw_factor_tb;
     $readmemh({folder, "/u.hex"}, u_file);
     $readmemh({folder, "/group_exponent.hex"}, group_exponent_file);
     $readmemh({folder, "/cycles.hex"}, cycles_file);
+    $readmemh({folder, "/clamped.hex"}, clamped_file);
     $readmemh({folder, "/schedule.hex"}, schedule_file);
   endtask
 
@@ -386,6 +391,9 @@ module zfw_factor_tb;
       end
       if (compare_slots(matrix, "inverse") != 0) begin
         fail($sformatf("matrix %0d: inverse differs", matrix));
+      end
+      if (inv_clamped !== clamped_file[matrix][0]) begin
+        fail($sformatf("matrix %0d: inv_clamped %b, expected %b", matrix, inv_clamped, clamped_file[matrix][0]));
       end
       if (inv_q !== q_file[matrix] || inv_u !== u_file[matrix] || inv_exp !== group_exponent_file[matrix]
           || inv_seq !== seq) begin

@@ -51,6 +51,7 @@ module zfw_ingress_tb;
   logic        ev_late;
   logic        ev_ignored;
   logic        ev_sent;
+  logic        ev_clamped;
 
   logic        full_valid;
   logic [1:0]  full_bank;
@@ -67,7 +68,7 @@ module zfw_ingress_tb;
   logic [1:0]  exp_release_bank;
 
   logic [11:0] bank_state;
-  logic [15:0] counter [6];    // started, sent, no bank, aborted, late, ignored
+  logic [15:0] counter [7];    // started, sent, no bank, aborted, late, ignored, clamped
 
   zfw_forward u_forward (
     .clk          (clk),
@@ -144,13 +145,15 @@ module zfw_ingress_tb;
     .ev_late           (ev_late),
     .ev_ignored        (ev_ignored),
     .ev_sent           (ev_sent),
+    .ev_clamped        (ev_clamped),
     .bank_state        (bank_state),
     .groups_started    (counter[0]),
     .groups_sent       (counter[1]),
     .drop_no_bank      (counter[2]),
     .drop_aborted      (counter[3]),
     .drop_late         (counter[4]),
-    .beats_ignored     (counter[5])
+    .beats_ignored     (counter[5]),
+    .groups_clamped    (counter[6])
   );
 
   // BENCH STATE
@@ -180,6 +183,7 @@ module zfw_ingress_tb;
   logic        next_exp_release = 1'b0;
   logic [1:0]  next_exp_release_bank = 2'd0;
   logic        next_sent = 1'b0;
+  logic        next_clamped = 1'b0;
 
   // West history for the pass-through check
   logic [67:0] west_history [3];
@@ -216,7 +220,7 @@ module zfw_ingress_tb;
   int          state [4];
   logic [6:0]  meta_seq [4];
   logic [31:0] meta_nv [4];
-  int          count [6];
+  int          count [7];
   logic        control_known = 1'b0;
 
   // Bank contents as written by the ingress
@@ -253,7 +257,7 @@ module zfw_ingress_tb;
     for (int b = 0; b < 4; b++) begin
       state[b] = FREE;
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       count[i] = 0;
     end
     control_known = 1'b1;
@@ -335,7 +339,7 @@ module zfw_ingress_tb;
     if (bank_state !== states) begin
       fail($sformatf("bank states %h, expected %h", bank_state, states));
     end
-    for (int i = 0; i < 6; i++) begin
+    for (int i = 0; i < 7; i++) begin
       if (counter[i] !== 16'(count[i])) begin
         fail($sformatf("counter %0d reads %0d, expected %0d", i, counter[i], count[i]));
       end
@@ -421,6 +425,7 @@ module zfw_ingress_tb;
     if (ev_aborted && count[3] < 65535) count[3]++;
     if (ev_late && count[4] < 65535) count[4]++;
     if (ev_ignored && count[5] < 65535) count[5]++;
+    if (ev_clamped && count[6] < 65535) count[6]++;
 
     // Ingress decision in this cycle
     exp_alloc = 1'b0;
@@ -512,6 +517,7 @@ module zfw_ingress_tb;
       exp_owned.push_back(int'(held_bank));
     end
     next_sent = ($urandom_range(0, 15) == 0);
+    next_clamped = ($urandom_range(0, 23) == 0);
   endtask
 
   // ONE CYCLE
@@ -547,6 +553,7 @@ module zfw_ingress_tb;
     exp_release = next_exp_release;
     exp_release_bank = next_exp_release_bank;
     ev_sent = next_sent;
+    ev_clamped = next_clamped;
 
     if (rst_n) begin
       predict();
@@ -564,6 +571,7 @@ module zfw_ingress_tb;
     next_exp_take = 1'b0;
     next_exp_release = 1'b0;
     next_sent = 1'b0;
+    next_clamped = 1'b0;
   endtask
 
   // STIMULUS TASKS
@@ -908,6 +916,7 @@ module zfw_ingress_tb;
     exp_release = 1'b0;
     exp_release_bank = 2'd0;
     ev_sent = 1'b0;
+    ev_clamped = 1'b0;
 
     directed();
     $display("directed cases done at cycle %0d, %0d errors", cycle, errors);
