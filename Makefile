@@ -253,10 +253,11 @@ signoff: $(SIGNOFF_INPUTS)
 
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails
+CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails \
+    check-spares-fails
 
 .PHONY: all ci
-all: gds layout-picture
+all: gds layout-picture spare-picture
 
 ci:
 	@passed=0; failed=0; failures=""; \

@@ -44,6 +44,20 @@ foreach flop [concat $capture_flops $launch_flops] {
     take_off_clock $flop CLK $core_clock_net
 }
 
+# SPARE FLOPS
+# The core_clk spare flops come off for the build as well and are hung on
+# the nearest leaf net afterwards. As sinks of the build they changed its
+# clustering enough to add about 600 hold cells.
+set spare_core_flops {}
+foreach cluster $spare_clusters {
+    lassign $cluster name - - clock
+    if {$clock eq "core_clk"} {
+        set flop [$block findInst spare_${name}_flop]
+        take_off_clock $flop CLK $core_clock_net
+        lappend spare_core_flops $flop
+    }
+}
+
 # TREE
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 estimate_parasitics -placement
@@ -186,6 +200,42 @@ lassign [arrival_summary $register_pins core_clk slow] earliest target latest
 set core_clock_taps [tree_taps core_clk]
 puts [format "core_clk registers after the build: %.1f to %.1f ps, mean %.1f ps" $earliest $latest $target]
 
+# A leaf net drives registers and no further tree buffer.
+proc is_leaf {net} {
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[string match BUF* $master]} {
+                return 0
+            }
+            if {[string match SDFH* $master]} {
+                incr registers
+            }
+        }
+    }
+    return [expr {$registers > 0}]
+}
+
+foreach flop $spare_core_flops {
+    lassign [$flop getLocation] x y
+    set x [to_microns $x]
+    set y [to_microns $y]
+    set best ""
+    foreach tap $core_clock_taps {
+        lassign $tap net tap_x tap_y
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {($best eq "" || $distance < [lindex $best 1]) && [is_leaf $net]} {
+            set best [list $net $distance]
+        }
+    }
+    if {$best eq ""} {
+        error "no core_clk leaf net for [$flop getName]"
+    }
+    [$flop findITerm CLK] connect [lindex $best 0]
+}
+estimate_parasitics -placement
+
 # FORWARDING BRANCH
 # A root buffer in the middle of the channel feeds one buffer beside each
 # rank, at equal distances, so both ranks arrive together in every corner.
@@ -313,7 +363,14 @@ puts "before repair:"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# With the tree built and the chains ordered, repair must leave the spare
+# flops as they are.
+foreach cluster $spare_clusters {
+    set_dont_touch spare_[lindex $cluster 0]_flop
+}
+
 repair_timing -setup
+add_sram_hold_margin
 set buffers_before_hold [buffer_count]
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin

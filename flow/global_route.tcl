@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 
 set clock_tree_built 1
 open_stage 4_cts {slow fast}
+add_sram_hold_margin
 
 # GLOBAL ROUTE
 # Without -allow_congestion the route fails on any overflow that is left.

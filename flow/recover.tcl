@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] reports.tcl]
 
 set clock_tree_built 1
 open_stage 5_route {slow fast}
+add_sram_hold_margin
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -44,6 +44,10 @@ proc sram_clock_pins {} {
     return [get_pins -of_objects [get_cells -filter "ref_name == $::sram_master"] -filter "name == $::sram_clock_pin"]
 }
 
+proc add_sram_hold_margin {} {
+    set_clock_uncertainty -hold $::sram_hold_uncertainty [sram_clock_pins]
+}
+
 # Buffers of every kind, hold cells included, to count what a repair adds.
 proc buffer_count {} {
     set count 0

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] scan_chains.tcl]
 
-open_stage 3_1_global_place
+open_stage 3_1_spares
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -151,6 +151,36 @@ set scan_lane_width 3.0
 set place_density 0.66
 set place_timing_driven 0
 
+# SPARE CELLS
+# Clusters stand on a 21.6 um grid over the standard-cell area, less the
+# points under an SRAM or its pin-side halo, and two more beside the register
+# interface on the south edge. Each is packed around its point in two rows.
+# The spare flop's clock is the named port's tree.
+set spare_clusters {
+    {g0_0 12.96 13.5 core_clk} {g1_0 34.56 13.5 core_clk} {g2_0 56.16 13.5 core_clk}
+    {g3_0 77.76 13.5 core_clk} {g4_0 99.36 13.5 core_clk}
+    {g0_1 12.96 35.1 core_clk} {g1_1 34.56 35.1 core_clk} {g2_1 56.16 35.1 core_clk}
+    {g3_1 77.76 35.1 core_clk} {g4_1 99.36 35.1 core_clk}
+    {g1_2 34.56 56.7 core_clk} {g2_2 56.16 56.7 core_clk} {g3_2 77.76 56.7 core_clk} {g4_2 99.36 56.7 core_clk}
+    {g1_3 34.56 78.3 core_clk} {g2_3 56.16 78.3 core_clk} {g3_3 77.76 78.3 core_clk} {g4_3 99.36 78.3 core_clk}
+    {g1_4 34.56 99.9 core_clk} {g2_4 56.16 99.9 core_clk} {g3_4 77.76 99.9 core_clk} {g4_4 99.36 99.9 core_clk}
+    {g1_5 34.56 121.5 core_clk} {g2_5 56.16 121.5 core_clk} {g3_5 77.76 121.5 core_clk}
+    {g0_6 12.96 143.1 core_clk} {g1_6 34.56 143.1 core_clk} {g2_6 56.16 143.1 core_clk} {g3_6 77.76 143.1 core_clk}
+    {s0 45.36 3.78 axi_clk} {s1 66.96 3.78 axi_clk}
+}
+
+# Role and master of each cell of a cluster, all LVT. AO22 with one of the
+# inverters on the select makes the 2-input mux, which the kit lacks.
+set spare_cells {
+    nand2 NAND2x1_ASAP7_75t_L  nor2 NOR2x1_ASAP7_75t_L  inv0 INVx1_ASAP7_75t_L  inv1 INVx1_ASAP7_75t_L
+    aoi22 AOI22x1_ASAP7_75t_L  oai22 OAI22x1_ASAP7_75t_L  xor2 XOR2x1_ASAP7_75t_L  ao22 AO22x1_ASAP7_75t_L
+    buf BUFx2_ASAP7_75t_L  hold1 HB1xp67_ASAP7_75t_L  hold4 HB4xp67_ASAP7_75t_L  flop SDFHx1_ASAP7_75t_L
+    tiehi TIEHIx1_ASAP7_75t_L  tielo TIELOx1_ASAP7_75t_L
+}
+
+# Every cell of a cluster lies within this distance of its point (um).
+set spare_reach 4.0
+
 # CLOCK TREE
 # The platform estimates clock wires at 51 ohm/um, and the tree is routed on
 # M5 at 19. LVT buffers of the x12 class build it. The skew bound keeps the
@@ -179,6 +209,13 @@ set setup_repair_margin 60
 # estimated to extracted wires.
 set hold_margin 10
 
+# The SRAM has a typical view only, and its 50 ps hold check takes no
+# derate. Hold repair and recovery therefore see the SRAM clock pins with
+# this hold uncertainty, which replaces the clocks' own 8 ps there. Of the
+# 10 ps more, 5 are the 10% derate of the SRAM's delays applied to the check
+# and 5 cover the step from estimated to extracted wires at those pins (ps).
+set sram_hold_uncertainty 18
+
 # Hold cells come off the forwarding ports only where FF hold keeps this
 # much beyond the margin on global routes.
 set forward_hold_guard 5
@@ -187,7 +224,7 @@ set forward_hold_guard 5
 # After routing, SLVT cells go to LVT where their paths keep this much setup
 # slack at SS, and hold slack at their pins does not fall below the floor
 # (ps, extracted wires).
-set recover_setup_slack 55
+set recover_setup_slack 62
 set recover_hold_slack 15
 
 # ROUTING

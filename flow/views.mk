@@ -15,13 +15,18 @@ VIEWS_TIMER   := $(TIMER)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/func_model.sdc
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.gds zfw.lef zfw.v zfw.spef $(VIEWS_MODES:%=zfw_%.sdc) \
-    $(VIEWS_CORNERS:%=zfw_%.lib))
+    $(VIEWS_CORNERS:%=zfw_%.lib) zfw_spares.txt)
 
 # $(call views_run,LOG,SCRIPT)
 views_run = $(PNR) -log $(VIEWS_DIR)/logs/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }
 
 # LAYOUT
 $(VIEWS_DIR)/zfw.gds: $(VIEWS_LAYOUT)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# SPARE MAP
+$(VIEWS_DIR)/zfw_spares.txt: $(VIEWS_LAYOUT)/6_final_spares.txt
 	@mkdir -p $(@D)
 	cp $< $@
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import math
 import os
 import re
 import subprocess
@@ -11,7 +12,7 @@ from collections import defaultdict
 # with about 1,600 more cells, and starts at 58.75 % (doc/plan.rst, Floorplan).
 PLAN_START_UTILIZATION = 58.75
 
-CHECKS = ["outline", "utilization", "macros", "keepouts", "channel", "pins", "scan", "layers"]
+CHECKS = ["outline", "utilization", "macros", "keepouts", "channel", "pins", "scan", "layers", "spares"]
 
 # Rules of the plan itself, which no setting may move.
 PLAN_RATIO = 1.4
@@ -562,6 +563,89 @@ def check_pins(design, settings, report):
 
 
 # SCAN CHAINS
+class ScanNetlist:
+    """Drivers and loads of every net, for walking clocks and scan paths."""
+
+    def __init__(self, design, settings, macros):
+        self.design = design
+        self.lockup_latch = setting(settings, "lockup_latch")
+        self.net_of = {}
+        self.loads = defaultdict(list)
+        self.driver = {}
+        for net, connections in design.nets.items():
+            for inst, pin in connections:
+                self.net_of[(inst, pin)] = net
+                if inst == "PIN":
+                    if design.pins.get(pin, {}).get("direction") == "INPUT":
+                        self.driver[net] = (inst, pin)
+                    else:
+                        self.loads[net].append((inst, pin))
+                    continue
+                master = design.components[inst]["master"]
+                lef_pin = macros.get(master, {}).get("pins", {}).get(pin)
+                if lef_pin is None:
+                    raise PlanError(f"scan: no LEF pin {master}/{pin}")
+                if lef_pin["direction"] == "OUTPUT":
+                    self.driver[net] = (inst, pin)
+                else:
+                    self.loads[net].append((inst, pin))
+
+    def master(self, inst):
+        return self.design.components[inst]["master"]
+
+    def is_repeater(self, inst):
+        return re.match(r"^(BUF|HB|INV|CKINV)", self.master(inst)) is not None
+
+    def clock_domain(self, inst):
+        net = self.net_of.get((inst, "CLK"))
+        for _ in range(64):
+            if net is None or net not in self.driver:
+                return None
+            source, pin = self.driver[net]
+            if source == "PIN":
+                return pin
+            if self.master(source).startswith("ICG"):
+                net = self.net_of.get((source, "CLK"))
+            elif self.is_repeater(source):
+                net = self.net_of.get((source, "A"))
+            else:
+                return None
+        return None
+
+    def scan_successors(self, net):
+        found, pending, seen = [], [net], set()
+        while pending:
+            current = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in self.loads.get(current, []):
+                if inst == "PIN" and pin.startswith("scan_out["):
+                    found.append(("port", pin))
+                elif inst != "PIN" and pin == "SI" and self.master(inst).startswith("SDF"):
+                    found.append(("flop", inst))
+                elif inst != "PIN" and pin == "D" and self.master(inst) == self.lockup_latch:
+                    found.append(("latch", inst))
+                elif inst != "PIN" and self.is_repeater(inst) and (inst, "Y") in self.net_of:
+                    pending.append(self.net_of[(inst, "Y")])
+        return found
+
+    # Flops and latches in scan order, up to where the path ends or forks.
+    def walk(self, chain):
+        port = f"scan_in[{chain}]"
+        net = next((n for n, c in self.design.nets.items() if ("PIN", port) in c), None)
+        stages, seen = [], set()
+        while net is not None:
+            successors = self.scan_successors(net)
+            if len(successors) != 1 or successors[0][0] == "port" or successors[0][1] in seen:
+                break
+            kind, item = successors[0]
+            seen.add(item)
+            stages.append((kind, item))
+            net = self.net_of.get((item, "Q" if kind == "latch" else "QN"))
+        return stages
+
+
 def trace_chains(design, settings, macros, report):
     before = report.failures
     synchronizer = re.compile(setting(settings, "synchronizer_pattern"))
@@ -572,66 +656,10 @@ def trace_chains(design, settings, macros, report):
         report.fail("scan", "nets", "the DEF has no nets")
         return
 
-    net_of = {}
-    loads = defaultdict(list)
-    driver = {}
-    for net, connections in design.nets.items():
-        for inst, pin in connections:
-            net_of[(inst, pin)] = net
-            if inst == "PIN":
-                if design.pins.get(pin, {}).get("direction") == "INPUT":
-                    driver[net] = (inst, pin)
-                else:
-                    loads[net].append((inst, pin))
-                continue
-            master = design.components[inst]["master"]
-            lef_pin = macros.get(master, {}).get("pins", {}).get(pin)
-            if lef_pin is None:
-                raise PlanError(f"scan: no LEF pin {master}/{pin}")
-            if lef_pin["direction"] == "OUTPUT":
-                driver[net] = (inst, pin)
-            else:
-                loads[net].append((inst, pin))
-
-    def master(inst):
-        return design.components[inst]["master"]
-
-    def is_repeater(inst):
-        return re.match(r"^(BUF|HB|INV|CKINV)", master(inst)) is not None
-
-    def clock_domain(inst):
-        net = net_of.get((inst, "CLK"))
-        for _ in range(64):
-            if net is None or net not in driver:
-                return None
-            source, pin = driver[net]
-            if source == "PIN":
-                return pin
-            if master(source).startswith("ICG"):
-                net = net_of.get((source, "CLK"))
-            elif is_repeater(source):
-                net = net_of.get((source, "A"))
-            else:
-                return None
-        return None
-
-    def scan_successors(net):
-        found, pending, seen = [], [net], set()
-        while pending:
-            current = pending.pop()
-            if current in seen:
-                continue
-            seen.add(current)
-            for inst, pin in loads.get(current, []):
-                if inst == "PIN" and pin.startswith("scan_out["):
-                    found.append(("port", pin))
-                elif inst != "PIN" and pin == "SI" and master(inst).startswith("SDF"):
-                    found.append(("flop", inst))
-                elif inst != "PIN" and pin == "D" and master(inst) == setting(settings, "lockup_latch"):
-                    found.append(("latch", inst))
-                elif inst != "PIN" and is_repeater(inst) and (inst, "Y") in net_of:
-                    pending.append(net_of[(inst, "Y")])
-        return found
+    netlist = ScanNetlist(design, settings, macros)
+    net_of, driver = netlist.net_of, netlist.driver
+    master, is_repeater = netlist.master, netlist.is_repeater
+    clock_domain, scan_successors = netlist.clock_domain, netlist.scan_successors
 
     visited = set()
     lengths = []
@@ -706,6 +734,186 @@ def trace_chains(design, settings, macros, report):
         report.passed("scan", f"{len(lengths)} chains of {min(lengths)} to {max(lengths)} flops")
 
 
+# SPARE CELLS
+SPARE_MAP_COLUMNS = ["cell", "master", "x_um", "y_um", "orient", "clock", "chain", "position", "vdd", "vss"]
+SPARE_SUPPLIES = {"vdd": "VDD", "vss": "VSS"}
+LVT_MASTER = re.compile(r"_ASAP7_75t_L$")
+
+
+def tcl_list(text):
+    words, depth, word, started = [], 0, "", False
+    if '"' in text or "\\" in text:
+        raise PlanError(f"settings: cannot read the list {text[:40]}")
+    for char in text:
+        if char == "{":
+            if depth:
+                word += char
+            depth += 1
+            started = True
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                raise PlanError(f"settings: unbalanced braces in {text[:40]}")
+            if depth:
+                word += char
+        elif char.isspace() and not depth:
+            if started or word:
+                words.append(word)
+            word, started = "", False
+        else:
+            word += char
+    if depth:
+        raise PlanError(f"settings: unbalanced braces in {text[:40]}")
+    if started or word:
+        words.append(word)
+    return words
+
+
+def read_spare_map(path):
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise PlanError(f"spares: {error}")
+    if not lines or lines[0].split() != SPARE_MAP_COLUMNS:
+        raise PlanError(f"spares: {path} does not start with the columns {' '.join(SPARE_MAP_COLUMNS)}")
+    cells = {}
+    for number, line in enumerate(lines[1:], 2):
+        words = line.split()
+        if len(words) != len(SPARE_MAP_COLUMNS):
+            raise PlanError(f"spares: {path} line {number} has {len(words)} columns")
+        entry = dict(zip(SPARE_MAP_COLUMNS, words))
+        if entry["cell"] in cells:
+            raise PlanError(f"spares: {path} lists {entry['cell']} twice")
+        entry["x_um"], entry["y_um"] = float(entry["x_um"]), float(entry["y_um"])
+        cells[entry["cell"]] = entry
+    return cells
+
+
+def check_spares(design, settings, macros, map_path, report):
+    before = report.failures
+    clusters = []
+    for item in tcl_list(setting(settings, "spare_clusters")):
+        words = item.split()
+        if len(words) != 4:
+            raise PlanError(f"spares: cluster entry {{{item}}} is not NAME X Y CLOCK")
+        clusters.append((words[0], float(words[1]), float(words[2]), words[3]))
+    pairs = tcl_list(setting(settings, "spare_cells"))
+    if len(pairs) % 2:
+        raise PlanError("spares: spare_cells is not a list of role and master pairs")
+    roles = dict(zip(pairs[0::2], pairs[1::2]))
+    reach = setting(settings, "spare_reach", float)
+    halo = setting(settings, "pin_side_halo", float)
+    sram_master = setting(settings, "sram_master")
+    spare_map = read_spare_map(map_path)
+
+    for role, master in roles.items():
+        if not LVT_MASTER.search(master):
+            report.fail("spares", f"role {role}", f"master {master} is not LVT")
+        if master not in macros:
+            report.fail("spares", f"role {role}", f"master {master} is not in the cell LEFs")
+
+    # Count and places
+    expected = {f"spare_{name}_{role}": (name, role) for name, _, _, _ in clusters for role in roles}
+    present = {name for name, _, _, _ in clusters
+               if any(f"spare_{name}_{role}" in design.components for role in roles)}
+    if len(present) != len(clusters):
+        report.fail("spares", "count", f"{len(present)} of the {len(clusters)} clusters of the settings are placed")
+    for name in sorted(design.components):
+        if name.startswith("spare_") and name not in expected:
+            report.fail("spares", name, "is a spare of no cluster and role in the settings")
+
+    srams = [(name, component) for name, component in design.components.items()
+             if component["master"] == sram_master and component["x"] is not None]
+    keepouts = []
+    for name, component in srams:
+        box = placed_box(component, macros)
+        side = sram_pin_side(component, macros)
+        left = box[0] - (halo if side == "west" else 0.0)
+        right = box[2] + (halo if side == "east" else 0.0)
+        keepouts.append((name, (left, box[1], right, box[3])))
+
+    farthest = 0.0
+    for cluster, x, y, clock in clusters:
+        for sram, box in keepouts:
+            if box[0] < x < box[2] and box[1] < y < box[3]:
+                report.fail("spares", cluster, f"point ({x}, {y}) under {sram} or its pin-side halo")
+        for role, master in roles.items():
+            name = f"spare_{cluster}_{role}"
+            component = design.components.get(name)
+            if component is None:
+                report.fail("spares", name, "missing from the DEF")
+                continue
+            if component["master"] != master:
+                report.fail("spares", name, f"master {component['master']}, the settings give {master}")
+                continue
+            if component["x"] is None or master not in macros:
+                report.fail("spares", name, f"not placed ({component['status']})")
+                continue
+            box = placed_box(component, macros)
+            distance = max(math.hypot(corner_x - x, corner_y - y) for corner_x in box[0::2] for corner_y in box[1::2])
+            farthest = max(farthest, distance)
+            if distance > reach + 0.0005:
+                report.fail("spares", name, f"reaches {distance:.3f} um from its cluster point, over {reach} um")
+            entry = spare_map.get(name)
+            if entry is None:
+                report.fail("spares", name, "missing from the spare map")
+                continue
+            if (entry["master"], entry["orient"]) != (component["master"], component["orient"]) or \
+                    not near(entry["x_um"], component["x"]) or not near(entry["y_um"], component["y"]):
+                report.fail("spares", name, "the spare map and the DEF place it differently")
+            for column, supply in SPARE_SUPPLIES.items():
+                if entry[column] != supply:
+                    report.fail("spares", f"{name}/{supply}", f"on {entry[column]}, not {supply}")
+            if role == "flop" and entry["clock"] != clock:
+                report.fail("spares", name, f"clocked from {entry['clock']}, the cluster from {clock}")
+    for name in sorted(spare_map):
+        if name not in expected:
+            report.fail("spares", name, "is in the spare map but in no cluster of the settings")
+
+    # Chain stretches
+    if "NETS" not in design.sections:
+        report.fail("spares", "nets", "the DEF has no nets")
+        return
+    netlist = ScanNetlist(design, settings, macros)
+    place = {}
+    for chain in range(int(setting(settings, "scan_chains"))):
+        stages = netlist.walk(chain)
+        position = 0
+        for index, (kind, item) in enumerate(stages):
+            if kind == "flop":
+                position += 1
+                place[item] = (chain, position, stages, index)
+    flops = 0
+    for cluster, _, _, clock in clusters:
+        name = f"spare_{cluster}_flop"
+        if name not in design.components or name not in spare_map or "flop" not in roles:
+            continue
+        if name not in place:
+            report.fail("spares", name, "in no scan chain of the DEF")
+            continue
+        chain, position, stages, index = place[name]
+        entry = spare_map[name]
+        if (entry["chain"], entry["position"]) != (str(chain), str(position)):
+            report.fail("spares", name, f"chain {entry['chain']} flop {entry['position']} in the chain report, "
+                        f"chain {chain} flop {position} in the DEF")
+        domain = netlist.clock_domain(name)
+        if domain != clock:
+            report.fail("spares", name, f"clock traces to {domain} in the DEF, the cluster's is {clock}")
+        # A lockup latch ends a stretch, so only flops next to the spare count.
+        for step in (-1, 1):
+            if 0 <= index + step < len(stages) and stages[index + step][0] == "flop":
+                neighbour = stages[index + step][1]
+                neighbour_domain = netlist.clock_domain(neighbour)
+                if neighbour_domain != clock:
+                    report.fail("spares", name, f"sits in chain {chain} next to {neighbour} on {neighbour_domain}, "
+                                f"not in a {clock} stretch")
+        flops += 1
+    if report.failures == before:
+        report.passed("spares", f"{len(present)} clusters of {len(roles)} cells, {len(expected)} cells, all LVT and "
+                      f"within {farthest:.2f} um of their points (reach {reach} um), supplies on VDD and VSS, "
+                      f"{flops} flops in stretches of their own clocks")
+
+
 def check_layers(design, settings, report):
     before = report.failures
     top = layer_number(setting(settings, "max_routing_layer"))
@@ -732,6 +940,7 @@ def main():
     parser.add_argument("--settings", required=True, help="the flow's settings (Tcl)")
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan", help="DEF after the scan swap, for the starting utilization")
+    parser.add_argument("--spare-map", help="spare map of the same database, with supplies and chains")
     parser.add_argument("--only", help="comma-separated checks: " + ",".join(CHECKS))
     arguments = parser.parse_args()
     checks = arguments.only.split(",") if arguments.only else CHECKS
@@ -764,6 +973,10 @@ def main():
             trace_chains(design, settings, macros, report)
         if "layers" in checks:
             check_layers(design, settings, report)
+        if "spares" in checks:
+            if not arguments.spare_map:
+                raise PlanError("spares: no spare map given (--spare-map)")
+            check_spares(design, settings, macros, arguments.spare_map, report)
     except PlanError as error:
         print(f"FAIL {error}")
         return 2

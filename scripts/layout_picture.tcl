@@ -32,4 +32,23 @@ proc draw_picture {image_file} {
     save_image -resolution 0.3 $image_file
 }
 
-gui::show [list draw_picture $results_dir/layout.png] false
+# Spare gates, hold cells and ties in one colour, spare flops in another,
+# and the clock-tree buffers in a third, so that the leaves near each
+# cluster show.
+proc draw_spares {image_file} {
+    gui::clear_highlights -1
+    foreach cluster $::spare_clusters {
+        set name [lindex $cluster 0]
+        foreach role [dict keys $::spare_cells] {
+            select -type Inst -name spare_${name}_$role -highlight [expr {$role eq "flop" ? 1 : 0}]
+        }
+    }
+    select -type Inst -name "clkbuf_*" -highlight 2
+
+    save_image -resolution 0.2 $image_file
+}
+
+gui::show [list apply {{} {
+    draw_picture $::results_dir/layout.png
+    draw_spares $::results_dir/spares.png
+}}] false
