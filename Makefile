@@ -77,6 +77,7 @@ synth: $(SYNTH_NETLIST)
 include flow/flow.mk
 include tools/checks.mk
 include flow/views.mk
+include eco/trial.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
@@ -242,13 +243,15 @@ bench:
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
-# The whole run, then the project's own checks on the same layout. A failure
-# of the first still runs the second, and either fails the target.
+# The whole run, the project's own checks on the same layout, and the trial
+# metal-only ECO's frozen layers and slack. A failure of one still runs the
+# others, and any fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks check-plan check-chains check-views check-pair $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory trial-signoff || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
