@@ -205,6 +205,20 @@ formal:
 	python3 tests/formal/scale_properties.py --out build/formal || status=1; \
 	exit $$status
 
+# HOLD CELLS
+# Every hold-repair cell of the routed layout traced to the ends it serves,
+# with the worst FF path through it, and the summary of why they are there.
+HOLD_TRACE := $(LAYOUT_DIR)/reports/hold_cells_trace.txt
+
+$(HOLD_TRACE): $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef scripts/hold_cells.tcl $(LAYOUT_COMMON)
+	LAYOUT_RESULTS=$(LAYOUT_DIR) HOLD_REPORT=$@.next $(PNR) -log $(LAYOUT_DIR)/logs/hold_cells.log \
+	    scripts/hold_cells.tcl > /dev/null || { tail -20 $(LAYOUT_DIR)/logs/hold_cells.log; exit 1; }
+	mv $@.next $@
+
+.PHONY: hold-trace
+hold-trace: $(HOLD_TRACE) scripts/hold_summary.py
+	python3 scripts/hold_summary.py $(HOLD_TRACE)
+
 # RELEASE 2.0 SOCKET
 # The [frozen] table holds ports, pins and outline to release 2.0's routed
 # DEF, which is rebuilt from its own commit in a worktree of its own and must

@@ -9,7 +9,6 @@ TRIAL_ENV     := LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOU
     TRIAL_BASE=$(TRIAL_BASE) TRIAL_THREADS=$(PNR_THREADS)
 TRIAL_COMMON  := $(LAYOUT_COMMON) flow/reports.tcl
 
-$(TRIAL_BASE)/6_final.def $(TRIAL_BASE)/6_final.spef: $(TRIAL_BASE)/6_final.odb ;
 
 # STAGES
 # Hashed like the layout stages. The first one reads the base's routed

@@ -41,7 +41,7 @@ $(eval $(call layout_stage,5_2_recover,flow/recover.tcl,$(LAYOUT_DIR)/5_route.od
 $(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_2_recover.odb,flow/reports.tcl))
 
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
-$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
 
 # GDS
 # The routed DEF is streamed with the cells' layouts and the platform's layer
