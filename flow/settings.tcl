@@ -243,3 +243,4 @@ set extraction_rules $platform_dir/rcx_patterns.rules
 # GDS
 # The platform's technology file holds the layer map for DEF and LEF shapes.
 set layout_technology $platform_dir/KLayout/asap7.lyt
+set sram_pin_rail_spacing 0.040

@@ -98,6 +98,26 @@ def main():
     sram_cell = layout.cell(sram)
     sram_cell.clear()
     sram_cell.copy_tree(abstract.cell(sram))
+    # The LEF puts each supply rail 24 nm beside the signal pins that sit level
+    # with it, under M4's 40 nm spacing. Those rails start 40 nm from the pin.
+    spacing = setting(settings, "sram_pin_rail_spacing", float)
+    rails_trimmed = 0
+    for layer_index in layout.layer_indexes():
+        boxes = [shape for shape in sram_cell.shapes(layer_index).each() if shape.is_box()]
+        pins = [shape.dbox for shape in boxes if shape.dbox.width() < 1.0]
+        for shape in boxes:
+            rail = shape.dbox
+            if rail.width() < 1.0:
+                continue
+            left = rail.left
+            for pin in pins:
+                level = pin.bottom < rail.top + spacing and pin.top > rail.bottom - spacing
+                if level and pin.right <= rail.left and rail.left - pin.right < spacing - 1e-6:
+                    left = max(left, pin.right + spacing)
+            if left != rail.left:
+                shape.dbox = db.DBox(left, rail.bottom, rail.right, rail.top)
+                rails_trimmed += 1
+
     pin_shapes = 0
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
@@ -113,7 +133,7 @@ def main():
 
     instances = sum(1 for _ in top.each_inst())
     print(f"cells from the kit's GDS: {len(masters) - len(from_lef) - len(vias)}")
-    print(f"cells from LEF: {', '.join(from_lef)} ({pin_shapes} pin shapes)")
+    print(f"cells from LEF: {', '.join(from_lef)} ({pin_shapes} pin shapes, {rails_trimmed} rails trimmed)")
     print(f"via cells: {len(vias)}")
     print(f"top {top_name}: {instances} instances, {top.dbbox()} um")
     print(f"wrote {arguments.output}")
