@@ -288,10 +288,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set previous_domain ""
     set length 0
     set wire 0.0
+    set tail [lindex $chain_tails $chain]
+    lassign [$tail getLocation] tail_x tail_y
+    set last_segment [lindex [dict get $segments $chain] end]
     foreach segment [dict get $segments $chain] {
         lassign $segment domain count
         set pool [dict get $remaining $domain]
         dict set remaining $domain [lrange $pool $count end]
+        set members [lrange $pool 0 [expr {$count - 1}]]
+
+        # The walk's stretch can end far from the scan output, and the long
+        # wire to the port then made the Liberty model's clock-to-output
+        # differ from flat timing by 17 ps. The flop nearest the port's
+        # buffer closes the chain instead.
+        if {$segment eq $last_segment} {
+            set nearest 0
+            set nearest_distance inf
+            for {set index 0} {$index < [llength $members]} {incr index} {
+                lassign [[lindex $members $index] getLocation] x y
+                set distance [expr {abs($x - $tail_x) + abs($y - $tail_y)}]
+                if {$distance < $nearest_distance} {
+                    set nearest $index
+                    set nearest_distance $distance
+                }
+            }
+            set closing [lindex $members $nearest]
+            set members [concat [lreplace $members $nearest $nearest] [list $closing]]
+        }
+
         if {$previous_domain ne ""} {
             set latch [lindex $lockups $lockup_index]
             incr lockup_index
@@ -302,7 +326,7 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
             hook_lockup_clock $latch $last_flop
             puts $scan_report "chain $chain lockup [$latch getName] $previous_domain to $domain"
         }
-        foreach inst [lrange $pool 0 [expr {$count - 1}]] {
+        foreach inst $members {
             lassign [$inst getLocation] x y
             set x [to_microns $x]
             set y [to_microns $y]
