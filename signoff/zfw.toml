@@ -9,6 +9,14 @@ synth = "build/synth/zfw.synth.v"
 def = "build/pnr/6_final.def"
 gds = "build/pnr/6_final.gds"
 
+# SOCKET
+# Release 3.0 is laid out again from RTL in the socket of release 2.0, which
+# release 2.1 kept. make socket rebuilds release 2.0's routed DEF from its
+# own commit.
+[frozen]
+start = "build/socket/build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
