@@ -212,6 +212,9 @@ Review of the clamped-group counter
 The counter of release 2.1 was reviewed from the requirements, its plan and the design of release 2.0,
 with the sign-off command's notes on functional ECOs. The plan as built carries every fix. Setup, the
 static drop, the hold-repair cells and the clock skew were found to have room for a patch of this size.
+The make targets in the last column are release 2.1's (commit 9caea7d). Release 3.0 has the counter in
+its RTL, and the same benches and checks run as ``make bench-lanes``, ``make unit``, ``make checks`` and
+``make check-chains``.
 
 .. list-table::
    :header-rows: 1
@@ -275,3 +278,40 @@ static drop, the hold-repair cells and the clock skew were found to have room fo
        placement. ``cells_moved`` is held at 0, the cell goals come from the patch with a written
        allowance, and ``nets_rerouted`` is bounded from a trial ECO run.
      - sign-off frozen and goals of signoff/zfw-eco.toml on the ECO layout
+
+Review of the spare cells
+-------------------------
+
+The spare cells of release 3.0 were reviewed from the requirements, their plan, the design of release
+2.1 and the sign-off command's notes on spares and ECOs. The plan as built carries both fixes. Tied
+inputs, spare flops free of ``dont_touch`` through the tree build, the spare buffer's survival, the
+chain balance, the utilization and the drop were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The clusters had no hold cell, and a metal-only change can't add one. The commonest new path is
+       a spare flop copying an existing flop up to about 10 um away on another clock leaf, which comes
+       out near -12 ps of hold at FF. The cluster's buffer and inverters give about 15 ps and use up
+       the cluster. The trial as planned checked only the frozen layers and routing.
+     - Two hold cells of the kit (``HB1xp67``, ``HB4xp67``) in every cluster. The trial takes a spare
+       flop fed straight from a flop at least 10 um away on another leaf, and setup at SS and hold at
+       SS and FF must pass on its database beside the frozen base layers.
+     - the trial metal-only ECO (``make trial``, signoff/zfw-trial.toml, runs/spare_cells.rst)
+   * - S2
+     - medium
+     - Spares set ``dont_touch`` when created are skipped by ``global_connect`` with a warning only, so
+       about 440 instances have no VDD or VSS connection in the database. The GDS looks powered, while
+       the drop analysis loses their current and every later ECO script meets the same trap.
+     - Each spare's supplies are connected before ``dont_touch`` is set. The plan check fails when a
+       spare's VDD or VSS pin is not on its net.
+     - plan check on the placed and routed databases (``make check-plan``, ``make check-chains``);
+       ``make check-spares-fails`` takes one spare's VDD pin off its net and must fail

@@ -4,8 +4,22 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 14 and sign-off 17 of release 2.1, both on the same inputs as the release
+figures come from layout run 20 and sign-off 21 of release 3.0, both on the same inputs as the release
 build, unless a figure names another run.
+
+Release 3.0
+-----------
+
+Release 3.0 has the function and the socket of release 2.1 and is laid out again from RTL, with the
+clamped-group counter in the RTL and with 31 clusters of spare cells in the base layers. For the chip:
+
+* The ports, the pins with their shapes, layers, edges and order, the outline, the north format, the
+  weights, the latency, the port budgets and the form of the timing views are release 2.1's. The
+  sign-off holds ports, pins, pin order and outline to release 2.0's routed layout, which release 2.1
+  kept.
+* The SRAM places, the power grid and the feed points are unchanged.
+* The base layers carry spare cells, so that a later fix of a few dozen gates and a few flops can be
+  made on the metal layers alone (Spare cells, below). The views include the spare map.
 
 Release 2.1
 -----------
@@ -43,7 +57,7 @@ All four instances are placed in R0 and abut east to west with no gap, the east 
 edge of the next. Each east pin lies at the offset, on the layer and with the size of its west twin, so
 the 68 pins of a shared edge connect by abutment and need no routing.
 
-.. list-table:: Pins of each edge (abstract LEF of layout run 14)
+.. list-table:: Pins of each edge (abstract LEF of layout run 20)
    :header-rows: 1
 
    * - Edge
@@ -237,47 +251,45 @@ root with rising edges aligned, because the block times transfers between them a
 
    * - Clock
      - Corner
-     - Mean (sign-off 17)
-     - Latest (layout run 14)
+     - Mean (sign-off 21)
+     - Latest (layout run 20)
      - Budget
    * - ``core_clk``
      - SS
-     - 225.0 ps
-     - 250.3 ps
+     - 214.8 ps
+     - 244.1 ps
      - 350 ps
    * - ``core_clk``
      - TT
-     - 166.3 ps
-     - 184.0 ps (run 13)
+     - 157.5 ps
+     - not measured
      -
    * - ``core_clk``
      - FF
-     - 133.2 ps
-     - 147.6 ps (run 13)
+     - 125.1 ps
+     - not measured
      -
    * - ``axi_clk``
      - SS
-     - 224.2 ps
-     - 235.3 ps
+     - 223.7 ps
+     - 234.5 ps
      - 350 ps
    * - ``axi_clk``
      - TT
-     - 166.6 ps
-     - 174.0 ps (run 13)
+     - 166.4 ps
+     - not measured
      -
    * - ``axi_clk``
      - FF
      - 134.0 ps
-     - 139.3 ps (run 13)
+     - not measured
      -
 
 The mean is the sign-off's reference for the port budgets, midway between early and late arrival with
 the 5% derates, over the rising-edge flops. The latest is the late arrival without derates over every
-register and SRAM clock pin. With the 5% late derate the latest ``core_clk`` arrival at SS is 262.8 ps.
-The latest arrivals at TT and FF were measured on layout run 13 only. The ECO moved no clock buffer and
-hung its 21 flops on existing leaves, where they arrive within -7.0 to +4.1 ps of the mean at SS. The
-six SRAM clock pins arrive earlier than the flops on purpose, at 184.5 to 197.1 ps at SS (late arrival
-without derates, layout run 13, unchanged by the ECO), so that SRAM writes need little hold repair.
+register and SRAM clock pin (``make check-clocks``), which measures SS only. The six SRAM clock pins
+arrive earlier than the flops on purpose, from 177.5 ps at SS, so that SRAM writes need little hold
+repair. The ``core_clk`` spare flops hang on leaves of the tree and arrive as the flops around them do.
 
 The Liberty models carry the insertion delay as min and max clock-tree-path arcs against the transition
 at the clock pin. They are written without a driver, so they read less than the table above. At SS and
@@ -319,7 +331,7 @@ Power
 
 The supply pins are vertical M9 straps, alternating VDD and VSS.
 
-.. list-table:: M9 supply pins (abstract LEF of layout run 14)
+.. list-table:: M9 supply pins (abstract LEF of layout run 20)
    :header-rows: 1
 
    * - Rail
@@ -344,7 +356,7 @@ of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap mu
 strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
 rail) and nowhere else.
 
-.. list-table:: Static IR drop from the feed points (sign-off 17)
+.. list-table:: Static IR drop from the feed points (sign-off 21)
    :header-rows: 1
 
    * - Rail
@@ -360,7 +372,7 @@ rail) and nowhere else.
      - 2%
      - 0.21 points
 
-The analysis in sign-off 17 ran at TT with the activity of the workload, 50.11 mW in all, and found the
+The analysis in sign-off 21 ran at TT with the activity of the workload, 50.28 mW in all, and found the
 worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
 thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
 block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
@@ -376,29 +388,52 @@ synchronizer flops are on no chain, so the patterns cannot set them. Both reset 
 through shift and capture, and have been high for at least four cycles of each clock before the test
 starts.
 
-.. list-table:: Chains in the routed layout (layout run 14)
+.. list-table:: Chains in the routed layout (layout run 20)
    :header-rows: 1
 
    * - Chain
      - Flops
      - Clock
-   * - 0 to 2
-     - 1430 each
+   * - 0 and 1
+     - 1434 each
      - ``core_clk``
-   * - 3 to 6
-     - 1429 each
+   * - 2 to 6
+     - 1433 each
      - ``core_clk``
    * - 7
-     - 1429
-     - 1355 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 74 flops on ``axi_clk``
+     - 1433
+     - 1357 flops on ``core_clk``, a lockup latch (``scan_lockup_7``), then 76 flops on ``axi_clk``
 
-The chains hold 11,435 flops, taken in the order of the clock tree, so that the order of bits in a
-chain follows the tree and not the placement. ``make check-chains`` counts the lengths in the routed DEF
-by following each ``scan_in[i]`` through the scan inputs to its ``scan_out[i]``, and they agree with the
-chain report of the ECO's scan stage, from which the scan shift simulation takes them. The ECO joined
-its 21 flops to ``core_clk`` stretches and moved the chain boundaries, so every chain grew by 2 or 3.
-The shift constraints carry the same 40 ps allowance between the two clock pins as the functional ones,
-and sign-off 17 passed the shift mode at SS, TT and FF.
+The chains hold 11,466 flops, the 31 spare flops among them, taken in the order of the clock tree, so
+that the order of bits in a chain follows the tree and not the placement. The spare map gives each
+spare flop's chain and place in it. ``make check-chains`` follows each ``scan_in[i]`` through the scan
+inputs to its ``scan_out[i]`` in the routed DEF, and the lengths agree with the chain report of the tree
+stage, from which the scan shift simulation takes them. The shift constraints carry the same 40 ps
+allowance between the two clock pins as the functional ones, and sign-off 21 passed the shift mode at
+SS, TT and FF.
+
+Spare cells
+-----------
+
+The base layers hold 31 clusters of spare cells for a later fix on the metal layers alone. Each cluster
+has ``NAND2x1``, ``NOR2x1``, two ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` (a mux with
+one inverter), ``BUFx2``, the hold cells ``HB1xp67`` and ``HB4xp67``, one scan flop ``SDFHx1``,
+``TIEHIx1`` and ``TIELOx1``, all LVT, 434 cells in all. 29 clusters stand on a 21.6 um grid over the
+standard-cell area and two on the south edge beside the register interface (ZFW engine plan, Spare
+cells). Every input is tied to the cluster's low tie and every output is open. The flops of the south
+clusters are ``axi_clk`` flops and the others ``core_clk`` flops, each on a leaf of its clock's tree
+and in a chain stretch of its domain, so a fix that takes one needs no clock edit and keeps the chains
+balanced.
+
+The spare map (``zfw_spares.txt`` among the views) lists each spare with its master, place,
+orientation, clock, chain and place in the chain, and the nets on its supply pins. It is what an ECO on
+the chip's database works from: the cells to take, where they are and how they are clocked and scanned.
+The spares are ``dont_touch`` in the block's database. The chip's tools must not remove or resize them,
+nor tie their outputs.
+
+The spares count in the block's cells, area and power. An untaken spare flop captures 0 in functional
+mode and shifts with its chain in test. Release 3.0's trial metal-only change took one spare flop and one
+hold cell of its cluster within timing and with the base layers unchanged (runs/spare_cells.rst).
 
 SRAM estimates
 --------------
@@ -406,9 +441,10 @@ SRAM estimates
 ``fakeram7_128x64`` comes with one typical Liberty view. The block reads it at SS and FF as well and
 derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
 
-* The timing of every path that touches an SRAM at SS and FF. In sign-off 17 the worst hold path into
-  an SRAM at FF has +9.3 ps and ends at a write-data pin of ``u_weight_out.u_weight_bank_1``.
-* The power at the workload, 50.11 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 17).
+* The timing of every path that touches an SRAM at SS and FF. The worst hold slack into an SRAM input at
+  FF is +25.2 ps, at a write-data pin of ``u_bank_switch.u_bank_2`` (``make check-sram-hold``, layout
+  run 20), against an aim of 15 ps that allows 10% of the SRAM's hold check.
+* The power at the workload, 50.28 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 21).
 * The static IR drop in the Power section.
 
 Known limits
@@ -421,21 +457,19 @@ Known limits
   which is stated and not bounded. With two layers correlated at 0.99 the inverse saturates and the
   weights are unusable, while at 0.9 none of 200 channels saturates. From release 2.1 such groups are
   counted in ``GROUPS_CLAMPED``.
-* Static IR drop. VDD is 0.07 points under the limit (1.9291%, sign-off 17) on estimated SRAM power,
+* Static IR drop. VDD is 0.07 points under the limit (1.931%, sign-off 21) on estimated SRAM power,
   before the chip's own drop is added. Fed at the ends of M9 straps that run to the die's edges, as a
   grid that meets the block only at its boundary would feed them, VDD read 2.0641% on release 1.0
   (runs/power_grid.rst), so the chip's straps must run onto the pins.
-* Hold at FF. The worst hold slack is +9.3 ps (sign-off 17), into a write-data pin of
-  ``u_weight_out.u_weight_bank_1``, with estimated SRAM timing. In release 2.0 it was +7.2 ps, from
-  ``scan_in[3]`` into the scan input of ``u_ingress.wr_data[42]``. The ECO's chain boundaries moved, and
-  ``scan_in[3]`` now enters at ``u_ingress.wr_data[31]``.
+* Hold at FF. The worst hold slack is +8.65 ps (sign-off 21), from ``s_axi_rready`` into
+  ``u_axi_regs.read_pending``. In release 2.1 it was +9.3 ps, into a write-data pin of
+  ``u_weight_out.u_weight_bank_1``, and the SRAM inputs now keep at least +25.2 ps.
 
 Views
 -----
 
-``make`` builds release 2.0's routed layout, applies the ECO and writes the merged GDS of the ECO'd
-design, ``build/eco/pnr/6_final.gds``. ``make views`` writes every hand-off view into ``build/views``,
-all from the ECO'd database:
+``make`` builds the routed layout and writes its merged GDS, ``build/pnr/6_final.gds``. ``make views``
+writes every hand-off view into ``build/views``, all from the routed database:
 
 .. list-table::
    :header-rows: 1
@@ -445,7 +479,7 @@ all from the ECO'd database:
      - Notes
    * - layout
      - ``zfw.gds``
-     - a copy of ``build/eco/pnr/6_final.gds``
+     - a copy of ``build/pnr/6_final.gds``
    * - abstract
      - ``zfw.lef``
      - pins, with M1 to M8 blocked over the whole die; M9 free for the chip's straps
@@ -462,6 +496,9 @@ all from the ECO'd database:
    * - timing models
      - ``zfw_SS.lib``, ``zfw_TT.lib``, ``zfw_FF.lib``
      - the cell's area is the die's, 17,662 um2
+   * - spare map
+     - ``zfw_spares.txt``
+     - one line a spare cell: name, master, place, orientation, clock, chain, supply nets
 
 Each Liberty model is written in a session with only its own corner loaded, because with several
 corners loaded every model takes the slow corner's clock-to-output delays. It reads a copy of the

@@ -541,6 +541,14 @@ hold because each side carries its own 40 ps. Layout run 10 (release 1.1) has th
 The abutted pair (``make check-pair``) has 530.1 ps of setup slack and 243.3 ps of hold slack at SS, and
 128.1 ps of hold slack at FF (sign-off 10).
 
+The SRAM inputs need 50 ps of hold at every corner, and the SRAM's clock pin is fed 40 ps ahead of
+the register mean. Its view is typical only. The sign-off derates the SRAM's delays by 10% but not its
+hold check, so we aim at a hold slack of 15 ps at FF on these pins: the 10 ps margin of every other
+path and 5 ps, which is 10% of the 50 ps check. Hold repair and recovery see the SRAM clock pins with
+18 ps of hold uncertainty, in place of the clocks' 8 ps there, so they repair these pins to 20 ps on
+estimated wires. The other 5 ps cover the step to extracted wires, which took one SRAM input from 15
+to 10.4 ps in layout run 19. Release 2.1 had +9.3 ps on a weight bank's write data.
+
 Between ``core_clk`` and ``axi_clk`` we add 40 ps of setup and hold uncertainty in both directions on
 top of the specification's 30 ps and 8 ps. It covers skew between the two clock pins that the chip's
 tree does not share, and doc/integration.rst states it as a limit on the chip.
@@ -576,13 +584,17 @@ fixed at RTL freeze.
      - 110.16 x 154.44 um, 17,013 um2, 57.2% at the start
    * - release 2.0 in the same core (44,659 cells from synthesis)
      - 58.75% at the start
+   * - release 3.0 in the same core (45,142 cells from synthesis)
+     - 59.08% at the start, 59.36% with the spare cells
 
 The RTL is frozen at commit 0dba86d, with ``LANES`` = 3 and this outline: a die of 112.32 x 157.248 um
 (17,662 um2) and a core of 110.16 x 154.44 um (17,013 um2). From there on an RTL change needs a reason
 from a report, a review or a failing test. Release 2.0 lifted the freeze for the per-layer scale alone (review item
 C5), which changed the normalizer, the factor unit's exponent state and product rounding, and the
 expansion. The RTL is frozen again at commit 15d7cd7, with the same outline and ``LANES`` = 3. Release 2.1
-leaves it as it is and adds the clamped-group counter as an ECO (ECO of release 2.1, below).
+added the clamped-group counter as a functional ECO on release 2.0's routed layout. Release 3.0 takes
+the counter into the RTL, text for text as release 2.1's patched RTL, lays the block out again in the
+same outline, and the RTL is frozen at commit 226398a (Release 3.0, below).
 
 The per-layer scale of release 2.0 added about 1,600 cells. It keeps the outline, so the core starts
 at 58.75% instead of 57.2%, and the plan check holds the start to that figure within 2 points.
@@ -623,97 +635,93 @@ SRAM, fed only at the two ends of every M9 strap, where the chip's grid meets th
 doc/integration.rst). The block is held to the whole 2% at those points. The chip's own drop above them
 is the chip's budget, since the drops of the two levels add.
 
-ECO of release 2.1
-------------------
 
-Release 2.1 adds ``GROUPS_CLAMPED`` (doc/interface.rst, Clamped groups) as a functional ECO on the
-routed layout of release 2.0, so that the layout of release 2.0 stays as it is apart from the added
-logic.
+Spare cells
+-----------
 
-What is frozen
-^^^^^^^^^^^^^^
+The base layers carry spare cells, so that a later change of a few dozen gates and a few flops can be
+made on the metal layers alone. A spare is placed and powered, its inputs are tied low and its output
+is open, and a metal-only change takes it by rewiring.
 
-Release 2.0 is the frozen design: its RTL, testbench and bench data, memory and cell models,
-constraints, layout stage scripts and synthesis script stay as they are, and ``make`` rebuilds layout
-run 13 from them bit for bit (DEF MD5 fddd997771aa0fe526a2a196f6434cf1). Its bench, mutants and
-coverage keep running in CI. Every change of the ECO is a patch in eco/:
+Clusters
+^^^^^^^^
+
+Each cluster holds 14 LVT cells:
 
 .. list-table::
    :header-rows: 1
 
-   * - Patch
-     - Contents
-   * - ``eco/rtl.patch``
-     - the qualified pulses, the flag that rides with the group's tag, the rounders' sticky flag, the
-       counter in ``zfw_control`` and the decode in ``zfw_axi_regs``
-   * - ``eco/model.patch``
-     - the flag per group in the model, from the same events, and its tests
-   * - ``eco/tests.patch``
-     - the directed groups and expected counts in the bench data and its generator, the read after
-       every group in the testbench, the control unit bench, hook-ups in the other unit benches
+   * - Cells
+     - Why
+   * - ``NAND2x1``, ``NOR2x1``, two ``INVx1``
+     - any small function, and the inversions a rewired net needs
+   * - ``AOI22x1``, ``OAI22x1``
+     - a two-level term in one cell, the commonest shape of a decode change
+   * - ``XOR2x1``
+     - comparators and parity, which take four gates otherwise
+   * - ``AO22x1``
+     - the 2-input mux, with one inverter on the select, since the kit has no mux cell
+   * - ``BUFx2``
+     - a repeater for a long new net
+   * - ``HB1xp67``, ``HB4xp67``
+     - hold delay for a new path, since a metal-only change can't add a cell (S1)
+   * - ``SDFHx1``
+     - one flop, on its domain's clock tree and in a chain stretch of that domain
+   * - ``TIEHIx1``, ``TIELOx1``
+     - the low tie holds every input of the cluster, and the high tie is there for a change
 
-``make eco-src`` copies the sources to build/eco/src and applies the patches there with no fuzz, so a
-patch that no longer applies fails the build and CI.
+A cluster is 5.7 um of cells in two rows, 1.55 um2. There are 31:
 
-How the ECO is built
-^^^^^^^^^^^^^^^^^^^^
+* 29 on a grid of 21.6 um over the standard-cell area, at x = 12.96, 34.56, 56.16, 77.76 and 99.36 um
+  and y = 13.5, 35.1, 56.7, 78.3, 99.9, 121.5 and 143.1 um. The 35 grid points less the four under the
+  estimate column and the two under the weight banks, with their pin-side halos, leave 29. No point
+  is in the forwarding columns at the west and east core edges.
+* 2 beside the register interface on the south edge, at (45.36, 3.78) and (66.96, 3.78) um, where a
+  register change lands. Their flops are ``axi_clk`` flops, the other 29 ``core_clk`` flops.
 
-The patched RTL is synthesized with the flow's synthesis script, SDC and Liberty. No tool computes a
-functional patch, so the ECO copies logic from that netlist into the routed database in stages, each
-with its own checkpoint in build/eco/pnr:
+The names are ``spare_CLUSTER_ROLE`` (for example ``spare_g2_3_xor2`` and ``spare_s0_flop``), the
+clusters ``gCOLUMN_ROW`` and ``s0``, ``s1``. The places stand in flow/settings.tcl (SPARE CELLS).
 
-* ``7_1_eco_cones`` reads ``6_final`` of release 2.0 and takes out its fill. It copies the fan-in cones
-  of the 21 new flops and of the changed registers (``eco/changed_registers.txt``: the AXI read data and
-  the two response flags) back to registers, ports, macro outputs and constants, whose names match in
-  both netlists. The changed registers' D pins move to the copied cones, and the gates that then drive
-  nothing are removed. Each new flop takes the clock net that its cone in the resynthesized netlist
-  gives it and the nearest leaf of that net (E4): ``store_clamped`` a leaf of the store's clock gate, the
-  others ``core_clk`` leaves. New cells are placed beside the cells they connect to, with every cell of
-  release 2.0 locked.
-* ``7_2_eco_scan`` swaps the new flops to scan flops and joins each to a chain stretch of its own clock
-  domain. The chain boundaries then move along the tree walk, by scan input reconnections only, so that
-  every chain grows by 2 or 3 and the chains stay within one flop of each other (E3). Chain 7's lockup
-  latch keeps the clock of its launching flop, and the chain report is written again.
-* ``7_3_eco_repair`` repairs slew, capacitance, setup and hold with every instance of release 2.0
-  ``dont_touch`` and locked (E5). Repair may add buffers on new nets and size new cells only.
-* ``7_4_eco_route`` runs an incremental global route over the nets whose pins changed, detailed route
-  and fill.
-* ``6_final`` writes the database, DEF, netlist and parasitics under the release's names.
+The 434 cells take 47.9 um2, 0.28 points of utilization, and 31 of the 11,466 flops. The two hold
+cells give 15 to 35 ps at FF together, which covers the S1 case: a spare flop that copies a flop about
+10 um away on another clock leaf came out near -12 ps of hold at FF without delay.
 
-The whole ECO takes about 90 s and gives the same DEF on every run.
+How they are built
+^^^^^^^^^^^^^^^^^^
 
-Frozen table and goals
-^^^^^^^^^^^^^^^^^^^^^^
+* The stage ``3_1_spares`` creates them after global placement, before the chains are stitched, as
+  fixed cells on free sites next to their points, so the legalizer moves the logic around them.
+* The inputs are tied and the supplies connected first, and ``dont_touch`` is set last, because
+  ``global_connect`` skips a ``dont_touch`` instance with only a warning (S2). Repair and recovery then
+  leave every spare as it is.
+* The ``core_clk`` spare flops stay off the clock for the tree build and are hung on the nearest leaf
+  net after it. As sinks of the build they changed its clustering, and hold repair added 2,554 cells
+  in place of 1,941 (layout runs 17 and 18). The two ``axi_clk`` spare flops are sinks of that tree's
+  build. ``dont_touch`` is set on the flops once the tree is built and the chains are ordered.
+* The chains take the spare flops in by location and along the tree like any flop. Their data input
+  is tied, and the scan shift simulation shifts through them.
 
-The ECO'd design has its own sign-off configuration, signoff/zfw-eco.toml. It includes the same locked
-limits and names the patched RTL, its resynthesized netlist and the ECO database. Its ``[frozen]``
-table compares the final layout with release 2.0's routed DEF and keeps the ports, pins, pin order,
-outline, placement and clock tree. The placement lists the removed decode cells under ``except``, and
-the clock tree the new flops, since both are the change itself.
+The plan check (``make check-plan``, ``make check-chains``) holds every cluster to its place within
+4 um, its 14 masters, its flop's clock and chain stretch, and every spare's VDD and VSS pin to its net,
+from the spare map that the flow writes from the database. ``make check-spares-fails`` takes one
+spare's VDD pin off its net and the check must fail on exactly that pin.
 
-.. list-table::
-   :header-rows: 1
+Release 3.0
+-----------
 
-   * - Goal
-     - Bound
-     - Derivation
-   * - ``cells_moved``
-     - 0
-     - every cell of release 2.0 is locked during placement
-   * - ``cells_resized``
-     - 0
-     - every cell of release 2.0 is ``dont_touch`` during repair
-   * - ``cells_added``
-     - 450
-     - the patch copies 369 gates and 21 flops, and repair may add a buffer or hold cell on each of the
-       55 new or rewired register inputs and on new nets, 60 in all
-   * - ``cells_removed``
-     - 130
-     - the release's read data and response decode is 114 gates, with up to 16 of its buffers and hold
-       cells on it
-   * - ``nets_rerouted``
-     - 1,400
-     - the trial ECO rerouted 1,120 nets, 512 of them new or removed with their cells and 608 whose wires
-       the router moved, neighbours and clock trunks among them. The bound leaves a quarter more.
+Release 3.0 is release 2.1's function in release 2.1's socket, laid out again from RTL with the
+counter in it and with the spare cells.
 
-The equivalence checks compare the ECO netlist with the resynthesized patched RTL.
+* rtl/, model/, tb/ and tests/ took release 2.1's patches as they stood, with the bench data back in
+  tests/cases/bench/. No other RTL change was made. The patches and the functional-ECO stages left
+  eco/. Their own register check, which passed a trial with ``write_error`` left out of the list, went
+  with them, and the sign-off's equivalence of the final netlist against the resynthesized RTL is the
+  guard.
+* Outline, pins, their order and edges, ports, port budgets, SRAM places, power grid and feed points
+  are release 2.0's and 2.1's. The sign-off's ``[frozen]`` table holds ports, pins, pin order and
+  outline to release 2.0's routed DEF, which ``make socket`` rebuilds from commit 25fe75a and checks by
+  its MD5.
+* Recovery keeps 62 ps of setup slack at SS (55 before), to recover the 10 ps that the ECO of release
+  2.1 lost.
+
+Release 2.1 (9caea7d), 2.0 (25fe75a), 1.1 (e5cc656) and 1.0 (ddebd87) build from their own commits.

@@ -339,21 +339,18 @@ Function, throughput and netlists
        all ones (96 runs). Cells take their function from Liberty, with no delay.
      - pass, 24 of 24 items
 
-The clamped-group counter of release 2.1
-----------------------------------------
+The clamped-group counter
+-------------------------
 
-Release 2.1 adds ``GROUPS_CLAMPED`` as an ECO (doc/plan.rst, ECO of release 2.1). Its model and tests
-are patches (eco/model.patch, eco/tests.patch) on the frozen model, testbench and bench data, and make
-runs them on the patched copy in build/eco/src. The sign-off's configuration of the ECO'd design
-(signoff/zfw-eco.toml) runs the twelve patched runs, coverage, mutants and the gate-level runs on the
-patched RTL and the ECO netlist. ``make ci`` runs the patched bench with coverage (``make eco-bench``),
-``make eco-model``, ``make eco-unit`` and ``make eco-bench-lanes``, and the whole sign-off draws the
-mutants.
+Release 2.1 added ``GROUPS_CLAMPED`` as an ECO whose model and test changes were patches. Release 3.0
+has them in model/, tb/ and tests/, text for text, and the sign-off's bench, coverage and mutants run on
+them with the RTL. ``make ci`` runs the bench with mutants and coverage, ``make model``, ``make unit``
+and ``make bench-lanes``.
 
 * Model: the flag of a group comes from the same qualified events as the RTL (doc/interface.rst,
   Clamped groups). The factor model returns each pivot before the clamp and the set of kept
   narrowings that saturated, the expansion model the weights that saturated, and ``count_clamped``
-  the counter with its stop at 0xFFFF. 26 new tests (``make eco-model``, 228 in all) cover the clamp
+  the counter with its stop at 0xFFFF. 26 tests (``make model``, 228 in all) cover the clamp
   cases, ``P'`` saturating alone at a correlation of 0.99, every one of 200 channels counting at 0.99
   and none at 0.9, the weight saturation on a clean factorization and its mechanism, clean groups and
   dropped pivot results that must not count (E1), and the copy of the next group five cycles before
@@ -369,19 +366,37 @@ mutants.
   to clean ones, ``stall`` alternates them under north stalls (E2), ``framing`` sends a clamped group
   once after three dropped copies (count 1, not 4), ``core_reset`` reads 0 during the reset and
   counts the first group after it, and ``registers`` reads 0x02C (``OKAY``, a write ignored with
-  ``OKAY``) and 0x030 (``SLVERR``). ``make eco-bench-lanes`` runs ``workload``, ``stall``, ``corner``
+  ``OKAY``) and 0x030 (``SLVERR``). ``make bench-lanes`` runs ``workload``, ``stall``, ``corner``
   and ``layer_scale`` at ``LANES`` = 1 and 2, where the copy of the next group always comes before the
   last weight.
-* Unit benches (``make eco-unit``): a new control bench drives 65,656 events and checks the stop at
+* Unit benches (``make unit``): a control bench drives 65,656 events and checks the stop at
   0xFFFF, the clear by the core reset and 90 reads in the cycle of an event. The register bench checks
   0x02C and 0x030, the factor and expansion benches the flags of their case files.
-* Each new check was seen to fail on a broken copy: a flag kept beside the store (E2), a dropped pivot
+* Each of these checks was seen to fail on a broken copy in release 2.1: a flag kept beside the store (E2), a dropped pivot
   result counted and the clamp without its valid (E1), each rounder tap removed, the flag not restarted,
   counting per cycle or never, aborted groups counted, no clear by reset, and 0x02C answering
   ``SLVERR``.
-* Mutants drawn on the patched RTL: 96.7% and 90%, with the same three survivors as release 2.0 (19,
-  96 and 105). ``make eco-formal`` runs the proofs of ``make formal`` on the patched RTL, and all
-  pass. Coverage of the patched RTL is 99.9% of lines and 99.4% of branches.
+* Mutants drawn on the rolled-in RTL: the same three survivors as release 2.0 and 2.1 (19, 96 and
+  105), proved by ``make formal`` on the rolled-in RTL (15 cases pass). Coverage is 99.9% of lines and
+  99.4% of branches.
+
+Spare cells
+-----------
+
+The spare cells have no function until a change takes them, so their checks are structural.
+
+* The plan check holds each of the 31 clusters to its 14 masters, all LVT, within 4 um of its point,
+  its flop's clock and chain stretch, and every spare's VDD and VSS pin to its net, on the placed and
+  the routed databases (``make check-plan``, ``make check-chains``). Each of these items was seen to
+  fail on a broken copy: a resized, moved or renamed spare, a missing map line, a flop's clock
+  changed, a cluster added under an SRAM, an SLVT hold cell, a map from another stage, and a VDD or
+  VSS pin off its net. ``make check-spares-fails`` keeps the last case in CI.
+* The scan shift simulation shifts through every chain with the spare flops in it.
+* The sign-off's structure, equivalence and crossing checks were read on the layout with spares. The
+  spares' open outputs and tied inputs raised no item, and no ``[[allow]]`` entry was added for them.
+  The equivalence holds ``scan_en`` at 0, so an untaken spare flop is seen at no port.
+* The trial metal-only change (runs/spare_cells.rst) shows that one spare flop and the cluster's hold
+  cells can be taken within timing and with the base layers unchanged.
 
 Not run or weak
 ---------------
@@ -423,8 +438,7 @@ Not run or weak
   first two parts of the rule, a RAM's pins while idle and reads that no output uses.
 * The sign-off's proof of the synthesized netlist against the RTL leaves 988 of 34,889 compare points
   to random simulation, and no proof covers ``scan_en`` high or ``scan_out``. ``make equiv`` and
-  ``make equiv-placed`` were not run on release 2.0's layout, and we keep no result of them on the
-  netlists of layout run 13.
+  ``make equiv-placed`` passed on release 3.0's netlists (layout run 20), with ``scan_en`` held at 0.
 * The gate-level runs and the scan shift simulation run without delays. Shift and functional timing
   rest on static timing in sign-off 13.
 * The four-state run covers the RTL only, with one reset at power-on and one group.
@@ -461,13 +475,9 @@ Not run or weak
   diagonal's exclusion are therefore not exercised alone, and the rounders' valid is redundant with
   the flag's restart at every group's first weight. The sign-off's draw on the patched RTL took none
   of them.
-* At ``LANES`` = 3 only ``stall`` reaches the case of review item E2, and ``make eco-bench-lanes``
+* At ``LANES`` = 3 only ``stall`` reaches the case of review item E2, and ``make bench-lanes``
   covers ``LANES`` = 1 and 2. A read in the cycle of a count is tried in the control unit bench only,
   with a bench flop standing in for the read register.
 * The bench allows a group that reaches beat 0 within 16 cycles of the weight stream going free to be
   counted or not, an assumption of the bench that the interface note does not state. No read needed
   it.
-* The ECO copies 369 gates by structure. 75 of them compute, on random words, the same function as
-  an existing net, which is not proved, so the copy is larger than needed. The cone stage checks on
-  random words that no register outside eco/changed_registers.txt changed, which missed a left-out
-  ``write_error`` in a trial. The sign-off's equivalence check is the real guard.

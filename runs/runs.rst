@@ -13,7 +13,8 @@ and threshold voltage on the same placement (power_recovery.rst); sign-off 9 ran
 (layer_scale.rst). Sign-off 12 on run 11 failed the clock slew of the lockup latch, and sign-off 13 on
 run 13 passed every check but ``record``, which still held release 1.1's figures. Run 14 is the ECO of
 release 2.1 on run 13 (eco_counter.rst); sign-off 17 ran on it in the working checkout, and sign-off 18
-and 19 are the release runs from a clean checkout.
+and 19 are the release runs from a clean checkout. Runs 15 to 20 are the layouts of release 3.0, with the
+counter in the RTL and the spare cells (spare_cells.rst); sign-off 21 ran on run 20 in the working checkout.
 
 .. list-table::
    :header-rows: 1
@@ -168,3 +169,63 @@ and 19 are the release runs from a clean checkout.
      - 0
      - 8,343.7 standard cells, 62.13%
      - eco_counter.rst
+   * - 15
+     - release 3.0 RTL (release 2.1's patches rolled in, 45,142 cells), flow of run 13, no spares
+     - final, GDS
+     - +55.0
+     - 0
+     - +23.3 / +9.2
+     - 0
+     - 0
+     - 8,408.6 standard cells, 62.51%
+     - spare_cells.rst
+   * - 16
+     - as 15 with 31 spare clusters, spare flops as sinks of the tree build
+     - final, GDS
+     - +55.0
+     - 0
+     - +27.1 / +9.8
+     - 0
+     - 0
+     - 8,472.5 standard cells, 62.89%
+     - spare_cells.rst
+   * - 17
+     - as 16, SRAM clock pins at 18 ps hold uncertainty in repair
+     - final, GDS
+     - +55.0
+     - 0
+     - +27.1 / +9.7
+     - 0
+     - 0
+     - 8,478.8 standard cells, 62.92%
+     - spare_cells.rst
+   * - 18
+     - as 17, core_clk spare flops hung on the nearest leaf after the build
+     - final, GDS
+     - +55.0
+     - 0
+     - +27.6 / +9.9
+     - 0
+     - 0
+     - 8,454.1 standard cells, 62.78%
+     - spare_cells.rst
+   * - 19
+     - as 18, recovery keeps 62 ps, SRAM uncertainty 13 ps
+     - final, GDS
+     - +62.0
+     - 0
+     - +25.7 / +7.1
+     - 0
+     - 0
+     - 8,469.3 standard cells, 62.87%
+     - spare_cells.rst
+   * - 20
+     - as 18, recovery keeps 62 ps (release 3.0)
+     - final, GDS
+     - +62.0
+     - 0
+     - +27.6 / +9.9
+     - 0
+     - 0
+     - 8,454.1 standard cells, 62.78%
+     - spare_cells.rst
