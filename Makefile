@@ -289,15 +289,21 @@ signoff: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # CONTINUOUS INTEGRATION
-# Every step runs even after a failure, and the last line counts them.
-CI_STEPS := tools-check bench bench-lanes model unit formal place equiv-placed early check-plan check-plan-fails \
+# Every step runs even after a failure, and the last line counts them. The
+# proofs take one core for about a quarter of an hour (the broken case of the
+# load rule has its counterexample at step 2282), so they run beside the
+# other steps, and their log is printed and counted at the end.
+CI_STEPS      := tools-check bench bench-lanes model unit place equiv-placed early check-plan check-plan-fails \
     check-spares-fails
+CI_BACKGROUND := formal
 
 .PHONY: all ci
 all: gds layout-picture spare-picture
 
 ci:
 	@passed=0; failed=0; failures=""; \
+	mkdir -p $(BUILD); \
+	$(MAKE) --no-print-directory $(CI_BACKGROUND) > $(BUILD)/ci_$(CI_BACKGROUND).log 2>&1 & background=$$!; \
 	for step in $(CI_STEPS); do \
 	    echo "=== $$step"; \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -306,6 +312,13 @@ ci:
 	        failed=$$((failed + 1)); failures="$$failures $$step"; \
 	    fi; \
 	done; \
+	echo "=== $(CI_BACKGROUND)"; \
+	if wait $$background; then \
+	    passed=$$((passed + 1)); \
+	else \
+	    failed=$$((failed + 1)); failures="$$failures $(CI_BACKGROUND)"; \
+	fi; \
+	cat $(BUILD)/ci_$(CI_BACKGROUND).log; \
 	if [ $$failed -gt 0 ]; then echo "failed steps:$$failures"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
