@@ -315,3 +315,11 @@ chain balance, the utilization and the drop were found sound.
        spare's VDD or VSS pin is not on its net.
      - plan check on the placed and routed databases (``make check-plan``, ``make check-chains``);
        ``make check-spares-fails`` takes one spare's VDD pin off its net and must fail
+
+Covering runs: for S1, the trial on layout run 21 in sign-off 22's run took ``spare_g3_3_flop`` as a
+copy of a flop 14.25 um away with one ``HB1xp67``, which gave +25.1 ps of hold at FF on the trial's
+extracted wires, and ``signoff/zfw-trial.toml`` passed ``frozen`` (7 of 7) and ``slack``; without the
+hold cell the stage's estimate was +6.5 ps, under the 10 ps margin. For S2, the plan check found every
+spare's VDD and VSS pin on its net in the placed and routed databases of layout run 21 (434 cells), and
+``make check-spares-fails`` failed on ``spare_g2_2_nand2/VDD`` as it must, in the CI run of the
+release commit.

@@ -4,7 +4,7 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 20 and sign-off 21 of release 3.0, both on the same inputs as the release
+figures come from layout run 21 and sign-off 22 of release 3.0, both on the same inputs as the release
 build, unless a figure names another run.
 
 Release 3.0
@@ -57,7 +57,7 @@ All four instances are placed in R0 and abut east to west with no gap, the east 
 edge of the next. Each east pin lies at the offset, on the layer and with the size of its west twin, so
 the 68 pins of a shared edge connect by abutment and need no routing.
 
-.. list-table:: Pins of each edge (abstract LEF of layout run 20)
+.. list-table:: Pins of each edge (abstract LEF of layout run 21)
    :header-rows: 1
 
    * - Edge
@@ -167,23 +167,23 @@ each side of an abutted pair keeps its own hold margin. Each west input is captu
 its pin and each east output is launched by a flop next to its pin.
 
 Two abutted instances were timed across their shared edge from the Liberty models (``make check-pair``,
-layout run 14), with both instances clocked from one point:
+layout run 21, in sign-off 22's run), with both instances clocked from one point:
 
-.. list-table:: Worst slack across a shared edge, 68 pins (layout run 14 models)
+.. list-table:: Worst slack across a shared edge, 68 pins (layout run 21 models)
    :header-rows: 1
 
    * - Corner
      - Setup
      - Hold
    * - SS
-     - +500.7 ps
-     - +245.5 ps
+     - +494.0 ps
+     - +250.9 ps
    * - TT
-     - +656.6 ps
-     - +169.2 ps
+     - +652.3 ps
+     - +173.3 ps
    * - FF
-     - +739.2 ps
-     - +128.4 ps
+     - +735.6 ps
+     - +131.2 ps
 
 Skew between the ``core_clk`` pins of two neighbours comes off these slacks. A later clock at the
 eastern instance reduces the hold slack, which is smallest at FF.
@@ -228,8 +228,8 @@ twice. ``make check-views`` scales the delay arcs by the derates of the function
 it compares them with the derated flat timing, and ``make check-pair`` applies the same derates to the
 models.
 
-Without that scaling, the view checks of layout run 14 give a largest difference of 26.1, 18.6 and
-14.3 ps at SS, TT and FF, in place of the scaled figures given under Views. A timer that leaves the
+Without that scaling, the view checks of layout run 21 give a largest difference of 24.6, 17.6 and
+13.6 ps at SS, TT and FF, in place of the scaled figures given under Views. A timer that leaves the
 delay arcs without derates is optimistic for both checks. The max clock-to-output reads short, which
 hides setup violations at the chip's capturing registers, and the min clock-to-output reads long, which
 hides hold violations. Split by arc on layout run 13, the same comparison put 26.5 ps on a max arc
@@ -251,49 +251,49 @@ root with rising edges aligned, because the block times transfers between them a
 
    * - Clock
      - Corner
-     - Mean (sign-off 21)
-     - Latest (layout run 20)
+     - Mean (sign-off 22)
+     - Latest (layout run 21)
      - Budget
    * - ``core_clk``
      - SS
-     - 214.8 ps
-     - 244.1 ps
+     - 215.4 ps
+     - 243.9 ps
      - 350 ps
    * - ``core_clk``
      - TT
-     - 157.5 ps
+     - 157.9 ps
      - not measured
      -
    * - ``core_clk``
      - FF
-     - 125.1 ps
+     - 125.5 ps
      - not measured
      -
    * - ``axi_clk``
      - SS
-     - 223.7 ps
-     - 234.5 ps
+     - 224.1 ps
+     - 233.9 ps
      - 350 ps
    * - ``axi_clk``
      - TT
-     - 166.4 ps
+     - 166.7 ps
      - not measured
      -
    * - ``axi_clk``
      - FF
-     - 134.0 ps
+     - 134.3 ps
      - not measured
      -
 
 The mean is the sign-off's reference for the port budgets, midway between early and late arrival with
 the 5% derates, over the rising-edge flops. The latest is the late arrival without derates over every
 register and SRAM clock pin (``make check-clocks``), which measures SS only. The six SRAM clock pins
-arrive earlier than the flops on purpose, from 177.5 ps at SS, so that SRAM writes need little hold
+arrive earlier than the flops on purpose, from 178.1 ps at SS, so that SRAM writes need little hold
 repair. The ``core_clk`` spare flops hang on leaves of the tree and arrive as the flops around them do.
 
 The Liberty models carry the insertion delay as min and max clock-tree-path arcs against the transition
 at the clock pin. They are written without a driver, so they read less than the table above. At SS and
-0 ps transition the layout run 13 models give 156.1 to 228.4 ps for ``core_clk`` and 207.1 to 226.1 ps
+0 ps transition the layout run 21 models give 141.8 to 217.9 ps for ``core_clk`` and 206.7 to 224.7 ps
 for ``axi_clk`` (rising edge), SRAM clock pins included. The chip's clock tree can balance to these arcs.
 
 Resets
@@ -331,7 +331,7 @@ Power
 
 The supply pins are vertical M9 straps, alternating VDD and VSS.
 
-.. list-table:: M9 supply pins (abstract LEF of layout run 20)
+.. list-table:: M9 supply pins (abstract LEF of layout run 21)
    :header-rows: 1
 
    * - Rail
@@ -356,7 +356,7 @@ of the die edge (between 0.7 and 1.7 um, as in the table), so each chip strap mu
 strap's width, onto its pin shape; the abstract leaves M9 free for this. The static drop was analysed with the supply applied at exactly these 68 points (34 per
 rail) and nowhere else.
 
-.. list-table:: Static IR drop from the feed points (sign-off 21)
+.. list-table:: Static IR drop from the feed points (sign-off 22)
    :header-rows: 1
 
    * - Rail
@@ -372,7 +372,7 @@ rail) and nowhere else.
      - 2%
      - 0.21 points
 
-The analysis in sign-off 21 ran at TT with the activity of the workload, 50.28 mW in all, and found the
+The analysis in sign-off 22 ran at TT with the activity of the workload, 50.32 mW in all, and found the
 worst point in the middle of the west SRAM column (``u_bank_switch.u_bank_1``). The margin on VDD is
 thin. It rests on the SRAMs' typical Liberty power plus 2.5 mW for each SRAM, so it is an estimate. The
 block takes the whole 2% from the feed points to any cell, and the chip's own drop down to the feed
@@ -388,7 +388,7 @@ synchronizer flops are on no chain, so the patterns cannot set them. Both reset 
 through shift and capture, and have been high for at least four cycles of each clock before the test
 starts.
 
-.. list-table:: Chains in the routed layout (layout run 20)
+.. list-table:: Chains in the routed layout (layout run 21)
    :header-rows: 1
 
    * - Chain
@@ -409,7 +409,7 @@ that the order of bits in a chain follows the tree and not the placement. The sp
 spare flop's chain and place in it. ``make check-chains`` follows each ``scan_in[i]`` through the scan
 inputs to its ``scan_out[i]`` in the routed DEF, and the lengths agree with the chain report of the tree
 stage, from which the scan shift simulation takes them. The shift constraints carry the same 40 ps
-allowance between the two clock pins as the functional ones, and sign-off 21 passed the shift mode at
+allowance between the two clock pins as the functional ones, and sign-off 22 passed the shift mode at
 SS, TT and FF.
 
 Spare cells
@@ -442,9 +442,9 @@ SRAM estimates
 derates the SRAM's own delays by 10%, against 5% for the rest. The figures that rest on it are estimates:
 
 * The timing of every path that touches an SRAM at SS and FF. The worst hold slack into an SRAM input at
-  FF is +25.2 ps, at a write-data pin of ``u_bank_switch.u_bank_2`` (``make check-sram-hold``, layout
-  run 20), against an aim of 15 ps that allows 10% of the SRAM's hold check.
-* The power at the workload, 50.28 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 21).
+  FF is +25.7 ps, at a write-data pin of ``u_bank_switch.u_bank_0`` (``make check-sram-hold``, layout
+  run 21), against an aim of 15 ps that allows 10% of the SRAM's hold check.
+* The power at the workload, 50.32 mW at TT with 31.6 mW of it in the six SRAMs (sign-off 22).
 * The static IR drop in the Power section.
 
 Known limits
@@ -457,13 +457,15 @@ Known limits
   which is stated and not bounded. With two layers correlated at 0.99 the inverse saturates and the
   weights are unusable, while at 0.9 none of 200 channels saturates. From release 2.1 such groups are
   counted in ``GROUPS_CLAMPED``.
-* Static IR drop. VDD is 0.07 points under the limit (1.931%, sign-off 21) on estimated SRAM power,
+* Static IR drop. VDD is 0.07 points under the limit (1.932%, sign-off 22) on estimated SRAM power,
   before the chip's own drop is added. Fed at the ends of M9 straps that run to the die's edges, as a
   grid that meets the block only at its boundary would feed them, VDD read 2.0641% on release 1.0
   (runs/power_grid.rst), so the chip's straps must run onto the pins.
-* Hold at FF. The worst hold slack is +8.65 ps (sign-off 21), from ``s_axi_rready`` into
-  ``u_axi_regs.read_pending``. In release 2.1 it was +9.3 ps, into a write-data pin of
-  ``u_weight_out.u_weight_bank_1``, and the SRAM inputs now keep at least +25.2 ps.
+* Hold at FF. The worst hold slack is +8.51 ps (sign-off 22), from the input ``s_axi_rready`` into
+  ``u_axi_regs.read_pending``, against the port's budget. In release 2.1 it was +9.3 ps, into a
+  write-data pin of ``u_weight_out.u_weight_bank_1``, and the SRAM inputs now keep at least +25.7 ps.
+  The chip's flat timing of the block may read hold a few ps worse than the block alone, so this
+  margin is thin.
 
 Views
 -----
@@ -510,8 +512,9 @@ Two checks hold the views to the layout:
 * ``make check-views`` checks that every east pin in the LEF sits at the offset, on the layer and with
   the size of its west twin, on the east edge. It then compares every port arc of each Liberty model with
   flat timing of the routed database at SS, TT and FF, which reads the same SDC copy and times gates the
-  same way, and requires them to agree within 10 ps. On layout run 14 all 68 east pins match, and the
-  largest difference over 1346 arcs is 6.0 ps at SS, 3.9 ps at TT and 2.7 ps at FF.
+  same way, and requires them to agree within 10 ps. On layout run 21 all 68 east pins match, and the
+  largest difference over 1346 arcs is 7.35 ps at SS, 4.95 ps at TT and 3.60 ps at FF, each on
+  ``scan_out[6]``.
 * ``make check-pair`` builds two abutted instances from the Liberty models and times their shared edge
   at SS, TT and FF with the clocks, uncertainty and derates of the functional constraints. The results
   are in the table under Port timing.

@@ -715,13 +715,16 @@ counter in it and with the spare cells.
 * rtl/, model/, tb/ and tests/ took release 2.1's patches as they stood, with the bench data back in
   tests/cases/bench/. No other RTL change was made. The patches and the functional-ECO stages left
   eco/. Their own register check, which passed a trial with ``write_error`` left out of the list, went
-  with them, and the sign-off's equivalence of the final netlist against the resynthesized RTL is the
-  guard.
+  with them, and the sign-off's ``rtl`` and ``equiv`` checks (the RTL against the synthesized netlist,
+  and that against the final one) are the guard.
 * Outline, pins, their order and edges, ports, port budgets, SRAM places, power grid and feed points
   are release 2.0's and 2.1's. The sign-off's ``[frozen]`` table holds ports, pins, pin order and
   outline to release 2.0's routed DEF, which ``make socket`` rebuilds from commit 25fe75a and checks by
   its MD5.
 * Recovery keeps 62 ps of setup slack at SS (55 before), to recover the 10 ps that the ECO of release
   2.1 lost.
+* Hold repair and recovery see the SRAM clock pins with 18 ps of hold uncertainty (Timing budgets).
+* Each scan chain closes on the flop of its stretch nearest its scan output, so that the models'
+  clock-to-output of ``scan_out`` stays within 10 ps of flat timing (layout run 21).
 
 Release 2.1 (9caea7d), 2.0 (25fe75a), 1.1 (e5cc656) and 1.0 (ddebd87) build from their own commits.

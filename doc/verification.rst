@@ -42,6 +42,15 @@ runs, ``make model`` passed 202 tests, ``make formal`` passed its four cases of 
 passed all eight runs. ``make bench-lanes`` had also passed on commit ed9ed57, before the corner
 run's cases 47 and 49 changed.
 
+Release 3.0 reran all of it on the rolled-in RTL and layout run 21. Sign-off 22, from a clean checkout,
+passed the bench (16 of 16, ``bench_carrier_cycles`` 82,184), coverage (99.92% of lines, 99.42% of
+branches), mutants (96.7% and 90%, survivors 19, 96 and 105), the gate-level runs (24 of 24) and the
+equivalence checks, and in the same run our four-state run and the scan shift simulation passed. The
+CI run of the same commit passed ``bench-lanes`` (8 runs), ``model`` (228 tests), ``unit`` (9 runs) and
+``formal`` (15 cases).
+Rows that quote sign-off 13 give release 2.0's figures, where release 3.0's differ only as this
+paragraph says.
+
 Resets
 ------
 
@@ -269,6 +278,8 @@ Function, throughput and netlists
        later, inverted where the chain inverts. Chain 7 passes from ``core_clk`` to ``axi_clk``
        through its lockup latch.
      - ``SCAN PASS``: chains of 1426 and 1427 flops, 1491 or 1492 bits compared on each, none wrong
+       (layout run 13); on layout run 21 (sign-off 22's run) chains of 1433 and 1434 flops with the 31
+       spare flops, 1498 or 1499 bits compared on each, none wrong
    * - Four-state run after reset
      - ``make xprop`` (tools/checks.mk, tests/xprop/zfw_xprop_tb.sv), on the RTL
      - Every register and memory starts unknown, and both resets are held for 8 cycles of their clocks
@@ -323,16 +334,18 @@ Function, throughput and netlists
      - killed, not among the survivors of sign-off 13
    * - Final netlist equal to the synthesized netlist
      - sign-off ``equiv``
-     - The equivalence checker gives a full proof of 190 outputs, the next states of all 11,419
-       registers with their clocks and resets, and 444 SRAM inputs, with ``scan_en`` at 0 and
-       ``scan_out`` left out.
+     - The equivalence checker gives a full proof of 190 outputs, the next states of all 11,466
+       registers (11,439 with clocks and resets to compare), and 444 SRAM inputs, with ``scan_en`` at 0
+       and ``scan_out`` left out (sign-off 22, release 3.0).
      - pass
    * - Synthesized netlist equal to the RTL
      - sign-off ``rtl``; ``make equiv`` and ``make equiv-placed`` (Makefile)
-     - The sign-off proves 190 of 190 outputs and 10,431 of 11,419 register next states. 988 of
-       34,889 compare points, in the expansion lanes' accumulators, rest on 64 random runs of 20,000
-       cycles instead of a proof.
-     - pass, not a full proof; ``make equiv`` and ``make equiv-placed`` not run (see below)
+     - The sign-off proves 190 of 190 outputs and 10,482 of 11,466 register next states. 984 of
+       34,978 compare points, in the expansion lanes' accumulators, rest on 64 random runs of 20,000
+       cycles instead of a proof (sign-off 22). ``make equiv`` and ``make equiv-placed`` give full
+       proofs with ``scan_en`` at 0.
+     - sign-off pass, not a full proof; ``make equiv`` and ``make equiv-placed`` pass on the release
+       build
    * - Gate-level runs
      - sign-off ``gatesim``
      - All twelve runs on the synthesized and the final netlist, each from three random starts and from
@@ -436,9 +449,10 @@ Not run or weak
   then reads address 0 with its write low. Its read register loads only on the edge after a read by
   the Gram unit or the expansion, so no output uses these reads. The mutant therefore falls under the
   first two parts of the rule, a RAM's pins while idle and reads that no output uses.
-* The sign-off's proof of the synthesized netlist against the RTL leaves 988 of 34,889 compare points
-  to random simulation, and no proof covers ``scan_en`` high or ``scan_out``. ``make equiv`` and
-  ``make equiv-placed`` passed on release 3.0's netlists (layout run 20), with ``scan_en`` held at 0.
+* The sign-off's proof of the synthesized netlist against the RTL leaves 984 of 34,978 compare points
+  to random simulation (sign-off 22), and no proof covers ``scan_en`` high or ``scan_out``. ``make
+  equiv`` and ``make equiv-placed`` passed on the release build of release 3.0 (layout run 21), with
+  ``scan_en`` held at 0.
 * The gate-level runs and the scan shift simulation run without delays. Shift and functional timing
   rest on static timing in sign-off 13.
 * The four-state run covers the RTL only, with one reset at power-on and one group.

@@ -1,5 +1,5 @@
-Sign-off of main, releases 1.0, 1.1, 2.0 and 2.1
-=================================================
+Sign-off of main, releases 1.0, 1.1, 2.0, 2.1 and 3.0
+======================================================
 
 Every run below started from a clean checkout with an empty build folder, so that ``make`` rebuilt
 synthesis, layout and views from the committed files. Each rebuild gave the DEF of layout run 4 bit for
@@ -414,3 +414,100 @@ were not run on the release build; the sign-off's equivalence checks passed.
 Sign-off 20 ran ``make signoff-base`` at commit c1ab0af on the working build, whose release 2.0 layout
 is layout run 13 bit for bit. It gave ``SIGNOFF PASS zfw: 29 passed`` with ``lock`` and ``record``
 passing, and the four-state, scan shift, SLVT, clock, plan and chain checks of release 2.0 passed.
+
+Release 3.0
+-----------
+
+Release 3.0 carries layout run 21 (spare_cells.rst) and is built from commit 3a79c44. Every run started
+from a clean checkout beside the specification's locked limits with an empty build folder. ``make
+signoff`` rebuilt layout run 21 as in the working checkout (DEF MD5
+``688c249c71b8624b822711002d14dd81``) and, in a scratch worktree of commit 25fe75a, release 2.0's
+routed DEF as the socket (MD5 ``fddd997771aa0fe526a2a196f6434cf1``, which make checks). The CI run
+(``.ci/run`` with an empty environment) on a second clean checkout of the same commit ended
+``12 passed, 0 failed``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Command
+     - Verdict
+   * - sign-off 22
+     - 3a79c44
+     - ``make signoff SIGNOFF_FLAGS=--record``
+     - ``SIGNOFF PASS`` (29 checks); every project check passed; the trial's ``frozen`` and ``slack``
+       passed
+   * - views
+     - 3a79c44
+     - ``make views``, ``make check-views-fails check-pair-fails``, ``make equiv equiv-placed``
+     - every view written, the spare map among them; both broken cases failed as they must; both
+       netlists proved equal to the RTL (``EQUIVALENT (exit 0)``)
+   * - sign-off 23 (release 3.0)
+     - @RELCOMMIT@
+     - ``signoff run signoff/zfw.toml --release``
+     - @RELVERDICT@
+
+From the output of sign-off 22 and the project's checks in the same run::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+            note: the deck ran on 39 of the die's 192 windows; --seed draws others
+    PASS  mutants      2 of 2 items passed
+            note: survivor 19 (all): rtl/zfw_factor.sv:93: u_factor.u_scale_gate.enable stuck at 1
+            note: survivor 96 (control): rtl/zfw_expansion.sv:125: 'mac_set == read_set' stuck at 1, ...
+            note: survivor 105 (control): rtl/zfw_expansion.sv:171: u_expansion.read_next stuck at 1 ...
+    SIGNOFF PASS zfw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 2.31 % of logic cells, limit 35.00 %
+    core_clk     11399       6     178.1     223.5     243.9      65.8    yes
+    axi_clk         78       0     228.2     231.1     233.9       5.7    yes
+    spread 4.6 ps, limit 10 ps
+    PASS spares: 31 clusters of 14 cells, 434 cells, all LVT and within 1.64 um of their points
+      (reach 4.0 um), supplies on VDD and VSS, 31 flops in stretches of their own clocks
+    9 passed, 0 failed
+    PASS scan: 8 chains of 1433 to 1434 flops
+    VIEWS PASS
+    PAIR SS setup worst 494.0 ps over 68 shared pins, at u_east/west_data[52]
+    PAIR FF hold worst 131.2 ps over 68 shared pins, at u_east/west_data[12]
+    PASS sram_hold worst 25.7 ps at FF on the inputs of 6 SRAMs, aim 15.0 ps
+    check_sram_hold fails on release 2.0's layout, as it must
+    PASS  frozen       7 of 7 items passed        (signoff/zfw-trial.toml)
+    PASS  slack        42 of 42 items passed      (signoff/zfw-trial.toml)
+
+``record`` is not applicable in a run with ``--record``, which writes runs/signoff.csv (14 figures)
+instead of comparing it. The rows of release 2.1's configuration, ``zfw-eco``, which this tree no
+longer has, were taken out of the file.
+
+.. list-table:: Main figures of sign-off 22
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, SS / TT / FF
+     - +67.9 / +181.8 / +241.1 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +26.9 / +15.4 / +8.51 ps
+   * - power at the workload, TT
+     - 50.321 mW (SRAMs 31.647 mW, estimate)
+   * - static drop, VDD / VSS
+     - 1.9319% / 1.7921%
+   * - cells from synthesis, placed cells, standard-cell area
+     - 45,136, 49,786, 8,462.3 um2 (62.83%)
+   * - wire length
+     - 285,445 um
+   * - coverage, lines / branches
+     - 99.92% / 99.42%
+   * - mutants, all / control
+     - 96.7% (29 of 30) / 90% (18 of 20)
+   * - frozen against release 2.0's routed DEF
+     - ports, pins, pin order, outline: 0 changes
+
+The ``[frozen]`` table keeps only the socket. Against release 2.0's DEF the sign-off's figures count
+3,666 cells added, 2,562 removed, 28,155 resized, 46,049 moved and 55,517 nets rerouted, which the new
+layout is free to do. The DRC deck ran on 39 of the die's 192 windows, as the sign-off draws them, and
+its 172,406 markers lie in 15 rules that stock blocks break too.

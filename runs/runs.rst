@@ -229,3 +229,13 @@ counter in the RTL and the spare cells (spare_cells.rst); sign-off 21 ran on run
      - 0
      - 8,454.1 standard cells, 62.78%
      - spare_cells.rst
+   * - 21
+     - as 20, each chain closes on the flop nearest its scan output (release 3.0)
+     - final, GDS
+     - +62.1
+     - 0
+     - +27.0 / +9.7
+     - 0
+     - 0
+     - 8,462.3 standard cells, 62.83%
+     - spare_cells.rst

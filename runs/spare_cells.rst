@@ -1,10 +1,12 @@
 Release 3.0 layouts: the counter in the RTL and spare cells
 ==========================================================
 
-Layout runs 15 to 20 lay the block out again from RTL with release 2.1's counter rolled in and with
+Layout runs 15 to 21 lay the block out again from RTL with release 2.1's counter rolled in and with
 31 clusters of spare cells (doc/plan.rst, Spare cells). Every run reached GDS with no overflow and no
-router violation. Run 20 is release 3.0. Sign-off 21 ran on it in the working checkout and passed every
-check but ``drc`` and ``record``.
+router violation. Run 21 is release 3.0. Sign-off 21 ran on run 20 in the working checkout and passed
+every check but ``drc`` and ``record``. Sign-off 22 ran on run 21 from a clean checkout with
+``--record`` and passed every check, and so did every project check in the same run
+(runs/release.rst).
 
 Roll-in
 -------
@@ -60,18 +62,36 @@ uncertainty in place of the clocks' 8 ps:
      - 18 ps
      - +25.2 ps (``make check-sram-hold``)
      - 162
+   * - 21
+     - 18 ps
+     - +25.7 ps (``make check-sram-hold``)
+     - 161
 
 At 13 ps the repair reached 15 ps on global-route estimates, and extraction took one input of estimate
-bank 1 to 10.4 ps. At 18 ps every SRAM keeps at least 25.2 ps. ``make check-sram-hold-fails`` runs the
+bank 1 to 10.4 ps. At 18 ps every SRAM keeps at least 25.2 ps in run 20 and 25.7 ps in run 21. ``make check-sram-hold-fails`` runs the
 same check on release 2.0's layout, which fails on weight bank 1 at 11.1 ps.
 
 Setup recovery
 --------------
 
 Recovery swaps SLVT cells to LVT down to a floor of setup slack at SS. With the floor at 55 ps, as
-before, the flow's timer read +55.0 ps. Run 19 and 20 keep 62 ps, and sign-off 21 read +67.6 ps at SS
-(``u_normalize.shift_im[0]`` to ``u_normalize.rounded_im[38]``), against +61.7 ps in release 2.0 and
-+51.9 ps in release 2.1. The SLVT share rose from 2.88% to 3.12%.
+before, the flow's timer read +55.0 ps. Runs 19 to 21 keep 62 ps. Sign-off 21 read +67.6 ps at SS on
+run 20 (``u_normalize.shift_im[0]`` to ``u_normalize.rounded_im[38]``), and sign-off 22 +67.9 ps on
+run 21 (``u_normalize.shift_re[0]`` to ``u_normalize.rounded_re[38]``), against +61.7 ps in release
+2.0 and +51.9 ps in release 2.1. The SLVT share was 3.12% in run 20 and is 2.31% in run 21, against
+2.88% in release 2.1.
+
+Chain ends
+----------
+
+In run 20 the walk along the clock order ended chain 6 in the expansion's lane 2, about 100 um from
+its scan output, and ``make check-views`` failed: the SS model's clock-to-output of ``scan_out[6]``
+read 17.3 ps under the flat timing. From run 21 each chain closes on the flop of its stretch nearest
+its scan output's port buffer (flow/scan_order.tcl). Every port arc then lies within 7.35, 4.95 and
+3.60 ps of the flat timing at SS, TT and FF, the largest on ``scan_out[6]`` at each corner. The chains
+hold 1,434, 1,434 and six of 1,433 flops, and chain 7 carries the lockup latch and the ``axi_clk``
+stretch. Run 21 changed nothing else; its hold-repair cells fell from 1,941 to 1,831, its worst SRAM
+input at FF is +25.7 ps and its setup at SS on the flow's timer +62.1 ps.
 
 DRC at the SRAM pins
 --------------------
@@ -103,31 +123,40 @@ against 162 cells for the SRAMs of run 20).
 
    * - Figure
      - Run 13 (release 2.0)
-     - Run 20 (release 3.0)
+     - Run 20
+     - Run 21 (release 3.0)
    * - Hold-repair cells
      - 1,807
      - 1,941
+     - 1,831
    * - on D pins / SRAM inputs / forwarding / scan shift / scan enable
      - 1,300 / 104 / 282 / 118 / 3
      - 1,275 / 225 / 293 / 142 / 6
+     - 1,187 / 223 / 296 / 121 / 4
    * - D-pin cells whose end meets 10 ps without them
      - 950
      - 446
+     - 464
    * - D-pin cells for the margin alone (bare slack 0 to 10 ps)
      - 234
      - 636
+     - 548
    * - D-pin cells under 0 ps: ``core_clk``/``axi_clk`` crossing, same clock
      - 80, 36
      - 101, 92
+     - 89, 86
    * - D-pin cells with skew beyond the data delay, flop to flop
      - 0, 1
      - 0, 2
+     - 0, 3
    * - Mean at FF: data delay, skew as timed, skew without derates (ps)
      - 41.9, 15.0, -0.2
      - 40.0, 16.7, 2.1
+     - 39.8, 16.2, 1.6
    * - D-pin paths between two different clock gates
      - 1,119
      - 1,080
+     - 1,001
 
 Skew between neighbours is not the cause. The typical path is one inverter between two flops 3 to 5 um
 apart, each behind its own clock gate, with the same clock arrival at both when no derate is applied.
@@ -136,7 +165,8 @@ and the first branch. Against it stand about 40 ps of data delay, 8 ps of uncert
 hold time, so most of these ends are within the 10 ps margin or near it. In run 13 the copy from the
 factor's register file into the expansion's coefficient store took about 805 cells. In run 20 the Gram
 unit's shadow registers into ``u_gram.active`` (380) and the normalizer's gains into
-``u_factor.layer_gain`` (206) lead.
+``u_factor.layer_gain`` (206) lead; in run 21 the shadow registers (345), the factor's register file
+into the coefficient store (279) and the gains (147).
 
 Most of the cells come from the repair on global routes, and many sit on ends that already met the
 margin on that stage's own wires (873 of its 1,000 D-pin cells in run 13). Taking that stage's cells
@@ -150,11 +180,15 @@ clock credit (194 cells in run 20), and changes the clock structure, so it is le
 Trial metal-only ECO
 --------------------
 
-``make trial`` copies run 20's routed database and takes ``spare_g3_3_flop`` (77.19, 78.17 um) as a
-copy of ``u_factor.multiply_high[14]`` (74.76, 53.87 um), 24.4 um away. The spare sits on the ungated
-leaf ``clknet_leaf_85_core_clk``, the source behind a clock gate on ``clknet_leaf_1__011827_``, and
-the capture clock is 15.7 ps later at FF. The stage times the chain with 0, 1 and 2 of the cluster's
-hold cells and takes the first that meets 10 ps at FF:
+``make trial`` copies the release's routed database and takes a spare flop as a copy of an existing
+flop at least 10 um away on another clock leaf. On run 20 it took ``spare_g3_3_flop`` as a copy of
+``u_factor.multiply_high[14]``, 24.4 um away, with ``HB1xp67`` (+18.4 ps at FF on estimated wires; the
+earlier record). Sign-off 22 ran the stage again on run 21, where the search, over 31,597 candidate
+pairs, took ``spare_g3_3_flop`` (77.19, 78.17 um) as a copy of ``u_factor.g_entry[6].stored[7]``
+(63.31, 74.92 um), 14.25 um away. The spare sits on the ungated leaf ``clknet_leaf_85_core_clk``, the
+source behind a clock gate on ``clknet_leaf_0__011843_``, and the capture clock is 15.9 ps later at FF.
+The stage times the chain with 0, 1 and 2 of the cluster's hold cells on estimated wires of the three
+touched nets and takes the first that meets 10 ps at FF (``build/eco/trial/reports/7_1_trial_edit.rpt``):
 
 .. list-table::
    :header-rows: 1
@@ -164,29 +198,30 @@ hold cells and takes the first that meets 10 ps at FF:
      - SS hold
      - SS setup
    * - none
-     - +2.3 ps
-     - +22.3 ps
-     - +848.4 ps
+     - +6.5 ps
+     - +28.3 ps
+     - +844.4 ps
    * - ``HB1xp67``
-     - +18.4 ps
-     - +55.2 ps
-     - +818.9 ps
+     - +22.8 ps
+     - +61.8 ps
+     - +814.7 ps
    * - ``HB4xp67``
-     - +46.5 ps
-     - +110.3 ps
-     - +763.5 ps
+     - +51.3 ps
+     - +117.8 ps
+     - +757.0 ps
    * - both
-     - +53.6 ps
-     - +125.3 ps
-     - +746.2 ps
+     - +58.0 ps
+     - +132.5 ps
+     - +743.4 ps
 
-(estimated wires on the three touched nets). It took ``HB1xp67``. Only connections changed: the spare's D
-left its low tie, and three nets were routed again (the source's QN net, the cluster's low tie and the
-hold cell's output), in about 35 s. ``signoff run signoff/zfw-trial.toml --only frozen,slack`` passed
-with ``[frozen]`` keeping base layers, placement, clock tree, ports, pins, pin order and outline (7 of 7,
-no change), the new D pin at +16.4 ps of FF hold, +51.4 ps of SS hold and +824 ps of SS setup, and the
-whole design at +67.6 ps setup at SS and +27.6 / +8.65 ps hold at SS and FF. A copy of the trial DEF
-with one spare hold cell moved by one site failed ``frozen``.
+It took ``HB1xp67``. Only connections changed: the spare's D left its low tie, and three nets were
+routed again (the source's QN net, the cluster's low tie and the hold cell's output). On the trial's
+extracted wires the new D pin has +25.1 ps of hold at FF, +65.9 ps at SS and +809.1 ps of setup at SS
+(``6_final_trial.rpt``). ``signoff run signoff/zfw-trial.toml --only frozen,slack`` passed with
+``[frozen]`` keeping base layers, placement, clock tree, ports, pins, pin order and outline (7 of 7, no
+change) and with every endpoint, the new D pin among them, meeting setup at SS and hold at SS, TT and
+FF: the design's worst stayed +67.9 ps setup at SS and +26.9 / +8.51 ps hold at SS and FF. On run 20, a
+copy of the trial DEF with one spare hold cell moved by one site failed ``frozen``.
 
 The trial is not part of the release. It showed that a spare flop and the cluster's hold cells can be
 taken on the metal layers within timing. It did not use a spare gate, since QN gives the copy, nor an
@@ -196,8 +231,8 @@ Equivalence, DRC, LVS, the drop and the scan shift simulation were not run on th
 Release 2.1 and release 3.0
 ---------------------------
 
-Release 2.1 from sign-off 17 and the project's checks on layout run 14, release 3.0 from sign-off 21
-and the project's checks on layout run 20.
+Release 2.1 from sign-off 17 and the project's checks on layout run 14, release 3.0 from sign-off 22
+and the project's checks in the same run on layout run 21.
 
 .. list-table::
    :header-rows: 1
@@ -207,47 +242,49 @@ and the project's checks on layout run 20.
      - Release 3.0
    * - Setup at SS
      - +51.9 ps
-     - +67.6 ps
+     - +67.9 ps
    * - Hold at SS / FF
      - +27.4 / +9.3 ps
-     - +27.6 / +8.65 ps (FF on ``s_axi_rready`` into ``u_axi_regs.read_pending``)
+     - +26.9 / +8.51 ps (FF on ``s_axi_rready`` into ``u_axi_regs.read_pending``)
    * - Worst SRAM input hold at FF
      - +9.3 ps (weight bank 1)
-     - +25.2 ps (estimate bank 2, ``make check-sram-hold``)
+     - +25.7 ps (estimate bank 0, ``make check-sram-hold``)
    * - Cells from synthesis / placed without taps and fill
      - 45,136 / 48,931
-     - 45,136 / 49,949
+     - 45,136 / 49,786
    * - Spare cells
      - none
      - 434 in 31 clusters, 47.9 um2
    * - Utilization at the start / final
      - 58.75% / 62.13%
-     - 59.08% (59.36% with spares) / 62.78%
+     - 59.08% (59.36% with spares) / 62.83%
    * - Power at TT on the workload
      - 50.111 mW
-     - 50.284 mW
+     - 50.321 mW (SRAMs 31.647 mW)
    * - Static drop VDD / VSS
      - 1.9291% / 1.79%
-     - 1.931% / 1.79%
-   * - Hold-repair cells
+     - 1.9319% / 1.7921%
+   * - Hold-repair cells (``scripts/hold_cells.py``)
      - 1,808
-     - 1,941
+     - 1,831 (1,414 on functional paths, 161 of them into SRAM inputs)
    * - ``core_clk`` insertion and skew at SS (``make check-clocks``)
      - 250.3 ps, 65.5 ps
-     - 244.1 ps, 66.7 ps
+     - 243.9 ps, 65.8 ps
    * - Forwarding spread
      - 3.5 ps
      - 4.6 ps
    * - SLVT share
      - 2.88%
-     - 3.12%
+     - 2.31%
    * - Wire length
      - 282,087 um
-     - 286,429 um
+     - 285,445 um
 
 Not run or open
 ---------------
 
 * The hold-repair change that the trace points to was not tried in a layout run.
 * The sign-off samples 39 of 192 windows for DRC. Two draws passed after the fix.
-* ``record`` failed in sign-off 21 because runs/signoff.csv still held release 2.1's figures.
+* ``record`` failed in sign-off 21 because runs/signoff.csv still held release 2.1's figures; sign-off
+  22 renewed it.
+* Hold at FF is +8.51 ps, on an AXI input; the chip's own hold into the block is judged at the top.
