@@ -424,7 +424,11 @@ signoff`` rebuilt layout run 21 as in the working checkout (DEF MD5
 ``688c249c71b8624b822711002d14dd81``) and, in a scratch worktree of commit 25fe75a, release 2.0's
 routed DEF as the socket (MD5 ``fddd997771aa0fe526a2a196f6434cf1``, which make checks). The CI run
 (``.ci/run`` with an empty environment) on a second clean checkout of the same commit ended
-``12 passed, 0 failed``.
+``12 passed, 0 failed``. Sign-off 23 ran in the same checkout and build folder after pulling commit
+57b07d2, whose changes after 3a79c44 are documents, records, pictures, tools/README.rst and the CI
+recipe, and no input of synthesis, layout, views or sign-off. The CI run of 57b07d2 on another clean
+checkout, with the proofs beside the other steps, ended ``12 passed, 0 failed`` in 1,245 s while
+sign-off 23 ran beside it.
 
 .. list-table::
    :header-rows: 1
@@ -444,9 +448,10 @@ routed DEF as the socket (MD5 ``fddd997771aa0fe526a2a196f6434cf1``, which make c
      - every view written, the spare map among them; both broken cases failed as they must; both
        netlists proved equal to the RTL (``EQUIVALENT (exit 0)``)
    * - sign-off 23 (release 3.0)
-     - @RELCOMMIT@
+     - 57b07d2
      - ``signoff run signoff/zfw.toml --release``
-     - @RELVERDICT@
+     - ``SIGNOFF PASS`` (30 checks), nothing open; ``lock``, ``frozen``, ``goals`` and ``record`` (16 of
+       16) passed
 
 From the output of sign-off 22 and the project's checks in the same run::
 

@@ -13,8 +13,9 @@ and threshold voltage on the same placement (power_recovery.rst); sign-off 9 ran
 (layer_scale.rst). Sign-off 12 on run 11 failed the clock slew of the lockup latch, and sign-off 13 on
 run 13 passed every check but ``record``, which still held release 1.1's figures. Run 14 is the ECO of
 release 2.1 on run 13 (eco_counter.rst); sign-off 17 ran on it in the working checkout, and sign-off 18
-and 19 are the release runs from a clean checkout. Runs 15 to 20 are the layouts of release 3.0, with the
-counter in the RTL and the spare cells (spare_cells.rst); sign-off 21 ran on run 20 in the working checkout.
+and 19 are the release runs from a clean checkout. Runs 15 to 21 are the layouts of release 3.0, with the
+counter in the RTL and the spare cells (spare_cells.rst); sign-off 21 ran on run 20 in the working checkout,
+and sign-off 22 and 23 are the release runs of release 3.0 on run 21 from a clean checkout.
 
 .. list-table::
    :header-rows: 1

@@ -24,11 +24,12 @@ clean checkout. There, `make signoff SIGNOFF_FLAGS=--record` rebuilt layout run 
 `688c249c71b8624b822711002d14dd81`) and release 2.0's routed layout as the socket, and gave
 `SIGNOFF PASS` (sign-off 22) with every project check passing. `make views` wrote the hand-off views,
 `make check-views-fails check-pair-fails` failed the broken views as they must, `make equiv` and
-`make equiv-placed` passed, and `signoff run signoff/zfw.toml --release` gave `SIGNOFF PASS` with
-nothing open (sign-off 23). `signoff/pending` is empty. The design has one hardened level, so flat
+`make equiv-placed` passed, and `signoff run signoff/zfw.toml --release` at commit 57b07d2 gave
+`SIGNOFF PASS` with 30 checks and nothing open (sign-off 23). `signoff/pending` is empty. The design has one hardened level, so flat
 timing across a hierarchy does not apply. runs/spare_cells.rst records the layouts of release 3.0 and
 compares them with release 2.1, and runs/release.rst holds the release runs. The commits after 3a79c44
-change documents, records and pictures, and no input of synthesis, layout, views or sign-off.
+change documents, records, pictures, tools/README.rst and the CI recipe (the proofs run beside the other
+steps), and no input of synthesis, layout, views or sign-off.
 
 For the chip:
 
@@ -158,7 +159,7 @@ the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
   through placement, equivalence of the placed netlist with the RTL, `signoff run --early` on the placed
   DEF, the plan check with its broken cases and the unpowered-spare case (`make check-spares-fails`).
   The proofs behind the three surviving mutants (`make formal`) run beside these steps. It ends with a
-  line `N passed, N failed`.
+  line `N passed, N failed`; the CI run of commit 57b07d2 took 1,245 s with a sign-off running beside it.
 - `make signoff` builds the GDS and, in a scratch worktree, release 2.0's routed DEF as the socket
   (`make socket`), runs the whole sign-off of `signoff/zfw.toml`, then the project's own checks on the
   same layout (four-state and scan shift simulations, SLVT share, clock insertion and skew, the plan
