@@ -283,9 +283,42 @@ Register interface
      - RO
      - 0
      - [15:0] groups whose weights are not zero-forcing weights (from release 2.1)
+   * - 0x030
+     - ``ERRORS``
+     - RW1C
+     - 0
+     - [0] ``GROUP_ERROR``: a group was dropped or clamped since the last clear (from release 3.1)
 
 Counters are 16 bits, stop at 0xFFFF, and are cleared only by the core reset. Unused bits read 0.
-Before release 2.1, offset 0x02C was not in the map and answered ``SLVERR``.
+Before release 2.1, offset 0x02C was not in the map and answered ``SLVERR``; before release 3.1, offset
+0x030 answered ``SLVERR``. Offsets 0x034 and above answer ``SLVERR``.
+
+Group error flag
+^^^^^^^^^^^^^^^^
+
+``GROUP_ERROR`` (``ERRORS`` bit 0) tells the software that a group of its carrier was lost or degraded
+since it last cleared the flag, without reading and keeping four counters. Bits [31:1] of ``ERRORS``
+read 0 and ignore writes. Reads and writes of 0x030 answer ``OKAY``.
+
+* Set: on every ``core_clk`` edge on which ``DROP_NO_BANK``, ``DROP_ABORTED``, ``DROP_LATE`` or
+  ``GROUPS_CLAMPED`` counts, from the same event, and also when that counter already stands at 0xFFFF
+  and no longer moves. ``GROUPS_STARTED``, ``GROUPS_SENT`` and ``BEATS_IGNORED`` don't set it. The flag
+  and the counter change on the same core edge, so a read returns both from before or both from after
+  the event.
+* Clear: a write of 0x030 with ``wstrb[0]`` high and ``wdata[0]`` = 1. A write of 0, or one with
+  ``wstrb[0]`` low, leaves the flag as it is. The clear takes effect at the first ``core_clk`` edge
+  after the write's handshake edge (the end of its ready cycle), one core cycle (1.017 ns) later.
+* Setting wins: an event counted on the core edge at which the clear takes effect, or on any later
+  edge, leaves the flag set. An event counted at or before the write's handshake edge is cleared with
+  the flag. Software that reads ``ERRORS`` and then clears it therefore loses, from the flag, the events
+  that come between its read and its clear; the counters keep the exact record.
+* A read returns the flag as it stands at the read's handshake edge. A read and a clear that handshake
+  in the same cycle return the value from before the clear, as for every register.
+* Resets: the core reset clears the flag, like the counters, and holds it clear; a write of 0x030
+  during a core reset has no effect. The AXI reset alone leaves the flag as it is. A clear whose
+  handshake edge comes at or before the edge at which an AXI reset takes effect still clears the flag,
+  one core cycle later, although the reset drops its write response; a write whose handshake would
+  come later is dropped with no effect.
 
 Clamped groups
 ^^^^^^^^^^^^^^
@@ -353,6 +386,19 @@ Requests that meet
      - ``GROUPS_CLAMPED`` keeps its value, a read in progress is dropped
    * - a write to ``GROUPS_CLAMPED``
      - ignored with ``OKAY``
+   * - an event that sets ``GROUP_ERROR`` on the core edge at which a clear takes effect, or later
+     - the flag stays set
+   * - an event that sets ``GROUP_ERROR`` between a read of ``ERRORS`` and the clear that follows it
+     - the flag is cleared with the event; the event's counter keeps it
+   * - a read and a clear of ``ERRORS`` handshaking in the same cycle
+     - the read returns the flag from before the clear
+   * - two clears of ``ERRORS`` back to back
+     - each clears the flag at the first core edge after its own handshake edge
+   * - a clear of ``ERRORS`` whose handshake edge is at or before the edge at which an AXI reset takes
+       effect
+     - the flag is cleared, and no write response follows
+   * - a core reset at either core edge of a clear's request
+     - the flag is clear after the reset; the clear adds nothing
 
 Scan
 ----
