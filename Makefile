@@ -1,6 +1,7 @@
 TOP    := zfw
 DESIGN := design.json
 CONFIG := signoff/$(TOP).toml
+ECO_CONFIG := signoff/$(TOP)-eco.toml
 BUILD  := build
 
 SHELL := /bin/bash
@@ -76,8 +77,11 @@ synth: $(SYNTH_NETLIST)
 # flow/flow.mk holds the layout stages through placement.
 include flow/flow.mk
 include tools/checks.mk
+include eco/eco.mk
+include eco/tests.mk
+VIEWS_LAYOUT := $(ECO_PNR)
+VIEWS_EXTRA  := build/views/zfw_spares_taken.txt
 include flow/views.mk
-include eco/trial.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
 $(PLACED_DEF): $(LAYOUT_DIR)/3_place.odb ;
@@ -259,33 +263,60 @@ $(SOCKET_DEF):
 socket: $(SOCKET_DEF)
 
 # SIGN-OFF
-# Mutants and coverage join the bench.
+# Release 3.1 is release 3.0's routed layout with the metal-only ECO of eco/
+# applied. The whole run judges it with its own configuration, which holds it
+# to release 3.0's base layers through its [frozen] table. Mutants and
+# coverage join the bench of either configuration.
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
-SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
+SIGNOFF_INPUTS := $(ECO_NETLIST) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(LAYOUT_DIR)/6_final.def
+BASE_INPUTS    := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
     SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
     SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
+ECO_CHECKS     := CHECKS_DIR=$(ECO_DIR)/checks XPROP_SOURCES="$(ECO_RTL_FILES) $(MODEL_FILES)" \
+    CLOCK_DB=$(ECO_PNR)/6_final.odb CLOCK_SPEF=$(ECO_PNR)/6_final.spef SCAN_ODB=$(ECO_PNR)/6_final.odb \
+    SCAN_REPORT=$(ECO_PNR)/reports/6_final_scan_chains.rpt SLVT_INPUT=$(ECO_PNR)/6_final.def
 
-.PHONY: bench early signoff
+.PHONY: bench early signoff signoff-base eco-checks eco-check-plan eco-check-sram-hold
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS)
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
-# The whole run, the project's own checks on the same layout, and the trial
-# metal-only ECO's frozen layers and slack. A failure of one still runs the
-# others, and any fails the target.
+# The plan check on the ECO's routed layout, with the release's floorplan for
+# the starting utilization and the ECO's spare map.
+eco-check-plan: $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_spares.txt
+	python3 scripts/check_plan.py --settings flow/settings.tcl \
+	    --floorplan $(LAYOUT_DIR)/1_2_scan_swap.def --placed $< --spare-map $(ECO_PNR)/6_final_spares.txt
+
+eco-check-sram-hold: $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.spef
+	@$(call sram_hold,$(ECO_PNR)) > $(ECO_PNR)/reports/sram_hold.txt 2>&1; status=$$?; \
+	    grep 'sram_hold' $(ECO_PNR)/reports/sram_hold.txt || tail -20 $(ECO_PNR)/reports/sram_hold.txt; exit $$status
+
+# The four-state simulation of the patched RTL, scan shift through the ECO
+# netlist, the SLVT share and the clock trees of the ECO's layout.
+eco-checks: $(SIGNOFF_INPUTS) $(ECO_PNR)/reports/6_final_scan_chains.rpt
+	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
+
+# The whole run, then the project's own checks on the same layout and views.
+# A failure of one still runs the others, and any fails the target.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks check-plan check-chains check-views check-pair check-sram-hold \
-	    check-sram-hold-fails $(FINAL_CHECKS) || status=1; \
-	$(MAKE) --no-print-directory trial-signoff || status=1; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-checks eco-check-plan eco-check-sram-hold check-sram-hold-fails eco-setup \
+	    eco-setup-fails eco-rerouted check-views check-pair || status=1; \
+	exit $$status
+
+# Release 3.0 alone, as it was signed off, with its own checks.
+signoff-base: $(BASE_INPUTS)
+	@status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-base || status=1; \
+	$(MAKE) --no-print-directory checks check-plan check-chains check-sram-hold $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -293,12 +324,12 @@ signoff: $(SIGNOFF_INPUTS)
 # proofs take one core for about a quarter of an hour (the broken case of the
 # load rule has its counterexample at step 2282), so they run beside the
 # other steps, and their log is printed and counted at the end.
-CI_STEPS      := tools-check bench bench-lanes model unit place equiv-placed early check-plan check-plan-fails \
-    check-spares-fails
+CI_STEPS      := tools-check eco-bench eco-bench-lanes eco-model eco-unit place equiv-placed early check-plan \
+    check-plan-fails check-spares-fails eco-src-fails
 CI_BACKGROUND := formal
 
 .PHONY: all ci
-all: gds layout-picture spare-picture
+all: gds layout-picture spare-picture eco
 
 ci:
 	@passed=0; failed=0; failures=""; \

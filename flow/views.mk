@@ -15,7 +15,7 @@ VIEWS_TIMER   := $(TIMER)
 VIEWS_MODEL_SDC := $(VIEWS_DIR)/func_model.sdc
 
 VIEWS := $(addprefix $(VIEWS_DIR)/,zfw.gds zfw.lef zfw.v zfw.spef $(VIEWS_MODES:%=zfw_%.sdc) \
-    $(VIEWS_CORNERS:%=zfw_%.lib) zfw_spares.txt)
+    $(VIEWS_CORNERS:%=zfw_%.lib) zfw_spares.txt) $(VIEWS_EXTRA)
 
 # $(call views_run,LOG,SCRIPT)
 views_run = $(PNR) -log $(VIEWS_DIR)/logs/$(1).log $(2) > /dev/null || { tail -20 $(VIEWS_DIR)/logs/$(1).log; exit 1; }

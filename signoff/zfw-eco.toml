@@ -1,28 +1,47 @@
 include = "signoff/zfw.limits.toml"
-name = "zfw-trial"
-design = "design.json"
+name = "zfw-eco"
+design = "eco/design.json"
 
 # The AXI clock rises with every other core clock edge from the same root.
 related_clocks = [["core_clk", "axi_clk"]]
 
-[vars]
-base = "build/pnr"
-trial = "build/eco/trial"
-
-# The trial changes no function: the taken spare flop drives only its scan
-# chain, so the release's own synthesis stays the reference.
 [files]
-synth = "build/synth/zfw.synth.v"
-def = "$trial/6_final.def"
-gds = "$trial/6_final.gds"
+synth = "build/eco/synth/zfw.synth.v"
+def = "build/eco/pnr/6_final.def"
+gds = "build/eco/pnr/6_final.gds"
 
 # FROZEN
-# A metal-only change on the routed base: every cell, fill included, keeps
-# its master and place, the clock tree keeps its cells and sinks, and the
-# socket is untouched. Only connections and wires differ.
+# A metal-only change on release 3.0's routed layout: every cell, fill
+# included, keeps its master and place, the clock tree keeps its cells and
+# sinks, the socket is untouched, and the supply layers keep every shape.
 [frozen]
-start = "$base/6_final.def"
+start = "build/pnr/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+
+# The ECO changes connections and wires only. Its change list touches 54
+# nets: 28 of the base that gain or lose pins and 26 new ones; the detailed
+# router moved 4 more neighbours in the first ECO run (58 in all), and the
+# bound leaves room for 16.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 70
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -2,9 +2,9 @@ source [file join [file dirname [info script]] .. flow load.tcl]
 source [file join [file dirname [info script]] .. flow reports.tcl]
 
 # The make include pins the thread count, below the shared setting.
-set_thread_count $::env(TRIAL_THREADS)
+set_thread_count $::env(ECO_THREADS)
 set clock_tree_built 1
-open_stage 7_1_trial_edit {slow fast}
+open_stage 7_1_eco_edit {slow fast}
 
 set block [ord::get_db_block]
 
@@ -12,7 +12,7 @@ set block [ord::get_db_block]
 # The router keeps every wire of the base and routes the nets that the edit
 # left without wires. Fill stays as it is, since it belongs to the base
 # layers.
-set drc_report $reports_dir/7_2_trial_route_drc.rpt
+set drc_report $reports_dir/7_2_eco_route_drc.rpt
 set unrouted {}
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -65,18 +65,18 @@ if {[file exists $drc_report]} {
     set violations [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
-set antenna_violations [check_antennas -report_file $reports_dir/7_2_trial_route_antenna.rpt]
+set antenna_violations [check_antennas -report_file $reports_dir/7_2_eco_route_antenna.rpt]
 check_placement
 
-save_stage 7_2_trial_route
+save_stage 7_2_eco_route
 
 define_process_corner -ext_model_index 0 $extraction_rules
 extract_parasitics -ext_model_file $extraction_rules -for_timing
-write_stage_report 7_2_trial_route [list router_violations $violations antenna_violations $antenna_violations \
+write_stage_report 7_2_eco_route [list router_violations $violations antenna_violations $antenna_violations \
     drt_1231_reroutes $retries nets_routed [llength $unrouted] nets_freed [llength $freed]]
 
 # A metal-only change must leave the layout clean, so a violation stops the
 # stage after its database and reports are written.
 if {$violations || $antenna_violations} {
-    error "the trial route leaves $violations router and $antenna_violations antenna violations"
+    error "the ECO route leaves $violations router and $antenna_violations antenna violations"
 }
