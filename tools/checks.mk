@@ -52,7 +52,7 @@ $(SCAN_NETLIST): $(SCAN_ODB) $(CHECKS_TOOLS)/write_netlist.tcl
 $(SCAN_MODELS): $(SCAN_NETLIST) scripts/gen_cell_models.py $(SCAN_OWN)
 	python3 scripts/gen_cell_models.py --netlist $< --liberty $(SCAN_LIBERTY) --own $(SCAN_OWN) --output $@
 
-$(SCAN_REPORT): $(CHECKS_LAYOUT)/3_2_scan_stitch.odb ;
+$(CHECKS_LAYOUT)/reports/3_2_scan_chains.rpt: $(CHECKS_LAYOUT)/3_2_scan_stitch.odb ;
 
 $(SCAN_LENGTHS): $(SCAN_REPORT) tests/scan/scan_chains.py
 	@mkdir -p $(@D)
