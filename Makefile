@@ -288,10 +288,15 @@ early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
 # The plan check on the ECO's routed layout, with the release's floorplan for
-# the starting utilization and the ECO's spare map.
-eco-check-plan: $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_spares.txt
-	python3 scripts/check_plan.py --settings flow/settings.tcl \
+# the starting utilization and the ECO's spare map. The keepouts item counts
+# every cell in an SRAM's halo, fill included, so it reads release 3.0's
+# placed database, which the frozen placement carries over unchanged.
+ECO_PLAN_ITEMS := outline,utilization,macros,channel,pins,scan,layers,spares
+
+eco-check-plan: $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_spares.txt $(PLACED_DEF)
+	python3 scripts/check_plan.py --settings flow/settings.tcl --only $(ECO_PLAN_ITEMS) \
 	    --floorplan $(LAYOUT_DIR)/1_2_scan_swap.def --placed $< --spare-map $(ECO_PNR)/6_final_spares.txt
+	python3 scripts/check_plan.py --settings flow/settings.tcl --only keepouts --placed $(PLACED_DEF)
 
 eco-check-sram-hold: $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.spef
 	@$(call sram_hold,$(ECO_PNR)) > $(ECO_PNR)/reports/sram_hold.txt 2>&1; status=$$?; \
