@@ -2,8 +2,9 @@ Design review
 =============
 
 The plan was reviewed twice before the RTL was written, the per-layer scale of release 2.0 once more
-before its RTL, and the counter of release 2.1 before its patch, each time from the requirements and
-the plan alone, by working concrete cases through it. Every finding below is fixed in the plan as
+before its RTL, the counter of release 2.1 before its patch, the spare cells of release 3.0 before its
+layout and the group error flag of release 3.1 before its ECO, each time from the requirements and the
+plan alone, by working concrete cases through it. Every finding below is fixed in the plan as
 built. The last column names the test or run that covers it; the state of each is in the README's table and in
 signoff/pending.
 
@@ -323,3 +324,84 @@ hold cell the stage's estimate was +6.5 ps, under the 10 ps margin. For S2, the 
 spare's VDD and VSS pin on its net in the placed and routed databases of layout run 21 (434 cells), and
 ``make check-spares-fails`` failed on ``spare_g2_2_nand2/VDD`` as it must, in the CI run of the
 release commit.
+
+Review of the group error flag
+------------------------------
+
+The group error flag of release 3.1 was reviewed from the requirements, its plan, the design of
+release 3.0 and the sign-off command's notes on ``[frozen]`` and equivalence. The plan as built carries
+every fix. Back-to-back clears (write handshakes at least three AXI cycles apart), both phases of the
+AXI clock with the copy blocking the second core edge, an event on the edge of a clear, a read and a
+clear in one cycle, the full 10-bit decode of 0x030 and 0x034, the core reset during a clear,
+synchronous resets built as D logic on ``SDFHx1``, the ``[frozen]`` table under rewiring and tied
+inputs, and setup across the crossings and from the ports were found sound. The crossings carry 48 ps
+of hold uncertainty, so the trial's same-clock figures, moved by 40 ps, put the request into the flag
+and the flag into the read data near -33.5 ps with no hold cell and +11.3 ps with ``HB4xp67``. The plan
+gives each crossing a cluster's ``HB4xp67`` and states the hold cells' measured figures in place of an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - medium
+     - The plan held every endpoint of release 3.0 to a setup loss of 5 ps, yet it rewires the D pins of
+       ``write_error``, ``read_error`` and ``s_axi_rdata[0]`` through one more cell (12 to 35 ps at SS
+       from NAND2x1 to AO22x1, and the trial's ``HB1xp67`` cost 29.7 ps), and a direct tap adds about
+       2.5 fF of wire (15 to 20 ps downstream of an ``SDFHx1`` QN). The edit breaks the target by itself.
+     - The design's worst stays at +62 ps or more. Endpoints under 100 ps in release 3.0 lose at most
+       5 ps, with a spare buffer on any tap that would cost more. Every other endpoint, the rewired D
+       pins included, keeps at least 100 ps.
+     - per-endpoint setup comparison with release 3.0 (``make eco-setup``, eco/compare_setup.py, with
+       ``make eco-setup-fails``); slack of the sign-off on the ECO layout
+   * - G2
+     - medium
+     - ``read_error`` loads only on a read handshake and holds otherwise. With its D masked by index 12
+       alone, a read of 0x034 answers ``SLVERR``, the master holds ``rready`` low and presents 0x030
+       with ``arvalid``, and at the next AXI edge ``read_error`` falls, so ``rresp`` turns to ``OKAY``
+       while ``rvalid`` is still high. Equivalence also fails on its next state.
+     - The cut is made at the comparator, ahead of the hold mux. Index > 11 becomes index > 12 for both
+       error bits, and the hold term is untouched.
+     - bench: a read of 0x030 behind an ``SLVERR`` held by a low ``rready``; equivalence of the
+       sign-off on the ECO netlist
+   * - G3
+     - low
+     - The AXI reset falls in the cycle before a clear's ready cycle. The clear's handshake completes at
+       the end of the ready cycle and loads the request, then ``bvalid`` is forced low and the reset
+       takes effect, so no response comes. Yet the core takes the request one core cycle later and clears
+       the flag, where the plan said that the AXI reset alone leaves the flag and the interface said
+       that a dropped transfer has no effect.
+     - The specification states that a clear whose handshake edge is at or before the edge at which
+       the AXI reset takes effect clears the flag with no response.
+     - bench: the AXI reset at each AXI cycle of a clear, and the core reset at each of the clear's two
+       core edges; Interface of the ZFW engine, Group error flag
+   * - G4
+     - low
+     - An eleventh column in the spare map for used or free fails the plan check, whose reader accepts
+       only the ten columns that the map stage writes.
+     - The map keeps its ten columns. The ECO writes the spares it took, and for what, in a list of its
+       own, which goes into the views as ``zfw_spares_taken.txt``.
+     - plan check on the ECO layout (``make eco-check-plan``) with the spare map's ten columns; the list
+       6_final_spares_taken.txt
+   * - G5
+     - low
+     - The plan counted 63 usable gates in seven clusters, but XOR2 with a tied input is only a buffer
+       or an inverter, and the count held 14 inverters and 7 buffers. Only NAND2, NOR2, AOI22, OAI22
+       and AO22 give an AND/OR-type function, five a cluster, so 25 beside the register interface
+       against about 18 for the two decodes alone.
+     - Five a cluster are counted, the second grid row is in the plan from the start, and existing
+       decode nets are reused where their function is clear.
+     - the change list (``7_1_eco_changes.rpt``)
+
+The first ECO run covers three of the findings so far. For G1, ``make eco-setup`` passed with a
+largest loss of 0.3 ps over 1,204 endpoints under 200 ps, the worst at +62.1 ps on the flow's timer,
+and the rewired D pins at 417.1 ps or more. For G4, the spare map of the ECO layout has its ten columns, and
+6_final_spares_taken.txt lists the 29 spares taken. For G5, the change list uses 19 AND/OR-type cells in
+s0, s1, g2_0 and g3_0. The bench cases of G2 and G3, the equivalence, the plan check on the ECO layout
+and the sign-off's slack come with the sign-off of release 3.1.

@@ -5,7 +5,34 @@ The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
 figures come from layout run 21 and sign-off 22 of release 3.0, both on the same inputs as the release
-build, unless a figure names another run.
+build, unless a figure names another run. Release 3.1 changes only the metal layers of that layout.
+
+Release 3.1
+-----------
+
+Release 3.1 adds one register, ``ERRORS`` at 0x030. Its bit 0, ``GROUP_ERROR``, tells software that a
+group of the carrier was dropped or clamped since it last cleared the flag (Interface of the ZFW engine,
+Group error flag). It was made as a metal-only ECO on release 3.0's routed layout from the spare cells,
+with no cell added, removed, moved or resized. For the chip:
+
+* Offset 0x030 now answers ``OKAY``, where it answered ``SLVERR`` before. Offsets 0x034 and above still
+  answer ``SLVERR``.
+* The ports, the pins with their shapes, layers, edges and order, the abstract LEF, the outline, the
+  port budgets, the north format, the weights and the latency are release 3.0's. The flag adds two
+  crossings between ``core_clk`` and ``axi_clk``, timed with the same 40 ps allowance between the
+  clock pins (Clocks), so the chip's limit on that skew is unchanged.
+* Every view (GDS, LEF, netlist, SPEF, SDC, and the Liberty models at SS, TT and FF) is written from the
+  ECO's database. The spare map keeps its ten columns, and a new list, ``zfw_spares_taken.txt``, names
+  the 29 spares that the ECO took and what each does. They are no longer free for a fix on the chip's
+  database.
+* Software reads ``ERRORS`` in place of ``DROP_NO_BANK``, ``DROP_ABORTED``, ``DROP_LATE`` and
+  ``GROUPS_CLAMPED``, and writes 1 to bit 0 to clear it. An event that comes between the read and the
+  clear is cleared with the flag. The counters still count every event and only a core reset clears
+  them, so software that must account for every group reads them once it finds the flag set.
+
+The timing figures in these notes are still those of layout run 21. On the flow's own timer the first
+ECO run gives the same worst setup and hold slacks as layout run 21, to within 0.1 ps, and the sign-off
+of release 3.1 will renew the figures.
 
 Release 3.0
 -----------
@@ -434,6 +461,8 @@ nor tie their outputs.
 The spares count in the block's cells, area and power. An untaken spare flop captures 0 in functional
 mode and shifts with its chain in test. Release 3.0's trial metal-only change took one spare flop and one
 hold cell of its cluster within timing and with the base layers unchanged (runs/spare_cells.rst).
+Release 3.1 took 29 spares in the clusters s0, s1, g2_0 and g3_0, three flops among them, and the other
+27 clusters are untouched (ZFW engine plan, Release 3.1).
 
 SRAM estimates
 --------------
@@ -470,8 +499,9 @@ Known limits
 Views
 -----
 
-``make`` builds the routed layout and writes its merged GDS, ``build/pnr/6_final.gds``. ``make views``
-writes every hand-off view into ``build/views``, all from the routed database:
+``make`` builds release 3.0's routed layout (``build/pnr/6_final.gds``) and the ECO of release 3.1 on
+a copy of it (``build/eco/pnr/6_final.gds``). ``make views`` writes every hand-off view into
+``build/views``, all from the ECO's routed database:
 
 .. list-table::
    :header-rows: 1
@@ -481,7 +511,7 @@ writes every hand-off view into ``build/views``, all from the routed database:
      - Notes
    * - layout
      - ``zfw.gds``
-     - a copy of ``build/pnr/6_final.gds``
+     - a copy of ``build/eco/pnr/6_final.gds``
    * - abstract
      - ``zfw.lef``
      - pins, with M1 to M8 blocked over the whole die; M9 free for the chip's straps
@@ -501,6 +531,10 @@ writes every hand-off view into ``build/views``, all from the routed database:
    * - spare map
      - ``zfw_spares.txt``
      - one line a spare cell: name, master, place, orientation, clock, chain, supply nets
+   * - spares taken
+     - ``zfw_spares_taken.txt``
+     - one line a spare that release 3.1 took: name, master, cluster, role, the net it drives, its
+       function
 
 Each Liberty model is written in a session with only its own corner loaded, because with several
 corners loaded every model takes the slow corner's clock-to-output delays. It reads a copy of the

@@ -290,8 +290,8 @@ Register interface
      - [0] ``GROUP_ERROR``: a group was dropped or clamped since the last clear (from release 3.1)
 
 Counters are 16 bits, stop at 0xFFFF, and are cleared only by the core reset. Unused bits read 0.
-Before release 2.1, offset 0x02C was not in the map and answered ``SLVERR``; before release 3.1, offset
-0x030 answered ``SLVERR``. Offsets 0x034 and above answer ``SLVERR``.
+Before release 2.1, offset 0x02C was not in the map and answered ``SLVERR``, and before release 3.1
+offset 0x030 did so too. Offsets 0x034 and above answer ``SLVERR``.
 
 Group error flag
 ^^^^^^^^^^^^^^^^
@@ -311,13 +311,13 @@ read 0 and ignore writes. Reads and writes of 0x030 answer ``OKAY``.
 * Setting wins: an event counted on the core edge at which the clear takes effect, or on any later
   edge, leaves the flag set. An event counted at or before the write's handshake edge is cleared with
   the flag. Software that reads ``ERRORS`` and then clears it therefore loses, from the flag, the events
-  that come between its read and its clear; the counters keep the exact record.
+  that come between its read and its clear. The counters keep the exact record.
 * A read returns the flag as it stands at the read's handshake edge. A read and a clear that handshake
   in the same cycle return the value from before the clear, as for every register.
-* Resets: the core reset clears the flag, like the counters, and holds it clear; a write of 0x030
+* Resets: the core reset clears the flag, like the counters, and holds it clear. A write of 0x030
   during a core reset has no effect. The AXI reset alone leaves the flag as it is. A clear whose
   handshake edge comes at or before the edge at which an AXI reset takes effect still clears the flag,
-  one core cycle later, although the reset drops its write response; a write whose handshake would
+  one core cycle later, although the reset drops its write response. A write whose handshake would
   come later is dropped with no effect.
 
 Clamped groups
@@ -389,7 +389,7 @@ Requests that meet
    * - an event that sets ``GROUP_ERROR`` on the core edge at which a clear takes effect, or later
      - the flag stays set
    * - an event that sets ``GROUP_ERROR`` between a read of ``ERRORS`` and the clear that follows it
-     - the flag is cleared with the event; the event's counter keeps it
+     - the flag is cleared with the event, and the event's counter keeps it
    * - a read and a clear of ``ERRORS`` handshaking in the same cycle
      - the read returns the flag from before the clear
    * - two clears of ``ERRORS`` back to back
@@ -398,7 +398,7 @@ Requests that meet
        effect
      - the flag is cleared, and no write response follows
    * - a core reset at either core edge of a clear's request
-     - the flag is clear after the reset; the clear adds nothing
+     - the flag is clear after the reset, and the clear adds nothing
 
 Scan
 ----

@@ -594,7 +594,8 @@ C5), which changed the normalizer, the factor unit's exponent state and product 
 expansion. The RTL is frozen again at commit 15d7cd7, with the same outline and ``LANES`` = 3. Release 2.1
 added the clamped-group counter as a functional ECO on release 2.0's routed layout. Release 3.0 takes
 the counter into the RTL, text for text as release 2.1's patched RTL, lays the block out again in the
-same outline, and the RTL is frozen at commit 226398a (Release 3.0, below).
+same outline, and the RTL is frozen at commit 226398a (Release 3.0, below). Release 3.1 adds the group
+error flag as a metal-only ECO on release 3.0's routed layout (Release 3.1, below).
 
 The per-layer scale of release 2.0 added about 1,600 cells. It keeps the outline, so the core starts
 at 58.75% instead of 57.2%, and the plan check holds the start to that figure within 2 points.
@@ -682,9 +683,13 @@ A cluster is 5.7 um of cells in two rows, 1.55 um2. There are 31:
 The names are ``spare_CLUSTER_ROLE`` (for example ``spare_g2_3_xor2`` and ``spare_s0_flop``), the
 clusters ``gCOLUMN_ROW`` and ``s0``, ``s1``. The places stand in flow/settings.tcl (SPARE CELLS).
 
-The 434 cells take 47.9 um2, 0.28 points of utilization, and 31 of the 11,466 flops. The two hold
-cells give 15 to 35 ps at FF together, which covers the S1 case: a spare flop that copies a flop about
-10 um away on another clock leaf came out near -12 ps of hold at FF without delay.
+The 434 cells take 47.9 um2, 0.28 points of utilization, and 31 of the 11,466 flops. The hold cells
+were measured in release 3.0's trial metal-only ECO, on one new path with estimated wires
+(runs/spare_cells.rst, Trial metal-only ECO). ``HB1xp67`` added 16.3 ps of hold at FF, ``HB4xp67``
+44.8 ps and both together 51.5 ps, at a cost of 29.7, 87.4 and 101.0 ps of setup at SS. That covers
+the S1 case, a spare flop that copies a flop about 10 um away on another clock leaf, which came out
+near -12 ps of hold at FF without delay. Release 3.1 gives the figures of its own hold cells
+(Release 3.1, Hold on the new paths).
 
 How they are built
 ^^^^^^^^^^^^^^^^^^
@@ -728,3 +733,485 @@ counter in it and with the spare cells.
   clock-to-output of ``scan_out`` stays within 10 ps of flat timing (layout run 21).
 
 Release 2.1 (9caea7d), 2.0 (25fe75a), 1.1 (e5cc656) and 1.0 (ddebd87) build from their own commits.
+
+Release 3.1
+-----------
+
+Release 3.1 adds one register, ``ERRORS`` at 0x030. Its bit 0, ``GROUP_ERROR``, is set whenever a
+group of the carrier is dropped or clamped and is cleared by writing 1 (doc/interface.rst, Group
+error flag), so software no longer has to read four counters and keep their last values. The base
+layers of release 3.0 are ordered, so the flag is made on the metal layers alone, on release 3.0's
+routed layout (layout run 21, DEF MD5 688c249c71b8624b822711002d14dd81), from its spare cells. No
+cell is added, removed, moved or resized, and the fill stays. Only connections and wires change.
+
+One flag and three flops
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The spares set the form of the register. A flag for each class, each cleared by its own bit, would
+need the written data held on ``axi_clk`` for a cycle, which takes four flops or more on that clock.
+Only the two south clusters have an ``axi_clk`` flop, so the register holds one flag, made from three
+spare flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Spare flop
+     - Clock
+     - Next state
+     - Cleared by
+   * - clear request
+     - ``spare_s0_flop``
+     - ``axi_clk``
+     - write fire to index 12 with ``wstrb[0]`` and ``wdata[0]`` high
+     - AXI reset
+   * - copy of the request
+     - ``spare_g2_0_flop``
+     - ``core_clk``
+     - the clear request
+     - core reset
+   * - ``GROUP_ERROR``
+     - ``spare_g3_0_flop``
+     - ``core_clk``
+     - set on an event, otherwise cleared on the first core edge of a request, otherwise kept
+     - core reset
+
+The patched RTL has the same three registers with the same synchronous resets (``clear_request`` in
+``zfw_axi_regs``, ``clear_copy`` and ``group_error`` in ``zfw_control``), so that equivalence maps them
+one to one onto the spare flops. The events are the qualified pulses that already increment
+``DROP_NO_BANK``, ``DROP_ABORTED``, ``DROP_LATE`` and ``GROUPS_CLAMPED``.
+
+The request is loaded at the write's handshake edge, the end of its ready cycle, and stays high for one
+AXI cycle, which two core edges see. The clear acts only on the first of them, where the request is
+high and the copy is still low. Without the copy the second edge would clear the flag again, and an
+event recorded on the first edge would be lost. The request can't be decoded from the ports straight
+into a ``core_clk`` flop, because the AXI inputs may arrive 1,017 ps after the ``axi_clk`` edge, which
+is when the next core edge comes.
+
+Two clears never come in adjacent AXI cycles. After a write's handshake ``write_pending`` keeps the
+write ready low until the response is taken, and ready rises one cycle after that, so write handshakes
+are at least three AXI cycles apart. The request is therefore low for at least two AXI cycles between
+two clears, and the copy is low again at the first core edge of the next one.
+
+Both new crossings are between the related clocks that the constraints already time, with no new
+exception. The request reaches the copy and the flag in one core period, and the flag reaches the read
+data flop ``s_axi_rdata[0]`` in one core period, like the counters.
+
+Change list
+^^^^^^^^^^^
+
+The ECO script (eco/edit.tcl) states the change at gate level. It finds every existing net from a
+register or a port, checks the gates in between against the function that it needs, and stops when a
+net is not what it expects. A spare input leaves the cluster's low tie for a function net, or an
+existing pin leaves its net for a spare's output. The first estimate was 30 to 40 AND/OR-type functions.
+The change needs 19, because it reuses decode nets that the netlist already has:
+
+* the comparators for index > 11 that load ``write_error`` and ``read_error``,
+* the OR3 of write address bits 11:6 inside the write comparator,
+* the read mux's decodes of the upper address bits at zero,
+* the AND2 of the AXI reset and ``s_axi_wdata[0]`` that the configuration writes share.
+
+``write_error`` and ``read_error`` load their comparator through an AO33 that holds them between
+handshakes. The change moves the comparator input of each AO33 to index > 12 and leaves the hold term
+alone, so 0x030 answers ``OKAY`` and an ``SLVERR`` held by a low ``rready`` or ``bready`` stays as it
+is (G2). Read data bit 0 takes an AO22 that adds the flag at index 12, ahead of the hold cells that
+already fed ``s_axi_rdata[0]``. The read data flop loads only on a read handshake, so the AO22 needs no
+fire term.
+
+A tied pair of an AOI22 or OAI22 makes it a NOR2 or NAND2, and an AO22 with both pairs tied is an OR2.
+The list of the first ECO run (``7_1_eco_changes.rpt``), by cluster:
+
+.. list-table:: Change list of release 3.1
+   :header-rows: 1
+
+   * - Cluster
+     - Cell
+     - Function
+     - Inputs
+     - Drives
+   * - s0
+     - ``spare_s0_nor2``
+     - NOR2
+     - write address bits 3:2 (index bits 1:0)
+     - ``eco_write_low_zero``
+   * - s0
+     - ``spare_s0_inv0``
+     - inverter
+     - the comparator's OR3 of write address bits 11:6
+     - ``eco_write_upper_zero``
+   * - s0
+     - ``spare_s0_nand2``
+     - NAND2, index not 12 where it is above 11
+     - ``eco_write_low_zero``, ``eco_write_upper_zero``
+     - ``eco_write_not_errors``
+   * - s0
+     - ``spare_s0_oai22``
+     - NAND2
+     - write fire, write index > 11
+     - ``eco_write_fire_above_n``
+   * - s0
+     - ``spare_s0_ao22``
+     - OR2, no write fire to ``ERRORS``
+     - ``eco_write_fire_above_n``, ``eco_write_not_errors``
+     - ``eco_write_errors_n``
+   * - s0
+     - ``spare_s0_aoi22``
+     - NOR2, next state of the request
+     - ``eco_write_errors_n``, ``eco_clear_data_n``
+     - ``eco_clear_request_d``
+   * - s0
+     - ``spare_s0_hold1``
+     - ``HB1xp67``
+     - ``eco_clear_request_d``
+     - ``eco_spare_s0_hold1_out``
+   * - s0
+     - ``spare_s0_flop``
+     - clear request
+     - D from ``eco_spare_s0_hold1_out``
+     - ``spare_s0_flop_QN``
+   * - g2_0
+     - ``spare_g2_0_oai22``
+     - NAND2
+     - ``s_axi_wstrb[0]``, the AND2 of the AXI reset and ``s_axi_wdata[0]``
+     - ``eco_clear_data_n``
+   * - g2_0
+     - ``spare_g2_0_ao22``
+     - AND2 (second pair tied low), index > 12
+     - write index > 11, ``eco_write_not_errors``
+     - ``eco_write_above_errors``
+   * - g2_0
+     - ``spare_g2_0_hold4``
+     - ``HB4xp67``
+     - ``spare_s0_flop_QN``
+     - ``eco_spare_g2_0_hold4_out``
+   * - g2_0
+     - ``spare_g2_0_nor2``
+     - NOR2, next state of the copy
+     - core reset, ``eco_spare_g2_0_hold4_out``
+     - ``eco_clear_copy_d``
+   * - g2_0
+     - ``spare_g2_0_flop``
+     - copy of the request
+     - D from ``eco_clear_copy_d``
+     - ``spare_g2_0_flop_QN``
+   * - g2_0
+     - ``spare_g2_0_nand2``
+     - NAND2, no-bank or aborted drop
+     - ``QN`` of ``u_ingress.ev_no_bank`` and ``u_ingress.ev_aborted``
+     - ``eco_drop_event``
+   * - g3_0
+     - ``spare_g3_0_oai22``
+     - OAI22, clamped group inverted
+     - ``u_expansion.tag_clamped``, ``u_expansion.weight_saturated``, with ``u_expansion.wb_done`` on
+       the tied pair
+     - ``eco_clamp_event_n``
+   * - g3_0
+     - ``spare_g3_0_nand2``
+     - NAND2, late drop or clamped group
+     - ``QN`` of ``u_ingress.ev_late``, ``eco_clamp_event_n``
+     - ``eco_late_or_clamp``
+   * - g3_0
+     - ``spare_g3_0_nor2``
+     - NOR2, no event
+     - ``eco_drop_event``, ``eco_late_or_clamp``
+     - ``eco_error_event_n``
+   * - g3_0
+     - ``spare_g3_0_inv1``
+     - inverter
+     - ``eco_spare_g2_0_hold4_out``
+     - ``eco_clear_request``
+   * - g3_0
+     - ``spare_g3_0_ao22``
+     - AO22, flag not kept
+     - ``spare_g3_0_flop_QN`` on a tied pair, ``eco_clear_request`` with ``spare_g2_0_flop_QN``
+     - ``eco_keep_n``
+   * - g3_0
+     - ``spare_g3_0_aoi22``
+     - AOI21 (one pair tied), next state of the flag
+     - core reset, ``eco_error_event_n`` with ``eco_keep_n``
+     - ``eco_group_error_d``
+   * - g3_0
+     - ``spare_g3_0_flop``
+     - ``GROUP_ERROR``
+     - D from ``eco_group_error_d``
+     - ``spare_g3_0_flop_QN``
+   * - g3_0
+     - ``spare_g3_0_inv0``
+     - inverter
+     - ``spare_g3_0_flop_QN``
+     - ``eco_group_error``
+   * - g3_0
+     - ``spare_g3_0_hold4``
+     - ``HB4xp67``
+     - ``eco_group_error``
+     - ``eco_spare_g3_0_hold4_out``
+   * - s1
+     - ``spare_s1_nand2``
+     - NAND2
+     - read address bits 5:4 (index bits 3:2)
+     - ``eco_read_high_n``
+   * - s1
+     - ``spare_s1_oai22``
+     - NAND2
+     - the read mux's zero decodes of read address bits 11:10 and of bits 9:6 and 3:2
+     - ``eco_read_low_n``
+   * - s1
+     - ``spare_s1_nor2``
+     - NOR2, read index 12
+     - ``eco_read_high_n``, ``eco_read_low_n``
+     - ``eco_read_errors``
+   * - s1
+     - ``spare_s1_inv0``
+     - inverter
+     - read index > 11
+     - ``eco_read_above_n``
+   * - s1
+     - ``spare_s1_aoi22``
+     - NOR2, index > 12
+     - ``eco_read_above_n``, ``eco_read_errors``
+     - ``eco_read_above_errors``
+   * - s1
+     - ``spare_s1_ao22``
+     - AO22, read data bit 0
+     - the read mux's bit 0 on a tied pair, ``eco_read_errors`` with ``eco_spare_g3_0_hold4_out``
+     - ``eco_read_data0``
+   * - release 3.0
+     - AO33 of ``write_error``
+     - A2 moves
+     - ``eco_write_above_errors`` in place of write index > 11
+     - ``write_error`` D
+   * - release 3.0
+     - AO33 of ``read_error``
+     - A2 moves
+     - ``eco_read_above_errors`` in place of read index > 11
+     - ``read_error`` D
+   * - release 3.0
+     - first hold cell of ``s_axi_rdata[0]``
+     - A moves
+     - ``eco_read_data0`` in place of the read mux's bit 0
+     - ``s_axi_rdata[0]`` D, through its hold cells
+
+The core reset reaches g2_0 and g3_0 on the net of the reset tree nearest each cluster, in the
+polarity that is high during reset.
+
+Spare inventory
+^^^^^^^^^^^^^^^
+
+A two-input AND/OR-type function comes only from NAND2, NOR2, AOI22, OAI22 and AO22. XOR2 with a tied
+input is only a buffer or an inverter. That is five such cells a cluster (G5), so 10 in s0 and s1, 25
+with g1_0 to g3_0 and 35 with the whole bottom row of the grid. The second row (y = 35.1 um) adds 25 more.
+The change took 19 of them from four clusters, with four inverters, three hold cells and three flops:
+
+.. list-table:: Spares taken in the first ECO run (6_final_spares_taken.txt)
+   :header-rows: 1
+
+   * - Cluster
+     - AND/OR-type
+     - Inverters
+     - Hold cells
+     - Flops
+     - Taken of 12 (ties not counted)
+   * - s0
+     - 5
+     - 1
+     - ``HB1xp67``
+     - 1
+     - 8
+   * - s1
+     - 5
+     - 1
+     - none
+     - none
+     - 6
+   * - g2_0
+     - 4
+     - none
+     - ``HB4xp67``
+     - 1
+     - 6
+   * - g3_0
+     - 5
+     - 2
+     - ``HB4xp67``
+     - 1
+     - 9
+   * - all
+     - 19
+     - 4
+     - 3
+     - 3
+     - 29
+
+Hold on the new paths
+^^^^^^^^^^^^^^^^^^^^^
+
+The constraints put 48 ps of hold uncertainty between the clocks, the 8 ps of the specification and the
+40 ps allowance between the clock pins. Release 3.0's trial ECO timed a same-clock path, with 8 ps of
+uncertainty, at +6.5 ps at FF with no hold cell and +51.3 ps with ``HB4xp67``. Moved by 40 ps these are
+about -33.5 and +11.3 ps, so each crossing starts with its cluster's ``HB4xp67``. That of g2_0 serves
+the request into both the copy and the flag, and that of g3_0 the flag into the read data.
+
+The edit stage times each hold point with its chains of hold cells in order, on release 3.0's
+extracted wires with estimates for the nets that the change touches. It takes the first chain that
+keeps 10 ps of hold at FF and at SS on every end pin, and a second chain adds the cluster's
+``HB1xp67``. The request's own D pin, fed from the write ports on ``axi_clk``, had 8.4 ps at FF with no
+hold cell and took the ``HB1xp67`` of s0. Neither crossing needed its second chain. The last stage
+checks the six new or changed D pins again on the extracted wires of the ECO:
+
+.. list-table:: Hold and setup at the new and changed D pins, first ECO run
+   :header-rows: 1
+
+   * - D pin
+     - Path
+     - Hold cells
+     - FF hold, edit stage
+     - FF hold, extracted
+     - SS hold, extracted
+     - SS setup, extracted
+   * - ``spare_s0_flop``
+     - write ports to the request
+     - none, then s0 ``HB1xp67``
+     - +8.4 ps, then +20.2 ps
+     - +17.9 ps
+     - +44.7 ps
+     - +543.2 ps
+   * - ``spare_g2_0_flop``
+     - request to the copy
+     - g2_0 ``HB4xp67``
+     - +56.9 ps
+     - +54.9 ps
+     - +158.2 ps
+     - +596.3 ps
+   * - ``spare_g3_0_flop``
+     - request to the flag, events to the flag
+     - g2_0 ``HB4xp67``
+     - +40.2 ps
+     - +39.6 ps
+     - +91.9 ps
+     - +557.0 ps
+   * - ``s_axi_rdata[0]``
+     - flag to the read data
+     - g3_0 ``HB4xp67`` and the existing hold cells
+     - +45.6 ps
+     - +46.3 ps
+     - +126.3 ps
+     - +417.1 ps
+   * - ``write_error``
+     - write ports, index > 12
+     - none
+     -
+     - +24.4 ps
+     - +52.6 ps
+     - +579.5 ps
+   * - ``read_error``
+     - read ports, index > 12
+     - none
+     -
+     - +26.2 ps
+     - +61.0 ps
+     - +650.4 ps
+
+Every new or changed D pin must keep at least 10 ps of hold at FF and at SS on extracted wires, and the
+last stage stops when one doesn't.
+
+Setup on tapped nets
+^^^^^^^^^^^^^^^^^^^^
+
+A tap adds load to an old path, and release 2.1 lost 10 ps that way. A rewired D pin takes one more
+cell, 12 to 35 ps at SS from NAND2x1 to AO22x1, and a direct tap adds about 2.5 fF of wire, 15 to 20 ps
+downstream of an ``SDFHx1`` QN. The rule (G1) is therefore:
+
+* The design's worst setup slack at SS stays at +62 ps or more (+67.9 ps in release 3.0's sign-off).
+* An endpoint that had under 100 ps in release 3.0 loses at most 5 ps. A tap on a net whose paths have
+  less than 100 ps goes through a spare buffer wherever its timed loss would be larger.
+* Every other endpoint, the rewired D pins included, keeps at least 100 ps.
+
+The change taps 21 nets of release 3.0. Timed at SS on release 3.0's extracted database, the worst path
+through each tapped net's driver has at least 416.7 ps, so no tap needed a buffer. The least are the
+core reset net by g3_0 (416.7 ps) and the read mux's bit 0 (461.9 ps). The core reset synchronizer's
+output, which feeds those nets through the reset tree, has 212.2 ps. On the ECO database the least is
+402.0 ps, on the same reset net.
+
+The per-endpoint comparison (``make eco-setup``, eco/compare_setup.py) lists every endpoint under
+200 ps at SS in release 3.0 and in the ECO, and fails on a breach of any of the three rules. In the
+first ECO run it found 1,204 endpoints in each list, 378 of them under 100 ps in release 3.0. 45 moved
+by 0.05 ps or more, the largest loss was 0.3 ps (``u_normalize.rounded_re[38]``, from 62.5 to 62.2 ps),
+and the worst stayed at +62.1 ps on the flow's timer. The rewired D pins keep 417.1 ps or more.
+
+The frozen design and the ECO stages
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+* Release 3.0 is frozen. Its RTL, testbench, bench data, constraints, stage scripts and synthesis
+  script stay as they are, and ``make`` rebuilds layout run 21 bit for bit.
+* The RTL change is a patch, eco/rtl.patch, which make applies to a copy in build/eco/src. Changes to
+  the model and the testbench go into eco/ as patches in the same way. The patched RTL is synthesized
+  with the release's synthesis script, and that netlist is the reference for equivalence.
+* Three scripted stages work on a copy of release 3.0's routed database, each with its checkpoint in
+  build/eco/pnr. ``7_1_eco_edit`` (eco/edit.tcl) applies the change list after the hold trials, takes
+  the wires off the touched nets for a global route, and writes the change report and the list of
+  taken spares. ``7_2_eco_route`` (eco/route.tcl) routes the nets left without wires in detail, keeping
+  every other wire of release 3.0. ``6_final`` (eco/final.tcl) extracts the ECO, writes the netlist and
+  the D-pin report, and walks every scan chain against release 3.0's chain report.
+* The three flops keep their chain places (chain 7, place 1432 for s0, and chain 0, places 187 and 110
+  for g2_0 and g3_0). The spare map keeps its ten columns, which the plan check reads. The spares taken,
+  with the net that each drives and why, go in a list of their own, 6_final_spares_taken.txt (G4).
+* The sign-off has its own configuration, signoff/zfw-eco.toml, with the same locked limits. Its
+  ``[frozen]`` table holds base layers, placement, clock tree, ports, pins, pin order, outline and the
+  supply layers M8 and M9 to release 3.0's routed DEF. Its goals keep cells added, removed, moved and
+  resized at 0 and the nets rerouted at 70 or fewer. The edit leaves 54 nets without wires, 28 of
+  release 3.0 and 26 new, and the bound leaves room for the neighbours that the router moves.
+
+The first ECO run routed the 54 nets with no router or antenna violation. 58 nets differ from release
+3.0's DEF, so the router moved 4 neighbours. The flow's own figures on the ECO database match layout
+run 21:
+
+.. list-table:: Layout run 21 and the first ECO run, flow's timer
+   :header-rows: 1
+
+   * - Figure
+     - Layout run 21
+     - First ECO run
+   * - Setup at SS, ``core_clk`` / ``axi_clk``
+     - +62.1 / +146.8 ps
+     - +62.1 / +146.7 ps
+   * - Hold at SS, ``core_clk`` / ``axi_clk``
+     - +27.0 / +31.6 ps
+     - +27.0 / +31.6 ps
+   * - Hold at FF, ``core_clk`` / ``axi_clk``
+     - +9.7 / +11.8 ps
+     - +9.7 / +11.8 ps
+   * - Standard cells, utilization
+     - 49,786, 62.83%
+     - 49,786, 62.83%
+   * - Router violations
+     - 0
+     - 0
+
+All eight scan chains hold the flops of release 3.0's chain report in its order. The sign-off of
+release 3.1 will replace these figures with its own.
+
+Spares left
+^^^^^^^^^^^
+
+The spares sufficed. Had they not, for example with a flag for each class, the change would have
+waited for the next base layers, with the function in the RTL as release 3.0 did for the counter, and
+those base layers would have needed more ``axi_clk`` flops and AND/OR-type cells beside the register
+interface. After the ECO four clusters are partly used and the other 27 are untouched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Left
+   * - s0
+     - ``INVx1``, ``XOR2x1``, ``BUFx2``, ``HB4xp67``
+   * - s1
+     - ``INVx1``, ``XOR2x1``, ``BUFx2``, ``HB1xp67``, ``HB4xp67``, ``SDFHx1`` (the last ``axi_clk`` flop)
+   * - g2_0
+     - ``AOI22x1``, two ``INVx1``, ``XOR2x1``, ``BUFx2``, ``HB1xp67``
+   * - g3_0
+     - ``XOR2x1``, ``BUFx2``, ``HB1xp67``
+
+A later change at the register interface therefore has one ``axi_clk`` flop and no AND/OR-type cell on
+the south edge. Its gates would come from g2_0's AOI22 and from g1_0, g4_0 and g0_0 on the bottom row,
+and the next base layers should carry more of both beside the register interface.
