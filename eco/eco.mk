@@ -6,7 +6,7 @@ ECO_SRC      := $(ECO_DIR)/src
 ECO_PNR      := $(ECO_DIR)/pnr
 ECO_BASE_DIR ?= $(LAYOUT_DIR)
 ECO_COPIED   := rtl tb tests model models
-ECO_PATCHES  ?= rtl
+ECO_PATCHES  ?= rtl model tests
 ECO_PATCH_DIR ?= eco
 
 $(ECO_DIR)/stamps/src.sha: FORCE

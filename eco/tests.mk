@@ -10,7 +10,10 @@ ECO_UNIT_BENCHES := zfw_axi_regs_tb zfw_control_tb zfw_expansion_tb zfw_factor_t
 ECO_UNIT_LANES   := 1 3
 eco_unit_files    = $(addprefix $(ECO_SRC)/,$(call unit_files,$(1)))
 
+# The late drop of the group error run moves with G, so that run joins the
+# others at one and two lanes.
 ECO_LANES_DIR     := $(ECO_DIR)/bench_lanes
+ECO_LANES_RUNS     = $(LANES_RUNS) errors
 ECO_LANES_SOURCES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(MODEL_FILES) $(call design_field,["bench"]["files"]) \
     tb/zfw_tb_lanes.sv)
 
@@ -39,12 +42,13 @@ eco-unit: $(ECO_SRC)/patched
 	exit $$failed
 
 eco-bench-lanes: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory bench-lanes LANES_DIR=$(ECO_LANES_DIR) LANES_SOURCES="$(ECO_LANES_SOURCES)"
+	@$(MAKE) --no-print-directory bench-lanes LANES_DIR=$(ECO_LANES_DIR) LANES_SOURCES="$(ECO_LANES_SOURCES)" \
+	    LANES_RUNS="$(ECO_LANES_RUNS)"
 
-# The sign-off's bench and coverage on the patched sources, with a folder of
-# their own. The whole sign-off draws the mutants.
+# The sign-off's bench, mutants and coverage on the patched sources, with a
+# folder of their own.
 eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage --out $(ECO_DIR)/signoff_bench
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff_bench
 
 eco-tests: eco-model eco-unit eco-bench-lanes
 
