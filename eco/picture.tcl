@@ -17,8 +17,9 @@ close $channel
 
 # VIEW
 # Spares left for later changes in one colour, the spares that the ECO took
-# in another, and the new nets of the ECO in a third, over the south edge
-# where the register interface and the event flops sit.
+# in another, and the new nets of the ECO in a third. The picture covers the
+# south part of the core, where the register interface and the event flops
+# sit with clusters s0, s1, g2_0 and g3_0.
 proc draw_eco {image_file} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
@@ -40,7 +41,7 @@ proc draw_eco {image_file} {
     }
     select -type Net -name "eco_*" -highlight 2
 
-    save_image -resolution 0.2 $image_file
+    save_image -area {36 0 90 24} -resolution 0.05 $image_file
 }
 
 gui::show [list draw_eco $results_dir/eco_spares.png] false
