@@ -403,7 +403,7 @@ global_route -start_incremental
 set journal [apply_edit $chains]
 set touched [touched_nets $journal]
 foreach entry $journal {
-    if {[lindex $entry 0] eq "create"} {
+    if {[lindex $entry 0] eq "create" && [lsearch -exact $touched [lindex $entry 1]] < 0} {
         lappend touched [lindex $entry 1]
     }
 }
