@@ -223,25 +223,6 @@ $(HOLD_TRACE): $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef scripts/hold
 hold-trace: $(HOLD_TRACE) scripts/hold_summary.py
 	python3 scripts/hold_summary.py $(HOLD_TRACE)
 
-# SRAM INPUT HOLD
-# Hold at FF on every SRAM input against the plan's aim, on extracted wires.
-# Release 2.0's routed layout, which the socket rebuilds, missed it on weight
-# bank 1 and must fail here.
-sram_hold = SRAM_HOLD_DB=$(1)/6_final.odb SRAM_HOLD_SPEF=$(1)/6_final.spef $(TIMER) scripts/check_sram_hold.tcl
-
-.PHONY: check-sram-hold check-sram-hold-fails
-check-sram-hold: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
-	@$(call sram_hold,$(LAYOUT_DIR)) > $(LAYOUT_DIR)/reports/sram_hold.txt 2>&1; status=$$?; \
-	    grep 'sram_hold' $(LAYOUT_DIR)/reports/sram_hold.txt || tail -20 $(LAYOUT_DIR)/reports/sram_hold.txt; exit $$status
-
-check-sram-hold-fails: $(SOCKET_DEF)
-	@if $(call sram_hold,$(SOCKET_DIR)/build/pnr) > $(BUILD)/sram_hold_fails.log 2>&1; then \
-	    echo "check_sram_hold passed release 2.0's layout"; exit 1; fi
-	@test "$$(grep -c '^FAIL' $(BUILD)/sram_hold_fails.log)" = 1 && \
-	    grep -q '^FAIL sram_hold u_weight_out.u_weight_bank_1' $(BUILD)/sram_hold_fails.log || \
-	    { cat $(BUILD)/sram_hold_fails.log; echo "check_sram_hold failed for another reason"; exit 1; }
-	@echo "check_sram_hold fails on release 2.0's layout, as it must"
-
 # RELEASE 2.0 SOCKET
 # The [frozen] table holds ports, pins and outline to release 2.0's routed
 # DEF, which is rebuilt from its own commit in a worktree of its own and must
@@ -261,6 +242,25 @@ $(SOCKET_DEF):
 
 .PHONY: socket
 socket: $(SOCKET_DEF)
+
+# SRAM INPUT HOLD
+# Hold at FF on every SRAM input against the plan's aim, on extracted wires.
+# Release 2.0's routed layout, which the socket rebuilds, missed it on weight
+# bank 1 and must fail here.
+sram_hold = SRAM_HOLD_DB=$(1)/6_final.odb SRAM_HOLD_SPEF=$(1)/6_final.spef $(TIMER) scripts/check_sram_hold.tcl
+
+.PHONY: check-sram-hold check-sram-hold-fails
+check-sram-hold: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+	@$(call sram_hold,$(LAYOUT_DIR)) > $(LAYOUT_DIR)/reports/sram_hold.txt 2>&1; status=$$?; \
+	    grep 'sram_hold' $(LAYOUT_DIR)/reports/sram_hold.txt || tail -20 $(LAYOUT_DIR)/reports/sram_hold.txt; exit $$status
+
+check-sram-hold-fails: $(SOCKET_DEF)
+	@if $(call sram_hold,$(SOCKET_DIR)/build/pnr) > $(BUILD)/sram_hold_fails.log 2>&1; then \
+	    echo "check_sram_hold passed release 2.0's layout"; exit 1; fi
+	@test "$$(grep -c '^FAIL' $(BUILD)/sram_hold_fails.log)" = 1 && \
+	    grep -q '^FAIL sram_hold u_weight_out.u_weight_bank_1' $(BUILD)/sram_hold_fails.log || \
+	    { cat $(BUILD)/sram_hold_fails.log; echo "check_sram_hold failed for another reason"; exit 1; }
+	@echo "check_sram_hold fails on release 2.0's layout, as it must"
 
 # SIGN-OFF
 # Release 3.1 is release 3.0's routed layout with the metal-only ECO of eco/
@@ -313,7 +313,7 @@ eco-checks: $(SIGNOFF_INPUTS) $(ECO_PNR)/reports/6_final_scan_chains.rpt
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-checks eco-check-plan eco-check-sram-hold check-sram-hold-fails eco-setup \
+	$(MAKE) -k --no-print-directory eco-checks eco-check-plan eco-check-sram-hold check-sram-hold-fails eco-setup \
 	    eco-setup-fails eco-rerouted check-views check-pair || status=1; \
 	exit $$status
 
@@ -321,7 +321,7 @@ signoff: $(SIGNOFF_INPUTS)
 signoff-base: $(BASE_INPUTS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-base || status=1; \
-	$(MAKE) --no-print-directory checks check-plan check-chains check-sram-hold $(FINAL_CHECKS) || status=1; \
+	$(MAKE) -k --no-print-directory checks check-plan check-chains check-sram-hold $(FINAL_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
