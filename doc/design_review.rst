@@ -399,9 +399,10 @@ estimate.
        decode nets are reused where their function is clear.
      - the change list (``7_1_eco_changes.rpt``)
 
-The first ECO run covers three of the findings so far. For G1, ``make eco-setup`` passed with a
-largest loss of 0.3 ps over 1,204 endpoints under 200 ps, the worst at +62.1 ps on the flow's timer,
-and the rewired D pins at 417.1 ps or more. For G4, the spare map of the ECO layout has its ten columns, and
-6_final_spares_taken.txt lists the 29 spares taken. For G5, the change list uses 19 AND/OR-type cells in
-s0, s1, g2_0 and g3_0. The bench cases of G2 and G3, the equivalence, the plan check on the ECO layout
-and the sign-off's slack come with the sign-off of release 3.1.
+Layout run 22, the ECO, and its release run (sign-off 26) cover every finding. For G1, ``make
+eco-setup`` passed with a largest loss of 0.3 ps over 1,204 endpoints under 200 ps, the worst at
++62.1 ps on the flow's timer (+67.7 ps in the sign-off), and the rewired D pins at 417.1 ps or more.
+For G2 and G3, the patched benches pass on the RTL, the resynthesis and the ECO's netlist, and the
+sign-off's ``equiv`` and ``rtl`` pass. For G4, the plan check passes on the ECO's spare map with its ten
+columns, and 6_final_spares_taken.txt lists the 29 spares taken. For G5, the change list uses 19
+AND/OR-type cells in s0, s1, g2_0 and g3_0.

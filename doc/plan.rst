@@ -819,7 +819,7 @@ already fed ``s_axi_rdata[0]``. The read data flop loads only on a read handshak
 fire term.
 
 A tied pair of an AOI22 or OAI22 makes it a NOR2 or NAND2, and an AO22 with both pairs tied is an OR2.
-The list of the first ECO run (``7_1_eco_changes.rpt``), by cluster:
+The list of layout run 22, the ECO (``7_1_eco_changes.rpt``), by cluster:
 
 .. list-table:: Change list of release 3.1
    :header-rows: 1
@@ -1002,7 +1002,7 @@ input is only a buffer or an inverter. That is five such cells a cluster (G5), s
 with g1_0 to g3_0 and 35 with the whole bottom row of the grid. The second row (y = 35.1 um) adds 25 more.
 The change took 19 of them from four clusters, with four inverters, three hold cells and three flops:
 
-.. list-table:: Spares taken in the first ECO run (6_final_spares_taken.txt)
+.. list-table:: Spares taken in layout run 22 (6_final_spares_taken.txt)
    :header-rows: 1
 
    * - Cluster
@@ -1058,7 +1058,7 @@ keeps 10 ps of hold at FF and at SS on every end pin, and a second chain adds th
 hold cell and took the ``HB1xp67`` of s0. Neither crossing needed its second chain. The last stage
 checks the six new or changed D pins again on the extracted wires of the ECO:
 
-.. list-table:: Hold and setup at the new and changed D pins, first ECO run
+.. list-table:: Hold and setup at the new and changed D pins, layout run 22
    :header-rows: 1
 
    * - D pin
@@ -1134,7 +1134,7 @@ output, which feeds those nets through the reset tree, has 212.2 ps. On the ECO 
 
 The per-endpoint comparison (``make eco-setup``, eco/compare_setup.py) lists every endpoint under
 200 ps at SS in release 3.0 and in the ECO, and fails on a breach of any of the three rules. In the
-first ECO run it found 1,204 endpoints in each list, 378 of them under 100 ps in release 3.0. 45 moved
+layout run 22 it found 1,204 endpoints in each list, 378 of them under 100 ps in release 3.0. 45 moved
 by 0.05 ps or more, the largest loss was 0.3 ps (``u_normalize.rounded_re[38]``, from 62.5 to 62.2 ps),
 and the worst stayed at +62.1 ps on the flow's timer. The rewired D pins keep 417.1 ps or more.
 
@@ -1161,11 +1161,11 @@ The frozen design and the ECO stages
   resized at 0 and the nets rerouted at 70 or fewer. The edit leaves 54 nets without wires, 28 of
   release 3.0 and 26 new, and the bound leaves room for the neighbours that the router moves.
 
-The first ECO run routed the 54 nets with no router or antenna violation. 58 nets differ from release
+Layout run 22 routed the 54 nets with no router or antenna violation. 58 nets differ from release
 3.0's DEF, so the router moved 4 neighbours. The flow's own figures on the ECO database match layout
 run 21:
 
-.. list-table:: Layout run 21 and the first ECO run, flow's timer
+.. list-table:: Layout run 21 and layout run 22, flow's timer
    :header-rows: 1
 
    * - Figure

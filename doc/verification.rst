@@ -411,6 +411,49 @@ The spare cells have no function until a change takes them, so their checks are 
 * The trial metal-only change (runs/spare_cells.rst) shows that one spare flop and the cluster's hold
   cells can be taken within timing and with the base layers unchanged.
 
+Group error flag (release 3.1)
+------------------------------
+
+Release 3.1's tests are patches in eco/ that make applies to a copy of release 3.0's model, testbench
+and unit benches (``make eco-model eco-unit eco-bench-lanes``); the sign-off's bench of the ECO
+configuration runs the patched top-level testbench on the patched RTL, its resynthesis and the ECO's
+routed netlist. They are written from doc/interface.rst (Group error flag).
+
+* Model: ``group_error()`` gives the flag after each group. It is set when a drop or a clamp belongs
+  to the group, and 13 new tests cover each drop reason, clamps, ignored beats, a counter at 0xFFFF and
+  the pipeline model's faulty-stream and stall runs (241 tests in all).
+* Register bench: the clear request for every write form (a write of 1, of 0, ``wstrb[0]`` low, and
+  0x430, 0x830 and 0xC30, which differ only above the decoded bits), one AXI cycle long; a read and a
+  clear in one cycle; clears three cycles apart; the AXI reset at six offsets around a clear; a read of
+  0x030 behind an ``SLVERR`` held by a low ``rready``, and the same on the write side (G2); ``OKAY`` at
+  0x030 and ``SLVERR`` at 0x034 in directed and random traffic.
+* Control bench: each of the four classes sets the flag, and ``GROUPS_STARTED``, ``GROUPS_SENT`` and
+  ``BEATS_IGNORED`` events do not; events from four core edges before to three after a clear's first
+  edge, with the flag set or clear before, at both phases of the AXI clock, checked at every edge;
+  clears two and three AXI cycles apart with events on either edge; an eight-edge core reset at 12
+  positions around a clear at both phases (G3); random resets; every class with its counter at 0xFFFF.
+* Top-level testbench (``+test=errors``, also inside ``registers`` and at one and two lanes): stray
+  beats and a clean group leave the flag at 0; an aborted, a late and a no-bank drop and a clamped group
+  each set it, with reads around the event that show the flag and the counter change together; the
+  write forms; 13 late drops against clears that land one core edge apart across the deadline, so both
+  AXI phases are covered; a read and a clear in one cycle; two clears in a row; the AXI reset pin at 14
+  offsets around a clear (two clears taken with no response, six dropped) and the core reset at 16; a
+  write during a core reset; ``DROP_ABORTED`` at 0xFFFF; reads of 0x030 behind a held ``SLVERR``, and
+  0x034 in place of the old probe at 0x030.
+* Every new check was seen to fail on a mutated copy of the patched RTL, kept outside the repository:
+  the clear acting on both core edges, on the second only, or over a set; one class missing; ignored
+  beats setting the flag; no set at 0xFFFF; no clear by the core reset; the clear ignoring
+  ``wstrb[0]`` or ``wdata[0]``, or decoding four address bits; the request kept through the AXI reset;
+  0x030 reading 0 and 0x034 answering ``OKAY``; and the G2 mask on D alone, on either side. The request
+  held while a write response waits was caught by the register bench only, since no port shows it.
+* Mutants drawn on the patched RTL (the bench run of the ECO configuration): 96.7% and 90% caught, the
+  same three survivors as release 3.0 (19, 96 and 105), which ``make eco-formal`` proves on the patched
+  copy. Coverage is 99.9% of lines and 99.4% of branches.
+* The ECO's netlist passes the sign-off's ``equiv`` against the resynthesis and ``rtl`` against the
+  patched RTL. ``make eco-equiv`` proves the resynthesis equal to the patched RTL. Scan shift runs
+  through the eight chains of the ECO's routed netlist, and the four-state run covers the patched RTL
+  (``make eco-checks``).
+
 Not run or weak
 ---------------
 
@@ -453,6 +496,11 @@ Not run or weak
   to random simulation (sign-off 22), and no proof covers ``scan_en`` high or ``scan_out``. ``make
   equiv`` and ``make equiv-placed`` passed on the release build of release 3.0 (layout run 21), with
   ``scan_en`` held at 0.
+* The top-level back-to-back clears are not at the minimum spacing, because the bench's write response
+  delay is random; the unit benches cover the exact case. The top level can't see which core edges a
+  core reset covers, so the exact G3 core-reset cases rest on the control bench.
+* The equivalence tool gave no answer on the ECO's routed netlist against the patched RTL
+  (runs/eco_group_error.rst). The sign-off's ``equiv`` and ``rtl`` checks passed on it.
 * The gate-level runs and the scan shift simulation run without delays. Shift and functional timing
   rest on static timing in sign-off 13.
 * The four-state run covers the RTL only, with one reset at power-on and one group.

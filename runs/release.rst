@@ -516,3 +516,88 @@ The ``[frozen]`` table keeps only the socket. Against release 2.0's DEF the sign
 3,666 cells added, 2,562 removed, 28,155 resized, 46,049 moved and 55,517 nets rerouted, which the new
 layout is free to do. The DRC deck ran on 39 of the die's 192 windows, as the sign-off draws them, and
 its 172,406 markers lie in 15 rules that stock blocks break too.
+
+Release 3.1
+-----------
+
+Release 3.1 carries layout run 22, the metal-only ECO of eco_group_error.rst on layout run 21, and is
+built from commit 2c0bf12 on a clean checkout beside the locked files. ``make signoff
+SIGNOFF_FLAGS=--record`` (sign-off 26) rebuilt release 3.0's synthesis and layout run 21 bit for bit
+(DEF MD5 688c249c71b8624b822711002d14dd81), the patched sources and their resynthesis (45,202 cells),
+the ECO (DEF MD5 618c8fc2f468e0cd7595e14d628dcab0, the same as in the working checkout) and its GDS,
+and release 2.0's routed layout for the SRAM hold check's failing case. It took 2,901 s with 8 sign-off
+cores::
+
+    PASS  frozen       9 of 9 items passed, 348 s
+    PASS  equiv        6 of 6 items passed, 1178 s
+    PASS  bench        16 of 16 items passed, 1190 s
+    PASS  drc          3 of 3 items passed, 2046 s
+    PASS  gatesim      24 of 24 items passed, 2121 s
+    PASS  rtl          7 of 7 items passed, 2133 s
+    PASS  ir           2 of 2 items passed, 2291 s
+    PASS  mutants      2 of 2 items passed, 2332 s
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS zfw-eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's checks in the same run::
+
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 2.31 % of logic cells, limit 35.00 %
+    PASS clocks
+    PASS spares: 31 clusters of 14 cells, 434 cells, all LVT and within 1.64 um of their points
+    PASS keepouts: 6 SRAMs with row keep-outs and pin-side halos at most 3 % filled, no narrow rows
+    PASS sram_hold worst 25.7 ps at FF on the inputs of 6 SRAMs, aim 15.0 ps
+    check_sram_hold fails on release 2.0's layout, as it must
+    PASS setup_compare
+    compare_setup fails on a 6 ps loss, as it must
+    nets_rerouted                  58
+    VIEWS PASS
+    PAIR SS setup worst 494.0 ps over 68 shared pins, at u_east/west_data[52]
+    PAIR FF hold worst 131.2 ps over 68 shared pins, at u_east/west_data[12]
+
+The 14 figures that ``--record`` wrote equal the rows that sign-off 25 and the patched bench run had
+put in runs/signoff.csv, so the file did not change.
+
+.. list-table:: Main figures of sign-off 26
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - setup slack, ``func``, SS / TT / FF
+     - +67.7 / +181.4 / +240.2 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +26.9 / +15.4 / +8.37 ps
+   * - power at the workload, TT
+     - 50.321 mW (SRAMs 31.647 mW, estimate)
+   * - static drop, VDD / VSS
+     - 1.9319% / 1.7921%
+   * - cells from synthesis, placed cells, standard-cell area
+     - 45,202, 49,786, 8,462.3 um2 (62.83%)
+   * - wire length
+     - 285,796 um
+   * - coverage, lines / branches
+     - 99.92% / 99.43%
+   * - mutants, all / control
+     - 96.7% / 90%, survivors 19, 96 and 105
+   * - frozen against layout run 21's routed DEF
+     - base layers, placement, clock tree, ports, pins, pin order, outline, M8, M9: 0 changes
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0, 0, 0, 0; 58 (goal at most 70)
+   * - ``rtl``
+     - 10,481 of 11,466 registers' next states proved, the rest with 0 differences in 64 random runs
+
+``signoff run signoff/zfw-eco.toml -j 8 --release`` on the same checkout and build (sign-off 27, 2,113 s)
+applied the release bars with nothing open::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS zfw-eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+In the same checkout ``make views`` wrote the hand-off views of release 3.1, ``zfw_spares_taken.txt``
+among them, ``make check-views-fails check-pair-fails`` failed the broken views as they must, and
+``make eco-equiv``, ``make equiv`` and ``make equiv-placed`` passed. ``make eco-formal`` proved the
+three survivors on the patched copy (15 cases pass). ``.ci/run`` on a
+clean checkout of 2c0bf12 with an empty environment gave 13 passed, 0 failed in 1,533 s, with sign-off
+26 running beside it.

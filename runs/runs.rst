@@ -15,7 +15,10 @@ run 13 passed every check but ``record``, which still held release 1.1's figures
 release 2.1 on run 13 (eco_counter.rst); sign-off 17 ran on it in the working checkout, and sign-off 18
 and 19 are the release runs from a clean checkout. Runs 15 to 21 are the layouts of release 3.0, with the
 counter in the RTL and the spare cells (spare_cells.rst); sign-off 21 ran on run 20 in the working checkout,
-and sign-off 22 and 23 are the release runs of release 3.0 on run 21 from a clean checkout.
+and sign-off 22 and 23 are the release runs of release 3.0 on run 21 from a clean checkout. Sign-off 24
+ran ``signoff/zfw.toml`` on run 21 again in the working checkout, and passed. Run 22 is the metal-only ECO
+of release 3.1 on run 21 (eco_group_error.rst); sign-off 25 ran its layout, logic and timing checks in
+the working checkout, and sign-off 26 and 27 are the release runs of release 3.1 from a clean checkout.
 
 .. list-table::
    :header-rows: 1
@@ -240,3 +243,13 @@ and sign-off 22 and 23 are the release runs of release 3.0 on run 21 from a clea
      - 0
      - 8,462.3 standard cells, 62.83%
      - spare_cells.rst
+   * - 22
+     - ECO on run 21: the group error flag from 29 spares, 58 nets rerouted (release 3.1)
+     - ECO final, GDS
+     - +62.1
+     - 0
+     - +27.0 / +9.7
+     - 0
+     - 0
+     - 8,462.3 standard cells, 62.83%
+     - eco_group_error.rst
