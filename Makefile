@@ -1,7 +1,13 @@
 TOP    := zfw
 DESIGN := design.json
-CONFIG := signoff/$(TOP).toml
-ECO_CONFIG := signoff/$(TOP)-eco.toml
+# Release 4.0 is laid out at the 1,105.92 MHz grade and signed off at both
+# grades on the same layout. The functional constraints of the two grades
+# differ in their periods only.
+GRADE       := 1106
+CONFIG      := signoff/$(TOP)_$(GRADE).toml
+BASE_CONFIG := signoff/$(TOP).toml
+FUNC_SDC    := constraints/func_$(GRADE).sdc
+BASE_SDC    := constraints/func.sdc
 BUILD  := build
 
 SHELL := /bin/bash
@@ -47,7 +53,7 @@ FORCE:
 SYNTH_DIR     := $(BUILD)/synth
 SYNTH_RUN     := $(SYNTH_DIR)/run
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).synth.v
-SYNTH_SDC     := constraints/func.sdc
+SYNTH_SDC     := $(FUNC_SDC)
 SYNTH_LIBERTY := $(SS_LIBS) $(SRAM_LIB)
 
 define install_if_changed
@@ -77,10 +83,6 @@ synth: $(SYNTH_NETLIST)
 # flow/flow.mk holds the layout stages through placement.
 include flow/flow.mk
 include tools/checks.mk
-include eco/eco.mk
-include eco/tests.mk
-VIEWS_LAYOUT := $(ECO_PNR)
-VIEWS_EXTRA  := build/views/zfw_spares_taken.txt
 include flow/views.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
 
@@ -223,30 +225,52 @@ $(HOLD_TRACE): $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef scripts/hold
 hold-trace: $(HOLD_TRACE) scripts/hold_summary.py
 	python3 scripts/hold_summary.py $(HOLD_TRACE)
 
-# RELEASE 2.0 SOCKET
-# The [frozen] table holds ports, pins and outline to release 2.0's routed
-# DEF, which is rebuilt from its own commit in a worktree of its own and must
-# come out bit for bit.
-SOCKET_COMMIT := 25fe75a
-SOCKET_MD5    := fddd997771aa0fe526a2a196f6434cf1
-SOCKET_DIR    := $(BUILD)/socket
-SOCKET_DEF    := $(SOCKET_DIR)/build/pnr/6_final.def
+# PATHS BY UNIT
+# Setup endpoints under PATHS_BELOW ps at SS on the routed layout, counted
+# by the units they start and end in.
+PATHS_BELOW ?= 0
+
+.PHONY: paths
+paths: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef scripts/paths_by_unit.tcl
+	PATHS_DB=$(LAYOUT_DIR)/6_final.odb PATHS_SPEF=$(LAYOUT_DIR)/6_final.spef PATHS_BELOW=$(PATHS_BELOW) \
+	    PATHS_REPORT=$(LAYOUT_DIR)/reports/paths_below_$(PATHS_BELOW).txt LAYOUT_SDC=$(LAYOUT_SDC) \
+	    $(TIMER) scripts/paths_by_unit.tcl > $(LAYOUT_DIR)/logs/paths.log 2>&1 || { tail -20 $(LAYOUT_DIR)/logs/paths.log; exit 1; }
+	@cat $(LAYOUT_DIR)/reports/paths_below_$(PATHS_BELOW).txt
+
+# OLDER LAYOUTS
+# Each is rebuilt from its own commit in a worktree of its own and must come
+# out bit for bit. [frozen] holds the ports, pins and outline to release
+# 3.0's routed DEF (layout run 21), and release 2.0's routed DEF (layout run
+# 13) is the failing case of the SRAM hold check.
+SOCKET_COMMIT    := 3a79c44
+SOCKET_MD5       := 688c249c71b8624b822711002d14dd81
+SOCKET_DIR       := $(BUILD)/socket
+SOCKET_DEF       := $(SOCKET_DIR)/build/pnr/6_final.def
+RELEASE20_COMMIT := 25fe75a
+RELEASE20_MD5    := fddd997771aa0fe526a2a196f6434cf1
+RELEASE20_DIR    := $(BUILD)/release20
+RELEASE20_DEF    := $(RELEASE20_DIR)/build/pnr/6_final.def
+
+# $(call old_layout,DIR,COMMIT,MD5,LOG)
+define old_layout
+rm -rf $(1) && git worktree prune
+git worktree add --detach $(1) $(2)
+$(MAKE) -C $(1) --no-print-directory build/pnr/6_final.def > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+@test "$$(md5sum < $@ | cut -d' ' -f1)" = $(3) || { echo "$@ is not the routed DEF of $(2)"; mv $@ $@.wrong; exit 1; }
+endef
 
 $(SOCKET_DEF):
-	rm -rf $(SOCKET_DIR) && git worktree prune
-	git worktree add --detach $(SOCKET_DIR) $(SOCKET_COMMIT)
-	$(MAKE) -C $(SOCKET_DIR) --no-print-directory build/pnr/6_final.def > $(BUILD)/socket.log 2>&1 \
-	    || { tail -20 $(BUILD)/socket.log; exit 1; }
-	@test "$$(md5sum < $@ | cut -d' ' -f1)" = $(SOCKET_MD5) || \
-	    { echo "$@ is not release 2.0's routed DEF"; mv $@ $@.wrong; exit 1; }
+	$(call old_layout,$(SOCKET_DIR),$(SOCKET_COMMIT),$(SOCKET_MD5),$(BUILD)/socket.log)
+
+$(RELEASE20_DEF):
+	$(call old_layout,$(RELEASE20_DIR),$(RELEASE20_COMMIT),$(RELEASE20_MD5),$(BUILD)/release20.log)
 
 .PHONY: socket
 socket: $(SOCKET_DEF)
 
 # SRAM INPUT HOLD
 # Hold at FF on every SRAM input against the plan's aim, on extracted wires.
-# Release 2.0's routed layout, which the socket rebuilds, missed it on weight
-# bank 1 and must fail here.
+# Release 2.0's routed layout missed it on weight bank 1 and must fail here.
 sram_hold = SRAM_HOLD_DB=$(1)/6_final.odb SRAM_HOLD_SPEF=$(1)/6_final.spef $(TIMER) scripts/check_sram_hold.tcl
 
 .PHONY: check-sram-hold check-sram-hold-fails
@@ -254,8 +278,8 @@ check-sram-hold: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
 	@$(call sram_hold,$(LAYOUT_DIR)) > $(LAYOUT_DIR)/reports/sram_hold.txt 2>&1; status=$$?; \
 	    grep 'sram_hold' $(LAYOUT_DIR)/reports/sram_hold.txt || tail -20 $(LAYOUT_DIR)/reports/sram_hold.txt; exit $$status
 
-check-sram-hold-fails: $(SOCKET_DEF)
-	@if $(call sram_hold,$(SOCKET_DIR)/build/pnr) > $(BUILD)/sram_hold_fails.log 2>&1; then \
+check-sram-hold-fails: $(RELEASE20_DEF)
+	@if $(call sram_hold,$(RELEASE20_DIR)/build/pnr) > $(BUILD)/sram_hold_fails.log 2>&1; then \
 	    echo "check_sram_hold passed release 2.0's layout"; exit 1; fi
 	@test "$$(grep -c '^FAIL' $(BUILD)/sram_hold_fails.log)" = 1 && \
 	    grep -q '^FAIL sram_hold u_weight_out.u_weight_bank_1' $(BUILD)/sram_hold_fails.log || \
@@ -263,65 +287,39 @@ check-sram-hold-fails: $(SOCKET_DEF)
 	@echo "check_sram_hold fails on release 2.0's layout, as it must"
 
 # SIGN-OFF
-# Release 3.1 is release 3.0's routed layout with the metal-only ECO of eco/
-# applied. The whole run judges it with its own configuration, which holds it
-# to release 3.0's base layers through its [frozen] table. Mutants and
-# coverage join the bench of either configuration.
+# One layout serves both grades. The whole run of each configuration judges
+# it, the grade's first, and the project's own checks follow on the same
+# layout and views. Mutants and coverage join the bench.
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
-SIGNOFF_INPUTS := $(ECO_NETLIST) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds $(LAYOUT_DIR)/6_final.def
-BASE_INPUTS    := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
-FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef \
+SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
+FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
     SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
     SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
-ECO_CHECKS     := CHECKS_DIR=$(ECO_DIR)/checks XPROP_SOURCES="$(ECO_RTL_FILES) $(MODEL_FILES)" \
-    CLOCK_DB=$(ECO_PNR)/6_final.odb CLOCK_SPEF=$(ECO_PNR)/6_final.spef SCAN_ODB=$(ECO_PNR)/6_final.odb \
-    SCAN_REPORT=$(ECO_PNR)/reports/6_final_scan_chains.rpt SLVT_INPUT=$(ECO_PNR)/6_final.def
+PROJECT_CHECKS := final-checks check-plan check-chains check-sram-hold check-sram-hold-fails check-views \
+    check-views-fails check-pair check-pair-base check-pair-fails
 
-.PHONY: bench early signoff signoff-base eco-checks eco-check-plan eco-check-sram-hold
+.PHONY: bench early signoff final-checks
 bench:
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS)
 
 early: $(EARLY_INPUT)
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --early $(EARLY_INPUT)
 
-# The plan check on the ECO's routed layout, with the release's floorplan for
-# the starting utilization and the ECO's spare map. The keepouts item counts
-# every cell in an SRAM's halo, fill included, so it reads release 3.0's
-# placed database, which the frozen placement carries over unchanged.
-ECO_PLAN_ITEMS := outline,utilization,macros,channel,pins,scan,layers,spares
+# The four-state simulation, scan shift through the routed netlist, the SLVT
+# share and the clock trees of the routed layout.
+final-checks: $(SIGNOFF_INPUTS) $(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt
+	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
 
-eco-check-plan: $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_spares.txt $(PLACED_DEF)
-	python3 scripts/check_plan.py --settings flow/settings.tcl --only $(ECO_PLAN_ITEMS) \
-	    --floorplan $(LAYOUT_DIR)/1_2_scan_swap.def --placed $< --spare-map $(ECO_PNR)/6_final_spares.txt
-	python3 scripts/check_plan.py --settings flow/settings.tcl --only keepouts --placed $(PLACED_DEF)
-
-eco-check-sram-hold: $(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.spef
-	@$(call sram_hold,$(ECO_PNR)) > $(ECO_PNR)/reports/sram_hold.txt 2>&1; status=$$?; \
-	    grep 'sram_hold' $(ECO_PNR)/reports/sram_hold.txt || tail -20 $(ECO_PNR)/reports/sram_hold.txt; exit $$status
-
-# The four-state simulation of the patched RTL, scan shift through the ECO
-# netlist, the SLVT share and the clock trees of the ECO's layout.
-eco-checks: $(SIGNOFF_INPUTS) $(ECO_PNR)/reports/6_final_scan_chains.rpt
-	$(MAKE) --no-print-directory checks $(ECO_CHECKS)
-
-# The whole run, then the project's own checks on the same layout and views.
-# A failure of one still runs the others, and any fails the target.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run.
+# A failure of one run or check still runs the others, and any fails the
+# target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k --no-print-directory eco-checks eco-check-plan eco-check-sram-hold check-sram-hold-fails eco-setup \
-	    eco-setup-fails eco-rerouted check-views check-pair || status=1; \
-	exit $$status
-
-# Release 3.0 alone, as it was signed off, with its own checks.
-signoff-base: $(BASE_INPUTS)
-	@status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)-base || status=1; \
-	$(MAKE) -k --no-print-directory checks check-plan check-chains check-sram-hold $(FINAL_CHECKS) || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run $(BASE_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k --no-print-directory $(PROJECT_CHECKS) || status=1; \
 	exit $$status
 
 # CONTINUOUS INTEGRATION
@@ -329,12 +327,12 @@ signoff-base: $(BASE_INPUTS)
 # proofs take one core for about a quarter of an hour (the broken case of the
 # load rule has its counterexample at step 2282), so they run beside the
 # other steps, and their log is printed and counted at the end.
-CI_STEPS      := tools-check eco-bench eco-bench-lanes eco-model eco-unit place equiv-placed early check-plan \
-    check-plan-fails check-spares-fails eco-src-fails
+CI_STEPS      := tools-check bench bench-lanes model unit place equiv-placed early check-plan check-plan-fails \
+    check-spares-fails
 CI_BACKGROUND := formal
 
 .PHONY: all ci
-all: gds layout-picture spare-picture eco
+all: gds layout-picture spare-picture
 
 ci:
 	@passed=0; failed=0; failures=""; \

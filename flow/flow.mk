@@ -4,8 +4,12 @@
 
 LAYOUT_DIR     := build/pnr
 LAYOUT_NETLIST := build/synth/zfw.synth.v
-LAYOUT_SDC     := constraints/func.sdc
-LAYOUT_ENV     := LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR)
+LAYOUT_SDC     := $(FUNC_SDC)
+# LAYOUT_RECOVER=off leaves out the threshold voltage recovery after routing,
+# for a trial that reads the paths as repair left them.
+LAYOUT_RECOVER ?= on
+LAYOUT_ENV     := LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(LAYOUT_DIR) \
+    LAYOUT_RECOVER=$(LAYOUT_RECOVER)
 LAYOUT_COMMON  := flow/settings.tcl flow/load.tcl $(LAYOUT_SDC) /opt/signoff/sdc.tcl
 
 # STAMPS
@@ -14,7 +18,7 @@ LAYOUT_COMMON  := flow/settings.tcl flow/load.tcl $(LAYOUT_SDC) /opt/signoff/sdc
 # $(call layout_stage,STAGE,SCRIPT,PREVIOUS,EXTRA_INPUTS)
 define layout_stage
 $(LAYOUT_DIR)/stamps/$(1).sha: FORCE $(4)
-	$$(call hash_inputs,$$(TOOL_VERSIONS),$(2) $$(LAYOUT_COMMON) $(4))
+	$$(call hash_inputs,$$(TOOL_VERSIONS) $$(LAYOUT_RECOVER),$(2) $$(LAYOUT_COMMON) $(4))
 
 $(LAYOUT_DIR)/$(1).odb: $(LAYOUT_DIR)/stamps/$(1).sha $(3)
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports

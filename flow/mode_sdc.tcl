@@ -6,7 +6,7 @@ set_thread_count $::env(VIEW_THREADS)
 
 # Sign-off holds scan_en at 0 in the functional mode, and the written copy
 # keeps that case.
-if {$mode eq "func"} {
+if {[string match func* $mode]} {
     set SCAN_EN 0
 }
 

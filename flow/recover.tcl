@@ -68,7 +68,7 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [cell_slack $inst] setup hold
-    if {$setup >= $recover_setup_slack} {
+    if {$recover_enabled && $setup >= $recover_setup_slack} {
         lappend candidates [list $inst $setup $hold $twin_master [$inst getMaster]]
     }
 }

@@ -2,7 +2,7 @@
 # The environment may point a trial run at another netlist or build folder.
 set design_top zfw
 set netlist_file [expr {[info exists ::env(LAYOUT_NETLIST)] ? $::env(LAYOUT_NETLIST) : "build/synth/zfw.synth.v"}]
-set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func.sdc"}]
+set sdc_file [expr {[info exists ::env(LAYOUT_SDC)] ? $::env(LAYOUT_SDC) : "constraints/func_1106.sdc"}]
 set results_dir [expr {[info exists ::env(LAYOUT_RESULTS)] ? $::env(LAYOUT_RESULTS) : "build/pnr"}]
 set reports_dir $results_dir/reports
 
@@ -226,6 +226,10 @@ set forward_hold_guard 5
 # (ps, extracted wires).
 set recover_setup_slack 62
 set recover_hold_slack 15
+
+# A trial may leave recovery out (LAYOUT_RECOVER=off): the stage then only
+# extracts the wires and saves the database.
+set recover_enabled [expr {!([info exists ::env(LAYOUT_RECOVER)] && $::env(LAYOUT_RECOVER) eq "off")}]
 
 # ROUTING
 # Clock trunks stay on M5 and above, as the tree's estimate assumes. The

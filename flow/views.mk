@@ -6,7 +6,7 @@ VIEWS_DIR     := build/views
 VIEWS_LAYOUT  ?= $(LAYOUT_DIR)
 VIEWS_THREADS ?= 4
 VIEWS_CORNERS := SS TT FF
-VIEWS_MODES   := func shift
+VIEWS_MODES   := func_1106 func shift
 VIEWS_ODB     := $(VIEWS_LAYOUT)/6_final.odb
 VIEWS_SPEF    := $(VIEWS_LAYOUT)/6_final.spef
 VIEWS_ENV     := LAYOUT_RESULTS=$(VIEWS_LAYOUT) VIEWS_DIR=$(VIEWS_DIR) VIEW_THREADS=$(VIEWS_THREADS) \
@@ -47,7 +47,7 @@ $(VIEWS_DIR)/zfw_%.sdc: constraints/%.sdc $(VIEWS_ODB) $(VIEWS_SPEF) flow/mode_s
 # cell, which the model would otherwise count into every arc, and each corner
 # has a session of its own. The flat timing that they are held to reads the
 # same copy and times gates the same way.
-$(VIEWS_MODEL_SDC): constraints/func.sdc
+$(VIEWS_MODEL_SDC): $(FUNC_SDC)
 	@mkdir -p $(@D)
 	grep -v '^[[:space:]]*set_driving_cell' $< > $@ || true
 	@grep -q '^[[:space:]]*set_driving_cell' $< && ! grep -q set_driving_cell $@ || \
@@ -58,7 +58,7 @@ $(VIEWS_DIR)/zfw_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_ODB) $(VIEWS_SPEF) flow/timin
 	@mkdir -p $(VIEWS_DIR)/logs
 	LAYOUT_SDC=$< VIEW_CORNER=$* $(VIEWS_ENV) $(call views_run,zfw_$*_lib,flow/timing_model.tcl)
 
-.PHONY: views check-views check-pair check-views-fails check-pair-fails
+.PHONY: views check-views check-pair check-pair-base check-views-fails check-pair-fails
 
 views: $(VIEWS)
 	@ls -l $(VIEWS)
@@ -81,15 +81,24 @@ check-views: $(VIEWS_DIR)/zfw.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib) $(VI
 	    $(VIEWS_DIR)/flat/port_timing_$(corner).txt) | tee $(VIEWS_DIR)/check_views.log
 
 # PAIR
-# Two abutted instances timed across their shared edge with the models.
+# Two abutted instances timed across their shared edge with the models, at
+# the grade's clock and at the base grade's.
+# $(call pair,SDC,DIR)
+define pair
+@mkdir -p $(2)
+@failed=0; for corner in $(VIEWS_CORNERS); do \
+    PAIR_CORNER=$$corner PAIR_LIBERTY=$(VIEWS_DIR)/zfw_$$corner.lib PAIR_SDC=$(1) \
+        PAIR_DIR=$(2)/$$corner $(VIEWS_TIMER) scripts/check_pair.tcl \
+        > $(2)/$$corner.log 2>&1 || failed=1; \
+    grep -E '^(PAIR|FAIL)' $(2)/$$corner.log || { tail -5 $(2)/$$corner.log; failed=1; }; \
+done; exit $$failed
+endef
+
 check-pair: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib)
-	@mkdir -p $(VIEWS_DIR)/pair
-	@failed=0; for corner in $(VIEWS_CORNERS); do \
-	    PAIR_CORNER=$$corner PAIR_LIBERTY=$(VIEWS_DIR)/zfw_$$corner.lib PAIR_SDC=constraints/func.sdc \
-	        PAIR_DIR=$(VIEWS_DIR)/pair/$$corner $(VIEWS_TIMER) scripts/check_pair.tcl \
-	        > $(VIEWS_DIR)/pair/$$corner.log 2>&1 || failed=1; \
-	    grep -E '^(PAIR|FAIL)' $(VIEWS_DIR)/pair/$$corner.log || { tail -5 $(VIEWS_DIR)/pair/$$corner.log; failed=1; }; \
-	done; exit $$failed
+	$(call pair,$(FUNC_SDC),$(VIEWS_DIR)/pair)
+
+check-pair-base: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib)
+	$(call pair,$(BASE_SDC),$(VIEWS_DIR)/pair_base)
 
 # BROKEN CASES
 # Each check must fail on a broken copy, and on the broken item itself: an
@@ -115,7 +124,7 @@ check-views-fails: $(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_DIR)/fla
 
 check-pair-fails: $(VIEWS_DIR)/zfw_SS.lib
 	@mkdir -p $(VIEWS_BROKEN)
-	@if PAIR_CORNER=SS PAIR_LIBERTY=$(VIEWS_DIR)/zfw_SS.lib PAIR_SDC=constraints/func.sdc PAIR_SHARED_DELAY=700 \
+	@if PAIR_CORNER=SS PAIR_LIBERTY=$(VIEWS_DIR)/zfw_SS.lib PAIR_SDC=$(FUNC_SDC) PAIR_SHARED_DELAY=700 \
 	        PAIR_DIR=$(VIEWS_BROKEN)/pair $(VIEWS_TIMER) scripts/check_pair.tcl > $(VIEWS_BROKEN)/pair.log 2>&1; then \
 	    echo "check_pair passed delayed shared wires"; exit 1; fi
 	@grep -E '^(PAIR|FAIL)' $(VIEWS_BROKEN)/pair.log

@@ -537,3 +537,17 @@ def count_clamped(count, clamped):
 def group_weights(beats, nv, lanes=2):
     result = group(beats, nv, lanes)
     return result["E"], result["weights"]
+
+
+# GROUP ERROR FLAG
+# GROUP_ERROR is set by a group that the ingress drops or that counts in
+# GROUPS_CLAMPED, also with the counter stopped at 0xFFFF. Beats ignored
+# without a start belong to no group and leave it. Only a clear or a core
+# reset takes it down.
+DROP_REASONS = ("no_bank", "aborted", "late")
+
+
+def group_error(flag, drop=None, clamped=False):
+    """GROUP_ERROR after a group, from its value before; drop names the reason of a dropped group."""
+    assert drop is None or drop in DROP_REASONS, drop
+    return bool(flag) or drop is not None or bool(clamped)

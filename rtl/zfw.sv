@@ -170,6 +170,8 @@ module zfw #(
   logic [15:0] drop_late;
   logic [15:0] beats_ignored;
   logic [15:0] groups_clamped;
+  logic        clear_request;
+  logic        group_error;
 
   zfw_control u_control (
     .clk               (core_clk),
@@ -208,7 +210,9 @@ module zfw #(
     .drop_aborted      (drop_aborted),
     .drop_late         (drop_late),
     .beats_ignored     (beats_ignored),
-    .groups_clamped    (groups_clamped)
+    .groups_clamped    (groups_clamped),
+    .clear_request     (clear_request),
+    .group_error       (group_error)
   );
 
   // ESTIMATE BANKS
@@ -442,7 +446,9 @@ module zfw #(
     .drop_aborted   (drop_aborted),
     .drop_late      (drop_late),
     .beats_ignored  (beats_ignored),
-    .groups_clamped (groups_clamped)
+    .groups_clamped (groups_clamped),
+    .clear_request  (clear_request),
+    .group_error    (group_error)
   );
 
 endmodule

@@ -42,11 +42,15 @@ module zfw_axi_regs (
   input  logic [15:0] drop_aborted,
   input  logic [15:0] drop_late,
   input  logic [15:0] beats_ignored,
-  input  logic [15:0] groups_clamped
+  input  logic [15:0] groups_clamped,
+
+  output logic        clear_request,
+  input  logic        group_error
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5a465701;
-  localparam logic [9:0]  LAST_INDEX = 10'd11;
+  localparam logic [9:0]  LAST_INDEX = 10'd12;
+  localparam logic [9:0]  ERRORS_INDEX = 10'd12;
 
   // WRITE HANDSHAKE
   // Ready is a flop, raised the cycle after both valids are seen, because an
@@ -85,6 +89,17 @@ module zfw_axi_regs (
   assign s_axi_wready = write_ready & rst_n;
   assign s_axi_bvalid = write_pending & rst_n;
   assign s_axi_bresp = {write_error, 1'b0};
+
+  // GROUP ERROR CLEAR
+  // A write of 1 to bit 0 of ERRORS loads the request for one AXI cycle; the
+  // core side clears the flag on the first core edge that sees it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_request <= 1'b0;
+    end else begin
+      clear_request <= write_fire & (write_index == ERRORS_INDEX) & s_axi_wstrb[0] & s_axi_wdata[0];
+    end
+  end
 
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk) begin
@@ -155,6 +170,7 @@ module zfw_axi_regs (
       10'd9: read_value = {16'd0, drop_late};
       10'd10: read_value = {16'd0, beats_ignored};
       10'd11: read_value = {16'd0, groups_clamped};
+      10'd12: read_value = {31'd0, group_error};
       default: read_value = 32'd0;
     endcase
   end

@@ -1,4 +1,5 @@
-// Group sequencer: estimate bank queues, bank states and error counters.
+// Group sequencer: estimate bank queues, bank states, error counters and the
+// group error flag.
 module zfw_control (
   input  logic        clk,
   input  logic        rst_n,
@@ -41,7 +42,10 @@ module zfw_control (
   output logic [15:0] drop_aborted,
   output logic [15:0] drop_late,
   output logic [15:0] beats_ignored,
-  output logic [15:0] groups_clamped
+  output logic [15:0] groups_clamped,
+
+  input  logic        clear_request,
+  output logic        group_error
 );
 
   localparam logic [2:0] FREE = 3'd0;
@@ -199,5 +203,33 @@ module zfw_control (
   assign drop_late = count[4];
   assign beats_ignored = count[5];
   assign groups_clamped = count[6];
+
+  // GROUP ERROR FLAG
+  // Set by every pulse that one of the four drop and clamp counters takes,
+  // even at 0xffff. The clear request comes from the AXI clock, one AXI cycle
+  // long, so it spans two core edges; its copy lets only the first one clear.
+  // Setting wins over a clear on the same edge.
+  logic error_event;
+  logic clear_copy;
+
+  assign error_event = ev_no_bank | ev_aborted | ev_late | ev_clamped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_copy <= 1'b0;
+    end else begin
+      clear_copy <= clear_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_error <= 1'b0;
+    end else if (error_event) begin
+      group_error <= 1'b1;
+    end else if (clear_request && !clear_copy) begin
+      group_error <= 1'b0;
+    end
+  end
 
 endmodule

@@ -16,7 +16,7 @@ if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
     exit 1
 }
 set database $::env(CLOCK_DB)
-set clock_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func.sdc"}]
+set clock_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func_1106.sdc"}]
 
 foreach file $liberty_files {
     read_liberty $file

@@ -15,7 +15,7 @@ foreach file $liberty_files {
     read_liberty [string map {_SS_ _TT_} $file]
 }
 read_db $::env(PLACED_DB)
-read_sdc constraints/func.sdc
+read_sdc constraints/func_1106.sdc
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement

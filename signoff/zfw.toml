@@ -4,15 +4,19 @@ design = "design.json"
 # The AXI clock rises with every other core clock edge from the same root.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# A trial layout can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
 [files]
 synth = "build/synth/zfw.synth.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
 # SOCKET
-# Release 3.0 is laid out again from RTL in the socket of release 2.0, which
-# release 2.1 kept. make socket rebuilds release 2.0's routed DEF from its
-# own commit.
+# Release 4.0 keeps release 3.0's socket, which release 3.1 kept. make
+# socket rebuilds release 3.0's routed DEF (layout run 21) from its own
+# commit.
 [frozen]
 start = "build/socket/build/pnr/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]

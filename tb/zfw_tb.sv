@@ -55,6 +55,7 @@ module zfw_tb;
   localparam logic [11:0] REG_DROP_LATE = 12'h024;
   localparam logic [11:0] REG_BEATS_IGNORED = 12'h028;
   localparam logic [11:0] REG_GROUPS_CLAMPED = 12'h02C;
+  localparam logic [11:0] REG_ERRORS = 12'h030;
   localparam logic [31:0] ID_VALUE = 32'h5A46_5701;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -2246,6 +2247,7 @@ module zfw_tb;
     check_configuration(2'd0, 32'd0, 1'b0, "at reset");
     check_status(12'h000, 2'b00, 1'b0, "at reset");
     check_counters(0, 0, 0, 0, 0, 0, "at reset");
+    check_register(REG_ERRORS, 32'd0, "ERRORS at reset");
 
     // read-write fields
     write_register(REG_CONTROL, 32'hFFFF_FFFF);
@@ -2259,6 +2261,8 @@ module zfw_tb;
     write_register(REG_CARRIER, 32'hFFFF_FFFE);
     write_register(REG_CONTROL, 32'hFFFF_FFFE);
     check_configuration(2'd2, 32'h8000_0000, 1'b0, "after writing all ones but bit 0");
+    write_register(REG_ERRORS, 32'hFFFF_FFFF);
+    check_register(REG_ERRORS, 32'd0, "ERRORS after writing all ones");
 
     // byte strobes
     noise_var = 32'h0000_0000;
@@ -2299,8 +2303,8 @@ module zfw_tb;
     check_configuration(2'd1, noise_var, 1'b1, "after writes to read-only registers");
 
     // unmapped offsets
-    unmapped = '{12'h030, 12'h034, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC,
-                 12'(12'h030 + 4 * random_below(STREAM_TEST, 1000))};
+    unmapped = '{12'h034, 12'h038, 12'h03C, 12'h040, 12'h080, 12'h100, 12'h400, 12'h800, 12'hFFC,
+                 12'(12'h034 + 4 * random_below(STREAM_TEST, 999))};
     for (int i = 0; i < 10; i++) begin
       axi_read(unmapped[i], data, response);
       if (response !== SLVERR || data !== 32'd0) begin
@@ -2465,6 +2469,485 @@ module zfw_tb;
     check_counters(0, 0, 0, 0, 0, 0, "after a core reset");
   endtask
 
+  // GROUP ERROR FLAG
+  // The flag after each group as the model gives it: set by a group that is
+  // dropped or counts in GROUPS_CLAMPED, cleared by a clear or a core reset.
+  bit error_model = 1'b0;
+
+  function automatic void error_after_group(bit dropped, int case_index);
+    error_model = error_model || dropped || (case_index >= 0 && clamped_flag[case_index]);
+  endfunction
+
+  task automatic check_errors(bit expected, string when);
+    logic [31:0] data;
+    logic [1:0] response;
+    axi_read(REG_ERRORS, data, response);
+    if (response !== OKAY || data !== {31'd0, expected}) begin
+      fail($sformatf("ERRORS reads %h with rresp %b %s, expected %h with OKAY", data, response, when,
+                     {31'd0, expected}));
+    end
+  endtask
+
+  task automatic write_errors(logic [31:0] data, logic [3:0] strobe);
+    logic [1:0] response;
+    axi_write(REG_ERRORS, data, strobe, response);
+    if (response !== OKAY) begin
+      fail($sformatf("write of %h with wstrb %b to ERRORS: bresp %b, expected OKAY", data, strobe, response));
+    end
+    if (data[0] && strobe[0]) begin
+      error_model = 1'b0;
+    end
+  endtask
+
+  // Two starts in consecutive cycles: the first is dropped as aborted, the
+  // second stays open until a core reset or its deadline.
+  task automatic plan_abort(logic [1:0] tag);
+    void'(plan_starts(core_edges + 8, tag, 2));
+    void'(expect_group(0, KIND_NEVER));
+    void'(expect_group(0, KIND_NEVER));
+    wait_cycles(24);
+    error_after_group(1'b1, -1);
+  endtask
+
+  // Reads ERRORS, a counter and ERRORS again while an event is due. The flag
+  // and the counter change on one edge, so the first flag cannot be ahead of
+  // the counter's step and the second cannot lag it.
+  task automatic watch_event(logic [11:0] address, int count_before, int until_cycle, string what);
+    logic [31:0] first;
+    logic [31:0] count;
+    logic [31:0] second;
+    logic [1:0] response;
+    int polls_before;
+    int polls_after;
+    polls_before = 0;
+    polls_after = 0;
+    while (core_edges < until_cycle) begin
+      axi_read(REG_ERRORS, first, response);
+      axi_read(address, count, response);
+      axi_read(REG_ERRORS, second, response);
+      if (count > 32'(count_before) && second !== 32'd1) begin
+        fail($sformatf("ERRORS reads %h after %s was seen to count", second, what));
+      end
+      if (count == 32'(count_before) && first !== 32'd0) begin
+        fail($sformatf("ERRORS reads %h before %s counted", first, what));
+      end
+      polls_before += int'(count == 32'(count_before));
+      polls_after += int'(count > 32'(count_before));
+    end
+    if (polls_before == 0 || polls_after == 0) begin
+      fail($sformatf("bench: %s was read %0d times before its event and %0d times after", what, polls_before,
+                     polls_after));
+    end
+  endtask
+
+  // A clear of ERRORS and a read of another register that both handshake at
+  // the given AXI edge, with both responses taken in the next AXI cycle.
+  task automatic clear_with_read(int handshake, logic [11:0] address, output logic [31:0] data);
+    bit write_taken;
+    bit read_taken;
+    take_axi();
+    to_drive_point();
+    if ((handshake - core_edges) % 2 != 0 || handshake - core_edges < 4) begin
+      fail($sformatf("bench: a clear planned for core edge %0d at core edge %0d", handshake, core_edges));
+    end
+    while (core_edges < handshake - 4) begin
+      to_drive_point();
+    end
+    s_axi_awaddr <= REG_ERRORS;
+    s_axi_wdata <= 32'd1;
+    s_axi_wstrb <= 4'h1;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    to_drive_point();
+    s_axi_araddr <= address;
+    s_axi_arvalid <= 1'b1;
+    to_sample_point();
+    write_taken = s_axi_awready === 1'b1 && s_axi_wready === 1'b1;
+    read_taken = s_axi_arready === 1'b1;
+    if (!write_taken || !read_taken || core_edges + 1 != handshake) begin
+      fail($sformatf("a clear and a read planned for core edge %0d were not taken there", handshake));
+    end
+    to_drive_point();
+    s_axi_awvalid <= 1'b0;
+    s_axi_wvalid <= 1'b0;
+    s_axi_arvalid <= 1'b0;
+    s_axi_bready <= 1'b1;
+    s_axi_rready <= 1'b1;
+    to_sample_point();
+    data = s_axi_rdata;
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY || s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY) begin
+      fail($sformatf("responses to a clear and a read of %h: bvalid %b bresp %b rvalid %b rresp %b", address,
+                     s_axi_bvalid, s_axi_bresp, s_axi_rvalid, s_axi_rresp));
+    end
+    to_drive_point();
+    s_axi_bready <= 1'b0;
+    s_axi_rready <= 1'b0;
+    give_axi();
+    error_model = 1'b0;
+  endtask
+
+  task automatic test_errors();
+    localparam logic [1:0] TAG = 2'd2;
+    int clean_case;
+    int start;
+    int value;
+    int late_count;
+    int handshake;
+    int first_counted;
+    int trials;
+    int drop_late [int];
+    int flag_after [int];
+    logic [31:0] data;
+    logic [1:0] response;
+    bit write_taken;
+    bit response_seen;
+    int dropped_responses;
+    int kept_flags;
+    int reset_cycles;
+
+    // the carrier goes first, since the registers run leaves CARRIER at 1
+    configure(TAG, NV_WORK, 1'b1);
+    set_other_carriers(2'd0, 2'd1, 2'd3, 3, 300);
+    idle_random = 1'b1;
+    watchdog_cycles = core_edges + 65540 + 80 * G;
+    clean_case = 0;
+    while (clamped_flag[clean_case]) begin
+      clean_case++;
+    end
+    if (!clamped_flag[CASE_EQUAL_LAYERS] || case_nv(CASE_EQUAL_LAYERS) != NV_WORK) begin
+      fail("bench: the counting case does not count at NV_WORK");
+    end
+
+    // stray beats and a clean group leave the flag
+    check_errors(1'b0, "after reset");
+    plan_stray(core_edges + 8, TAG, 5);
+    compact_offsets();
+    plan_group(core_edges + 40, TAG, clean_case);
+    void'(expect_group(clean_case, KIND_MUST));
+    wait_groups(8 * G);
+    settle(4 * G);
+    error_after_group(1'b0, clean_case);
+    check_counters(1, 1, 0, 0, 0, 5, "after stray beats and a clean group");
+    check_errors(error_model, "after stray beats and a clean group");
+
+    // DROP_ABORTED, and the writes that do not clear
+    plan_abort(TAG);
+    check_counters(3, 1, 0, 1, 0, 5, "after an aborted group");
+    check_errors(error_model, "after an aborted group");
+    write_errors(32'h0000_0000, 4'hF);
+    write_errors(32'hFFFF_FFFF, 4'hE);
+    write_errors(32'hFFFF_FFFE, 4'hF);
+    axi_write(12'h430, 32'hFFFF_FFFF, 4'hF, response);
+    if (response !== SLVERR) begin
+      fail($sformatf("write to 430: bresp %b, expected SLVERR", response));
+    end
+    check_errors(error_model, "after writes of 0, with wstrb[0] low, and to an alias of 0x030");
+    write_errors(32'h0000_0001, 4'h1);
+    check_errors(error_model, "after a clear");
+    write_errors(32'hFFFF_FFFF, 4'hF);
+    write_errors(32'hFFFF_FFFF, 4'hF);
+    check_errors(error_model, "after back-to-back clears");
+
+    // DROP_LATE, watched through its deadline
+    pulse_core_reset(8);
+    wait_core_released();
+    error_model = 1'b0;
+    start = plan_starts(core_edges + 8, TAG, 1);
+    void'(expect_group(0, KIND_NEVER));
+    wait_until(start + G - 40);
+    watch_event(REG_DROP_LATE, 0, start + G + 40, "DROP_LATE");
+    error_after_group(1'b1, -1);
+    check_counters(1, 0, 0, 0, 1, 0, "after a late group");
+    check_errors(error_model, "after a late group");
+    write_errors(32'h0000_0001, 4'h1);
+
+    // DROP_NO_BANK: five groups 128 cycles apart find four banks
+    start = core_edges + 32;
+    compact_offsets();
+    for (int group = 0; group < 4; group++) begin
+      plan_group(start + 128 * group, TAG, clean_case + group);
+      void'(expect_group(clean_case + group, KIND_MUST));
+    end
+    void'(plan_starts(start + 512, TAG, 1));
+    void'(expect_group(0, KIND_NEVER));
+    wait_until(start + 512 - 60);
+    watch_event(REG_DROP_NO_BANK, 0, start + 512 + 60, "DROP_NO_BANK");
+    wait_groups(12 * G);
+    settle(4 * G);
+    skip_sequence(0);
+    for (int group = 0; group < 4; group++) begin
+      error_after_group(1'b0, clean_case + group);
+    end
+    error_after_group(1'b1, -1);
+    check_counters(6, 4, 1, 0, 1, 0, "after a start with no free bank");
+    check_errors(error_model, "after a start with no free bank");
+    write_errors(32'h0000_0001, 4'h1);
+
+    // GROUPS_CLAMPED, watched until the group has left
+    compact_offsets();
+    start = core_edges + 16;
+    plan_group(start, TAG, CASE_EQUAL_LAYERS);
+    void'(expect_group(CASE_EQUAL_LAYERS, KIND_MUST));
+    wait_until(start + 128 + idle_latency() / 2);
+    watch_event(REG_GROUPS_CLAMPED, 0, start + 128 + idle_latency() + 40, "GROUPS_CLAMPED");
+    wait_groups(4 * G);
+    settle(4 * G);
+    error_after_group(1'b0, CASE_EQUAL_LAYERS);
+    check_counters(7, 5, 1, 0, 1, 0, "after a counting group");
+    check_errors(error_model, "after a counting group");
+
+    // a read and a clear of ERRORS on one edge
+    to_drive_point();
+    clear_with_read(core_edges + 8, REG_ERRORS, data);
+    if (data !== 32'd1) begin
+      fail($sformatf("a read of ERRORS on the edge of its clear returned %h, expected 1", data));
+    end
+    check_errors(1'b0, "after a clear that met a read");
+
+    // A late drop against a clear that meets a read of DROP_LATE, at every
+    // core edge around the deadline. The read shows whether the drop came
+    // before the handshake edge, and the flag whether it came on or after the
+    // first core edge after it.
+    wait_count_reads();
+    late_count = 1;
+    trials = 0;
+    for (int offset = G - 4; offset <= G + 8; offset++) begin
+      to_drive_point();
+      handshake = core_edges + 2 * ((offset + 24) / 2);
+      start = plan_starts(handshake - offset, TAG, 1);
+      void'(expect_group(0, KIND_NEVER));
+      if (start != handshake - offset) begin
+        fail("bench: the start beat of a late group is not where it was planned");
+      end
+      clear_with_read(handshake, REG_DROP_LATE, data);
+      drop_late[offset] = int'(data) - late_count;
+      late_count++;
+      wait_until(start + G + 40);
+      read_counter(REG_DROP_LATE, value);
+      if (value != late_count) begin
+        fail($sformatf("DROP_LATE is %0d after %0d late groups", value, late_count));
+      end
+      read_counter(REG_ERRORS, value);
+      flag_after[offset] = value;
+      trials++;
+    end
+    first_counted = -1;
+    foreach (drop_late[offset]) begin
+      if (first_counted < 0 && drop_late[offset] == 1) begin
+        first_counted = offset;
+      end
+    end
+    if (first_counted <= G - 4) begin
+      fail("bench: the clears did not start before the late drops");
+    end
+    foreach (flag_after[offset]) begin
+      if (drop_late[offset] != int'(offset >= first_counted)) begin
+        fail($sformatf("DROP_LATE read on the edge of a clear %0d cycles after the start: %0d new, not monotonic",
+                       offset, drop_late[offset]));
+      end
+      if (flag_after[offset] != int'(offset < first_counted - 1)) begin
+        fail($sformatf("ERRORS reads %0d after a clear that handshook %0d core edges %s the late drop", flag_after[offset],
+                       offset < first_counted - 1 ? first_counted - 1 - offset : offset - first_counted + 1,
+                       offset < first_counted - 1 ? "before" : "after"));
+      end
+    end
+    note($sformatf("late drop %0d core edges after its start, seen by %0d clears around it", first_counted - 1,
+                   trials));
+    error_model = G + 8 < first_counted - 1;
+
+    // a read of 0x030 waits behind an SLVERR response held by a low rready,
+    // and a clear behind an SLVERR write response held by a low bready
+    plan_abort(TAG);
+    take_axi();
+    to_drive_point();
+    s_axi_araddr <= 12'h034;
+    s_axi_arvalid <= 1'b1;
+    wait_read_handshake();
+    s_axi_araddr <= REG_ERRORS;
+    s_axi_arvalid <= 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      to_sample_point();
+      if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== SLVERR || s_axi_rdata !== 32'd0 || s_axi_arready !== 1'b0) begin
+        fail($sformatf("rvalid %b rresp %b arready %b with a read of 0x030 behind an SLVERR response", s_axi_rvalid,
+                       s_axi_rresp, s_axi_arready));
+      end
+      to_drive_point();
+    end
+    s_axi_rready <= 1'b1;
+    to_sample_point();
+    to_drive_point();
+    wait_read_handshake();
+    to_sample_point();
+    if (s_axi_rvalid !== 1'b1 || s_axi_rresp !== OKAY || s_axi_rdata !== 32'd1) begin
+      fail($sformatf("the read of 0x030 behind an SLVERR response: rvalid %b rresp %b rdata %h", s_axi_rvalid,
+                     s_axi_rresp, s_axi_rdata));
+    end
+    to_drive_point();
+    s_axi_rready <= 1'b0;
+    s_axi_awaddr <= 12'h034;
+    s_axi_wdata <= 32'hFFFF_FFFF;
+    s_axi_wstrb <= 4'hF;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    wait_write_handshake();
+    s_axi_awaddr <= REG_ERRORS;
+    s_axi_wdata <= 32'd1;
+    s_axi_wstrb <= 4'h1;
+    s_axi_awvalid <= 1'b1;
+    s_axi_wvalid <= 1'b1;
+    for (int i = 0; i < 4; i++) begin
+      to_sample_point();
+      if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== SLVERR || s_axi_awready !== 1'b0) begin
+        fail($sformatf("bvalid %b bresp %b awready %b with a clear behind an SLVERR response", s_axi_bvalid,
+                       s_axi_bresp, s_axi_awready));
+      end
+      to_drive_point();
+    end
+    s_axi_bready <= 1'b1;
+    wait_write_handshake();
+    to_sample_point();
+    if (s_axi_bvalid !== 1'b1 || s_axi_bresp !== OKAY) begin
+      fail($sformatf("the clear behind an SLVERR response: bvalid %b bresp %b", s_axi_bvalid, s_axi_bresp));
+    end
+    to_drive_point();
+    s_axi_bready <= 1'b0;
+    give_axi();
+    error_model = 1'b0;
+    check_errors(error_model, "after a clear that waited behind an SLVERR response");
+
+    // the AXI reset alone keeps the flag, the core reset clears it, and a
+    // clear during a core reset is answered and changes nothing
+    pulse_core_reset(8);
+    wait_core_released();
+    plan_abort(TAG);
+    pulse_axi_reset(8);
+    wait_axi_released();
+    check_errors(error_model, "after an AXI reset");
+    configure(TAG, NV_WORK, 1'b1);
+    fork
+      pulse_core_reset(40);
+      begin
+        wait_cycles(4);
+        write_errors(32'd1, 4'h1);
+        check_errors(1'b0, "during a core reset");
+      end
+    join
+    wait_core_released();
+    error_model = 1'b0;
+    check_errors(error_model, "after a clear during a core reset");
+    plan_abort(TAG);
+    check_errors(error_model, "after an aborted group that followed a core reset");
+
+    // The AXI reset pin falls in each core cycle from three AXI cycles before
+    // the valids of a clear to past its response. The master is not in that
+    // reset and holds its valids until the handshake, or for two AXI cycles
+    // of the reset. A clear that was taken clears the flag even where the
+    // reset drops its response, and one that was not leaves it.
+    dropped_responses = 0;
+    kept_flags = 0;
+    for (int offset = 0; offset < 14; offset++) begin
+      pulse_core_reset(8);
+      wait_core_released();
+      error_model = 1'b0;
+      configure(TAG, NV_WORK, 1'b1);
+      plan_abort(TAG);
+      take_axi();
+      to_drive_point();
+      s_axi_awaddr <= REG_ERRORS;
+      s_axi_wdata <= 32'd1;
+      s_axi_wstrb <= 4'h1;
+      s_axi_bready <= 1'b1;
+      write_taken = 1'b0;
+      response_seen = 1'b0;
+      reset_cycles = 0;
+      for (int step = 0; step < 40; step++) begin
+        if (step == 6) begin
+          s_axi_awvalid <= 1'b1;
+          s_axi_wvalid <= 1'b1;
+        end
+        if (step == offset) begin
+          axi_rst_n <= 1'b0;
+        end
+        if (step == offset + 16) begin
+          axi_rst_n <= 1'b1;
+        end
+        @(negedge core_clk);
+        if (axi_clk == 1'b0) begin
+          if (s_axi_awvalid === 1'b1 && s_axi_awready === 1'b1 && s_axi_wready === 1'b1) begin
+            write_taken = 1'b1;
+          end
+          response_seen |= write_taken && s_axi_bvalid === 1'b1;
+        end else begin
+          reset_cycles += int'(axi_rst_int === 1'b0);
+          if (step > 6 && (write_taken || reset_cycles > 2)) begin
+            s_axi_awvalid <= 1'b0;
+            s_axi_wvalid <= 1'b0;
+          end
+        end
+      end
+      s_axi_bready <= 1'b0;
+      wait_axi_released();
+      give_axi();
+      if (write_taken) begin
+        error_model = 1'b0;
+      end
+      dropped_responses += int'(write_taken && !response_seen);
+      kept_flags += int'(!write_taken);
+      check_errors(error_model, $sformatf("after an AXI reset pin fall %0d core cycles into a clear, %s", offset,
+                                          write_taken ? "taken" : "not taken"));
+    end
+    note($sformatf("AXI reset in each cycle of a clear: %0d clears taken with no response, %0d not taken",
+                   dropped_responses, kept_flags));
+    if (dropped_responses == 0 || kept_flags == 0) begin
+      fail("bench: the AXI reset did not meet a clear both ways");
+    end
+
+    // The core reset pin falls in each core cycle of a clear, from before its
+    // valids to after its response. The flag is clear after it, and an abort
+    // after it sets the flag again.
+    configure(TAG, NV_WORK, 1'b1);
+    for (int delay = 0; delay < 16; delay++) begin
+      pulse_core_reset(8);
+      wait_core_released();
+      error_model = 1'b0;
+      plan_abort(TAG);
+      fork
+        begin
+          wait_cycles(delay);
+          pulse_core_reset(8);
+        end
+        write_errors(32'd1, 4'h1);
+      join
+      wait_core_released();
+      error_model = 1'b0;
+      check_errors(error_model, $sformatf("after a core reset pin fall %0d core cycles into a clear", delay));
+      plan_abort(TAG);
+      check_errors(error_model, "after an aborted group that followed a core reset and a clear");
+    end
+    pulse_core_reset(8);
+    wait_core_released();
+    error_model = 1'b0;
+
+    // DROP_ABORTED at 0xFFFF still sets the flag
+    configure(TAG, NV_WORK, 1'b1);
+    start = plan_starts(core_edges + 16, TAG, 65537);
+    skip_sequence(65537);
+    wait_until(start + 20);
+    read_counter(REG_DROP_ABORTED, value);
+    if (value != 65535) begin
+      fail($sformatf("DROP_ABORTED is %0d after 65537 starts in a row, expected 65535", value));
+    end
+    write_errors(32'd1, 4'h1);
+    check_errors(error_model, "after a clear with DROP_ABORTED at FFFF");
+    plan_abort(TAG);
+    check_counters(-1, 0, 0, 65535, 0, 0, "after an abort with DROP_ABORTED at FFFF");
+    check_errors(error_model, "after an abort with DROP_ABORTED at FFFF");
+    pulse_core_reset(8);
+    wait_core_released();
+    error_model = 1'b0;
+    check_errors(error_model, "at the end");
+  endtask
+
   // MAIN
   initial begin : main
     logic [31:0] status;
@@ -2547,7 +3030,11 @@ module zfw_tb;
       "reset_length": test_reset_length();
       "reset_random": test_reset_random();
       "resets": test_resets();
-      "registers": test_registers();
+      "registers": begin
+        test_registers();
+        test_errors();
+      end
+      "errors": test_errors();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_count_reads();

@@ -5,6 +5,8 @@ module zfw_axi_regs_tb;
   localparam logic [31:0] ID_VALUE = 32'h5a465701;
   localparam logic [1:0]  OKAY = 2'b00;
   localparam logic [1:0]  SLVERR = 2'b10;
+  localparam logic [9:0]  LAST_INDEX = 10'd12;
+  localparam logic [9:0]  ERRORS_INDEX = 10'd12;
 
   // CLOCK AND DUT
   logic clk = 1'b0;
@@ -43,6 +45,8 @@ module zfw_axi_regs_tb;
   logic [11:0] bank_state;
   logic [1:0]  weight_full;
   logic [15:0] counter [7];
+  logic        clear_request;
+  logic        group_error;
 
   zfw_reset_sync u_reset_sync (
     .clk       (clk),
@@ -86,7 +90,9 @@ module zfw_axi_regs_tb;
     .drop_aborted   (counter[3]),
     .drop_late      (counter[4]),
     .beats_ignored  (counter[5]),
-    .groups_clamped (counter[6])
+    .groups_clamped (counter[6]),
+    .clear_request  (clear_request),
+    .group_error    (group_error)
   );
 
   // BENCH STATE
@@ -145,6 +151,14 @@ module zfw_axi_regs_tb;
   int          slverr_writes = 0;
   int          same_edge = 0;
 
+  // Group error clear. The request must be high for exactly the AXI cycle
+  // after the handshake of a write of 1 to ERRORS bit 0, with wstrb[0] high.
+  logic        clear_expect = 1'b0;
+  bit          last_write_clears = 0;
+  int          clear_pulses = 0;
+  int          clears_dropped = 0;    // clears whose response a reset dropped
+  int          clears_with_read = 0;  // a read of ERRORS on the edge of a clear
+
   function automatic logic [31:0] model_read(input logic [11:0] addr);
     case (addr[11:2])
       10'd0: return ID_VALUE;
@@ -159,6 +173,7 @@ module zfw_axi_regs_tb;
       10'd9: return {16'd0, counter[4]};
       10'd10: return {16'd0, counter[5]};
       10'd11: return {16'd0, counter[6]};
+      10'd12: return {31'd0, group_error};
       default: return 32'd0;
     endcase
   endfunction
@@ -218,6 +233,10 @@ module zfw_axi_regs_tb;
         fail("read data dropped or changed before rready");
       end
     end
+    if (clear_request !== clear_expect) begin
+      fail($sformatf("clear_request is %b, expected %b", clear_request, clear_expect));
+    end
+    clear_pulses += int'(clear_request === 1'b1);
     if (cfg_enable !== model_enable || cfg_carrier !== model_carrier || cfg_noise_var !== model_noise_var) begin
       fail($sformatf("configuration %b/%0d/%h, expected %b/%0d/%h", cfg_enable, cfg_carrier, cfg_noise_var,
                      model_enable, model_carrier, model_noise_var));
@@ -263,6 +282,7 @@ module zfw_axi_regs_tb;
 
     // Responses that a reset cancels
     if (rst_n === 1'b0) begin
+      clears_dropped += int'(b_expect.size() > 0 && last_write_clears);
       b_expect = {};
       r_expect = {};
     end
@@ -275,6 +295,7 @@ module zfw_axi_regs_tb;
     for (int i = 0; i < 7; i++) begin
       counter[i] = 16'($urandom());
     end
+    group_error = 1'($urandom());
 
     // Write channel
     bready = 1'b0;
@@ -333,7 +354,7 @@ module zfw_axi_regs_tb;
     end
     if (read_fires) begin
       logic [1:0] resp;
-      resp = (read_addr[11:2] > 10'd11) ? SLVERR : OKAY;
+      resp = (read_addr[11:2] > LAST_INDEX) ? SLVERR : OKAY;
       r_expect.push_back({resp, model_read(read_addr)});
       slverr_reads += int'(resp == SLVERR);
       read_busy = 0;
@@ -343,7 +364,7 @@ module zfw_axi_regs_tb;
     end
     if (write_fires) begin
       logic [1:0] resp;
-      resp = (write_addr[11:2] > 10'd11) ? SLVERR : OKAY;
+      resp = (write_addr[11:2] > LAST_INDEX) ? SLVERR : OKAY;
       model_write(write_addr, write_data, write_strb);
       b_expect.push_back(resp);
       slverr_writes += int'(resp == SLVERR);
@@ -351,8 +372,13 @@ module zfw_axi_regs_tb;
       b_wait = b_delay;
       write_edge = cycle;
     end
+    clear_expect = write_fires && write_addr[11:2] == ERRORS_INDEX && write_strb[0] && write_data[0];
+    if (write_fires) begin
+      last_write_clears = clear_expect;
+    end
     if (read_fires && write_fires) begin
       same_edge++;
+      clears_with_read += int'(clear_expect && read_addr[11:2] == ERRORS_INDEX);
     end
     if (rst_n !== 1'b1) begin
       model_reset();
@@ -467,14 +493,14 @@ module zfw_axi_regs_tb;
     write(12'h014, 32'h0, 4'b1111);
 
     // Unmapped offsets answer SLVERR and read zero
-    expect_read(12'h030, 32'd0, SLVERR);
+    expect_read(12'h034, 32'd0, SLVERR);
     expect_read(12'hffc, 32'd0, SLVERR);
     expect_read(12'h400, 32'd0, SLVERR);
-    write(12'h030, 32'hffff_ffff, 4'b1111);
+    write(12'h034, 32'hffff_ffff, 4'b1111);
     write(12'h80c, 32'hffff_ffff, 4'b1111);
     expect_read(12'h00c, 32'h55bb_77dd, OKAY);
 
-    // GROUPS_CLAMPED is the last register, read-only
+    // GROUPS_CLAMPED is read-only
     write(12'h02c, 32'hffff_ffff, 4'b1111);
     read(12'h02c);
     if (read_got_resp !== OKAY || read_got[31:16] !== 16'd0) begin
@@ -586,17 +612,141 @@ module zfw_axi_regs_tb;
     end
   endtask
 
+  // GROUP ERROR CLEAR
+  task automatic expect_clears(input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                               input int expected);
+    int count_before;
+    count_before = clear_pulses;
+    write(addr, data, strb);
+    step();
+    if (clear_pulses - count_before != expected) begin
+      fail($sformatf("a write of %h with wstrb %b to %h gave %0d AXI cycles of clear request, expected %0d", data,
+                     strb, addr, clear_pulses - count_before, expected));
+    end
+  endtask
+
+  task automatic errors_directed();
+    int count_before;
+    int edges;
+
+    // OKAY at 0x030 on both channels, SLVERR from 0x034 on, whatever the
+    // upper index bits
+    for (int i = 0; i < 4; i++) begin
+      read(12'h030);
+      if (read_got_resp !== OKAY || read_got[31:1] !== 31'd0) begin
+        fail($sformatf("ERRORS read gave %h/%b", read_got, read_got_resp));
+      end
+    end
+    expect_read(12'h034, 32'd0, SLVERR);
+    expect_read(12'h038, 32'd0, SLVERR);
+
+    // which writes clear
+    expect_clears(12'h030, 32'h0000_0001, 4'b0001, 1);
+    expect_clears(12'h030, 32'hffff_ffff, 4'b1111, 1);
+    expect_clears(12'h033, 32'h0000_0001, 4'b0001, 1);
+    expect_clears(12'h030, 32'h0000_0000, 4'b1111, 0);
+    expect_clears(12'h030, 32'hffff_fffe, 4'b1111, 0);
+    expect_clears(12'h030, 32'hffff_ffff, 4'b1110, 0);
+    expect_clears(12'h030, 32'hffff_ffff, 4'b0000, 0);
+    expect_clears(12'h034, 32'hffff_ffff, 4'b1111, 0);
+    expect_clears(12'h02c, 32'hffff_ffff, 4'b1111, 0);
+    expect_clears(12'h004, 32'h0000_0001, 4'b0001, 0);
+    expect_clears(12'h430, 32'hffff_ffff, 4'b1111, 0);
+    expect_clears(12'h830, 32'hffff_ffff, 4'b1111, 0);
+    expect_clears(12'hc30, 32'hffff_ffff, 4'b1111, 0);
+    expect_read(12'h004, 32'd1, OKAY);
+    expect_read(12'h430, 32'd0, SLVERR);
+    expect_read(12'hc30, 32'd0, SLVERR);
+
+    // back-to-back clears, each response taken at once
+    count_before = clear_pulses;
+    start_write(12'h030, 32'd1, 4'b0001, 0, 0, 0);
+    while (write_busy) begin
+      step();
+    end
+    edges = int'(write_edge);
+    start_write(12'h030, 32'd1, 4'b0001, 0, 0, 0);
+    finish_all();
+    step();
+    if (int'(write_edge) - edges != 3 || clear_pulses - count_before != 2) begin
+      fail($sformatf("back-to-back clears %0d cycles apart gave %0d cycles of request, expected 3 and 2",
+                     int'(write_edge) - edges, clear_pulses - count_before));
+    end
+
+    // a read and a clear of ERRORS on one edge
+    for (int i = 0; i < 4; i++) begin
+      start_write(12'h030, 32'd1, 4'b0001, 0, 0, 1);
+      start_read(12'h030, 0, 0);
+      read_with_write = 1;
+      finish_all();
+      if (read_edge != write_edge) begin
+        fail("the read and the clear of ERRORS did not meet on one edge");
+      end
+    end
+
+    // an SLVERR response held by a low ready, with 0x030 waiting behind it
+    start_read(12'h034, 0, 6);
+    while (read_busy) begin
+      step();
+    end
+    start_read(12'h030, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      step();
+      if (rvalid !== 1'b1 || rresp !== SLVERR || arvalid !== 1'b1) begin
+        fail($sformatf("rvalid %b rresp %b with a read of 0x030 waiting behind an SLVERR response", rvalid, rresp));
+      end
+    end
+    finish_all();
+    start_write(12'h034, 32'hffff_ffff, 4'b1111, 0, 0, 6);
+    while (write_busy) begin
+      step();
+    end
+    start_write(12'h030, 32'd1, 4'b0001, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      step();
+      if (bvalid !== 1'b1 || bresp !== SLVERR || awvalid !== 1'b1) begin
+        fail($sformatf("bvalid %b bresp %b with a clear waiting behind an SLVERR response", bvalid, bresp));
+      end
+    end
+    finish_all();
+
+    // the reset pin falls in each cycle of a clear; the master drops its
+    // valids two cycles later
+    count_before = clears_dropped;
+    for (int offset = 0; offset < 6; offset++) begin
+      start_write(12'h030, 32'd1, 4'b0001, 0, 0, 2);
+      for (int i = 0; i < offset; i++) begin
+        step();
+      end
+      raw_rst_n = 1'b0;
+      for (int i = 0; i < 8; i++) begin
+        step();
+        if (i == 1) begin
+          write_busy = 0;
+        end
+      end
+      raw_rst_n = 1'b1;
+      finish_all();
+      for (int i = 0; i < 4; i++) begin
+        step();
+      end
+    end
+    if (clears_dropped == count_before) begin
+      fail("no clear met the edge at which the AXI reset takes effect");
+    end
+  endtask
+
   // RANDOM TRAFFIC
   task automatic random_traffic(input int transfers);
     int started = 0;
     while (started < transfers) begin
       logic [11:0] addr;
-      addr = ($urandom_range(0, 7) == 0) ? 12'($urandom()) : 12'($urandom_range(0, 47));
+      addr = ($urandom_range(0, 7) == 0) ? 12'($urandom()) : 12'($urandom_range(0, 55));
       if (!write_busy && $urandom_range(0, 3) == 0) begin
         start_write(addr, $urandom(), 4'($urandom()), $urandom_range(0, 3), $urandom_range(0, 3), $urandom_range(0, 3));
         started++;
       end
-      addr = ($urandom_range(0, 7) == 0) ? 12'($urandom()) : 12'($urandom_range(0, 47));
+      addr = ($urandom_range(0, 7) == 0) ? 12'($urandom()) : 12'($urandom_range(0, 55));
       if (!read_busy && $urandom_range(0, 3) == 0) begin
         start_read(addr, $urandom_range(0, 3), $urandom_range(0, 3));
         read_with_write = ($urandom_range(0, 3) == 0) && write_busy;
@@ -634,12 +784,16 @@ module zfw_axi_regs_tb;
     model_reset();
 
     directed();
+    errors_directed();
     $display("directed cases done at cycle %0d, %0d errors", cycle, errors);
     random_traffic(20000);
 
     $display("seed %0d: %0d writes, %0d reads, %0d SLVERR writes, %0d SLVERR reads, %0d on one edge",
              seed, writes_done, reads_done, slverr_writes, slverr_reads, same_edge);
-    if (same_edge < 10 || slverr_reads < 10 || slverr_writes < 10) begin
+    $display("%0d cycles of clear request, %0d clears with a read of ERRORS on their edge, %0d clears whose response a reset dropped",
+             clear_pulses, clears_with_read, clears_dropped);
+    if (same_edge < 10 || slverr_reads < 10 || slverr_writes < 10 || clear_pulses < 100 || clears_with_read < 4 ||
+        clears_dropped < 1) begin
       fail("the random traffic missed a case");
     end
     if (errors == 0) begin

@@ -1,47 +1,26 @@
-include = "signoff/zfw.limits.toml"
-name = "zfw-eco"
-design = "eco/design.json"
+include = "signoff/zfw_1106.limits.toml"
+design = "design_1106.json"
 
-# The AXI clock rises with every other core clock edge from the same root.
+# The 1,105.92 MHz grade. The AXI clock rises with every other core clock
+# edge from the same root.
 related_clocks = [["core_clk", "axi_clk"]]
 
+# A trial layout can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/pnr"
+
 [files]
-synth = "build/eco/synth/zfw.synth.v"
-def = "build/eco/pnr/6_final.def"
-gds = "build/eco/pnr/6_final.gds"
+synth = "build/synth/zfw.synth.v"
+def = "$layout/6_final.def"
+gds = "$layout/6_final.gds"
 
-# FROZEN
-# A metal-only change on release 3.0's routed layout: every cell, fill
-# included, keeps its master and place, the clock tree keeps its cells and
-# sinks, the socket is untouched, and the supply layers keep every shape.
+# SOCKET
+# Release 4.0 keeps release 3.0's socket, which release 3.1 kept. make
+# socket rebuilds release 3.0's routed DEF (layout run 21) from its own
+# commit.
 [frozen]
-start = "build/pnr/6_final.def"
-keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-
-# The ECO changes connections and wires only. Its change list touches 54
-# nets: 28 of the base that gain or lose pins and 26 new ones; the detailed
-# router moved 4 more neighbours in the first ECO run (58 in all), and the
-# bound leaves room for 16.
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 70
+start = "build/socket/build/pnr/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -49,7 +28,7 @@ model = ["models/fakeram7_128x64.sv"]
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func_1106.sdc"]
 vars = { SCAN_EN = "0" }
 
 [[mode]]

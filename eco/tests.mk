@@ -1,77 +1,0 @@
-# TESTS OF THE PATCHED SOURCES
-# The model, the unit testbenches and the top level at one and two lanes run
-# on the patched copy in build/eco/src from the project root, where the
-# patched testbenches look for their data. Every run goes ahead after a
-# failure, and any failure fails the target.
-
-ECO_UNIT_DIR     := $(ECO_DIR)/unit
-ECO_UNIT_BENCHES := zfw_axi_regs_tb zfw_control_tb zfw_expansion_tb zfw_factor_tb zfw_gram_tb zfw_ingress_tb \
-    zfw_weight_out_tb
-ECO_UNIT_LANES   := 1 3
-eco_unit_files    = $(addprefix $(ECO_SRC)/,$(call unit_files,$(1)))
-
-# The late drop of the group error run moves with G, so that run joins the
-# others at one and two lanes.
-ECO_LANES_DIR     := $(ECO_DIR)/bench_lanes
-ECO_LANES_RUNS     = $(LANES_RUNS) errors
-ECO_LANES_SOURCES  = $(addprefix $(ECO_SRC)/,$(RTL_FILES) $(MODEL_FILES) $(call design_field,["bench"]["files"]) \
-    tb/zfw_tb_lanes.sv)
-
-# $(call eco_unit,BENCH,PARAMETERS,LOG)
-define eco_unit
-$(call unit_run,$(1),$(call eco_unit_files,$(1)),$(UNIT_SEED),$(2),$(3)); status=$$?; \
-if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(3); then echo "$(strip $(1) $(2)): pass"; \
-else echo "$(strip $(1) $(2)): FAIL, see $(3)"; tail -5 $(3); failed=1; fi
-endef
-
-.PHONY: eco-model eco-unit eco-bench-lanes eco-bench eco-formal eco-tests eco-src-fails
-
-eco-model: $(ECO_SRC)/patched
-	@status=0; \
-	python3 -m pytest -q $(ECO_SRC)/model || status=1; \
-	python3 $(ECO_SRC)/model/gen_cases.py --check || status=1; \
-	python3 $(ECO_SRC)/tests/cases/gen_bench_cases.py --check || status=1; \
-	exit $$status
-
-eco-unit: $(ECO_SRC)/patched
-	@mkdir -p $(ECO_UNIT_DIR)
-	@failed=0; \
-	$(foreach bench,$(ECO_UNIT_BENCHES),$(call eco_unit,$(bench),,$(ECO_UNIT_DIR)/$(bench).log);) \
-	$(foreach lanes,$(ECO_UNIT_LANES),$(call eco_unit,zfw_expansion_tb,LANES=$(lanes),\
-	    $(ECO_UNIT_DIR)/zfw_expansion_tb_lanes$(lanes).log);) \
-	exit $$failed
-
-eco-bench-lanes: $(ECO_SRC)/patched
-	@$(MAKE) --no-print-directory bench-lanes LANES_DIR=$(ECO_LANES_DIR) LANES_SOURCES="$(ECO_LANES_SOURCES)" \
-	    LANES_RUNS="$(ECO_LANES_RUNS)"
-
-# The sign-off's bench, mutants and coverage on the patched sources, with a
-# folder of their own.
-eco-bench: $(ECO_SRC)/patched
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only $(BENCH_CHECKS) --out $(ECO_DIR)/signoff_bench
-
-eco-tests: eco-model eco-unit eco-bench-lanes
-
-# The proofs of make formal, on the patched RTL: the sign-off's draw on it
-# leaves the same three survivors.
-eco-formal: $(ECO_SRC)/patched
-	@status=0; \
-	cd $(ECO_SRC) && { python3 tests/formal/expansion_properties.py --out ../formal || status=1; \
-	python3 tests/formal/scale_properties.py --out ../formal || status=1; }; \
-	exit $$status
-
-# The broken case moves one context line of the RTL patch, which must then
-# fail to apply, and fail the target, with no fuzz.
-ECO_BROKEN := $(ECO_DIR)/broken
-
-eco-src-fails:
-	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN)/patches
-	@cp $(foreach part,$(ECO_PATCHES),eco/$(part).patch) $(ECO_BROKEN)/patches/
-	@sed -i '0,/^   logic /s/^\(   logic .*\)$$/\1  \/\/ moved/' $(ECO_BROKEN)/patches/rtl.patch
-	@! cmp -s eco/rtl.patch $(ECO_BROKEN)/patches/rtl.patch || { echo "the broken patch equals the patch"; exit 1; }
-	@if $(MAKE) --no-print-directory eco-src ECO_DIR=$(ECO_BROKEN)/tree ECO_PATCH_DIR=$(ECO_BROKEN)/patches \
-	        > $(ECO_BROKEN)/eco_src.log 2>&1; then \
-	    echo "eco-src applied a broken patch"; exit 1; fi
-	@grep -q 'rtl.patch does not apply' $(ECO_BROKEN)/eco_src.log || \
-	    { tail -20 $(ECO_BROKEN)/eco_src.log; echo "eco-src failed for another reason"; exit 1; }
-	@echo "eco-src fails on a patch whose context moved, as it must"
