@@ -45,6 +45,7 @@ module zfw_bank_switch (
   // BANKS
   zfw_sram u_bank_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (write_hit[0]),
     .address    (bank_address[0]),
@@ -54,6 +55,7 @@ module zfw_bank_switch (
 
   zfw_sram u_bank_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (write_hit[1]),
     .address    (bank_address[1]),
@@ -63,6 +65,7 @@ module zfw_bank_switch (
 
   zfw_sram u_bank_2 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[2]),
     .write      (write_hit[2]),
     .address    (bank_address[2]),
@@ -72,6 +75,7 @@ module zfw_bank_switch (
 
   zfw_sram u_bank_3 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[3]),
     .write      (write_hit[3]),
     .address    (bank_address[3]),

@@ -23,8 +23,19 @@ module zfw_weight_out (
   output logic        ev_sent
 );
 
-  localparam int DEPTH = 4;
-  localparam logic [2:0] CREDITS = 3'(DEPTH + 1);    // FIFO and output register
+  localparam int DEPTH = 5;
+  localparam logic [2:0] CREDITS = 3'(DEPTH);    // one for each FIFO entry
+
+  // LOAD RECORD
+  // north_ready reaches only the output stage and loaded. The read pointer,
+  // the credits and the bank release follow from loaded one cycle late, to
+  // keep the port's input off their logic. The FIFO head, the output bank
+  // and the bank flags seen outside add back the load of the last cycle, so
+  // the ports keep their cycle timing.
+  logic loaded;
+  logic bank_release;
+
+  assign bank_release = loaded && north_last;
 
   // WRITE SIDE
   // A bank is busy from its first write until its last beat has moved to the
@@ -32,13 +43,19 @@ module zfw_weight_out (
   logic       write_bank;
   logic [1:0] writing;
   logic [1:0] full;
+  logic [1:0] full_shown;
   logic [7:0] bank_exp [2];
   logic [6:0] bank_seq [2];
   logic       out_bank;
-  logic       drain;
 
-  assign wb_free = !((writing[0] || full[0]) && (writing[1] || full[1]));
-  assign weight_full = full;
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      full_shown[b] = full[b] && !(bank_release && out_bank == 1'(b));
+    end
+  end
+
+  assign wb_free = !((writing[0] || full_shown[0]) && (writing[1] || full_shown[1]));
+  assign weight_full = full_shown;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -54,7 +71,7 @@ module zfw_weight_out (
           if (wb_wr_en && write_bank == 1'(b)) begin
             writing[b] <= 1'b1;
           end
-          if (drain && out_bank == 1'(b)) begin
+          if (bank_release && out_bank == 1'(b)) begin
             full[b] <= 1'b0;
           end
         end
@@ -74,16 +91,15 @@ module zfw_weight_out (
 
   // READ SIDE
   // Reads are issued against credits for every slot from the SRAM to the
-  // output register, so the FIFO never overflows and north_ready only
-  // returns a credit.
+  // FIFO, so the FIFO never overflows. A credit comes back when its FIFO
+  // entry is freed. The output register needs none, because a beat moves
+  // into it only when it is empty or being taken.
   logic       read_bank;
   logic [6:0] read_beat;
   logic [2:0] credits_used;
   logic       read_issue;
-  logic       transfer;
 
   assign read_issue = full[read_bank] && credits_used != CREDITS;
-  assign transfer = north_valid && north_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,7 +113,7 @@ module zfw_weight_out (
       if (read_issue && read_beat == 7'd127) begin
         read_bank <= ~read_bank;
       end
-      credits_used <= credits_used + 3'(read_issue) - 3'(transfer);
+      credits_used <= credits_used + 3'(read_issue) - 3'(loaded);
     end
   end
 
@@ -119,6 +135,7 @@ module zfw_weight_out (
 
   zfw_sram u_weight_bank_0 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[0]),
     .write      (bank_write[0]),
     .address    (bank_address[0]),
@@ -128,6 +145,7 @@ module zfw_weight_out (
 
   zfw_sram u_weight_bank_1 (
     .clk        (clk),
+    .scan_en    (scan_en),
     .enable     (bank_enable[1]),
     .write      (bank_write[1]),
     .address    (bank_address[1]),
@@ -180,29 +198,37 @@ module zfw_weight_out (
   end
 
   // SKID FIFO
-  logic [2:0]  fifo_write;
-  logic [2:0]  fifo_read;
-  logic        fifo_empty;
-  logic        valid_held;
-  logic [63:0] fifo_data [DEPTH];
+  // An entry stays counted in the cycle after its beat moved to the output
+  // register, while the read pointer catches up. The head is then the entry
+  // after the read pointer.
+  logic [2:0]       fifo_write;
+  logic [2:0]       fifo_read;
+  logic [2:0]       write_next;
+  logic [2:0]       read_next;
+  logic [2:0]       fifo_head;
+  logic [2:0]       fifo_count;
+  logic             fifo_has_beat;
+  logic [63:0]      fifo_data [DEPTH];
   logic [DEPTH-1:0] fifo_last;
-  logic        out_load;
 
-  assign fifo_empty = fifo_write == fifo_read;
-  assign out_load = !fifo_empty && (!north_valid || north_ready);
-  assign drain = out_load && fifo_last[fifo_read[1:0]];
+  assign write_next = fifo_write == 3'(DEPTH - 1) ? 3'd0 : fifo_write + 3'd1;
+  assign read_next = fifo_read == 3'(DEPTH - 1) ? 3'd0 : fifo_read + 3'd1;
+  assign fifo_head = loaded ? read_next : fifo_read;
+  assign fifo_has_beat = fifo_count != 3'(loaded);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fifo_write <= '0;
       fifo_read <= '0;
+      fifo_count <= '0;
     end else begin
       if (fill_valid) begin
-        fifo_write <= fifo_write + 3'd1;
+        fifo_write <= write_next;
       end
-      if (out_load) begin
-        fifo_read <= fifo_read + 3'd1;
+      if (loaded) begin
+        fifo_read <= read_next;
       end
+      fifo_count <= fifo_count + 3'(fill_valid) - 3'(loaded);
     end
   end
 
@@ -213,7 +239,7 @@ module zfw_weight_out (
 
     zfw_clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (fill_valid && fifo_write[1:0] == 2'(e)),
+      .enable      (fill_valid && fifo_write == 3'(e)),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -228,42 +254,72 @@ module zfw_weight_out (
   end
 
   // NORTH OUTPUT
-  // north_ready reaches only the load enables below and the credit and
-  // pointer updates, all one or two gates from a flop.
+  // Both load terms come from flops, so north_ready enters at the last gate
+  // before the two clock gates and loaded.
+  logic load_idle;
+  logic load_busy;
+  logic load;
+  logic head_bank;
   logic data_clk;
+  logic side_clk;
+  logic valid_held;
+  logic shown_last;
+
+  assign load_idle = fifo_has_beat && !north_valid;
+  assign load_busy = fifo_has_beat && north_valid;
+  assign load = load_idle || (load_busy && north_ready);
+  assign head_bank = out_bank ^ bank_release;
 
   zfw_clock_gate u_data_gate (
     .clk         (clk),
-    .enable      (out_load),
+    .enable      (load),
     .test_enable (scan_en),
     .gated_clk   (data_clk)
   );
 
   always_ff @(posedge data_clk) begin
-    north_data <= fifo_data[fifo_read[1:0]];
+    north_data <= fifo_data[fifo_head];
+  end
+
+  // The side outputs clear in reset, so their gate also opens then.
+  zfw_clock_gate u_side_gate (
+    .clk         (clk),
+    .enable      (load || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (side_clk)
+  );
+
+  always_ff @(posedge side_clk) begin
+    if (!rst_n) begin
+      north_last <= 1'b0;
+      north_exponent <= '0;
+      north_group <= '0;
+    end else begin
+      north_last <= fifo_last[fifo_head];
+      north_exponent <= bank_exp[head_bank];
+      north_group <= bank_seq[head_bank];
+    end
   end
 
   // The synchronous reset clears the flop one edge after rst_n falls, so the
   // gate drops north_valid at once and no beat is taken in reset.
   assign north_valid = valid_held & rst_n;
 
+  // Beat 127 shown in the last cycle was taken if a beat was loaded behind
+  // it or north_valid fell.
+  assign ev_sent = shown_last && (loaded || !valid_held);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       valid_held <= 1'b0;
-      north_last <= 1'b0;
-      north_exponent <= '0;
-      north_group <= '0;
+      loaded <= 1'b0;
+      shown_last <= 1'b0;
       out_bank <= 1'b0;
-      ev_sent <= 1'b0;
     end else begin
-      valid_held <= !fifo_empty || (north_valid && !north_ready);
-      ev_sent <= transfer && north_last;
-      if (out_load) begin
-        north_last <= fifo_last[fifo_read[1:0]];
-        north_exponent <= bank_exp[out_bank];
-        north_group <= bank_seq[out_bank];
-      end
-      if (drain) begin
+      valid_held <= fifo_has_beat || (valid_held && !north_ready);
+      loaded <= load;
+      shown_last <= north_valid && north_last;
+      if (bank_release) begin
         out_bank <= ~out_bank;
       end
     end

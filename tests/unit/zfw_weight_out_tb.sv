@@ -10,6 +10,22 @@ module zfw_weight_out_tb;
   localparam int READY_HALF = 1;
   localparam int READY_STALLS = 2;
   localparam int READY_SPARSE = 3;
+  localparam int READY_AFTER_BEAT = 4;      // low for one cycle after every beat taken
+  localparam int READY_TOGGLE = 5;
+  localparam int READY_EDGES = 6;           // long stalls that begin where a bank completes
+  localparam int READY_FILLED = 7;          // low until both banks are full, then high
+
+  localparam int RESET_MID_GROUP = 1;
+  localparam int RESET_LAST_BEAT = 2;
+  localparam int RESET_BANK_DONE = 3;
+  localparam int RESET_STALLED = 4;
+
+  // With north_ready high, beat 0 of a group is taken FIRST_BEAT_LATENCY
+  // cycles after its wb_done, or GROUP_GAP cycles after the previous group's
+  // beat 127 if its bank was full by then, whichever is later.
+  localparam int FIRST_BEAT_LATENCY = 5;
+  localparam int GROUP_GAP = 1;
+  localparam int SETTLE_CYCLES = 10;        // ready high this long before beat 127 makes the gap exact
 
   // CLOCK AND DUT
   real  half_period = 0.5086;
@@ -61,6 +77,7 @@ module zfw_weight_out_tb;
   logic [6:0]  group_seq [MAX_GROUPS];
   int          group_done [MAX_GROUPS];
   int          group_first_north [MAX_GROUPS];
+  int          group_last_north [MAX_GROUPS];
   int          group_count = 0;
   int          epoch_first = 0;
 
@@ -72,6 +89,7 @@ module zfw_weight_out_tb;
     group_seq[group_count] = 7'(group_count);
     group_done[group_count] = NEVER;
     group_first_north[group_count] = NEVER;
+    group_last_north[group_count] = NEVER;
     group_count++;
   endtask
 
@@ -124,6 +142,17 @@ module zfw_weight_out_tb;
   int stall_cycles;
   int no_free_cycles;
   int done_to_north;
+  int ready_low_last;
+  int fill_seen;
+  int edge_kind;
+  int edge_offset;
+  int edge_stalls [3];
+  int bubbles;
+  int timed_by_done;
+  int timed_by_gap;
+  int reset_on;
+  int reset_seen;
+  int groups_expected;
 
   task automatic clear_model();
     write_group = group_count;
@@ -139,6 +168,7 @@ module zfw_weight_out_tb;
     full_expected[1] = 0;
     write_bank = 0;
     epoch_first = group_count;
+    ready_low_last = NEVER;
   endtask
 
   function automatic int next_gap();
@@ -186,6 +216,28 @@ module zfw_weight_out_tb;
       READY_ALWAYS: north_ready = 1'b1;
       READY_HALF: north_ready = 1'($urandom);
       READY_SPARSE: north_ready = ($urandom % 10) == 0;
+      READY_AFTER_BEAT: north_ready = last_transfer != cycle - 1;
+      READY_TOGGLE: north_ready = cycle % 2 == 0;
+      READY_FILLED: begin
+        if (weight_full == 2'b11) begin
+          fill_seen = 1;
+        end
+        north_ready = fill_seen != 0;
+      end
+      READY_EDGES: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          north_ready = 1'b0;
+        end else begin
+          north_ready = 1'b1;
+          // ready falls with wb_done, with beat 127 - edge_offset on the
+          // port, or 1 + edge_offset % 3 cycles after beat 127 was taken
+          edge_stall(edge_kind == 0 && wb_done);
+          edge_stall(edge_kind == 1 && north_valid && north_beat == 127 - edge_offset
+                     && stall_mark != north_group_index);
+          edge_stall(edge_kind == 2 && sent_expected == cycle - 1 - edge_offset % 3);
+        end
+      end
       default: begin
         if (stall_left > 0) begin
           stall_left--;
@@ -206,6 +258,50 @@ module zfw_weight_out_tb;
     endcase
   endtask
 
+  task automatic edge_stall(input bit start);
+    if (start && stall_left == 0) begin
+      north_ready = 1'b0;
+      stall_left = 200 + $urandom % 1000;
+      stall_mark = north_group_index;
+      edge_stalls[edge_kind]++;
+      edge_kind = $urandom % 3;
+      edge_offset = $urandom % 4;
+    end
+  endtask
+
+  task automatic reset_now(input bit start);
+    if (start) begin
+      reset_request = 1'b1;
+      reset_seen = cycle;
+      reset_on = 0;
+    end
+  endtask
+
+  // Judged only where north_ready has been high since the group's wb_done,
+  // or for SETTLE_CYCLES before the previous group's beat 127.
+  task automatic check_first_beat(input int group);
+    int previous_last;
+    int expected;
+    previous_last = group > epoch_first ? group_last_north[group - 1] : NEVER;
+    expected = group_done[group] + FIRST_BEAT_LATENCY;
+    if (previous_last != NEVER && previous_last + GROUP_GAP > expected) begin
+      expected = previous_last + GROUP_GAP;
+      if (ready_low_last + SETTLE_CYCLES > previous_last && ready_low_last >= group_done[group]) begin
+        return;
+      end
+      timed_by_gap++;
+    end else begin
+      if (ready_low_last >= group_done[group]) begin
+        return;
+      end
+      timed_by_done++;
+    end
+    if (cycle != expected) begin
+      fail($sformatf("group %0d beat 0 taken in cycle %0d, expected %0d (wb_done %0d, last beat before it %0d)", group,
+                     cycle, expected, group_done[group], previous_last));
+    end
+  endtask
+
   // CHECKS OF EACH CYCLE
   // Outputs are seen on the falling edge, and the inputs of the same cycle are
   // driven after them.
@@ -214,6 +310,9 @@ module zfw_weight_out_tb;
 
     if (!rst_n) begin
       reset_cycles++;
+      if (north_valid) begin
+        fail("north_valid high in reset");
+      end
       if (reset_cycles > 1 && (north_valid || ev_sent || weight_full != 2'b00 || !wb_free)) begin
         fail("outputs not idle in reset");
       end
@@ -257,6 +356,15 @@ module zfw_weight_out_tb;
         write_bank = 1 - write_bank;
       end
       drive_ready();
+      if (!north_ready) begin
+        ready_low_last = cycle;
+      end
+
+      // a bubble once a group's first beat is out
+      if (north_beat > 0 && north_ready && !north_valid) begin
+        bubbles++;
+        fail($sformatf("bubble before beat %0d of group %0d with north_ready high", north_beat, north_group_index));
+      end
 
       // this cycle's transfer
       held_valid = 0;
@@ -283,6 +391,7 @@ module zfw_weight_out_tb;
             if (done_to_north == NEVER) begin
               done_to_north = cycle - group_done[group];
             end
+            check_first_beat(group);
           end else if (ready_mode == READY_ALWAYS && cycle != last_transfer + 1) begin
             fail("gap inside a group with north_ready high");
           end
@@ -290,6 +399,7 @@ module zfw_weight_out_tb;
           beats_seen++;
           north_beat++;
           if (north_beat == 128) begin
+            group_last_north[group] = cycle;
             sent_expected = cycle;
             sent_bank = (group - epoch_first) % 2;
             sent_group = group;
@@ -312,18 +422,33 @@ module zfw_weight_out_tb;
       if (!wb_free) begin
         no_free_cycles++;
       end
+
+      // reset requested at an event of this cycle, so that it acts in the next
+      if (reset_on != 0) begin
+        case (reset_on)
+          RESET_MID_GROUP: reset_now(last_transfer == cycle && north_beat == 61);
+          RESET_LAST_BEAT: reset_now(sent_expected == cycle);
+          RESET_BANK_DONE: reset_now(wb_done);
+          default: reset_now(weight_full == 2'b11 && north_valid && !north_ready && north_beat > 0);
+        endcase
+      end
     end
   end
 
   // PHASES
   task automatic run_groups(input int count, input int mode, input int gaps);
-    int last;
-    int limit;
     ready_mode = mode;
     gap_mode = gaps;
+    fill_seen = 0;
     for (int index = 0; index < count; index++) begin
       add_group();
     end
+    wait_sent(count);
+  endtask
+
+  task automatic wait_sent(input int count);
+    int last;
+    int limit;
     last = group_count - 1;
     limit = cycle + count * 20000;
     while (north_group_index <= last) begin
@@ -332,7 +457,43 @@ module zfw_weight_out_tb;
         $fatal(1, "BENCH FAIL: watchdog, written %0d, sent %0d of %0d", write_group, north_group_index, group_count);
       end
     end
+    groups_expected += count;
     repeat (10) @(posedge clk);
+  endtask
+
+  // The reset acts in the cycle after the event. The writer's first beat
+  // comes in the first cycle after the reset, and north_ready is high
+  // throughout the reset.
+  task automatic reset_at(input int kind, input int mode, input int gaps);
+    int sent_before;
+    int limit;
+    ready_mode = mode;
+    gap_mode = gaps;
+    fill_seen = 0;
+    sent_before = groups_seen;
+    repeat (3) begin
+      add_group();
+    end
+    reset_seen = NEVER;
+    reset_on = kind;
+    limit = cycle + 60000;
+    while (reset_seen == NEVER) begin
+      @(posedge clk);
+      if (cycle > limit) begin
+        $fatal(1, "BENCH FAIL: watchdog, reset event %0d never came", kind);
+      end
+    end
+    north_ready = 1'b1;
+    groups_expected += groups_seen - sent_before;
+    repeat (8) @(negedge clk);
+    clear_model();
+    repeat (3) begin
+      add_group();
+    end
+    write_at = cycle + 1;
+    write_started = 0;
+    reset_request = 1'b0;
+    wait_sent(3);
   endtask
 
   task automatic reset_design();
@@ -358,6 +519,16 @@ module zfw_weight_out_tb;
     stall_cycles = 0;
     no_free_cycles = 0;
     done_to_north = NEVER;
+    bubbles = 0;
+    timed_by_done = 0;
+    timed_by_gap = 0;
+    edge_stalls = '{0, 0, 0};
+    edge_kind = 0;
+    edge_offset = 0;
+    reset_on = 0;
+    reset_seen = NEVER;
+    groups_expected = 0;
+    fill_seen = 0;
     ready_mode = READY_ALWAYS;
     gap_mode = 0;
     clear_model();
@@ -382,10 +553,41 @@ module zfw_weight_out_tb;
     run_groups(4, READY_HALF, 1);
     run_groups(3, READY_ALWAYS, 0);
 
+    // back-to-back groups from two full banks
+    repeat (4) begin
+      run_groups(3, READY_FILLED, 0);
+    end
+
+    // ready patterns that the weight output must follow beat by beat
+    run_groups(6, READY_AFTER_BEAT, 0);
+    run_groups(4, READY_AFTER_BEAT, 2);
+    run_groups(6, READY_TOGGLE, 0);
+    run_groups(4, READY_TOGGLE, 1);
+
+    // long stalls from the cycles around a bank's completion
+    run_groups(24, READY_EDGES, 0);
+    run_groups(12, READY_EDGES, 1);
+
+    // resets at the events of the ready path
+    reset_at(RESET_MID_GROUP, READY_ALWAYS, 0);
+    reset_at(RESET_LAST_BEAT, READY_ALWAYS, 0);
+    reset_at(RESET_LAST_BEAT, READY_TOGGLE, 0);
+    reset_at(RESET_BANK_DONE, READY_FILLED, 0);
+    reset_at(RESET_BANK_DONE, READY_HALF, 1);
+    reset_at(RESET_MID_GROUP, READY_AFTER_BEAT, 0);
+    reset_at(RESET_STALLED, READY_STALLS, 0);
+    run_groups(3, READY_ALWAYS, 0);
+
     $display("%0d groups and %0d beats sent, %0d at full rate, %0d stall cycles, %0d cycles without a free bank",
              groups_seen, beats_seen, full_rate_groups, stall_cycles, no_free_cycles);
     $display("latency: wb_done to the first north beat %0d cycles", done_to_north);
-    if (groups_seen != 51 || full_rate_groups < 15 || stall_cycles == 0 || no_free_cycles == 0) begin
+    $display("first beats timed: %0d from wb_done, %0d from the previous group; %0d bubbles", timed_by_done,
+             timed_by_gap, bubbles);
+    $display("stalls from wb_done %0d, from beat 127 on the port %0d, after beat 127 was taken %0d", edge_stalls[0],
+             edge_stalls[1], edge_stalls[2]);
+    if (groups_seen != groups_expected || full_rate_groups < 15 || stall_cycles == 0 || no_free_cycles == 0
+        || timed_by_done < 20 || timed_by_gap < 4 || edge_stalls[0] < 3 || edge_stalls[1] < 3 || edge_stalls[2] < 3)
+    begin
       fail("a phase did not exercise what it should");
     end
     if (errors == 0) begin

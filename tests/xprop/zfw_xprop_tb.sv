@@ -1,5 +1,5 @@
 `timescale 1ns/1ps
-// Four-state testbench that checks that no control output of zfw is unknown once the resets have acted.
+// Four-state testbench that checks that no control output or gate enable of zfw is unknown once the resets have acted.
 module zfw_xprop_tb;
 
   localparam int RESET_CYCLES = 8;          // the specification's minimum, in cycles of each clock
@@ -144,6 +144,19 @@ module zfw_xprop_tb;
         `EXPECT_KNOWN(s_axi_rdata);
       end
     end
+  end
+
+  // SRAM AND CLOCK GATE ENABLES
+  // Every zfw_sram and zfw_clock_gate instance carries a bound checker,
+  // which samples its enable at each rising edge of its own clock. Each
+  // AXI rising edge is also a core rising edge.
+  bit enables_armed = 1'b0;
+  int sram_enables = 0;
+  int gate_enables = 0;
+  int enable_checks = 0;
+
+  always @(negedge core_clk) begin
+    enables_armed = core_edges >= RESET_EFFECT && axi_edges >= RESET_EFFECT;
   end
 
   // NORTH SIDE
@@ -342,8 +355,13 @@ module zfw_xprop_tb;
     // must show that north and the read channel carried data.
     $display("XPROP core_cycles %0d axi_cycles %0d north_beats %0d reads %0d groups %0d",
              core_checks, axi_checks, north_beats, read_beats, groups_out);
+    $display("XPROP enables of %0d SRAMs and %0d clock gates, %0d samples", sram_enables, gate_enables,
+             enable_checks);
     if (north_beats < 128 || read_beats < 3 * 12) begin
       fail("too few valid beats were checked");
+    end
+    if (sram_enables != 6 || gate_enables == 0 || enable_checks < core_checks * sram_enables) begin
+      fail("the enable checkers are not all in place");
     end
     if (errors == 0) begin
       $display("XPROP PASS");
@@ -354,3 +372,38 @@ module zfw_xprop_tb;
   end
 
 endmodule
+
+// Enable checker bound into the SRAM wrapper and the clock gate wrapper.
+module zfw_xprop_enable_check #(
+  parameter bit SRAM = 1'b0
+) (
+  input logic clk,
+  input logic enable
+);
+
+  string owner;
+
+  // the instance it is bound into
+  initial begin
+    owner = $sformatf("%m");
+    owner = owner.substr(0, owner.len() - 16);
+    if (SRAM) begin
+      zfw_xprop_tb.sram_enables++;
+    end else begin
+      zfw_xprop_tb.gate_enables++;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (zfw_xprop_tb.enables_armed) begin
+      zfw_xprop_tb.enable_checks++;
+      if ($isunknown(enable)) begin
+        zfw_xprop_tb.fail($sformatf("enable of %s is %b", owner, enable));
+      end
+    end
+  end
+
+endmodule
+
+bind zfw_sram zfw_xprop_enable_check #(.SRAM(1'b1)) u_enable_check (.clk(clk), .enable(enable));
+bind zfw_clock_gate zfw_xprop_enable_check #(.SRAM(1'b0)) u_enable_check (.clk(clk), .enable(enable));
