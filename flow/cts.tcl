@@ -17,13 +17,25 @@ proc take_off_clock {inst pin_name net} {
 
 # SRAM CLOCKS
 # The builder would give the SRAMs a macro tree of their own, clocked well
-# ahead of the flops. Their clock pins come off for the build and are hung
-# on the register tree afterwards.
+# ahead of the flops. Each SRAM is clocked through its own clock gate, whose
+# clock pin comes off for the build and is hung on the register tree
+# afterwards.
+proc sram_gate {sram} {
+    set net [[$sram findITerm $::sram_clock_pin] getNet]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "[$sram getName] is not clocked through a clock gate"
+}
+
 set srams {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $sram_master} {
-        take_off_clock $inst $sram_clock_pin $core_clock_net
-        lappend srams $inst
+        set gate [sram_gate $inst]
+        take_off_clock $gate CLK $core_clock_net
+        lappend srams [list $inst $gate]
     }
 }
 
@@ -176,8 +188,8 @@ proc choose_feed {input sinks x y target} {
     return [list $kept [expr {$sink_mean - $target}]]
 }
 
-proc feed_branch {root sinks x y target} {
-    set input [$root findITerm A]
+proc feed_branch {root sinks x y target {input_pin A}} {
+    set input [$root findITerm $input_pin]
     set stages 0
     while {1} {
         lassign [choose_feed $input $sinks $x $y $target] net miss
@@ -188,7 +200,7 @@ proc feed_branch {root sinks x y target} {
         set name [$root getName]_delay_$stages
         set buffer [add_clock_buffer ${name}_buffer $x [expr {$y - 0.54 * $stages}]]
         $input disconnect
-        connect_new_net $name $buffer [list [$input getInst] A]
+        connect_new_net $name $buffer [list [$input getInst] [[$input getMTerm] getName]]
         set input [$buffer findITerm A]
         $input connect $net
     }
@@ -268,26 +280,31 @@ lassign [feed_branch $forward_root [concat $capture_pins $launch_pins] $forward_
 puts "forwarding branch on $net behind $stages delay buffers, $miss ps from the register mean"
 
 # SRAM BRANCHES
-# Each SRAM clock pin gets a buffer of its own beside the pin, so the SRAM's
-# 25 fF loads no leaf of the register tree. The pin is fed 40 ps ahead of
-# the register mean: the SRAM wants 50 ps of hold on every input, while its
-# inputs and its read data have hundreds of ps of setup to spare.
+# Each SRAM's clock gate stands beside the SRAM's clock pin, sized to drive
+# its 25 fF, so the SRAM loads no leaf of the register tree. The pin is fed
+# 40 ps ahead of the register mean: the SRAM wants 50 ps of hold on every
+# input, while its inputs and its read data have hundreds of ps of setup to
+# spare.
 set sram_lead 40.0
-foreach sram $srams {
+set sram_gate_master [$db findMaster $sram_gate_cell]
+set gate_width [to_microns [$sram_gate_master getWidth]]
+foreach entry $srams {
+    lassign $entry sram gate
     set box [[$sram findITerm $sram_clock_pin] getBBox]
     set pin_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set pin_y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     set macro_box [$sram getBBox]
     if {$pin_x > [to_microns [expr {([$macro_box xMin] + [$macro_box xMax]) / 2}]]} {
-        set buffer_x [expr {[to_microns [$macro_box xMax]] + 1.0}]
+        set gate_x [expr {[to_microns [$macro_box xMax]] + 1.0}]
     } else {
-        set buffer_x [expr {[to_microns [$macro_box xMin]] - 1.0 - $buffer_width}]
+        set gate_x [expr {[to_microns [$macro_box xMin]] - 1.0 - $gate_width}]
     }
-    set name [string map {. _} [$sram getName]]
-    set buffer [add_clock_buffer ${name}_clock_buffer $buffer_x $pin_y]
-    connect_new_net ${name}_clock $buffer [list $sram $sram_clock_pin]
-    lassign [feed_branch $buffer [get_pins [$sram getName]/$sram_clock_pin] $buffer_x $pin_y \
-        [expr {$target - $sram_lead}]] net miss stages
+    $gate swapMaster $sram_gate_master
+    $gate setLocation [to_dbu $gate_x] [to_dbu $pin_y]
+    $gate setPlacementStatus PLACED
+    lappend branch_buffers [$gate getName]
+    lassign [feed_branch $gate [get_pins [$sram getName]/$sram_clock_pin] $gate_x $pin_y \
+        [expr {$target - $sram_lead}] CLK] net miss stages
     puts "[$sram getName] clock on $net behind $stages delay buffers, $miss ps from its aim"
 }
 

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] reports.tcl]
 
 set clock_tree_built 1
-open_stage 5_2_recover {slow fast}
+open_stage 5_3_hold_trim {slow fast}
 
 # OUTPUTS
 # The database and the DEF are written before extraction. Taps and fill
@@ -44,7 +44,7 @@ if {[llength $unbuffered]} {
 }
 
 set violations 0
-set channel [open $reports_dir/5_route_drc.rpt]
+set channel [open $reports_dir/5_3_hold_trim_drc.rpt]
 set violations [regexp -all -line {^\s*violation type:} [read $channel]]
 close $channel
 write_stage_report 6_final [list router_violations $violations unbuffered_ports [llength $unbuffered] \

@@ -42,7 +42,8 @@ $(eval $(call layout_stage,5_1_global_route,flow/global_route.tcl,$(LAYOUT_DIR)/
 $(eval $(call layout_stage,5_1_forward_trim,flow/forward_trim.tcl,$(LAYOUT_DIR)/5_1_global_route.odb,flow/reports.tcl))
 $(eval $(call layout_stage,5_route,flow/detailed_route.tcl,$(LAYOUT_DIR)/5_1_forward_trim.odb,flow/reports.tcl))
 $(eval $(call layout_stage,5_2_recover,flow/recover.tcl,$(LAYOUT_DIR)/5_route.odb,flow/reports.tcl))
-$(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_2_recover.odb,flow/reports.tcl))
+$(eval $(call layout_stage,5_3_hold_trim,flow/hold_trim.tcl,$(LAYOUT_DIR)/5_2_recover.odb,flow/reports.tcl))
+$(eval $(call layout_stage,6_final,flow/final.tcl,$(LAYOUT_DIR)/5_3_hold_trim.odb,flow/reports.tcl))
 
 $(LAYOUT_DIR)/4_cts.def: $(LAYOUT_DIR)/4_cts.odb ;
 $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
@@ -70,7 +71,7 @@ $(LAYOUT_DIR)/layout.png $(LAYOUT_DIR)/spares.png &: $(LAYOUT_DIR)/stamps/layout
 	$(LAYOUT_ENV) $(PICTURE) scripts/layout_picture.tcl > $(LAYOUT_DIR)/logs/layout_png.log 2>&1 \
 	    || { tail -20 $(LAYOUT_DIR)/logs/layout_png.log; exit 1; }
 
-.PHONY: floorplan pdn place cts global-route route recover final gds check-plan check-plan-fails check-chains \
+.PHONY: floorplan pdn place cts global-route route recover hold-trim final gds check-plan check-plan-fails check-chains \
     layout-picture spare-picture
 
 floorplan: $(LAYOUT_DIR)/1_2_scan_swap.odb
@@ -80,6 +81,7 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 global-route: $(LAYOUT_DIR)/5_1_global_route.odb
 route: $(LAYOUT_DIR)/5_route.odb
 recover: $(LAYOUT_DIR)/5_2_recover.odb
+hold-trim: $(LAYOUT_DIR)/5_3_hold_trim.odb
 final: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 layout-picture: $(LAYOUT_DIR)/layout.png

@@ -57,14 +57,29 @@ foreach bterm [[ord::get_db_block] getBTerms] {
             dict incr removed $side
         }
     }
-    dict set worst $side [expr {min([dict get $worst $side], [get_property [port_path $port] slack])}]
 }
+
+# A port that repair with both corners loaded left under the margin at FF
+# gets its cells here, where FF is timed alone.
+set buffers_before_hold [buffer_count]
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+set added [expr {[buffer_count] - $buffers_before_hold}]
+
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports_dir/5_1_forward_trim_congestion.rpt
 
 estimate_parasitics -global_routing
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set port [$bterm getName]
+    if {[regexp {^(west|east)_} $port -> side]} {
+        dict set worst $side [expr {min([dict get $worst $side], [get_property [port_path $port] slack])}]
+    }
+}
 set report [open $reports_dir/5_1_forward_trim.rpt w]
+puts $report [format "hold cells added at FF alone: %d" $added]
 puts $report [format "%-6s %14s %22s" side cells_removed worst_ff_hold_ps]
 foreach side {west east} {
     puts $report [format "%-6s %14d %22.1f" $side [dict get $removed $side] [dict get $worst $side]]

@@ -153,9 +153,9 @@ set place_timing_driven 0
 
 # SPARE CELLS
 # Clusters stand on a 21.6 um grid over the standard-cell area, less the
-# points under an SRAM or its pin-side halo, and two more beside the register
-# interface on the south edge. Each is packed around its point in two rows.
-# The spare flop's clock is the named port's tree.
+# points under an SRAM or its pin-side halo, and five more beside the register
+# interface on the south edge, 10.8 um apart. Each is packed around its point
+# in two rows. The spare flop's clock is the named port's tree.
 set spare_clusters {
     {g0_0 12.96 13.5 core_clk} {g1_0 34.56 13.5 core_clk} {g2_0 56.16 13.5 core_clk}
     {g3_0 77.76 13.5 core_clk} {g4_0 99.36 13.5 core_clk}
@@ -166,7 +166,8 @@ set spare_clusters {
     {g1_4 34.56 99.9 core_clk} {g2_4 56.16 99.9 core_clk} {g3_4 77.76 99.9 core_clk} {g4_4 99.36 99.9 core_clk}
     {g1_5 34.56 121.5 core_clk} {g2_5 56.16 121.5 core_clk} {g3_5 77.76 121.5 core_clk}
     {g0_6 12.96 143.1 core_clk} {g1_6 34.56 143.1 core_clk} {g2_6 56.16 143.1 core_clk} {g3_6 77.76 143.1 core_clk}
-    {s0 45.36 3.78 axi_clk} {s1 66.96 3.78 axi_clk}
+    {s0 45.36 3.78 axi_clk} {s1 66.96 3.78 axi_clk} {s2 56.16 3.78 axi_clk} {s3 34.56 3.78 axi_clk}
+    {s4 77.76 3.78 axi_clk}
 }
 
 # Role and master of each cell of a cluster, all LVT. AO22 with one of the
@@ -193,6 +194,7 @@ set clock_max_skew 40
 set branch_buffer BUFx12f_ASAP7_75t_L
 set forward_max_spread 10.0
 set sram_clock_pin clk
+set sram_gate_cell ICGx4_ASAP7_75t_L
 
 # Hold repair alone may use the kit's hold buffers, which the pattern for
 # fractional drives bars elsewhere. Setup repair took them as the smallest
@@ -220,11 +222,18 @@ set sram_hold_uncertainty 18
 # much beyond the margin on global routes.
 set forward_hold_guard 5
 
+# After routing, a hold cell comes off where its paths keep this much beyond
+# the margin at both corners on extracted wires, for the rerouted nets, and
+# its driver's setup paths this much beyond the recovery floor (ps).
+set hold_trim_guard 2
+set hold_trim_setup_guard 10
+
 # RECOVERY
 # After routing, SLVT cells go to LVT where their paths keep this much setup
 # slack at SS, and hold slack at their pins does not fall below the floor
-# (ps, extracted wires).
-set recover_setup_slack 62
+# (ps, extracted wires). The setup floor is 6.1% of the core period, the
+# share that 62 ps was of release 1.0's period.
+set recover_setup_slack 55
 set recover_hold_slack 15
 
 # A trial may leave recovery out (LAYOUT_RECOVER=off): the stage then only
