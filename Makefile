@@ -298,7 +298,7 @@ SIGNOFF_INPUTS := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_fin
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
     SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
     SLVT_INPUT=$(LAYOUT_DIR)/6_final.def
-PROJECT_CHECKS := final-checks check-plan check-chains check-sram-hold check-sram-hold-fails check-views \
+PROJECT_CHECKS := final-checks clock-arrivals check-plan check-chains check-sram-hold check-sram-hold-fails check-views \
     check-views-fails check-pair check-pair-base check-pair-fails
 
 .PHONY: bench early signoff final-checks
@@ -312,6 +312,14 @@ early: $(EARLY_INPUT)
 # share and the clock trees of the routed layout.
 final-checks: $(SIGNOFF_INPUTS) $(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt
 	$(MAKE) --no-print-directory checks $(FINAL_CHECKS)
+
+# The clock arrivals of the routed layout at TT and FF, which the chip
+# balances its tree against at those corners.
+.PHONY: clock-arrivals
+clock-arrivals: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef
+	@for corner in TT FF; do \
+	    $(MAKE) --no-print-directory check-clocks $(FINAL_CHECKS) CLOCK_CORNER=$$corner || exit 1; \
+	done
 
 # A failure of one run or check still runs the others, and any fails the
 # target. SIGNOFF_FLAGS=--record renews runs/signoff.csv from both runs.

@@ -18,8 +18,15 @@ if {![info exists ::env(CLOCK_DB)] || ![file exists $::env(CLOCK_DB)]} {
 set database $::env(CLOCK_DB)
 set clock_sdc [expr {[info exists ::env(CLOCK_SDC)] ? $::env(CLOCK_SDC) : "constraints/func_1106.sdc"}]
 
+# CLOCK_CORNER reads the cells at TT or FF instead, for the arrivals that
+# the chip balances against at those corners. The limits stand at SS.
+set corner [expr {[info exists ::env(CLOCK_CORNER)] ? $::env(CLOCK_CORNER) : "SS"}]
+if {$corner ni {SS TT FF}} {
+    puts "FAIL clocks unknown corner $corner"
+    exit 1
+}
 foreach file $liberty_files {
-    read_liberty $file
+    read_liberty [string map [list _SS_ _${corner}_] $file]
 }
 if {[file extension $database] eq ".def"} {
     read_lef $tech_lef
@@ -240,6 +247,7 @@ foreach clock $clocks {
     }
 }
 
+puts "corner $corner"
 puts [format "%-10s %7s %7s %9s %9s %9s %9s %6s" clock sinks macros min_ps mean_ps max_ps skew_ps tree]
 foreach row $rows {
     puts [format "%-10s %7s %7s %9s %9s %9s %9s %6s" {*}$row]
