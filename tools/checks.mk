@@ -79,11 +79,12 @@ check-slvt: $(SLVT_INPUT)
 # name other constraints than the functional ones.
 CLOCK_DB ?= $(CHECKS_LAYOUT)/4_cts.odb
 
+# CLOCK_CORNER=TT or FF gives the arrivals at that corner.
 check-clocks: $(CLOCK_DB)
 	@mkdir -p $(CHECKS_DIR)/clocks
-	@CLOCK_DB=$< $(if $(CLOCK_SDC),CLOCK_SDC=$(CLOCK_SDC)) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
-	    $(PNR) scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks/run.log 2>&1; status=$$?; \
-	    sed -n '/^clock /,$$p' $(CHECKS_DIR)/clocks/run.log; \
-	    if [ $$status -ne 0 ] && ! grep -q '^FAIL clocks' $(CHECKS_DIR)/clocks/run.log; then \
-	        tail -20 $(CHECKS_DIR)/clocks/run.log; fi; \
+	@CLOCK_DB=$< $(if $(CLOCK_SDC),CLOCK_SDC=$(CLOCK_SDC)) $(if $(CLOCK_CORNER),CLOCK_CORNER=$(CLOCK_CORNER)) $(if $(CLOCK_SPEF),CLOCK_SPEF=$(CLOCK_SPEF)) \
+	    $(PNR) scripts/check_clocks.tcl > $(CHECKS_DIR)/clocks/run$(CLOCK_CORNER).log 2>&1; status=$$?; \
+	    sed -n '/^corner /,$$p' $(CHECKS_DIR)/clocks/run$(CLOCK_CORNER).log; \
+	    if [ $$status -ne 0 ] && ! grep -q '^FAIL clocks' $(CHECKS_DIR)/clocks/run$(CLOCK_CORNER).log; then \
+	        tail -20 $(CHECKS_DIR)/clocks/run$(CLOCK_CORNER).log; fi; \
 	    exit $$status
