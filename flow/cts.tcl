@@ -282,10 +282,12 @@ puts "forwarding branch on $net behind $stages delay buffers, $miss ps from the 
 # SRAM BRANCHES
 # Each SRAM's clock gate stands beside the SRAM's clock pin, sized to drive
 # its 25 fF, so the SRAM loads no leaf of the register tree. The pin is fed
-# 40 ps ahead of the register mean: the SRAM wants 50 ps of hold on every
+# 30 ps ahead of the register mean: the SRAM wants 50 ps of hold on every
 # input, while its inputs and its read data have hundreds of ps of setup to
-# spare.
-set sram_lead 40.0
+# spare. The lead was 40 ps until the gate joined the branch, when routed
+# SRAM pins came out up to 21 ps ahead of their aim and took the skew over
+# 80 ps.
+set sram_lead 30.0
 set sram_gate_master [$db findMaster $sram_gate_cell]
 set gate_width [to_microns [$sram_gate_master getWidth]]
 foreach entry $srams {
