@@ -40,7 +40,7 @@ SCAN_CHAINS  := 8
 SCAN_NETLIST := $(SCAN_DIR)/zfw_placed.v
 SCAN_MODELS  := $(SCAN_DIR)/cell_models.v
 SCAN_LENGTHS := $(SCAN_DIR)/chains.hex
-SCAN_OWN     := $(wildcard models/*.sv) tests/scan/DLLx1_ASAP7_75t_L.sv
+SCAN_OWN     := $(wildcard models/*.sv) tests/scan/DLLx1_ASAP7_75t_L.sv tests/scan/ICGx4_ASAP7_75t_L.sv
 SCAN_LIBERTY  = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(CHECKS_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))
 
