@@ -214,6 +214,12 @@ module zfw_weight_out (
   assign write_next = fifo_write == 3'(DEPTH - 1) ? 3'd0 : fifo_write + 3'd1;
   assign read_next = fifo_read == 3'(DEPTH - 1) ? 3'd0 : fifo_read + 3'd1;
   assign fifo_head = loaded ? read_next : fifo_read;
+
+  // The pointers never hold 5 to 7. A head out of range reads entry 0, so
+  // that the read is defined in every state the flops can power up in.
+  logic [2:0] head_entry;
+
+  assign head_entry = fifo_head < 3'(DEPTH) ? fifo_head : 3'd0;
   assign fifo_has_beat = fifo_count != 3'(loaded);
 
   always_ff @(posedge clk) begin
@@ -278,7 +284,7 @@ module zfw_weight_out (
   );
 
   always_ff @(posedge data_clk) begin
-    north_data <= fifo_data[fifo_head];
+    north_data <= fifo_data[head_entry];
   end
 
   // The side outputs clear in reset, so their gate also opens then.
@@ -295,7 +301,7 @@ module zfw_weight_out (
       north_exponent <= '0;
       north_group <= '0;
     end else begin
-      north_last <= fifo_last[fifo_head];
+      north_last <= fifo_last[head_entry];
       north_exponent <= bank_exp[head_bank];
       north_group <= bank_seq[head_bank];
     end
