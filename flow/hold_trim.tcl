@@ -42,7 +42,7 @@ proc worst_through {pin corner} {
     if {$input_arrival eq "" || $output_arrival eq ""} {
         return {}
     }
-    return [list [get_property $path slack] [expr {$output_arrival - $input_arrival}]]
+    return [list [get_property $path slack] [expr {$output_arrival - $input_arrival}] $end]
 }
 
 proc worst_slack {delay corner} {
@@ -72,20 +72,26 @@ foreach inst [$block getInsts] {
 set setup_before [worst_slack max slow]
 set hold_before [dict create slow [worst_slack min slow] fast [worst_slack min fast]]
 
+# Timing is not brought up to date on the merged nets until they are
+# extracted again, so once a cell comes out, no other cell on a path to the
+# same endpoint is judged in this pass.
 global_route -start_incremental
 set removed 0
 set kept 0
+set touched [dict create]
 foreach name [lsort -dictionary $hold_cells] {
     set pin [get_pins $name/Y]
     set fits 1
+    set ends {}
     foreach corner {slow fast} {
         set worst [worst_through $pin $corner]
         if {![llength $worst]} {
             set fits 0
             break
         }
-        lassign $worst slack delay
-        if {$slack - $delay < $hold_margin + $hold_trim_guard} {
+        lassign $worst slack delay end
+        lappend ends $end
+        if {$slack - $delay < $hold_margin + $hold_trim_guard || [dict exists $touched $end]} {
             set fits 0
             break
         }
@@ -103,6 +109,9 @@ foreach name [lsort -dictionary $hold_cells] {
     if {$driver_slack ne "" && $driver_slack < $recover_setup_slack + $hold_trim_setup_guard} {
         incr kept
         continue
+    }
+    foreach end $ends {
+        dict set touched $end 1
     }
     remove_buffers [get_cells $name]
     set net [$driver getNet]
@@ -128,6 +137,7 @@ write_spef $results_dir/5_3_hold_trim.spef
 foreach corner {slow fast} {
     read_spef -corner $corner $results_dir/5_3_hold_trim.spef
 }
+report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 > $reports_dir/5_3_hold_trim_paths.rpt
 set setup_after [worst_slack max slow]
 puts [format "setup at SS %.1f to %.1f ps" $setup_before $setup_after]
 if {$setup_after < min($setup_before, $recover_setup_slack) - 0.5} {
