@@ -18,10 +18,10 @@ Clocks and resets
      - Description
    * - ``core_clk``
      - in
-     - 983.04 MHz (period 1017.253 ps), clocks everything but the register interface
+     - clocks everything but the register interface, at either grade below
    * - ``axi_clk``
      - in
-     - 491.52 MHz (period 2034.505 ps), from the same root, rising with every other ``core_clk`` edge
+     - half the ``core_clk`` frequency, from the same root, rising with every other ``core_clk`` edge
    * - ``core_rst_n``
      - in
      - core reset, active low, asserted asynchronously
@@ -29,14 +29,31 @@ Clocks and resets
      - in
      - register interface reset, active low, asserted asynchronously
 
+.. list-table:: Grades
+   :header-rows: 1
+
+   * - Grade
+     - ``core_clk``
+     - ``axi_clk``
+   * - 1,105.92 MHz (from release 4.0)
+     - 1,105.92 MHz, period 904.22 ps
+     - 552.96 MHz, period 1,808.44 ps
+   * - 983.04 MHz
+     - 983.04 MHz, period 1,017.253 ps
+     - 491.52 MHz, period 2,034.505 ps
+
+One layout serves both grades, and any clock up to the faster grade's may be used. Every figure of this
+note that is given in cycles holds at both grades. The port timing is the same in ps at both grades
+(doc/integration.rst).
+
 The two clocks are related, so register values cross between them on timed paths without
 synchronizers. The chip must bring both clock pins to the block with no more than 40 ps of skew that
 is not common to both (see doc/integration.rst).
 
 Each reset is synchronized in its own domain. Inside the block a reset takes effect at the second
 rising edge of its clock after the pin falls, and is released at the fourth rising edge after the pin
-rises. A reset must be held low for at least 8 cycles of its own clock (8.14 ns for ``core_rst_n``,
-16.3 ns for ``axi_rst_n``).
+rises. A reset must be held low for at least 8 cycles of its own clock (8.14 ns for ``core_rst_n`` and
+16.3 ns for ``axi_rst_n`` at 983.04 MHz, 7.23 ns and 14.5 ns at 1,105.92 MHz).
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -307,7 +324,7 @@ read 0 and ignore writes. Reads and writes of 0x030 answer ``OKAY``.
   the event.
 * Clear: a write of 0x030 with ``wstrb[0]`` high and ``wdata[0]`` = 1. A write of 0, or one with
   ``wstrb[0]`` low, leaves the flag as it is. The clear takes effect at the first ``core_clk`` edge
-  after the write's handshake edge (the end of its ready cycle), one core cycle (1.017 ns) later.
+  after the write's handshake edge (the end of its ready cycle), one core cycle later.
 * Setting wins: an event counted on the core edge at which the clear takes effect, or on any later
   edge, leaves the flag set. An event counted at or before the write's handshake edge is cleared with
   the flag. Software that reads ``ERRORS`` and then clears it therefore loses, from the flag, the events
