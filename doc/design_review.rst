@@ -406,3 +406,80 @@ For G2 and G3, the patched benches pass on the RTL, the resynthesis and the ECO'
 sign-off's ``equiv`` and ``rtl`` pass. For G4, the plan check passes on the ECO's spare map with its ten
 columns, and 6_final_spares_taken.txt lists the 29 spares taken. For G5, the change list uses 19
 AND/OR-type cells in s0, s1, g2_0 and g3_0.
+
+Review of the 1,105.92 MHz grade
+--------------------------------
+
+The grade of release 4.0 was reviewed from the requirements, its plan, the design of release 3.1 with
+its reports and the draft limits. Three serious and three minor faults could be shown, and the plan as
+built carries every fix.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - V1
+     - serious
+     - The plan named one ``north_ready`` path. With the 560 ps budget kept, the sign-off's slacks on
+       release 3.1 less 113.0 ps fail four endpoints at the grade: ``north_last`` -43.2 ps, ``full[0]``
+       -24.9, ``credits_used[2]`` -19.0 and ``out_bank`` -17.1 ps. The logic behind the pin is seven
+       gates deep with loads of 18 and 35.
+     - ``north_ready`` reaches only the output stage's load and the flops ``loaded`` and
+       ``valid_held``. The bank release, credit and pointer updates follow a cycle later, with a fifth
+       skid entry so that beats still leave one a cycle.
+     - sign-off port timing at SS at the grade; the weight-output unit bench; the top-level stall runs
+   * - V2
+     - serious
+     - The plan allowed a stage in the factor's recursion. The testbench checks the idle latency of
+       3,848, 2,825 and 2,569 cycles exactly, and one more stage in the internal cell moves the first
+       beat at ``LANES`` = 3 to 2,577 or later.
+     - The idle latency is part of the socket. No stage is added on the group's path, logic may move
+       between registers, and a datapath that can't close is reported with its paths.
+     - the top-level testbench's latency check on the RTL and the netlists
+   * - V3
+     - serious
+     - The drop plan scaled the worst point with total power and counted on SRAM accesses. The SRAM
+       model charges 1.345 pJ on every clock edge whatever its enable, and the SRAM clocks were not
+       gated, so fewer accesses save nothing. The VDD drop moved 0.013 to 0.019 points per mW of
+       standard-cell power, so about 3 mW of logic recovery buys 0.04 to 0.05 of the 0.10 points that
+       the grade adds.
+     - A clock gate on each SRAM inside ``zfw_sram``, enabled by the access. The target is the drop at
+       the worst point, and the SRAM-pin hold at FF is measured again.
+     - sign-off ``power`` and ``ir`` at the grade; ``make check-sram-hold``; the four-state run
+   * - V4
+     - minor
+     - The plan's 11.7% of SLVT before recovery was the placed mix. Just before recovery release 3.0
+       held 6,639 SLVT cells at +90.9 ps, which is -22.1 ps at the grade, and 512 endpoints were under
+       113.0 ps on the flow's timer (393 on the sign-off's), not 519.
+     - The figures are corrected. The first run is a trial of the grade's constraints without
+       recovery, its paths under zero read by unit before any change.
+     - layout run 23 (runs/speed_grade.rst)
+   * - V5
+     - minor
+     - Release 4.0 is the next base layers but kept two ``axi_clk`` spare flops and ten AND/OR-type
+       cells on the south edge, where a flag for each error class would need four or more ``axi_clk``
+       flops.
+     - Five south clusters, sized for that example.
+     - the plan check of the spares on the grade's layout
+   * - V6
+     - minor
+     - The drop's layer shares quoted (2.9 of 17.7 mV below M4, 83% along M9) came from layout run 4,
+       fed at every third strap. Releases 1.1 and 3.0 are fed at every strap.
+     - The shares are measured on release 3.0's database at the release feed points before any grid
+       change.
+     - runs/power_drop.rst
+
+Layout run 27 and the release runs of release 4.0 (sign-off 30 to 32) cover every finding. For V1,
+``north_ready`` reaches the output stage's two clock-gate enables and the flops ``loaded`` and
+``valid_held`` only, and the sign-off's port timing at SS passes at the grade (its worst endpoint is the data gate's enable at +61.0 ps in sign-off 30, behind the datapath's +60.7 ps, where the trial had the twelve worst endpoints at +58.1 ps and up); the weight-output
+unit bench and the top-level stall runs pass, and a side-by-side run against release 3.1's weight output
+found no difference at its ports. For V2, no stage was added, and the testbench's latency check passes
+on the RTL and both netlists at 3,848, 2,825 and 2,569 cycles. For V3, the sign-off reads 38.24 mW and a drop of 1.234% on VDD and 1.131% on VSS at the
+grade (release 3.1: 50.32 mW, 1.932% at 983.04 MHz), the SRAM-pin hold at FF is +23.6 ps, and the four-state run finds no unknown enable on the 6
+SRAM gates and 114 clock gates. For V4, the trial's record gives the corrected figures and its paths by
+unit. For V5, the plan check passes with 34 clusters, five of them on the south edge. For V6, the shares
+were measured on release 3.0's database at the release feed points (runs/power_drop.rst).

@@ -4,8 +4,72 @@ Integration notes
 The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The radio-unit SoC places
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
-figures come from layout run 21 and sign-off 22 of release 3.0, both on the same inputs as the release
-build, unless a figure names another run. Release 3.1 changes only the metal layers of that layout.
+figures of the sections below Release 4.0 come from layout run 21 and sign-off 22 of release 3.0 unless
+a figure names another run; release 4.0's own figures are in its section.
+
+Release 4.0
+-----------
+
+Release 4.0 is the 1,105.92 MHz grade of the block in the same socket, with release 3.1's function. One
+layout (layout run 27) is signed off at both grades, so the same macro serves a chip that runs
+``core_clk`` at 1,105.92 MHz and ``axi_clk`` at 552.96 MHz and one that runs them at 983.04 and 491.52
+MHz. Any clock up to the faster grade's may be used. For the chip:
+
+* The socket is unchanged: outline, pins with their shapes, layers, edges and order, ports, the north
+  format, the two-cycle forwarded bus, the idle latency in cycles, the Liberty arc set and the port
+  budgets in ps (400 ps west and east, 560 ps north, 1,017 ps on AXI) at both grades. The LEF's pins are
+  release 3.1's.
+* The base layers are new, so the chip takes every view again. The spares of release 3.1's ECO are
+  free again, and the south edge has five spare clusters with ``axi_clk`` flops (Spare cells).
+* Each SRAM has its own clock gate. The power and drop at each grade are in the table below.
+* The abutted pair meets setup and hold at SS, TT and FF at both grades (``make check-pair``, ``make
+  check-pair-base``).
+
+.. list-table:: Figures that differ by grade (layout run 27)
+   :header-rows: 1
+
+   * - Figure
+     - 1,105.92 MHz (sign-off 30)
+     - 983.04 MHz (sign-off 31)
+   * - setup slack at SS / TT / FF
+     - +60.7 / +138.7 / +181.0 ps
+     - +173.8 / +251.8 / +294.0 ps
+   * - hold slack at SS / TT / FF
+     - +26.9 / +16.3 / +8.88 ps
+     - +26.9 / +16.3 / +8.88 ps
+   * - power at the workload, TT (estimate)
+     - 38.24 mW, of it 17.37 mW in the SRAMs
+     - 35.73 mW, of it 17.19 mW in the SRAMs
+   * - static drop, VDD / VSS (estimate)
+     - 1.234% / 1.131%, at estimate bank 1
+     - 1.186% / 1.089%, at estimate bank 1
+   * - 69 groups of one carrier at ``LANES`` = 3
+     - 82,184 cycles, 74.3 us (budget 150 us)
+     - 82,184 cycles, 83.6 us
+   * - abutted pair, setup / hold at SS
+     - +418.3 / +246.7 ps
+     - +531.4 / +246.7 ps
+
+.. list-table:: Latest clock arrival at the block's registers and SRAM pins, without derates (layout run 27)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 245.0 ps
+     - 177.9 ps
+     - 141.7 ps
+   * - ``axi_clk``
+     - 219.2 ps
+     - 162.1 ps
+     - 129.8 ps
+
+The latest arrival is measured by ``make check-clocks`` at SS and by ``make clock-arrivals`` at TT and
+FF, over every register and SRAM clock pin, on the extracted wires. The mean arrival, the sign-off's
+reference for the port budgets, was 211.2, 154.4 and 122.9 ps for ``core_clk`` at SS, TT and FF in sign-off 30, and 209.2, 155.6 and
+125.3 ps for ``axi_clk``. The budget for the insertion delay is 350 ps at SS at both grades.
 
 Release 3.1
 -----------
@@ -265,7 +329,7 @@ hides hold violations. Split by arc on layout run 13, the same comparison put 26
 Clocks
 ------
 
-``core_clk`` (983.04 MHz, 1017.253 ps) and ``axi_clk`` (491.52 MHz, 2034.505 ps) must come from one
+``core_clk`` and ``axi_clk`` (1,105.92 and 552.96 MHz, or 983.04 and 491.52 MHz) must come from one
 root with rising edges aligned, because the block times transfers between them as ordinary paths.
 
 * The skew between the two clock pins of an instance that is not common to both trees must stay within
@@ -442,12 +506,13 @@ SS, TT and FF.
 Spare cells
 -----------
 
-The base layers hold 31 clusters of spare cells for a later fix on the metal layers alone. Each cluster
-has ``NAND2x1``, ``NOR2x1``, two ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``, ``AO22x1`` (a mux with
-one inverter), ``BUFx2``, the hold cells ``HB1xp67`` and ``HB4xp67``, one scan flop ``SDFHx1``,
-``TIEHIx1`` and ``TIELOx1``, all LVT, 434 cells in all. 29 clusters stand on a 21.6 um grid over the
-standard-cell area and two on the south edge beside the register interface (ZFW engine plan, Spare
-cells). Every input is tied to the cluster's low tie and every output is open. The flops of the south
+The base layers of release 4.0 hold 34 clusters of spare cells for a later fix on the metal layers
+alone. Each cluster has ``NAND2x1``, ``NOR2x1``, two ``INVx1``, ``AOI22x1``, ``OAI22x1``, ``XOR2x1``,
+``AO22x1`` (a mux with one inverter), ``BUFx2``, the hold cells ``HB1xp67`` and ``HB4xp67``, one scan
+flop ``SDFHx1``, ``TIEHIx1`` and ``TIELOx1``, all LVT, 476 cells in all. 29 clusters stand on a 21.6 um
+grid over the standard-cell area and five (s0 to s4) on the south edge beside the register interface,
+sized for a flag for each error class (ZFW engine plan, Spare cells and Release 4.0). Release 3.0 had
+two there. Every input is tied to the cluster's low tie and every output is open. The flops of the south
 clusters are ``axi_clk`` flops and the others ``core_clk`` flops, each on a leaf of its clock's tree
 and in a chain stretch of its domain, so a fix that takes one needs no clock edit and keeps the chains
 balanced.
@@ -461,8 +526,8 @@ nor tie their outputs.
 The spares count in the block's cells, area and power. An untaken spare flop captures 0 in functional
 mode and shifts with its chain in test. Release 3.0's trial metal-only change took one spare flop and one
 hold cell of its cluster within timing and with the base layers unchanged (runs/spare_cells.rst).
-Release 3.1 took 29 spares in the clusters s0, s1, g2_0 and g3_0, three flops among them, and the other
-27 clusters are untouched (ZFW engine plan, Release 3.1).
+Release 3.1 took 29 spares of release 3.0's base layers. Release 4.0 has new base layers with the flag
+in the RTL, so all of its spares are free.
 
 SRAM estimates
 --------------
@@ -486,22 +551,23 @@ Known limits
   which is stated and not bounded. With two layers correlated at 0.99 the inverse saturates and the
   weights are unusable, while at 0.9 none of 200 channels saturates. From release 2.1 such groups are
   counted in ``GROUPS_CLAMPED``.
-* Static IR drop. VDD is 0.07 points under the limit (1.932%, sign-off 22) on estimated SRAM power,
-  before the chip's own drop is added. Fed at the ends of M9 straps that run to the die's edges, as a
-  grid that meets the block only at its boundary would feed them, VDD read 2.0641% on release 1.0
-  (runs/power_grid.rst), so the chip's straps must run onto the pins.
-* Hold at FF. The worst hold slack is +8.51 ps (sign-off 22), from the input ``s_axi_rready`` into
-  ``u_axi_regs.read_pending``, against the port's budget. In release 2.1 it was +9.3 ps, into a
-  write-data pin of ``u_weight_out.u_weight_bank_1``, and the SRAM inputs now keep at least +25.7 ps.
-  The chip's flat timing of the block may read hold a few ps worse than the block alone, so this
-  margin is thin.
+* Static IR drop. Release 4.0 reads 1.234% on VDD and 1.131% on VSS at 1,105.92 MHz (sign-off 30) on
+  estimated SRAM power, before the chip's own drop is added; release 3.1 read 1.932% at 983.04 MHz
+  without the SRAM clock gates. The chip's straps must run onto the pins, because fed at the ends of
+  M9 straps that run to the die's edges, as a grid that meets the block only at its boundary would feed
+  them, VDD read 2.0641% on release 1.0 (runs/power_grid.rst).
+* Hold at FF. The worst hold slack of release 4.0 is +8.88 ps at both grades (sign-off 30 and 31), into
+  ``u_gram.active[19]``; release 3.1 had +8.37 ps on the input ``s_axi_rready``. The chip's flat timing
+  of the block may read hold a few ps worse than the block alone, so this margin is thin.
+* The Liberty model's clock-to-output of ``scan_out[2]`` at SS is 12.1 ps earlier than flat timing of
+  the routed block (``make check-views``, limit 10 ps). It is a test-mode output, timed in shift at
+  100 MHz with a 4 ns budget.
 
 Views
 -----
 
-``make`` builds release 3.0's routed layout (``build/pnr/6_final.gds``) and the ECO of release 3.1 on
-a copy of it (``build/eco/pnr/6_final.gds``). ``make views`` writes every hand-off view into
-``build/views``, all from the ECO's routed database:
+``make`` builds release 4.0's routed layout (``build/pnr/6_final.gds``). ``make views`` writes every
+hand-off view into ``build/views`` from that routed database:
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +577,7 @@ a copy of it (``build/eco/pnr/6_final.gds``). ``make views`` writes every hand-o
      - Notes
    * - layout
      - ``zfw.gds``
-     - a copy of ``build/eco/pnr/6_final.gds``
+     - a copy of ``build/pnr/6_final.gds``
    * - abstract
      - ``zfw.lef``
      - pins, with M1 to M8 blocked over the whole die; M9 free for the chip's straps
@@ -522,24 +588,22 @@ a copy of it (``build/eco/pnr/6_final.gds``). ``make views`` writes every hand-o
      - ``zfw.spef``
      - one set of RC rules serves every corner
    * - mode constraints
-     - ``zfw_func.sdc``, ``zfw_shift.sdc``
+     - ``zfw_func_1106.sdc``, ``zfw_func.sdc``, ``zfw_shift.sdc``
      - the constraints as read on the routed database, port delays resolved against the routed clock
-       tree. The functional copy holds ``scan_en`` at 0.
+       tree, at 1,105.92 MHz, at 983.04 MHz and in shift. The functional copies hold ``scan_en`` at 0.
    * - timing models
      - ``zfw_SS.lib``, ``zfw_TT.lib``, ``zfw_FF.lib``
      - the cell's area is the die's, 17,662 um2
    * - spare map
      - ``zfw_spares.txt``
      - one line a spare cell: name, master, place, orientation, clock, chain, supply nets
-   * - spares taken
-     - ``zfw_spares_taken.txt``
-     - one line a spare that release 3.1 took: name, master, cluster, role, the net it drives, its
-       function
 
 Each Liberty model is written in a session with only its own corner loaded, because with several
 corners loaded every model takes the slow corner's clock-to-output delays. It reads a copy of the
 functional SDC without ``set_driving_cell``, so that no arc includes a driver that the chip does not
-have. Gates whose inputs carry one signal are timed one input at a time (see Port timing).
+have. Gates whose inputs carry one signal are timed one input at a time (see Port timing). The models are
+written from the 1,105.92 MHz constraints, and their arcs serve both grades, since they do not depend
+on the period.
 
 Two checks hold the views to the layout:
 

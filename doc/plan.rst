@@ -446,8 +446,8 @@ every SRAM timing figure is an estimate.
 Clocks, resets and modes
 ------------------------
 
-``core_clk`` (983.04 MHz) and ``axi_clk`` (491.52 MHz) come from one root and are timed as related
-clocks. Configuration registers cross into the core and counters cross back on ordinary timed paths.
+``core_clk`` (1,105.92 MHz from release 4.0, 983.04 MHz before) and ``axi_clk`` at half its frequency
+come from one root and are timed as related clocks. Configuration registers cross into the core and counters cross back on ordinary timed paths.
 Both trees are balanced to the same insertion delay, at most 350 ps at SS, with skew at most 80 ps, SRAM
 clock pins included. SRAM clock pins arrive no later than the mean of the flops, so writes need little
 hold repair.
@@ -542,7 +542,7 @@ The abutted pair (``make check-pair``) has 530.1 ps of setup slack and 243.3 ps 
 128.1 ps of hold slack at FF (sign-off 10).
 
 The SRAM inputs need 50 ps of hold at every corner, and the SRAM's clock pin is fed 40 ps ahead of
-the register mean. Its view is typical only. The sign-off derates the SRAM's delays by 10% but not its
+the register mean (30 ps from release 4.0). Its view is typical only. The sign-off derates the SRAM's delays by 10% but not its
 hold check, so we aim at a hold slack of 15 ps at FF on these pins: the 10 ps margin of every other
 path and 5 ps, which is 10% of the 50 ps check. Hold repair and recovery see the SRAM clock pins with
 18 ps of hold uncertainty, in place of the clocks' 8 ps there, so they repair these pins to 20 ps on
@@ -678,7 +678,8 @@ A cluster is 5.7 um of cells in two rows, 1.55 um2. There are 31:
   estimate column and the two under the weight banks, with their pin-side halos, leave 29. No point
   is in the forwarding columns at the west and east core edges.
 * 2 beside the register interface on the south edge, at (45.36, 3.78) and (66.96, 3.78) um, where a
-  register change lands. Their flops are ``axi_clk`` flops, the other 29 ``core_clk`` flops.
+  register change lands. Their flops are ``axi_clk`` flops, the other 29 ``core_clk`` flops. Release
+  4.0 has five there (Release 4.0, Spares for the next base layers).
 
 The names are ``spare_CLUSTER_ROLE`` (for example ``spare_g2_3_xor2`` and ``spare_s0_flop``), the
 clusters ``gCOLUMN_ROW`` and ``s0``, ``s1``. The places stand in flow/settings.tcl (SPARE CELLS).
@@ -1215,3 +1216,118 @@ interface. After the ECO four clusters are partly used and the other 27 are unto
 A later change at the register interface therefore has one ``axi_clk`` flop and no AND/OR-type cell on
 the south edge. Its gates would come from g2_0's AOI22 and from g1_0, g4_0 and g0_0 on the bottom row,
 and the next base layers should carry more of both beside the register interface.
+
+Release 4.0: the 1,105.92 MHz grade
+-----------------------------------
+
+Release 4.0 runs ``core_clk`` at 1,105.92 MHz (36 x 30.72 MHz, 904.22 ps) and ``axi_clk`` at 552.96 MHz
+from the same root, for the next radio-unit SoC, which takes the block as a drop-in. It has release 3.1's
+function, group error flag included, and is laid out again from RTL with the spare cells for the next
+base layers. The same layout is signed off at 983.04 MHz as well, so one macro serves both SoCs.
+
+* rtl/, model/, tb/ and tests/ took release 3.1's three patches text for text, and the ECO's patches and
+  stages left eco/. The top-level testbench and its data are release 3.1's.
+* The socket is release 3.0's: outline, pins, their layers, edges and order, the ports, the north
+  format, the two-cycle forwarded bus, the idle latency of 3,848, 2,825 or 2,569 core cycles and the
+  Liberty arc set. ``[frozen]`` in both configurations holds ports, pins, pin order and outline to
+  layout run 21's routed DEF, which ``make socket`` rebuilds from commit 3a79c44.
+* Two RTL changes were made after the roll-in, each with its reason: the ready path of the weight
+  output (V1) and a clock gate on each SRAM (V3). No stage was added on the group's path.
+
+Clocks and budgets
+^^^^^^^^^^^^^^^^^^
+
+The two functional SDCs differ only in their periods: ``constraints/func_1106.sdc`` (904.22 and
+1,808.44 ps) and ``constraints/func.sdc`` (1,017.253 and 2,034.505 ps). Synthesis and layout use the
+grade's. The port budgets keep their times in ps, because the wires to the abutting instance, the
+precoder and the AXI fabric do not get shorter with the clock, so the block gets what is left:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Budget outside
+     - Left inside at 983.04 MHz
+     - Left inside at 1,105.92 MHz
+   * - ``west_*`` in, ``east_*`` out
+     - 400 ps
+     - 587 ps
+     - 474 ps
+   * - ``north_ready`` in, ``north_*`` out
+     - 560 ps
+     - 427 ps
+     - 314 ps
+   * - ``s_axi_*``
+     - 1,017 ps
+     - 987 ps
+     - 761 ps
+
+The inside time is the period less the budget and the 30 ps of setup uncertainty, before OCV. Two
+abutted instances at the grade meet setup while both sides together stay within 904 - 800 - 43 = 61 ps
+of slack at the full budgets. The throughput budget of 150 us is 165,888 cycles at the grade; the built
+design takes 82,184 at ``LANES`` = 3 (74.3 us) and the model 145,282 at ``LANES`` = 1 (131.4 us).
+
+Timing closure
+^^^^^^^^^^^^^^
+
+The trial (layout run 23, runs/speed_grade.rst) took the rolled-in RTL through release 3.0's flow at
+the grade's constraints without threshold voltage recovery. No endpoint was under zero on the flow's
+timer or the sign-off's. The datapath closed with cells and sizing alone, so no logic moved between
+registers. The recovery floor is now 55 ps of setup slack at SS, 6.1% of the period as 62 ps was of
+the base grade's. What the trial changed in the flow:
+
+* Hold repair cells rose to 2,657 against the bar of 2,560. On extracted wires 849 of them sat on paths
+  that kept the margin without them. A stage after recovery takes out each hold cell whose paths keep
+  the 10 ps margin and a 2 ps guard at both corners without it, and whose driver keeps 10 ps over the
+  recovery floor, then routes the changed nets again.
+* The forwarding trim, which times FF alone, also repairs a port that repair with both corners loaded
+  left under the margin.
+* The SRAM clock pins are fed 30 ps ahead of the register mean, not 40, because with the clock gate in
+  the branch the routed pins came out up to 21 ps ahead of their aim and took the skew over 80 ps.
+
+Weight output ready path (V1)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``north_ready`` has 314 ps inside at the grade, less OCV. In release 3.1 it went through the load of
+the output stage into the read pointer, the credits, the bank flags and ``north_last``, seven gates deep
+with loads of 18 and 35, and the trial's twelve worst setup endpoints at SS all started there. It now
+reaches only the output stage: the enables of the data and side clock gates, and the flops ``loaded`` and
+``valid_held``. The load enable is ``load_idle | (load_busy & north_ready)`` with both terms from flops.
+The read pointer, the credit return and the bank release follow from ``loaded`` a cycle later. The
+entry being read is therefore held one cycle longer, so the skid FIFO has five entries and five
+credits, one for each entry, and beats still leave one a cycle with ``north_ready`` high. The FIFO head,
+the bank of the head, ``wb_free``, ``weight_full`` and ``ev_sent`` add back the load of the last cycle
+from flops, so every port keeps its cycle timing. The pointers count to five, and a head out of range,
+which only a power-up state can hold, reads entry 0, so that the read is defined in every state.
+
+SRAM clock gates (V3)
+^^^^^^^^^^^^^^^^^^^^^
+
+Each ``zfw_sram`` clocks its macro through its own ``zfw_clock_gate``, enabled by the access, with
+``scan_en`` on the test enable. An estimate bank is accessed in about 384 of its 4,608 cycles and a
+weight bank in about 128 of 1,152, so the gates remove most of the SRAMs' clock power, which grows with
+the grade (runs/power_drop.rst). The layout sets each gate beside its SRAM's clock pin as ``ICGx4`` and
+feeds its clock from the tap of the register tree that brings the SRAM pin 30 ps ahead of the register
+mean.
+
+Power and drop (V3, V6)
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The target is the drop at the worst point, at most 2% per rail, fed at both ends of every M9 strap with
+the 6.24 um pitch, at the grade's workload power with 2.5 mW added to each SRAM. On release 3.0's
+database the drop builds up along M9 (76% of VDD's 13.5 mV at the worst point, 86% under estimate bank
+1), and everything below M9 at the worst SRAM adds up to 1.9 mV, so no grid change below M9 can take
+back what the grade adds, and M9 is at its width and pitch limits. Scaled to the grade the forecast was
+2.073% on VDD, and 1.328% with the SRAM clocks gated (runs/power_drop.rst). Release 4.0 reads 38.24 mW and
+1.234% on VDD, 1.131% on VSS at the grade (sign-off 30), so the grid is unchanged.
+
+Spares for the next base layers (V5)
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 29 grid clusters stay. The south edge has five clusters in place of two, at x = 34.56, 45.36,
+56.16, 66.96 and 77.76 um (``s3``, ``s0``, ``s2``, ``s1``, ``s4``), y = 3.78 um, each with its
+``axi_clk`` flop. They are sized for a flag for each error class, each cleared by its own bit: the
+written data held on ``axi_clk`` for a cycle (four flops) and the clear request (one flop) take five
+``axi_clk`` flops, and the four set and clear terms, the four read-data bits and the address decodes
+take about 25 AND/OR-type cells beside the register interface, against 25 in the five south clusters
+and 15 more in g1_0 to g3_0. The block has 34 clusters and 476 spare cells.

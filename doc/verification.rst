@@ -414,7 +414,7 @@ The spare cells have no function until a change takes them, so their checks are 
 Group error flag (release 3.1)
 ------------------------------
 
-Release 3.1's tests are patches in eco/ that make applies to a copy of release 3.0's model, testbench
+In release 3.1 (commit 2c0bf12, whose make targets are named here) the tests were patches in eco/ that make applied to a copy of release 3.0's model, testbench
 and unit benches (``make eco-model eco-unit eco-bench-lanes``); the sign-off's bench of the ECO
 configuration runs the patched top-level testbench on the patched RTL, its resynthesis and the ECO's
 routed netlist. They are written from doc/interface.rst (Group error flag).
@@ -454,8 +454,50 @@ routed netlist. They are written from doc/interface.rst (Group error flag).
   through the eight chains of the ECO's routed netlist, and the four-state run covers the patched RTL
   (``make eco-checks``).
 
+The 1,105.92 MHz grade (release 4.0)
+------------------------------------
+
+Release 4.0 took release 3.1's patched model, testbench and unit benches into the tree as they stood,
+so the group error flag's tests above now run on the tree itself, with ``make model``, ``make unit``
+and ``make bench-lanes``. The sign-off's bench of ``signoff/zfw_1106.toml`` runs the top-level testbench
+with a 0.90422 ns clock; the testbench counts in cycles, so its expected values are those of the base
+grade. On the RTL of release 4.0 it passed all 16 runs with ``carrier_cycles`` 82,184, coverage is 99.92%
+of lines and 99.25% of branches (sign-off 30), and the mutants drawn on it were caught at 96.7% and 90%, with the same
+three survivors (19, 96 and 105), which ``make formal`` proves again.
+
+The two RTL changes were tested from their specification (doc/plan.rst, Release 4.0) by benches
+written apart from the RTL:
+
+* Weight output (``zfw_weight_out_tb``): in every ready pattern, no cycle with ``north_ready`` high and
+  ``north_valid`` low once a group's first beat is out; the first beat of a group exactly 5 cycles
+  after ``wb_done``, or 1 cycle after the previous group's last beat, measured on release 3.1's RTL and
+  held on the new one; ``north_valid`` low in every reset cycle. New ready patterns: held high after both
+  banks fill (back-to-back groups), low for one cycle after each beat, toggling every cycle, stalls of
+  200 to 1,200 cycles starting in the cycle of ``wb_done``, while beats 124 to 127 are on the port or
+  just after beat 127, and seven resets at chosen events. The top-level stall runs and ``make
+  bench-lanes`` pass on it too.
+* SRAM wrapper (``zfw_sram_tb``): random reads, writes and idle cycles against a reference macro
+  clocked without a gate, read data compared every cycle, and one rising edge at the macro's clock pin
+  in each enabled cycle, none in an idle one and one in each cycle with ``scan_en`` high.
+* Four-state run: the enable of every ``zfw_sram`` and every ``zfw_clock_gate`` (6 and 114) is never
+  unknown at its clock's rising edge once the resets have acted.
+* Each new check failed on a mutated copy kept outside the repository: one credit or one skid entry
+  fewer (over 2,400 bubbles), the credit returned a cycle late, a lost cycle between groups (caught
+  only by the first-beat rule), the bank seen full a cycle late, ``north_valid`` not dropped in reset,
+  the output stage loading on the last cycle's ready, the output bank and FIFO head corrections taken
+  out; an ungated wrapper (9,200 extra edges), an AND gate in place of the clock gate, the test enable
+  tied low, a gate enabled on writes only; an SRAM enable forced to X, and the reset of the weight
+  banks' ``full`` flags taken out.
+* A side-by-side run of the new weight output against release 3.1's (9 seeds of 2 million cycles each,
+  random ready patterns, writer gaps and about 400 resets a seed) found no difference at any port or at
+  ``wb_free``, ``weight_full`` and ``ev_sent``. That bench stayed outside the repository, so it is not
+  repeated by CI.
+
 Not run or weak
 ---------------
+* The SRAM clock gates are checked for their edges at RTL with zero delay; the power they save is
+  measured only by the sign-off's power and drop checks, on the SRAMs' typical model.
+* The four-state run holds ``scan_en`` low.
 
 * Every top-level core reset removes the tested carrier's remaining beats when the pin falls. A start
   while the core is in reset is therefore tried only in the last cycle before release. The ingress unit

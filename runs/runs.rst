@@ -19,6 +19,10 @@ and sign-off 22 and 23 are the release runs of release 3.0 on run 21 from a clea
 ran ``signoff/zfw.toml`` on run 21 again in the working checkout, and passed. Run 22 is the metal-only ECO
 of release 3.1 on run 21 (eco_group_error.rst); sign-off 25 ran its layout, logic and timing checks in
 the working checkout, and sign-off 26 and 27 are the release runs of release 3.1 from a clean checkout.
+Runs 23 to 26 are the layouts of release 4.0 at 1,105.92 MHz (speed_grade.rst): run 23 is the trial
+without recovery, on which sign-off 28 ran the timing checks, and sign-off 29 ran the timing, power and
+drop checks on run 24. Run 27 is release 4.0: sign-off 30 (``signoff/zfw_1106.toml``), 31
+(``signoff/zfw.toml``) and 32 (``--release``) are its release runs from a clean checkout (release.rst).
 
 .. list-table::
    :header-rows: 1
@@ -253,3 +257,53 @@ the working checkout, and sign-off 26 and 27 are the release runs of release 3.1
      - 0
      - 8,462.3 standard cells, 62.83%
      - eco_group_error.rst
+   * - 23
+     - release 3.1's RTL rolled in, 46,110 cells, at 1,105.92 MHz without recovery (trial)
+     - final, GDS
+     - +61.7
+     - 0
+     - +25.0 / +9.6
+     - 0
+     - 0
+     - 8,614.7 standard cells, 63.72%
+     - speed_grade.rst
+   * - 24
+     - ready path and SRAM clock gates, 46,539 cells, five south spare clusters, hold trim, recovery 55 ps
+     - final, GDS
+     - +55.0
+     - 0
+     - +26.7 / +9.9
+     - 0
+     - 0
+     - not kept (skew 81.5 ps)
+     - speed_grade.rst
+   * - 25
+     - as 24 with the side gate's enable reordered, 46,210 cells (not kept)
+     - final
+     - +48.5
+     - 0
+     - +27.1 / +10.4
+     - 0
+     - 0
+     - not kept
+     - speed_grade.rst
+   * - 26
+     - as 24, SRAM clock lead 30 ps
+     - final, GDS
+     - +54.8
+     - 0
+     - +26.8 / +10.1
+     - 0
+     - 0
+     - 8,619.0 standard cells, 63.75%
+     - speed_grade.rst
+   * - 27
+     - as 26, FIFO head defined in every state, 46,269 cells (release 4.0)
+     - final, GDS
+     - +55.0
+     - 0
+     - +27.4 / +9.5
+     - 0
+     - 0
+     - 8,635.0 standard cells, 63.84%
+     - speed_grade.rst

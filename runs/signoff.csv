@@ -1,18 +1,18 @@
 name,figure,value
 zfw,bench_carrier_cycles,82184
-zfw,cell_area_um2,8462.3
+zfw,cell_area_um2,8634.96
 zfw,core_area_um2,17013.1
 zfw,die_area_um2,17662.1
 zfw,excepted_endpoints,16
 zfw,exceptions,6
-zfw,hold_slack_ns,0.008512
+zfw,hold_slack_ns,0.008877
 zfw,max_delays_ns,0.5
 zfw,period_ns,1.01725
-zfw,power_mw,50.3206
-zfw,setup_slack_ns,0.067925
-zfw,synth_cells,45136
-zfw,timed_endpoints,47296
-zfw,wire_length_um,285445
+zfw,power_mw,35.7311
+zfw,setup_slack_ns,0.173779
+zfw,synth_cells,46263
+zfw,timed_endpoints,47606
+zfw,wire_length_um,288586
 zfw-eco,bench_carrier_cycles,82184
 zfw-eco,cell_area_um2,8462.3
 zfw-eco,core_area_um2,17013.1
@@ -27,3 +27,17 @@ zfw-eco,setup_slack_ns,0.067677
 zfw-eco,synth_cells,45202
 zfw-eco,timed_endpoints,47302
 zfw-eco,wire_length_um,285796
+zfw_1106,bench_carrier_cycles,82184
+zfw_1106,cell_area_um2,8634.96
+zfw_1106,core_area_um2,17013.1
+zfw_1106,die_area_um2,17662.1
+zfw_1106,excepted_endpoints,16
+zfw_1106,exceptions,6
+zfw_1106,hold_slack_ns,0.008877
+zfw_1106,max_delays_ns,0.5
+zfw_1106,period_ns,0.90422
+zfw_1106,power_mw,38.2364
+zfw_1106,setup_slack_ns,0.060746
+zfw_1106,synth_cells,46263
+zfw_1106,timed_endpoints,47606
+zfw_1106,wire_length_um,288586
