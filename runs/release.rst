@@ -1,5 +1,5 @@
-Sign-off of main, releases 1.0, 1.1, 2.0, 2.1 and 3.0
-======================================================
+Sign-off of main, releases 1.0 to 4.0
+=====================================
 
 Every run below started from a clean checkout with an empty build folder, so that ``make`` rebuilt
 synthesis, layout and views from the committed files. Each rebuild gave the DEF of layout run 4 bit for
@@ -601,3 +601,107 @@ among them, ``make check-views-fails check-pair-fails`` failed the broken views 
 three survivors on the patched copy (15 cases pass). ``.ci/run`` on a
 clean checkout of 2c0bf12 with an empty environment gave 13 passed, 0 failed in 1,533 s, with sign-off
 26 running beside it.
+
+Release 4.0
+-----------
+
+Release 4.0 carries layout run 27 (speed_grade.rst) and is built from commit 209571e on a clean checkout
+beside the locked files. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt synthesis (46,263 cells) and
+layout run 27 bit for bit (DEF MD5 7b8e50e54c1218fda83ca9662548adbe, the same as in the working
+checkout), and release 3.0's routed DEF for ``[frozen]`` (MD5 688c249c71b8624b822711002d14dd81). Its
+first step, the whole sign-off of ``signoff/zfw_1106.toml`` with 4 cores (sign-off 30), took 3,370 s::
+
+    PASS  frozen       4 of 4 items passed, 265 s
+    PASS  equiv        6 of 6 items passed, 298 s
+    PASS  slack        42 of 42 items passed, 1258 s
+    PASS  bench        16 of 16 items passed, 1412 s
+    PASS  power        4 of 4 items passed, 1904 s
+    PASS  ir           2 of 2 items passed, 2410 s
+    PASS  rtl          7 of 7 items passed, 2856 s
+    PASS  drc          3 of 3 items passed, 2916 s
+    PASS  gatesim      24 of 24 items passed, 3065 s
+    PASS  mutants      2 of 2 items passed, 3370 s
+    PASS  goals        2 of 2 items passed
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS zfw_1106: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+To finish within the session, the recipe was then stopped and its remaining steps run by hand in the
+same checkout: ``signoff run signoff/zfw.toml -j 9 --record`` (sign-off 31), beside it ``make -k`` of
+the project checks that the recipe lists, and then ``make views equiv equiv-placed``. The base grade's
+run gave::
+
+    PASS  frozen       4 of 4 items passed, 351 s
+    PASS  slack        42 of 42 items passed, 393 s
+    PASS  equiv        6 of 6 items passed, 424 s
+    PASS  bench        16 of 16 items passed, 765 s
+    PASS  rtl          7 of 7 items passed, 1340 s
+    PASS  power        4 of 4 items passed, 1623 s
+    PASS  drc          3 of 3 items passed, 1628 s
+    PASS  gatesim      24 of 24 items passed, 1707 s
+    PASS  mutants      2 of 2 items passed, 1808 s
+    PASS  ir           2 of 2 items passed, 1820 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS zfw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The project's checks::
+
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 3.01 % of logic cells, limit 35.00 %
+    PASS clocks   (SS: core_clk 184.0 to 245.0 ps, skew 61.0 ps; TT and FF pass too)
+    PASS spares: 34 clusters of 14 cells, 476 cells, all LVT and within 1.64 um of their points
+    PASS utilization: 59.83 % after the scan swap
+    PASS sram_hold worst 23.6 ps at FF on the inputs of 6 SRAMs, aim 15.0 ps
+    check_sram_hold fails on release 2.0's layout, as it must
+    FAIL liberty SS clock_to_output_max scan_out[2] rise core_clk: model 317.40 ps, flat 329.50 ps, 12.10 ps apart
+    FAIL liberty SS clock_to_output_min scan_out[2] rise core_clk: model 269.85 ps, flat 281.12 ps, 11.27 ps apart
+    PASS liberty TT: every port arc within 10 ps of flat timing
+    PASS liberty FF: every port arc within 10 ps of flat timing
+    check_views fails on both broken views, as it must
+    PAIR SS setup worst 418.3 ps, hold 246.7 ps (1,105.92 MHz); 531.4 ps, 246.7 ps (983.04 MHz)
+    PAIR FF hold worst 128.8 ps
+    check_pair fails on delayed shared wires, as it must
+
+``make check-views`` is the one project check that failed. Release 2.0's routed DEF was rebuilt from
+commit 25fe75a bit for bit (MD5 fddd997771aa0fe526a2a196f6434cf1) for the SRAM hold check's failing case.
+``make equiv`` and ``make equiv-placed`` passed.
+
+.. list-table:: Main figures of sign-off 30 and 31 (layout run 27)
+   :header-rows: 1
+
+   * - Figure
+     - 1,105.92 MHz (sign-off 30)
+     - 983.04 MHz (sign-off 31)
+   * - setup slack, ``func``, SS / TT / FF
+     - +60.7 / +138.7 / +181.0 ps
+     - +173.8 / +251.8 / +294.0 ps
+   * - hold slack, ``func``, SS / TT / FF
+     - +26.9 / +16.3 / +8.88 ps
+     - +26.9 / +16.3 / +8.88 ps
+   * - power at the workload, TT
+     - 38.24 mW (SRAMs 17.37, clock network 3.64, registers 10.83, logic 6.40)
+     - 35.73 mW (SRAMs 17.19, clock network 3.23, registers 9.62, logic 5.68)
+   * - static drop, VDD / VSS
+     - 1.2341% / 1.131%
+     - 1.186% VDD, 1.089% VSS (estimate)
+   * - cells from synthesis, placed cells, standard-cell area
+     - 46,263, 51,452, 8,635.0 um2
+     - the same
+   * - wire length
+     - 288,586 um
+     - the same
+   * - coverage, lines / branches; mutants, all / control
+     - 99.92% / 99.25%; 96.7% / 90%, survivors 19, 96 and 105
+     - the same bench: 99.92% / 99.25%; 96.7% / 90%
+
+``signoff run signoff/zfw_1106.toml -j 12 --release`` on the same checkout and build, with the recorded
+figures (sign-off 32):
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS zfw_1106: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+It took 1,964 s with 12 cores.
+
+``.ci/run`` on a clean checkout of 209571e with an empty environment gave 12 passed, 0 failed in
+1,265 s, with sign-off 30 running beside it.

@@ -1,119 +1,104 @@
 # Ruzizi-ZFW
 
 The zero-forcing beamforming weight engine of a 32T32R massive-MIMO radio unit, hardened as an ASAP7
-macro at 983.04 MHz. For every group of 4 PRBs it takes the SRS channel estimates of one carrier
-(32 antennas x 8 layers), forms and inverts the Gram matrix with the programmed noise variance, and
-sends 256 zero-forcing weights north, bit-exact against the model in `model/`. The SoC places four
-instances in a row, one per 100 MHz carrier, and the estimate stream passes through each from west to
-east.
+macro. For every group of 4 PRBs it takes the SRS channel estimates of one carrier (32 antennas x 8
+layers), forms and inverts the Gram matrix with the programmed noise variance, and sends 256
+zero-forcing weights north, bit-exact against the model in `model/`. The SoC places four instances in
+a row, one per 100 MHz carrier, and the estimate stream passes through each from west to east. One
+layout serves two speed grades: `core_clk` at 1,105.92 MHz with `axi_clk` at 552.96 MHz, and the base
+grade of 983.04 MHz with 491.52 MHz.
 
 ![Routed layout, registers coloured by unit](doc/layout.png)
 
-The picture, drawn by `scripts/layout_picture.tcl` from the routed database of layout run 21 (release
-3.0, whose cells release 3.1 keeps in place), shows the registers coloured by unit: green `u_forward`
-(the forwarding flops at the west and east edges), yellow `u_ingress` and `u_bank_switch` with the four
-estimate SRAMs in the west column, cyan `u_gram`, magenta `u_normalize` and `u_factor`, red
-`u_expansion`, dark green `u_weight_out` with the two weight SRAMs in the north-east corner, and dark
-purple `u_control`, `u_axi_regs` and the reset synchronizers. Other cells are not highlighted.
+The picture, drawn by `scripts/layout_picture.tcl` from the routed database of layout run 27 (release
+4.0), shows the registers coloured by unit: green `u_forward` (the forwarding flops at the west and east
+edges), yellow `u_ingress` and `u_bank_switch` with the four estimate SRAMs in the west column, cyan
+`u_gram`, magenta `u_normalize` and `u_factor`, red `u_expansion`, dark green `u_weight_out` with the
+two weight SRAMs in the north-east corner, and dark purple `u_control`, `u_axi_regs` and the reset
+synchronizers. Other cells are not highlighted.
 
-**Release 3.1, signed off.** Release 3.1 adds one register, `ERRORS` at 0x030, whose bit 0 `GROUP_ERROR` is
-set whenever a group is dropped or clamped and is cleared by writing 1 (doc/interface.rst, Group error
-flag). It is made on the metal layers alone: release 3.0's sources and scripts are unchanged, the RTL,
-model and test changes are patches in `eco/` that make applies to a copy, and the ECO is a scripted
-stage on a copy of release 3.0's routed database (layout run 22 on layout run 21, runs/eco_group_error.rst).
-It takes 29 of the 434 spare cells, in clusters `s0`, `s1`, `g2_0` and `g3_0`, changes connections and
-wires only (cells added, removed, moved and resized 0, fill kept, 58 nets rerouted), and keeps the socket,
-the base layers and the supply layers M8 and M9 (`[frozen]` of `signoff/zfw-eco.toml`). It is built from
-commit 2c0bf12 on a clean checkout. There, `make signoff SIGNOFF_FLAGS=--record` rebuilt layout run 21
-bit for bit (DEF MD5 `688c249c71b8624b822711002d14dd81`), the patched sources, their resynthesis and the
-ECO, and gave `SIGNOFF PASS` of `signoff/zfw-eco.toml` (sign-off 26) with every project check passing.
+**Release 4.0, signed off at both grades, one project check open.** Release 4.0 is the 1,105.92 MHz
+speed grade in the same socket: release 3.1's function (the group error flag included) in the RTL, laid
+out again from RTL for the next base layers, with the spare cells, and signed off at both grades on one
+layout, layout run 27 (doc/plan.rst, Release 4.0). It is built from commit 209571e on a clean checkout,
+which rebuilt layout run 27 bit for bit (DEF MD5 `7b8e50e54c1218fda83ca9662548adbe`). There `make
+signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` of `signoff/zfw_1106.toml` (sign-off 30, 29
+checks); its remaining steps were then run by hand with more cores, the same commands that the recipe
+runs: `signoff run signoff/zfw.toml --record` gave `SIGNOFF PASS` with 29 checks (sign-off 31), and the
+project's checks all passed but one, `make check-views`, whose SS model of `scan_out[2]` is 12.1 ps off flat timing
+against the 10 ps bar. `signoff run signoff/zfw_1106.toml --release` gave `SIGNOFF PASS` with 30 checks, record 16 of 16 and nothing open (sign-off 32).
 `make views` wrote the hand-off views, `make check-views-fails check-pair-fails` failed the broken views
-as they must, `make eco-equiv`, `make equiv` and `make equiv-placed` passed, and `signoff run
-signoff/zfw-eco.toml --release` gave `SIGNOFF PASS` with 30 checks and nothing open (sign-off 27). `signoff/zfw.toml` passed again
-on layout run 21 in the working checkout (sign-off 24). `signoff/pending` is empty. The design has one
-hardened level, so flat timing across a hierarchy does not apply. runs/eco_group_error.rst records the
-ECO and runs/release.rst the release runs. The commits after 2c0bf12 change documents and records only.
+as they must, and `make equiv` and `make equiv-placed` passed. `signoff/pending` is empty.
+runs/speed_grade.rst records the trial and the closure runs, runs/power_drop.rst the power and drop work
+and runs/release.rst the release runs. The commits after 209571e change documents, records and tools/
+only.
 
 For the chip:
 
-- Ports, pins, the LEF abstract, the outline, the port budgets, the north format, the weights and the
-  latency are release 3.0's, and so release 2.1's socket. The GDS, netlist, SPEF, SDC and Liberty views
-  come from the ECO's database, and the views add `zfw_spares_taken.txt`, the spares that release 3.1
-  took and what for, beside the spare map `zfw_spares.txt` (doc/integration.rst, Release 3.1).
-- Offset 0x030 answers `OKAY` with the flag, where it answered `SLVERR`; 0x034 and above still answer
-  `SLVERR`. A read of `ERRORS` and the clear that follows it can lose an event between them from the
-  flag; the four counters keep the exact record.
-
-![ECO in the south core: spares left, spares taken, new nets](doc/eco_spares.png)
-
-doc/eco_spares.png, drawn by `eco/picture.tcl` from the ECO's routed database, shows the south of the
-core (x 36 to 90 um, y 0 to 24 um) with the spares left for later changes in green, the 29 spares taken
-in yellow and the new nets of the ECO in cyan. doc/spares.png, drawn by `scripts/layout_picture.tcl` from
-layout run 21, shows all 31 clusters.
-
-**Spare cells.** The 434 spare cells stand apart from the synthesized logic: they are created by the
-layout stage `3_1_spares` after global placement, are not in the RTL or the synthesized netlist, and
-are named `spare_CLUSTER_ROLE`. 29 clusters lie on a 21.6 um grid over the standard-cell area and two
-(`s0`, `s1`) on the south edge beside the register interface. Each has `NAND2x1`, `NOR2x1`, two
-`INVx1`, `AOI22x1`, `OAI22x1`, `XOR2x1`, `AO22x1`, `BUFx2`, the hold cells `HB1xp67` and `HB4xp67`,
-one scan flop `SDFHx1` on its domain's tree and chain, `TIEHIx1` and `TIELOx1`, all LVT; inputs are
-tied low, outputs open, and every spare is `dont_touch` (doc/plan.rst, Spare cells). Release 3.1 uses
-19 of their AND/OR-type gates, four inverters, three hold cells and three flops; 27 clusters are
-untouched.
+- The socket is release 3.0's: outline, pins with their shapes, layers, edges and order, ports, north
+  format, forwarded-bus latency, idle latency, port budgets in ps and the Liberty arc set. The
+  sign-off holds ports, pins, pin order and outline to release 3.0's routed DEF (layout run 21). The
+  LEF's pins equal release 3.1's.
+- The base layers are new: every view changes, and the spare map lists five spare clusters with
+  `axi_clk` flops on the south edge in place of two (34 clusters, 476 cells).
+- Each SRAM is clocked through its own clock gate, so the SRAM power follows the accesses. At the
+  workload the block draws 38.24 mW at 1,105.92 MHz and 35.73 mW at 983.04 MHz, against 50.32 mW
+  in release 3.1 (doc/integration.rst, Release 4.0).
 
 **Older releases.** Each is rebuilt from its own commit on a clean checkout with `make`.
-**Release 3.0** (commit 3a79c44, layout run 21, sign-off 22 and 23; `signoff/zfw.toml` passed again on
-layout run 21 in sign-off 24) lays release 2.1's function out again from RTL with the spare cells.
-**Release 2.1** (commit 9caea7d, layout run 14, sign-off 18 and 19) is the clamped-group counter as a
-functional ECO on release 2.0's routed layout. **Release 2.0** (commit 25fe75a, layout run 13, sign-off
-14 and 16) gives every layer its own scale. **Release 1.1** (commit e5cc656, layout run 10, sign-off 10
-and 11) recovers power and hold cells on the placement of **release 1.0** (commit ddebd87, layout run 4,
-sign-off 7 and 8), the first design.
+**Release 3.1** (commit 2c0bf12, layout run 22, sign-off 26 and 27) is the group error flag as a
+metal-only ECO on release 3.0's routed layout. **Release 3.0** (commit 3a79c44, layout run 21, sign-off
+22 and 23) lays release 2.1's function out again from RTL with the spare cells. **Release 2.1** (commit
+9caea7d, layout run 14, sign-off 18 and 19) is the clamped-group counter as a functional ECO on release
+2.0's routed layout. **Release 2.0** (commit 25fe75a, layout run 13, sign-off 14 and 16) gives every
+layer its own scale. **Release 1.1** (commit e5cc656, layout run 10, sign-off 10 and 11) recovers power
+and hold cells on the placement of **release 1.0** (commit ddebd87, layout run 4, sign-off 7 and 8), the
+first design.
 
-Two margins are thin. The static drop on VDD is 1.932% against 2%, and it holds only if the chip feeds
-both ends of every M9 strap at the pins and the SRAMs draw no more than their typical power plus 2.5 mW
-each, so it is an estimate. Hold at FF is +8.37 ps, from the input `s_axi_rready` into the register
-interface, against its port budget (release 3.0 +8.51 ps); every SRAM input keeps at least +25.7 ps at
-FF on estimated SRAM timing (`make eco-check-sram-hold`).
+One margin is thin. Hold at FF is +8.88 ps at both grades, into `u_gram.active[19]`, and the chip's
+flat timing may read it a few ps worse. The SRAM timing, power and drop rest on a typical-only SRAM
+model and are estimates.
 
 ## Targets
 
-Figures are from sign-off 26 and the project's own checks in the same run, on layout run 22, the ECO
-of release 3.1 (runs/eco_group_error.rst, runs/release.rst), unless the row says otherwise.
+Figures are from sign-off 30 (1,105.92 MHz) and 31 (983.04 MHz) and the project's own checks in the same
+run, on layout run 27, unless the row says otherwise.
+
+| Target | Specification | 1,105.92 MHz | 983.04 MHz | State |
+|---|---|---|---|---|
+| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +60.7 ps (`u_normalize`; `north_ready` +61.0 ps) | +173.8 ps | met |
+| Setup at TT / FF | slack >= 0 | +138.7 / +181.0 ps | +251.8 / +294.0 ps | met |
+| Hold at SS, TT and FF, 8 ps uncertainty | slack >= 0 | +26.9 / +16.3 / +8.88 ps (FF thin, `u_gram.active[19]`) | the same | met |
+| 69 groups of one carrier (`carrier_cycles`) | at most 165,888 (150 us) at 1,105.92 MHz, 147,456 at 983.04 MHz | 82,184 cycles, 74.3 us | 82,184 cycles, 83.6 us | met |
+| Power at the workload, TT | | 38.24 mW, SRAMs 17.37 mW (estimate) | 35.73 mW (estimate) | |
+| Static IR drop per rail, fed at both ends of every M9 strap | at most 2% | 1.234% VDD, 1.131% VSS (estimate) | 1.186% VDD, 1.089% VSS (estimate) | met |
+| Two abutted instances from the Liberty views | setup and hold met at SS, TT and FF | SS +418.3 / +246.7, TT +563.1 / +170.5, FF +640.4 / +128.8 ps (`make check-pair`) | SS +531.4 / +246.7, TT +676.2 / +170.5, FF +753.4 / +128.8 ps (`make check-pair-base`) | met |
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | slack >= 0 | +67.7 ps (`core_clk`, `func`); release 3.0 +67.9, release 2.1 +51.9 | met |
-| Hold at SS and FF, 8 ps uncertainty | slack >= 0 | +26.9 ps at SS, +8.37 ps at FF (thin, on the input `s_axi_rready`; release 3.0 +8.51) | met |
-| Hold at FF into the SRAM inputs | aim +15 ps (doc/plan.rst, Timing budgets) | +25.7 ps, estimate bank 0 (`make eco-check-sram-hold`); release 2.1 +9.3 | met |
-| SLVT share | at most 35% of cells | 2.31% (`make check-slvt`) | met |
-| Clock insertion delay at SS | at most 350 ps | 243.9 ps, SRAM clock pins included (`make check-clocks`) | met |
-| Clock skew at SS | at most 80 ps | 65.8 ps with SRAM pins (`make check-clocks`); 31.4 ps as the sign-off reads it | met |
-| Static IR drop per rail | at most 2% | 1.932% VDD (thin, estimate), 1.792% VSS, fed at both ends of every M9 strap | met |
+| Hold at FF into the SRAM inputs | at least 15 ps | +23.6 ps (`make check-sram-hold`), the SRAM clocks gated | met |
+| SLVT share | at most 35% of cells | 3.01%, 1,550 of 51,452 (`make check-slvt`) | met |
+| Clock insertion delay at SS | at most 350 ps | 245.0 ps, SRAM clock pins included (`make check-clocks`) | met |
+| Clock skew at SS | at most 80 ps | 61.0 ps with SRAM pins (`make check-clocks`); 40.0 ps as the sign-off reads it | met |
 | Forwarded estimate bus | at most 3 cycles, equal in every instance | 2 cycles in every state, every bench run | met |
-| Forwarding ranks | within 10 ps | capture and launch clock pins spread 4.6 ps (`make check-clocks`) | met |
-| 69 groups of one carrier (`carrier_cycles`) | at most 147,456 cycles | 82,184 (bench, `LANES` = 3); `make bench-lanes` passes at `LANES` = 1 and 2 | met |
-| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | 7.35 / 4.95 / 3.60 ps over 1,346 arcs (`make check-views`) | met |
-| Two abutted instances from the Liberty views | setup and hold met at SS and FF | SS +494.0 / +250.9 ps, TT +652.3 / +173.3 ps, FF +735.6 / +131.2 ps (`make check-pair`) | met |
+| Forwarding ranks | within 10 ps | capture and launch clock pins spread 5.2 ps (`make check-clocks`) | met |
+| Idle latency | 3,848 / 2,825 / 2,569 cycles at `LANES` = 1 / 2 / 3 | exactly, in the bench and `make bench-lanes` | met |
+| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | SS 12.10 ps on `scan_out[2]` (fails), TT 7.96 ps, FF 5.55 ps over 1,346 arcs (`make check-views`) | open |
 | East pins at their west twins in the LEF | same offset and layer | 68 of 68 (`make check-views`) | met |
-| Same socket and base layers as release 3.0 | ports, pins, pin order, outline, base layers, placement, clock tree, M8 and M9 | `frozen` 9 of 9 against layout run 21's routed DEF; release 3.0 held the socket to release 2.0's (sign-off 22) | met |
-| Metal-only ECO | cells added, removed, moved, resized 0; nets rerouted at most 70 | 0, 0, 0, 0; 58 (`goals`) | met |
-| Setup of each endpoint against release 3.0 | worst at least +62 ps; under 100 ps in release 3.0 lose at most 5 ps; all others keep 100 ps | 1,204 endpoints under 200 ps, largest loss 0.3 ps, worst +62.1 ps on the flow's timer (`make eco-setup`) | met |
-| New and changed D pins, hold at FF on extracted wires | at least 10 ps | +17.9 ps at the clear request, the others +24.4 ps or more | met |
-| Cells | about 50,000 (at most 100,000) | 45,202 from the patched RTL's synthesis (release 3.0 45,136); 49,786 placed without taps and fill, the 434 spares among them | met |
-| Spare cells | about 30 grid clusters and two beside the register interface and the sequencer | 31 clusters of 14 LVT cells, 434 cells, within 1.64 um of their points (`make eco-check-plan`) | met |
-| Utilization at the start | 58.75 +/- 2% | 59.08% after the scan swap, 59.36% with the spares (`make eco-check-plan`) | met |
+| Same socket as release 3.0 | ports, pins, pin order, outline | `frozen` 4 of 4, 0 changes, against layout run 21's routed DEF, in both sign-offs | met |
+| Cells | about 50,000 (at most 100,000) | 46,263 from synthesis, 51,452 placed without taps and fill, the 476 spares among them | met |
+| Hold-repair cells | at most 2,560 | 1,413 (`scripts/hold_cells.py`), after 823 were taken out on extracted wires | met |
+| Spare cells | 29 grid clusters; more `axi_clk` flops and AND/OR-type cells on the south edge | 34 clusters of 14 LVT cells, five on the south edge, 476 cells, within 1.64 um of their points (`make check-plan`) | met |
+| Utilization at the start | 58.75 +/- 2% | 59.83% after the scan swap (`make check-plan`) | met |
 | Outline | height 1.4 x width, at most 17,662.1 um2 | 112.32 x 157.248 um, 17,662.1 um2 (sign-off goal) | met |
 | Weight accuracy (model) | -60 dB NMSE, worst of 200 channels | worst -64.7 dB over 18 bounded rows, layers up to 20 dB apart and rms down to 4 LSB (doc/plan.rst, Accuracy) | met |
-| `GROUPS_CLAMPED` against the model | after every group, `LANES` = 1, 2 and 3 | every run of the sign-off's bench at 3 and `make eco-bench-lanes` at 1 and 2 | met |
-| `GROUP_ERROR` against the interface and the model | the plan's list of cases | the patched top-level bench (`errors`, in the sign-off's `registers` run and at one and two lanes) and unit benches pass | met |
-| Coverage | 90% of lines and branches | 99.92% and 99.43% on the patched RTL | met |
-| Mutants | 85% and 70% caught | 96.7% and 90% on the patched RTL; survivors 19, 96 and 105 proved (`make eco-formal`) | met |
-| Scan | 8 chains, balanced within one flop | 1433 to 1434 flops with the 31 spare flops, in release 3.0's order; shift simulation through the ECO's routed netlist passes (`make eco-checks`) | met |
-| Four-state simulation after reset | no control output unknown | passes (`make checks`) | met |
-| DRC and LVS | no error class beyond a stock block's | pass (DRC on 39 windows of the default draw, with wires of 48 of the 58 rerouted nets in them; the draws of seeds 2 and 3 also passed, and the three together reach all 58) | met |
-| Power at the workload | | 50.32 mW at TT, 31.65 mW of it in the SRAMs (estimate) | |
-| Hold repair cells | at most 2,560 | 1,831 in release 3.0 (`scripts/hold_cells.py`), and 3 spare hold cells in release 3.1 | met |
+| `GROUPS_CLAMPED` and `GROUP_ERROR` | after every group, the interface's cases | every run of the sign-off's bench at 3 lanes and `make bench-lanes` at 1 and 2; unit benches | met |
+| Coverage | 90% of lines and branches | 99.92% and 99.25% | met |
+| Mutants | 85% and 70% caught | 96.7% and 90%; survivors 19, 96 and 105 proved (`make formal`) | met |
+| Scan | 8 chains, balanced within one flop | 1442 to 1443 flops with the 34 spare flops; shift simulation through the routed netlist passes (`make final-checks`) | met |
+| Four-state simulation after reset | no control output or gate enable unknown | passes, 6 SRAM and 114 clock-gate enables (`make final-checks`) | met |
+| DRC and LVS | no error class beyond a stock block's | pass in both sign-offs | met |
+| Equivalence | synthesized and placed netlists equal to the RTL | `make equiv` and `make equiv-placed` pass; the sign-off's `equiv` and `rtl` pass | met |
 
 The SRAMs come with a typical-only timing view, which the constraints derate by 10%, and with typical
 power, to which the specification adds 2.5 mW each. Every timing figure of a path through an SRAM, the
@@ -123,11 +108,16 @@ change nothing at the block's ports (`make formal`): 96 and 105 in the expansion
 the bank switch ignores an idle read address is read from the RTL, and 19 in the factor's load of the
 group's scales, in the functional mode at `LANES` = 3.
 
-What is open or weak: the sign-off samples 39 DRC windows a draw, so each run checks the deck on part
-of the die only; the equivalence tool gave no answer on the ECO's routed netlist (`make eco-equiv-final`), where the
-sign-off's `equiv` and `rtl` checks passed; the hold-repair change that release 3.0's hold trace points
-to was not tried; the latest clock arrival is measured at SS only; the SRAM timing, power and drop rest
-on a typical-only model.
+What is open or weak:
+
+- `make check-views` fails at SS on `scan_out[2]`: the Liberty model's clock-to-output is 12.10 ps
+  (max) and 11.27 ps (min) under flat timing, against 10 ps; TT and FF pass. It is a test-mode output.
+  Release 3.0 met the bar by closing each chain on the flop nearest its scan output; layout run 26 passed
+  and run 27 does not, and no fix was tried in this release.
+- The SRAM timing, power and drop rest on a typical-only model.
+- The sign-off samples DRC windows, so each run checks the deck on part of the die only.
+- The SRAM clock gates were checked for their edges at RTL with zero delay; their saving is known only
+  from the sign-off's power and drop.
 
 ## Layout of the repository
 
@@ -139,43 +129,43 @@ on a typical-only model.
 | `models/` | behavioural models of the SRAM macro and the two kit cells that the RTL instantiates |
 | `tb/` | the self-checking top-level testbench, and its copy at one and two lanes |
 | `tests/` | unit testbenches, the four-state and scan shift benches, the property proofs behind surviving mutants in `tests/formal/`, generated vectors and broken cases in `tests/cases/` |
-| `constraints/` | `func.sdc` and `shift.sdc` |
+| `constraints/` | `func_1106.sdc` (1,105.92 MHz), `func.sdc` (983.04 MHz), which differ in their periods only, and `shift.sdc` |
 | `flow/` | the layout scripts, one per stage, with their settings (spare clusters among them) in `flow/settings.tcl`, and the views |
-| `scripts/` | the plan, SLVT, clock, SRAM-hold and view checks, the hold cell count and trace, the GDS merge and the pictures |
-| `eco/` | release 3.1: the RTL, model and test patches, the metal-only ECO stages on release 3.0's routed database, the setup comparison with release 3.0, and their make rules |
-| `signoff/` | the sign-off configurations of release 3.1 (`zfw-eco.toml`) and release 3.0 (`zfw.toml`), the specification's locked limits, and the list of open items |
+| `scripts/` | the plan, SLVT, clock, SRAM-hold and view checks, the paths by unit, the hold cell count and trace, the GDS merge and the pictures |
+| `signoff/` | the sign-off configurations of the two grades (`zfw_1106.toml`, `zfw.toml`), the specification's locked limits, and the list of open items |
 | `runs/` | the table of runs, a record of each run that decided something, and the sign-off figures (`signoff.csv`) that `--record` renews |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools; see `tools/README.rst` |
+
+`design.json` describes the design at the base grade and `design_1106.json` at 1,105.92 MHz; they differ
+in the clock periods and the flow's SDC only.
 
 ## Building and testing
 
 The tools needed are the sign-off command `signoff`, the synthesis, layout, simulation and equivalence
-tools listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Yosys with SymbiYosys, Python 3 with numpy and pytest, and
-the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
+tools listed in `tools/README.rst`, Verilator, OpenROAD, KLayout, Yosys with SymbiYosys, Python 3 with
+numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
-- `make` builds release 3.0 to a routed, filled GDS (`build/pnr/6_final.gds`) with its pictures, and
-  release 3.1 on it: the patched sources and their resynthesis, the ECO stages and its GDS
-  (`build/eco/pnr/6_final.gds`), the spare map, the rerouted nets and the ECO picture. `make views`
-  writes the hand-off views of release 3.1, the spare map and the list of taken spares among them, into
-  `build/views`.
-- `make ci` is the test command, and `.ci/run` calls it. It runs the patched testbench under the
-  sign-off command (`signoff run signoff/zfw-eco.toml --only lock,design,bench,mutants,coverage`), the
-  patched top-level testbench at one and two lanes (`make eco-bench-lanes`), the patched model tests
-  and unit testbenches (`make eco-model eco-unit`), release 3.0's flow through placement, equivalence of
-  the placed netlist with the RTL, `signoff run --early` on the placed DEF, the plan check with its
-  broken cases and the unpowered-spare case, and a patch whose context moved, which must fail to apply
-  (`make eco-src-fails`). The proofs behind the three surviving mutants (`make formal`) run beside these
-  steps. It ends with a line `N passed, N failed`; the CI run of commit 2c0bf12 on a clean checkout took 1,533 s with a sign-off running beside it (13 passed, 0 failed).
-- `make signoff` builds release 3.1 and runs the whole sign-off of `signoff/zfw-eco.toml`, then the
-  project's own checks on the ECO's layout (four-state and scan shift simulations, SLVT share, clock
-  insertion and skew, the plan check, the SRAM input hold with its failing case on release 2.0's
-  layout, which `make socket` rebuilds from commit 25fe75a, the per-endpoint setup comparison with
-  release 3.0 and its broken case, the rerouted nets, the views against flat timing and the abutted
-  pair). `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`. `make signoff-base` runs release 3.0's own
-  sign-off and checks.
-- `make eco-equiv` proves the resynthesized patched netlist equal to the patched RTL, and `make equiv`
-  and `make equiv-placed` prove release 3.0's synthesized and placed netlists equal to its RTL;
-  `make eco-formal` runs the mutant proofs on the patched copy; `make hold-trace` traces each
-  hold-repair cell of release 3.0 to its paths.
+- `make` builds release 4.0 to a routed, filled GDS (`build/pnr/6_final.gds`) with its pictures.
+  `make views` writes the hand-off views into `build/views`: GDS, LEF, netlist, SPEF, the SDCs of both
+  grades and of the shift mode, Liberty at SS, TT and FF, and the spare map.
+- `make ci` is the test command, and `.ci/run` calls it. It runs the testbench under the sign-off
+  command at the grade (`signoff run signoff/zfw_1106.toml --only lock,design,bench,mutants,coverage`),
+  the top-level testbench at one and two lanes (`make bench-lanes`), the model tests and unit
+  testbenches (`make model unit`), the flow through placement at the grade's constraints, equivalence of
+  the placed netlist with the RTL, `signoff run --early` on the placed DEF, and the plan check with its
+  broken cases and the unpowered-spare case. The proofs behind the three surviving mutants (`make
+  formal`) run beside these steps. It ends with a line `N passed, N failed`; on a clean checkout of 209571e with an empty environment it gave 12 passed, 0 failed in 1,265 s, with a sign-off running beside it.
+- `make signoff` builds release 4.0 and runs the whole sign-off of `signoff/zfw_1106.toml` and then of
+  `signoff/zfw.toml` on the same layout, then the project's own checks (four-state and scan shift
+  simulations, SLVT share, clock insertion and skew, the clock arrivals at TT and FF, the plan check, the
+  SRAM input hold with its failing case on release 2.0's layout, the views against flat timing, and the
+  abutted pair at both grades with its broken case). `make socket` rebuilds release 3.0's routed DEF
+  from commit 3a79c44 for the sign-off's `[frozen]` table, and release 2.0's from commit 25fe75a for the
+  failing case; both must come out bit for bit. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
+- `make equiv` and `make equiv-placed` prove the synthesized and placed netlists equal to the RTL;
+  `make paths` counts the setup endpoints under `PATHS_BELOW` ps by unit; `make hold-trace` traces each
+  hold-repair cell to its paths. The trial ran as `make final LAYOUT_DIR=build/trial/pnr
+  LAYOUT_RECOVER=off`, and `signoff run ... -D layout=FOLDER` judges such a layout.
 
-Only `SIGNOFF PASS` from `signoff run signoff/zfw-eco.toml` counts as signed off for release 3.1, and from `signoff/zfw.toml` for release 3.0.
+Only `SIGNOFF PASS` from `signoff run signoff/zfw_1106.toml` counts as signed off at 1,105.92 MHz, and
+from `signoff/zfw.toml` at 983.04 MHz.
