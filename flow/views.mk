@@ -102,9 +102,21 @@ check-pair-base: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib)
 
 # BROKEN CASES
 # Each check must fail on a broken copy, and on the broken item itself: an
-# east pin moved by one M4 track, a setup arc shifted by 20 ps, and a delay on
-# every shared wire.
+# east pin moved by one M4 track, a setup arc shifted by 20 ps, an output pin
+# with 20 fF more capacitance (which the user's timer adds to the load), and a
+# delay on every shared wire.
 VIEWS_BROKEN := $(VIEWS_DIR)/broken
+
+# $(call broken_liberty,NAME,BREAK_OPTIONS,FAILING_ARC,WHAT): the SS model
+# broken by BREAK_OPTIONS must fail, and on FAILING_ARC.
+define broken_liberty
+python3 scripts/break_view.py $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_BROKEN)/zfw_SS_$(1).lib $(2)
+@if python3 scripts/check_views.py --sdc $(VIEWS_MODEL_SDC) --corner SS $(VIEWS_BROKEN)/zfw_SS_$(1).lib \
+        $(VIEWS_DIR)/flat/port_timing_SS.txt > $(VIEWS_BROKEN)/$(1).log 2>&1; then \
+    echo "check_views passed $(strip $(4))"; exit 1; fi
+@grep '^FAIL liberty SS $(3)' $(VIEWS_BROKEN)/$(1).log || \
+    { cat $(VIEWS_BROKEN)/$(1).log; echo "check_views missed $(strip $(4))"; exit 1; }
+endef
 
 check-views-fails: $(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_DIR)/flat/port_timing_SS.txt
 	@mkdir -p $(VIEWS_BROKEN)
@@ -114,13 +126,10 @@ check-views-fails: $(VIEWS_DIR)/zfw.lef $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_DIR)/fla
 	@test "$$(grep -c '^FAIL' $(VIEWS_BROKEN)/lef.log)" = 1 && grep -q '^FAIL lef east_valid: y ' $(VIEWS_BROKEN)/lef.log || \
 	    { cat $(VIEWS_BROKEN)/lef.log; echo "check_views failed the moved pin for another reason"; exit 1; }
 	@grep '^FAIL' $(VIEWS_BROKEN)/lef.log
-	python3 scripts/break_view.py $(VIEWS_DIR)/zfw_SS.lib $(VIEWS_BROKEN)/zfw_SS_shifted.lib --pin west_valid --shift 20
-	@if python3 scripts/check_views.py --sdc $(VIEWS_MODEL_SDC) --corner SS $(VIEWS_BROKEN)/zfw_SS_shifted.lib \
-	        $(VIEWS_DIR)/flat/port_timing_SS.txt > $(VIEWS_BROKEN)/liberty.log 2>&1; then \
-	    echo "check_views passed a shifted arc"; exit 1; fi
-	@grep '^FAIL liberty SS setup west_valid rise core_clk' $(VIEWS_BROKEN)/liberty.log || \
-	    { cat $(VIEWS_BROKEN)/liberty.log; echo "check_views missed the shifted arc"; exit 1; }
-	@echo "check_views fails on both broken views, as it must"
+	$(call broken_liberty,shifted,--pin west_valid --shift 20,setup west_valid rise core_clk,a shifted arc)
+	$(call broken_liberty,loaded,--pin north_valid --capacitance 20,clock_to_output_max north_valid rise core_clk,\
+	    an output pin with 20 fF more capacitance)
+	@echo "check_views fails on all three broken views, as it must"
 
 check-pair-fails: $(VIEWS_DIR)/zfw_SS.lib
 	@mkdir -p $(VIEWS_BROKEN)

@@ -36,6 +36,22 @@ def shift_arc(lines, pin, timing_type, table, step):
     raise ValueError(f"no {table} of a {timing_type} arc on pin {pin}")
 
 
+def add_capacitance(lines, pin, step):
+    """Adds step to the capacitance of the pin, as if its internal wire had grown."""
+    inside = False
+    for index, line in enumerate(lines):
+        if re.search(rf'\bpin\("?{re.escape(pin)}"?\)', line):
+            inside = True
+        elif inside:
+            match = re.match(r"(\s*capacitance\s*:\s*)(-?[0-9.]+)(\s*;.*)$", line, flags=re.S)
+            if match:
+                lines[index] = f"{match.group(1)}{float(match.group(2)) + step:g}{match.group(3)}"
+                return lines
+            if re.search(r"\bpin\(", line):
+                break
+    raise ValueError(f"no capacitance of pin {pin}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Writes a broken copy of a LEF or Liberty view.")
     parser.add_argument("source")
@@ -43,6 +59,7 @@ def main():
     parser.add_argument("--pin", required=True)
     parser.add_argument("--move", type=float, help="um, to move the pin's shape up in a LEF")
     parser.add_argument("--shift", type=float, help="ps, to add to one arc in a Liberty file")
+    parser.add_argument("--capacitance", type=float, help="fF, to add to one pin's capacitance in a Liberty file")
     parser.add_argument("--timing-type", default="setup_rising")
     parser.add_argument("--table", default="rise_constraint")
     options = parser.parse_args()
@@ -53,8 +70,10 @@ def main():
         lines = move_pin(lines, options.pin, options.move)
     elif options.shift is not None:
         lines = shift_arc(lines, options.pin, options.timing_type, options.table, options.shift)
+    elif options.capacitance is not None:
+        lines = add_capacitance(lines, options.pin, options.capacitance)
     else:
-        parser.error("give --move or --shift")
+        parser.error("give --move, --shift or --capacitance")
     with open(options.output, "w") as handle:
         handle.writelines(lines)
     return 0

@@ -150,7 +150,7 @@ def table_value(table, template, inputs):
 
 
 def read_liberty(path):
-    """{(kind, port, edge, clock): (template, table)} and the templates, from a one-cell library."""
+    """{(kind, port, edge, clock): (template, table)} and {port: capacitance}, from a one-cell library."""
     with open(path) as handle:
         items = tokens(handle.read())
     start = items.index("{")
@@ -167,11 +167,14 @@ def read_liberty(path):
     pins = []
     for name, arguments, body, children in cell[1]:
         if name == "pin":
-            pins.append((arguments[0], children))
+            pins.append((arguments[0], body, children))
         elif name == "bus":
-            pins.extend((member[1][0], member[3]) for member in children if member[0] == "pin")
+            pins.extend((member[1][0], member[2], member[3]) for member in children if member[0] == "pin")
     arcs = {}
-    for port, children in pins:
+    capacitances = {}
+    for port, body, children in pins:
+        if "capacitance" in body:
+            capacitances[port] = float(body["capacitance"])
         for name, _, body, tables in children:
             if name != "timing":
                 continue
@@ -187,7 +190,7 @@ def read_liberty(path):
                 if edge:
                     template = templates.get(table[1][0], {}) if table[1] and table[1][0] != "scalar" else {}
                     arcs[(kind, port, edge, body["related_pin"])] = (template, table)
-    return cell[0], arcs
+    return cell[0], arcs, capacitances
 
 
 def read_flat(path):
@@ -222,7 +225,7 @@ def read_derates(path):
 
 def check_liberty(corner, liberty_path, flat_path, derates, limit):
     failures = []
-    cell, arcs = read_liberty(liberty_path)
+    cell, arcs, capacitances = read_liberty(liberty_path)
     flat_corner, flat = read_flat(flat_path)
     if flat_corner != corner:
         return [f"liberty {corner}: {flat_path} holds corner {flat_corner}"]
@@ -239,6 +242,13 @@ def check_liberty(corner, liberty_path, flat_path, derates, limit):
             failures.append(f"liberty {corner} {' '.join(key)}: the flat design has no such timing")
             continue
         flat_value, load = flat[key]
+        # The user's timer adds an output pin's own capacitance (the model's
+        # internal wire and driver pin) to the load it looks the delay up at,
+        # so the lookup is at the external load plus that capacitance, as the
+        # table's first load point, the pin capacitance itself, shows. A pin
+        # without the attribute has none, as in Liberty.
+        if key[0].startswith("clock_to_output"):
+            load += capacitances.get(key[1], 0.0)
         inputs = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
                   "input_net_transition": 0.0, "total_output_net_capacitance": load}
         model = table_value(table, template, inputs)
