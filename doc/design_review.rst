@@ -473,7 +473,7 @@ built carries every fix.
        change.
      - runs/power_drop.rst
 
-Layout run 27 and the release runs of release 4.0 (sign-off 30 to 32) cover every finding. For V1,
+Layout run 27 and the release runs of release 4.0 (sign-off 30 to 35) cover every finding. For V1,
 ``north_ready`` reaches the output stage's two clock-gate enables and the flops ``loaded`` and
 ``valid_held`` only, and the sign-off's port timing at SS passes at the grade (its worst endpoint is the data gate's enable at +61.0 ps in sign-off 30, behind the datapath's +60.7 ps, where the trial had the twelve worst endpoints at +58.1 ps and up); the weight-output
 unit bench and the top-level stall runs pass, and a side-by-side run against release 3.1's weight output

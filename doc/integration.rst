@@ -559,9 +559,11 @@ Known limits
 * Hold at FF. The worst hold slack of release 4.0 is +8.88 ps at both grades (sign-off 30 and 31), into
   ``u_gram.active[19]``; release 3.1 had +8.37 ps on the input ``s_axi_rready``. The chip's flat timing
   of the block may read hold a few ps worse than the block alone, so this margin is thin.
-* The Liberty model's clock-to-output of ``scan_out[2]`` at SS is 12.1 ps earlier than flat timing of
-  the routed block (``make check-views``, limit 10 ps). It is a test-mode output, timed in shift at
-  100 MHz with a 4 ns budget.
+* ``scan_out[2]`` and ``scan_out[7]`` are driven by HB1xp67 hold cells: hold repair at FF resized the
+  output buffer of ``scan_out[2]`` to one and set two hold cells after that of ``scan_out[7]``. Their
+  models allow 23.04 fF (the other scan outputs 92.16 fF), and at the constraints' 4 fF ``scan_out[2]``
+  reads a 104 ps transition at SS, so the chip's scan routing should keep their loads small. They are
+  test-mode outputs, timed in shift at 100 MHz with a 4 ns budget.
 
 Views
 -----
@@ -610,9 +612,14 @@ Two checks hold the views to the layout:
 * ``make check-views`` checks that every east pin in the LEF sits at the offset, on the layer and with
   the size of its west twin, on the east edge. It then compares every port arc of each Liberty model with
   flat timing of the routed database at SS, TT and FF, which reads the same SDC copy and times gates the
-  same way, and requires them to agree within 10 ps. On layout run 21 all 68 east pins match, and the
-  largest difference over 1346 arcs is 7.35 ps at SS, 4.95 ps at TT and 3.60 ps at FF, each on
-  ``scan_out[6]``.
+  same way, and requires them to agree within 10 ps. It looks each clock-to-output up at the external
+  load plus the output pin's own capacitance, as the chip's timer does (the model carries the block's
+  internal output net as that capacitance). On layout run 27 all 68 east pins match, and the largest
+  difference over 1346 arcs is 2.05 ps at SS, 0.50 ps at TT and 0.37 ps at FF (the release run of
+  83e7ebd). Up to release 4.0's first release run the check looked the arcs up at the external load
+  alone, which gave 7.35, 4.95 and 3.60 ps on ``scan_out[6]`` on layout run 21, and 12.10 ps at SS on
+  ``scan_out[2]`` on run 27, which failed the bar although the model agrees with flat timing within
+  0.2 ps there.
 * ``make check-pair`` builds two abutted instances from the Liberty models and times their shared edge
   at SS, TT and FF with the clocks, uncertainty and derates of the functional constraints. The results
   are in the table under Port timing.

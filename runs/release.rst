@@ -605,9 +605,9 @@ clean checkout of 2c0bf12 with an empty environment gave 13 passed, 0 failed in 
 Release 4.0
 -----------
 
-Release 4.0 carries layout run 27 (speed_grade.rst) and is built from commit 209571e on a clean checkout
-beside the locked files. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt synthesis (46,263 cells) and
-layout run 27 bit for bit (DEF MD5 7b8e50e54c1218fda83ca9662548adbe, the same as in the working
+Release 4.0 carries layout run 27 (speed_grade.rst) and is built from commit 83e7ebd (Release run of
+83e7ebd, below). Its first release runs were made on a clean checkout of 209571e beside the locked
+files. ``make signoff SIGNOFF_FLAGS=--record`` rebuilt synthesis (46,263 cells) and layout run 27 bit for bit (DEF MD5 7b8e50e54c1218fda83ca9662548adbe, the same as in the working
 checkout), and release 3.0's routed DEF for ``[frozen]`` (MD5 688c249c71b8624b822711002d14dd81). Its
 first step, the whole sign-off of ``signoff/zfw_1106.toml`` with 4 cores (sign-off 30), took 3,370 s::
 
@@ -705,3 +705,58 @@ It took 1,964 s with 12 cores.
 
 ``.ci/run`` on a clean checkout of 209571e with an empty environment gave 12 passed, 0 failed in
 1,265 s, with sign-off 30 running beside it.
+
+Release run of 83e7ebd
+~~~~~~~~~~~~~~~~~~~~~~
+
+The one failing check, ``make check-views`` on ``scan_out[2]``, came from the check and not from the
+model. A one-instance top that reads the SS model into the timer drives ``scan_out[2]`` into 5.52 fF,
+the constraints' 4 fF plus the 1.52 fF that the model gives the output pin for the block's internal
+net, and reads 314.0 ps, or 329.7 ps with the late derate, against 329.5 ps in flat timing. The check had
+looked the arc up at 4 fF alone. Its driver is an HB1xp67, to which hold repair at FF had sized the output
+buffer, so the missing 1.52 fF cost 11.7 ps there, and about 1 ps behind the stronger buffers of the
+other ports. Commit 83e7ebd adds the pin capacitance to the lookup, and ``make check-views-fails`` gains
+a model with 20 fF more on ``north_valid``, which fails by 37.2 ps. The layout and views are unchanged.
+
+On a clean checkout of 83e7ebd beside the locked files, ``make -j3 signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12`` rebuilt synthesis and layout run 27 bit for bit (DEF MD5
+7b8e50e54c1218fda83ca9662548adbe), release 3.0's and release 2.0's routed DEFs (MD5 688c249c... and
+fddd9977...), and ran both sign-offs and every project check in one go (2,811 s). Sign-off 33
+(``signoff/zfw_1106.toml``, 1,498 s) and sign-off 34 (``signoff/zfw.toml``, 1,213 s)::
+
+    SIGNOFF PASS zfw_1106: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zfw: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote runs/signoff.csv with the same 14 figures as sign-off 30 and 31, so the file did not
+change. The project's checks::
+
+    XPROP PASS
+    SCAN PASS
+    PASS slvt share 3.01 % of logic cells, limit 35.00 %
+    PASS clocks   (SS: core_clk 184.0 to 245.0 ps, skew 61.0 ps; TT and FF pass too)
+    PASS sram_hold worst 23.6 ps at FF on the inputs of 6 SRAMs, aim 15.0 ps
+    check_sram_hold fails on release 2.0's layout, as it must
+    SS build/views/zfw_SS.lib: 1346 port arcs, 1346 flat timings, largest difference 2.05 ps at
+        clock_to_output_min s_axi_bvalid fall axi_clk (model 301.46, flat 303.51)
+    TT ... largest difference 0.50 ps at clock_to_output_max north_valid fall core_clk
+    FF ... largest difference 0.37 ps at clock_to_output_max east_data[60] rise core_clk
+    VIEWS PASS
+    check_views fails on all three broken views, as it must
+    PAIR SS setup worst 418.3 ps, hold 246.7 ps (1,105.92 MHz); 531.4 ps, 246.7 ps (983.04 MHz)
+    PAIR FF hold worst 128.8 ps
+    check_pair fails on delayed shared wires, as it must
+    9 passed, 0 failed    (plan)
+
+In the same checkout ``make views`` wrote the hand-off views, and ``make equiv`` and ``make
+equiv-placed`` passed. ``signoff run signoff/zfw_1106.toml -j 8 --release`` (sign-off 35, 2,294 s, with
+the equivalence runs and CI beside it)::
+
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS zfw_1106: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean checkout of 83e7ebd with an empty environment gave 12 passed, 0 failed in 1,445
+s, with sign-off 35 running beside it.
+
+What was not run: the sign-off sampled DRC on 39 of 192 windows, as in every run. The GDS was not read
+into a chip-level layout.

@@ -22,7 +22,9 @@ the working checkout, and sign-off 26 and 27 are the release runs of release 3.1
 Runs 23 to 26 are the layouts of release 4.0 at 1,105.92 MHz (speed_grade.rst): run 23 is the trial
 without recovery, on which sign-off 28 ran the timing checks, and sign-off 29 ran the timing, power and
 drop checks on run 24. Run 27 is release 4.0: sign-off 30 (``signoff/zfw_1106.toml``), 31
-(``signoff/zfw.toml``) and 32 (``--release``) are its release runs from a clean checkout (release.rst).
+(``signoff/zfw.toml``) and 32 (``--release``) are its first release runs from a clean checkout of
+209571e, and sign-off 33 to 35 the same runs from a clean checkout of 83e7ebd, which corrected the view
+check's load (release.rst).
 
 .. list-table::
    :header-rows: 1

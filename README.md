@@ -17,21 +17,18 @@ edges), yellow `u_ingress` and `u_bank_switch` with the four estimate SRAMs in t
 two weight SRAMs in the north-east corner, and dark purple `u_control`, `u_axi_regs` and the reset
 synchronizers. Other cells are not highlighted.
 
-**Release 4.0, signed off at both grades, one project check open.** Release 4.0 is the 1,105.92 MHz
-speed grade in the same socket: release 3.1's function (the group error flag included) in the RTL, laid
-out again from RTL for the next base layers, with the spare cells, and signed off at both grades on one
-layout, layout run 27 (doc/plan.rst, Release 4.0). It is built from commit 209571e on a clean checkout,
-which rebuilt layout run 27 bit for bit (DEF MD5 `7b8e50e54c1218fda83ca9662548adbe`). There `make
-signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` of `signoff/zfw_1106.toml` (sign-off 30, 29
-checks); its remaining steps were then run by hand with more cores, the same commands that the recipe
-runs: `signoff run signoff/zfw.toml --record` gave `SIGNOFF PASS` with 29 checks (sign-off 31), and the
-project's checks all passed but one, `make check-views`, whose SS model of `scan_out[2]` is 12.1 ps off flat timing
-against the 10 ps bar. `signoff run signoff/zfw_1106.toml --release` gave `SIGNOFF PASS` with 30 checks, record 16 of 16 and nothing open (sign-off 32).
-`make views` wrote the hand-off views, `make check-views-fails check-pair-fails` failed the broken views
-as they must, and `make equiv` and `make equiv-placed` passed. `signoff/pending` is empty.
-runs/speed_grade.rst records the trial and the closure runs, runs/power_drop.rst the power and drop work
-and runs/release.rst the release runs. The commits after 209571e change documents, records and tools/
-only.
+**Release 4.0, signed off at both grades, every project check passing.** Release 4.0 is the 1,105.92
+MHz speed grade in the same socket: release 3.1's function (the group error flag included) in the RTL,
+laid out again from RTL for the next base layers, with the spare cells, and signed off at both grades on
+one layout, layout run 27 (doc/plan.rst, Release 4.0). It is built from commit 83e7ebd on a clean
+checkout, which rebuilt layout run 27 bit for bit (DEF MD5 `7b8e50e54c1218fda83ca9662548adbe`). There
+`make signoff SIGNOFF_FLAGS=--record` gave `SIGNOFF PASS` of `signoff/zfw_1106.toml` (sign-off 33, 29
+checks) and of `signoff/zfw.toml` (sign-off 34, 29 checks), and every project check that it runs
+passed. `signoff run signoff/zfw_1106.toml --release` gave `SIGNOFF PASS` with 30 checks, record 16 of
+16 and nothing open (sign-off 35). `make views` wrote the hand-off views, and `make equiv` and `make
+equiv-placed` passed. `signoff/pending` is empty. runs/speed_grade.rst records the trial and the
+closure runs, runs/power_drop.rst the power and drop work and runs/release.rst the release runs. The
+commits after 83e7ebd change documents and records only.
 
 For the chip:
 
@@ -61,8 +58,9 @@ model and are estimates.
 
 ## Targets
 
-Figures are from sign-off 30 (1,105.92 MHz) and 31 (983.04 MHz) and the project's own checks in the same
-run, on layout run 27, unless the row says otherwise.
+Figures are from sign-off 33 (1,105.92 MHz) and 34 (983.04 MHz) and the project's own checks in the same
+run, on layout run 27, unless the row says otherwise. They equal those of sign-off 30 and 31 on the same
+layout.
 
 | Target | Specification | 1,105.92 MHz | 983.04 MHz | State |
 |---|---|---|---|---|
@@ -83,7 +81,7 @@ run, on layout run 27, unless the row says otherwise.
 | Forwarded estimate bus | at most 3 cycles, equal in every instance | 2 cycles in every state, every bench run | met |
 | Forwarding ranks | within 10 ps | capture and launch clock pins spread 5.2 ps (`make check-clocks`) | met |
 | Idle latency | 3,848 / 2,825 / 2,569 cycles at `LANES` = 1 / 2 / 3 | exactly, in the bench and `make bench-lanes` | met |
-| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | SS 12.10 ps on `scan_out[2]` (fails), TT 7.96 ps, FF 5.55 ps over 1,346 arcs (`make check-views`) | open |
+| Liberty port timing against flat STA | within 10 ps at SS, TT and FF | SS 2.05 ps, TT 0.50 ps, FF 0.37 ps over 1,346 arcs (`make check-views`) | met |
 | East pins at their west twins in the LEF | same offset and layer | 68 of 68 (`make check-views`) | met |
 | Same socket as release 3.0 | ports, pins, pin order, outline | `frozen` 4 of 4, 0 changes, against layout run 21's routed DEF, in both sign-offs | met |
 | Cells | about 50,000 (at most 100,000) | 46,263 from synthesis, 51,452 placed without taps and fill, the 476 spares among them | met |
@@ -110,14 +108,17 @@ group's scales, in the functional mode at `LANES` = 3.
 
 What is open or weak:
 
-- `make check-views` fails at SS on `scan_out[2]`: the Liberty model's clock-to-output is 12.10 ps
-  (max) and 11.27 ps (min) under flat timing, against 10 ps; TT and FF pass. It is a test-mode output.
-  Release 3.0 met the bar by closing each chain on the flop nearest its scan output; layout run 26 passed
-  and run 27 does not, and no fix was tried in this release.
 - The SRAM timing, power and drop rest on a typical-only model.
 - The sign-off samples DRC windows, so each run checks the deck on part of the die only.
 - The SRAM clock gates were checked for their edges at RTL with zero delay; their saving is known only
   from the sign-off's power and drop.
+- `scan_out[2]` and `scan_out[7]` are driven by hold cells (HB1xp67), which allow 23.04 fF of load in
+  the models (doc/integration.rst, Known limits).
+- Up to release 4.0's first release run, `make check-views` looked the models' clock-to-output up at
+  the external load alone and left out the output pin's own capacitance, which the chip's timer adds.
+  It read `scan_out[2]` 12.10 ps early at SS on layout run 27 and failed it, although the model agrees
+  with flat timing within 0.2 ps there. The figures of older releases' view checks came from that
+  lookup.
 
 ## Layout of the repository
 
