@@ -52,8 +52,10 @@ is not common to both (see doc/integration.rst).
 
 Each reset is synchronized in its own domain. Inside the block a reset takes effect at the second
 rising edge of its clock after the pin falls, and is released at the fourth rising edge after the pin
-rises. A reset must be held low for at least 8 cycles of its own clock (8.14 ns for ``core_rst_n`` and
-16.3 ns for ``axi_rst_n`` at 983.04 MHz, 7.23 ns and 14.5 ns at 1,105.92 MHz).
+rises. The AXI reset clears the configuration registers one edge later, at the third AXI edge after the
+pin falls. A start sampled at the west port before that edge uses the values held before the clear. A
+reset must be held low for at least 8 cycles of its own clock (8.14 ns for ``core_rst_n`` and 16.3 ns
+for ``axi_rst_n`` at 983.04 MHz, 7.23 ns and 14.5 ns at 1,105.92 MHz).
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -69,9 +71,10 @@ rises. A reset must be held low for at least 8 cycles of its own clock (8.14 ns 
      - configuration registers (so ``ENABLE`` is 0 and no new group is accepted), AXI handshakes
      - groups already accepted, which finish with the configuration they sampled at their start
 
-No port accepts a transfer while the logic behind it is in reset, from the second edge after the pin
-falls. ``s_axi_awready``, ``s_axi_wready``
-and ``s_axi_arready`` stay low in the AXI reset. While the core is in reset no west beat is kept and
+A handshake on the edge at which a reset takes effect is the last that a port of that reset takes. It
+completes, but an AXI write or read that handshakes there gets no response. After that edge no such
+port accepts a transfer until the reset is released. ``s_axi_awready``, ``s_axi_wready`` and
+``s_axi_arready`` stay low in the AXI reset. While the core is in reset no west beat is kept and
 ``north_valid`` is low, but ``east_*`` still follows ``west_*``.
 
 Estimate ports
@@ -156,6 +159,9 @@ the G cycles that begin with its start beat. Under that rule no group is dropped
    * - a beat tagged ``CARRIER`` without a start, while no group is open and ``ENABLE`` is 1
      - ignored
      - ``BEATS_IGNORED``
+
+A start exactly G cycles after the start of an incomplete group counts that group as late, not aborted,
+and the new group begins in its bank.
 
 Beats discarded after a dropped group are those tagged with the dropped group's tag, up to the next
 start of this carrier, and are not counted. Every start of this carrier takes a sequence number, dropped
@@ -264,7 +270,8 @@ Register interface
      - RO
      - see fields
      - [1:0] ``LANES``; [4] core in reset; [19:8] estimate bank states, 3 bits a bank, bank 0 in
-       [10:8] (0 free, 1 filling, 2 full, 3 Gram, 4 held, 5 expansion); [25:24] weight bank full
+       [10:8] (0 free, 1 filling, 2 full, 3 Gram, 4 held, 5 expansion); [25:24] weight bank full, from
+       the group's last weight written until its beat 127 is presented on ``north_data``
    * - 0x014
      - ``GROUPS_STARTED``
      - RO

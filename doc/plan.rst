@@ -27,7 +27,7 @@ stage waits only for the stage that feeds it.
      - Left when
    * - free
      - none
-     - the ingress takes the oldest free bank at a start
+     - the ingress takes the oldest free bank at a start (after a core reset, banks 0 to 3 in order)
    * - filling
      - ingress
      - beat 127 is written
@@ -63,9 +63,10 @@ The hand-overs that keep back-to-back operation safe:
   factor register file, only while that register file is free. A finished inverse that the expansion
   has not yet taken (``north_ready`` low, or uneven arrival at ``LANES`` = 1) is therefore never
   overwritten.
-* The factor unit copies the finished inverse to the expansion's coefficient store in one cycle, in
-  the cycle after the expansion's last MAC of the previous group has read the store, or at once if the
-  expansion is idle. The register file is free from the next cycle.
+* The factor unit copies the finished inverse to the expansion's coefficient store in one cycle once
+  the expansion has taken the group. The copy comes in the cycle after the expansion's last MAC of the
+  previous group has read the store, or at once if the expansion was idle. The register file is free
+  from the next cycle.
 * The expansion starts reading a held bank as soon as that group's inverse is finished in the factor
   unit and a weight bank is free, before the copy, so at ``LANES`` = 1 groups follow each other with no
   lost cycle.
@@ -79,34 +80,38 @@ This carrier's groups must start at least G cycles apart, and the 128 beats of e
 the G cycles that begin with its start. Under that rule no group is dropped at any ``LANES``. The drop
 rules for traffic outside it are in doc/interface.rst.
 
-The pipeline model (model/pipeline.py) gives the time from the first beat of the first group at the
-west port to the last weight beat of the 69th group at the north port, with 69 groups starting exactly
-G apart, beats spread to the arrival limit and ``north_ready`` high. Its latencies of the stages are
-estimates until the RTL fixes them, and the bench measures the built design.
+``carrier_cycles`` counts the cycles from the edge that samples the first start at the west port to
+the edge that takes the last weight beat of the 69th group, both included, with 69 groups starting
+exactly G apart, beats spread to the arrival limit and ``north_ready`` high. With the idle latency of
+the weight port it is 68 G + (G - 1) + latency + 128 cycles. The bench measures it on the built design,
+at ``LANES`` = 3 in the sign-off and at ``LANES`` = 1 and 2 in the lane runs.
 
 .. list-table::
    :header-rows: 1
 
    * - ``LANES``
      - G (cycles)
-     - ``carrier_cycles`` (model)
+     - ``carrier_cycles`` (bench)
      - Margin to 147,456
    * - 1
      - 2048
-     - 145,282
-     - 2,174
+     - 145,287
+     - 2,169
    * - 2
      - 1152
-     - 82,434
-     - 65,022
+     - 82,440
+     - 65,016
    * - 3
      - 1152
-     - 82,178
-     - 65,278
+     - 82,184
+     - 65,272
 
 The budget of 150 us is 147,456 cycles, exactly 72 x 2048, so at ``LANES`` = 1 the pipeline latency
-of the first and last groups must stay under three group intervals. Over 5,000 groups at ``LANES`` = 1
-every group takes the same 6,016 cycles from its start to its last weight beat, so no backlog builds.
+of the first and last groups must stay under three group intervals. At ``LANES`` = 1 a group whose
+beats are spread to the limit takes 2,047 + 3,848 + 127 = 6,022 cycles from its start to its last weight
+beat, both through the idle engine and as the 69th group of the bench's run. In the pipeline model
+(model/pipeline.py) the time is equal for every group after the first over 5,000 groups, so no backlog
+builds.
 
 Arithmetic
 ----------
@@ -1265,7 +1270,7 @@ precoder and the AXI fabric do not get shorter with the clock, so the block gets
 The inside time is the period less the budget and the 30 ps of setup uncertainty, before OCV. Two
 abutted instances at the grade meet setup while both sides together stay within 904 - 800 - 43 = 61 ps
 of slack at the full budgets. The throughput budget of 150 us is 165,888 cycles at the grade; the built
-design takes 82,184 at ``LANES`` = 3 (74.3 us) and the model 145,282 at ``LANES`` = 1 (131.4 us).
+design takes 82,184 at ``LANES`` = 3 (74.3 us) and 145,287 at ``LANES`` = 1 (131.4 us).
 
 Timing closure
 ^^^^^^^^^^^^^^
