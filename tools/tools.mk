@@ -20,6 +20,7 @@ TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
 # the sign-off timer's rule for gate inputs that carry one signal.
 TIMER       := laypnr -threads $(TIMER_THREADS) -no_init -no_splash -exit
 TIMER_SETUP := $(TOOLS_DIR)/one_input_timing.tcl
+TIMER_JOINT := $(TOOLS_DIR)/joint_input_timing.tcl
 
 # The ECO's setup against its base on the sign-off's own timer. laypnr
 # counts an output delay from its reference pin's early arrival, and reads
