@@ -1,6 +1,7 @@
 # PATCHED SOURCES
 # The frozen sources stay as they are. The patches in eco/ go onto a copy,
-# in the order of ECO_PATCHES, and each patch named there must exist.
+# in the order of ECO_PATCHES, and each patch named there must exist. The
+# defaults are release 4.1's, a change on release 4.0's routed layout.
 ECO_DIR       ?= $(BUILD)/eco
 ECO_SRC       := $(ECO_DIR)/src
 ECO_PNR       := $(ECO_DIR)/pnr
@@ -8,7 +9,8 @@ ECO_BASE_DIR  ?= $(LAYOUT_DIR)
 ECO_COPIED    := rtl tb tests model models
 ECO_PATCHES   ?= rtl model tests
 ECO_PATCH_DIR ?= eco
-ECO_DESIGN    := eco/design_$(GRADE).json
+ECO_DESIGN    ?= eco/design_$(GRADE).json
+ECO_EDIT      ?= eco/edit.tcl
 
 $(ECO_DIR)/stamps/src.sha: FORCE
 	$(call hash_inputs,$(ECO_PATCHES),$(shell find $(ECO_COPIED) -type f -not -path '*/__pycache__/*' | sort) \
@@ -63,14 +65,17 @@ $(ECO_NETLIST): $(ECO_SYNTH_RUN)/done ;
 # Hashed like the layout stages. The first one reads the base's routed
 # database and parasitics, and the last one writes the outputs under the
 # base's names.
+# The scan chains are release 4.0's in every change, so its chain report is
+# the reference of the chain walk.
+ECO_CHAINS := $(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt
 ECO_ENV    := LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_RESULTS=$(ECO_PNR) \
-    ECO_BASE=$(ECO_BASE_DIR) ECO_THREADS=$(PNR_THREADS)
+    ECO_BASE=$(ECO_BASE_DIR) ECO_THREADS=$(PNR_THREADS) ECO_CHAINS=$(ECO_CHAINS)
 ECO_COMMON := $(LAYOUT_COMMON) flow/reports.tcl eco/netlist.tcl
 
-# $(call eco_stage,STAGE,SCRIPT,PREVIOUS)
+# $(call eco_stage,STAGE,SCRIPT,PREVIOUS,SOURCED)
 define eco_stage
 $(ECO_PNR)/stamps/$(1).sha: FORCE
-	$$(call hash_inputs,$$(TOOL_VERSIONS) $$(PNR_THREADS),$(2) $$(ECO_COMMON))
+	$$(call hash_inputs,$$(TOOL_VERSIONS) $$(PNR_THREADS),$(2) $(4) $$(ECO_COMMON))
 
 $(ECO_PNR)/$(1).odb: $(ECO_PNR)/stamps/$(1).sha $(3)
 	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
@@ -82,9 +87,9 @@ $(ECO_PNR)/$(1).odb: $(ECO_PNR)/stamps/$(1).sha $(3)
 	@test -f $$@
 endef
 
-$(eval $(call eco_stage,7_1_eco_edit,eco/edit.tcl,$(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef))
+$(eval $(call eco_stage,7_1_eco_edit,$(ECO_EDIT),$(ECO_BASE_DIR)/6_final.odb $(ECO_BASE_DIR)/6_final.spef,eco/base.tcl eco/change.tcl))
 $(eval $(call eco_stage,7_2_eco_route,eco/route.tcl,$(ECO_PNR)/7_1_eco_edit.odb))
-$(eval $(call eco_stage,6_final,eco/final.tcl,$(ECO_PNR)/7_2_eco_route.odb $(ECO_BASE_DIR)/reports/4_cts_scan_chains.rpt))
+$(eval $(call eco_stage,6_final,eco/final.tcl,$(ECO_PNR)/7_2_eco_route.odb $(ECO_CHAINS)))
 
 # Written by the stages beside their databases.
 ECO_EDIT_REPORTS  := $(addprefix $(ECO_PNR)/reports/,7_1_base_setup.txt 7_1_base_hold_slow.txt \
@@ -101,13 +106,13 @@ $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v $(ECO_PNR)/6_final.spef $(ECO_FINAL_
 ECO_BROKEN_CHAINS := $(ECO_DIR)/broken/chains
 
 .PHONY: eco-chains-fails
-eco-chains-fails: $(ECO_PNR)/7_2_eco_route.odb $(ECO_BASE_DIR)/reports/4_cts_scan_chains.rpt
+eco-chains-fails: $(ECO_PNR)/7_2_eco_route.odb $(ECO_CHAINS)
 	@rm -rf $(ECO_BROKEN_CHAINS) && mkdir -p $(ECO_BROKEN_CHAINS)/reports
-	@cp $(ECO_PNR)/7_2_eco_route.odb $(ECO_BROKEN_CHAINS)/
+	@cp $(ECO_PNR)/7_2_eco_route.odb $(ECO_PNR)/7_1_eco_end_pins.txt $(ECO_BROKEN_CHAINS)/
 	@awk '$$1 == "chain" && $$2 == 3 && $$4 == 10 { held = $$0; next } \
 	    $$1 == "chain" && $$2 == 3 && $$4 == 11 { print; print held; next } { print }' \
-	    $(ECO_BASE_DIR)/reports/4_cts_scan_chains.rpt > $(ECO_BROKEN_CHAINS)/4_cts_scan_chains.rpt
-	@! cmp -s $(ECO_BASE_DIR)/reports/4_cts_scan_chains.rpt $(ECO_BROKEN_CHAINS)/4_cts_scan_chains.rpt || \
+	    $(ECO_CHAINS) > $(ECO_BROKEN_CHAINS)/4_cts_scan_chains.rpt
+	@! cmp -s $(ECO_CHAINS) $(ECO_BROKEN_CHAINS)/4_cts_scan_chains.rpt || \
 	    { echo "the broken chain report equals the base's"; exit 1; }
 	@if $(subst LAYOUT_RESULTS=$(ECO_PNR),LAYOUT_RESULTS=$(ECO_BROKEN_CHAINS),$(ECO_ENV)) \
 	        ECO_CHAINS=$(ECO_BROKEN_CHAINS)/4_cts_scan_chains.rpt $(PNR) -log $(ECO_BROKEN_CHAINS)/final.log \
@@ -148,11 +153,18 @@ $(VIEWS_DIR)/zfw_spares_taken.txt: $(ECO_PNR)/6_final_spares_taken.txt
 	cp $< $@
 
 # PICTURE
+# Release 4.1's covers the south part of the core, where the register
+# interface, the event flops and its ten clusters sit. The new nets carry the
+# prefix that the edit script gives them.
+ECO_PICTURE_AREA ?= 26 0 104 42
+ECO_NET_PREFIX   ?= eco_
+
 $(ECO_PNR)/stamps/eco_png.sha: FORCE
-	$(call hash_inputs,$(TOOL_VERSIONS),eco/picture.tcl flow/settings.tcl)
+	$(call hash_inputs,$(TOOL_VERSIONS) $(ECO_PICTURE_AREA) $(ECO_NET_PREFIX),eco/picture.tcl flow/settings.tcl)
 
 $(ECO_PNR)/eco_spares.png: $(ECO_PNR)/stamps/eco_png.sha $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final_spares_taken.txt
-	LAYOUT_RESULTS=$(ECO_PNR) $(PICTURE) eco/picture.tcl > $(ECO_PNR)/logs/eco_png.log 2>&1 \
+	LAYOUT_RESULTS=$(ECO_PNR) ECO_PICTURE_AREA="$(ECO_PICTURE_AREA)" ECO_NET_PREFIX=$(ECO_NET_PREFIX) \
+	    $(PICTURE) eco/picture.tcl > $(ECO_PNR)/logs/eco_png.log 2>&1 \
 	    || { tail -20 $(ECO_PNR)/logs/eco_png.log; exit 1; }
 	@test -f $@
 
@@ -234,20 +246,22 @@ eco-setup-fails: $(ECO_PNR)/reports/7_1_base_setup.txt $(ECO_EDIT_PINS) eco/comp
 # SETUP AGAINST THE BASE, SIGN-OFF'S TIMER
 # The same comparison on the database and SS parasitics of a sign-off run
 # at the grade, for the base and for the ECO, timed as the sign-off times
-# them. The base's run times slack alone unless BASE_SLACK_RUN names the
-# folder of a whole run on the same layout. The ECO's is the folder of its
-# whole run, made here with slack alone if that is missing or older than the
-# ECO's DEF.
-BASE_SLACK_RUN     ?= $(BUILD)/signoff/base_slack
-ECO_SLACK_RUN      ?= $(BUILD)/signoff/$(notdir $(basename $(ECO_CONFIG)))
+# them. The base's run, with BASE_SLACK_CONFIG on BASE_SLACK_INPUTS, times
+# slack alone unless BASE_SLACK_RUN names the folder of a whole run on the
+# same layout. The ECO's is the folder of its whole run, made here with slack
+# alone if that is missing or older than the ECO's DEF.
+BASE_SLACK_RUN      ?= $(BUILD)/signoff/base_slack
+BASE_SLACK_CONFIG   ?= $(CONFIG)
+BASE_SLACK_INPUTS   ?= $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
+ECO_SLACK_RUN       ?= $(BUILD)/signoff/$(notdir $(basename $(ECO_CONFIG)))
 SIGNOFF_SETUP_FLOOR := 55.7
 
-$(BASE_SLACK_RUN)/parasitics/SS.spef: $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
-	signoff run $(CONFIG) -j $(SIGNOFF_CORES) --only slack --out $(BASE_SLACK_RUN)
+$(BASE_SLACK_RUN)/parasitics/SS.spef: $(BASE_SLACK_INPUTS)
+	signoff run $(BASE_SLACK_CONFIG) -j $(SIGNOFF_CORES) --only slack --out $(BASE_SLACK_RUN)
 	@test -f $@
 
 $(ECO_SLACK_RUN)/parasitics/SS.spef: $(ECO_NETLIST) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds \
-        $(LAYOUT_DIR)/6_final.def $(ECO_SRC)/patched
+        $(ECO_BASE_DIR)/6_final.def $(ECO_SRC)/patched
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_CORES) --only slack --out $(ECO_SLACK_RUN)
 	@test -f $@
 

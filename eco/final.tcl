@@ -31,14 +31,16 @@ foreach corner {slow fast} {
 }
 
 # NEW AND CHANGED D PINS
-# The ten spare flops and the four read data bits whose next state changed
-# keep the layout's hold margin at both corners on extracted wires.
+# The D pins that the edit stage listed keep the layout's hold margin at both
+# corners on extracted wires.
 set pins {}
-foreach cluster {s0 s1 s2 s3 s4 g1_0 g2_0 g3_0 g2_1 g3_1} {
-    lappend pins [get_pins spare_${cluster}_flop/D]
+set channel [open $results_dir/7_1_eco_end_pins.txt]
+foreach name [split [string trim [read $channel]] \n] {
+    lappend pins [get_pins $name]
 }
-foreach bit {1 2 3 4} {
-    lappend pins [get_pins [[register "u_axi_regs.s_axi_rdata\\\[$bit\\\]\$*"] getName]/D]
+close $channel
+if {![llength $pins]} {
+    error "the edit stage listed no end pins"
 }
 set report [open $reports_dir/6_final_eco_pins.rpt w]
 puts $report [format "%-40s %13s %13s %14s" pin hold_fast_ps hold_slow_ps setup_slow_ps]

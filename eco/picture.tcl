@@ -17,9 +17,8 @@ close $channel
 
 # VIEW
 # Spares left for later changes in one colour, the spares that the ECO took
-# in another, and the new nets of the ECO in a third. The picture covers the
-# south part of the core, where the register interface, the event flops and
-# the ten clusters of the change sit.
+# in another, and the new nets of the ECO in a third, over the area of the
+# core that the make include gives.
 proc draw_eco {image_file} {
     gui::set_display_controls "*" visible false
     gui::set_display_controls "Instances/*" visible true
@@ -39,9 +38,9 @@ proc draw_eco {image_file} {
     foreach cell $::taken {
         select -type Inst -name $cell -highlight 1
     }
-    select -type Net -name "eco_*" -highlight 2
+    select -type Net -name "$::env(ECO_NET_PREFIX)*" -highlight 2
 
-    save_image -area {26 0 104 42} -resolution 0.05 $image_file
+    save_image -area $::env(ECO_PICTURE_AREA) -resolution 0.05 $image_file
 }
 
 gui::show [list draw_eco $results_dir/eco_spares.png] false

@@ -1,6 +1,6 @@
 # TESTS OF THE PATCHED SOURCES
 # The model, the unit testbenches and the top level at one and two lanes run
-# on the patched copy in build/eco/src from the project root, where the
+# on the patched copy in $(ECO_DIR)/src from the project root, where the
 # patched testbenches look for their data. Every run goes ahead after a
 # failure, and any failure fails the target.
 
@@ -73,19 +73,20 @@ eco-formal: $(ECO_SRC)/patched
 	python3 tests/formal/scale_properties.py --out $$out --seconds $(ECO_FORMAL_SECONDS) || status=1; }; \
 	exit $$status
 
-# The broken case marks one context line of the RTL patch, which must then
-# fail to apply, and fail the target, with no fuzz.
-ECO_BROKEN := $(ECO_DIR)/broken/src
+# The broken case marks one context line of the last RTL patch, which must
+# then fail to apply, and fail the target, with no fuzz.
+ECO_BROKEN       := $(ECO_DIR)/broken/src
+ECO_BROKEN_PATCH ?= rtl
 
 eco-src-fails:
 	@rm -rf $(ECO_BROKEN) && mkdir -p $(ECO_BROKEN)/patches
-	@cp $(foreach part,$(ECO_PATCHES),$(ECO_PATCH_DIR)/$(part).patch) $(ECO_BROKEN)/patches/
-	@sed -i '0,/^   logic /s/^\(   logic .*\)$$/\1  \/\/ moved/' $(ECO_BROKEN)/patches/rtl.patch
-	@! cmp -s $(ECO_PATCH_DIR)/rtl.patch $(ECO_BROKEN)/patches/rtl.patch || \
+	@cd $(ECO_PATCH_DIR) && cp --parents $(addsuffix .patch,$(ECO_PATCHES)) $(abspath $(ECO_BROKEN))/patches/
+	@sed -i '0,/^   logic /s/^\(   logic .*\)$$/\1  \/\/ moved/' $(ECO_BROKEN)/patches/$(ECO_BROKEN_PATCH).patch
+	@! cmp -s $(ECO_PATCH_DIR)/$(ECO_BROKEN_PATCH).patch $(ECO_BROKEN)/patches/$(ECO_BROKEN_PATCH).patch || \
 	    { echo "the broken patch equals the patch"; exit 1; }
 	@if $(MAKE) --no-print-directory eco-src ECO_DIR=$(ECO_BROKEN)/tree ECO_PATCH_DIR=$(ECO_BROKEN)/patches \
 	        > $(ECO_BROKEN)/eco_src.log 2>&1; then \
 	    echo "eco-src applied a broken patch"; exit 1; fi
-	@grep -q 'rtl.patch does not apply' $(ECO_BROKEN)/eco_src.log || \
+	@grep -q 'patches/$(ECO_BROKEN_PATCH).patch does not apply' $(ECO_BROKEN)/eco_src.log || \
 	    { tail -20 $(ECO_BROKEN)/eco_src.log; echo "eco-src failed for another reason"; exit 1; }
 	@echo "eco-src fails on a patch whose context moved, as it must"
