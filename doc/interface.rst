@@ -147,8 +147,10 @@ the G cycles that begin with its start beat. Under that rule no group is dropped
    * - Case
      - Outcome
      - Counter
-   * - a start of this carrier while the previous group is still incomplete
-     - the old group is dropped and the new one begins in its bank
+   * - a start of this carrier, or a start beat with the open group's tag, while that group is still
+       incomplete
+     - the old group is dropped. The new one begins in its bank if its start is a start of this carrier,
+       and otherwise the bank waits for the next start of this carrier
      - ``DROP_ABORTED``
    * - a start of this carrier with no free estimate bank
      - the new group is dropped and its later beats are discarded
