@@ -3,12 +3,13 @@ DESIGN := design.json
 # Release 4.0 is laid out at the 1,105.92 MHz grade and signed off at both
 # grades on the same layout. The functional constraints of the two grades
 # differ in their periods only. Release 4.1 is a metal-only ECO on that
-# layout, with a configuration of its own at each grade.
+# layout, and release 4.2 a metal-only ECO on release 4.1's, each with a
+# configuration of its own at each grade.
 GRADE           := 1106
 CONFIG          := signoff/$(TOP)_$(GRADE).toml
 BASE_CONFIG     := signoff/$(TOP).toml
-ECO_CONFIG      := signoff/$(TOP)_$(GRADE)-eco.toml
-ECO_BASE_CONFIG := signoff/$(TOP)-eco.toml
+ECO_CONFIG      := signoff/$(TOP)_$(GRADE)-framing.toml
+ECO_BASE_CONFIG := signoff/$(TOP)-framing.toml
 FUNC_SDC        := constraints/func_$(GRADE).sdc
 BASE_SDC        := constraints/func.sdc
 BUILD  := build
@@ -87,9 +88,24 @@ synth: $(SYNTH_NETLIST)
 include flow/flow.mk
 include tools/checks.mk
 
-# The hand-off views are release 4.1's, written from the ECO's database,
-# with the list of the spares that it took.
-VIEWS_LAYOUT := $(BUILD)/eco/pnr
+# RELEASE 4.2
+# eco/framing/ holds the patches and the change list of the ingress framing
+# fix. eco/eco.mk makes its stages on release 4.1's routed layout, which a
+# run of the same include with release 4.1's settings builds as the base.
+ECO_DIR           := $(BUILD)/framing
+ECO_BASE_DIR      := $(BUILD)/eco/pnr
+ECO_PATCHES       := rtl model tests framing/rtl framing/tests
+ECO_DESIGN        := eco/framing/design_$(GRADE).json
+ECO_EDIT          := eco/framing/edit.tcl
+ECO_BROKEN_PATCH  := framing/rtl
+ECO_PICTURE_AREA  := 0 14 78 56
+ECO_NET_PREFIX    := framing_
+BASE_SLACK_CONFIG := signoff/$(TOP)_$(GRADE)-eco.toml
+BASE_SLACK_RUN    := $(BUILD)/signoff/release41_slack
+
+# The hand-off views are release 4.2's, written from the ECO's database,
+# with the list of the spares that both changes took.
+VIEWS_LAYOUT := $(ECO_DIR)/pnr
 VIEWS_EXTRA  := build/views/zfw_spares_taken.txt
 include flow/views.mk
 PLACED_DEF := $(LAYOUT_DIR)/3_place.def
@@ -295,22 +311,41 @@ check-sram-hold-fails: $(RELEASE20_DEF)
 	@echo "check_sram_hold fails on release 2.0's layout, as it must"
 
 # RELEASE 4.1
-# eco/ holds the patches, the metal-only stages on release 4.0's routed
-# layout, the comparisons with it and the tests of the patched sources.
+# Its sources, resynthesis and routed layout, made by a run of this Makefile
+# with release 4.1's settings. That run reads this rule too, so the rule
+# stands only where the ECO is another.
+RELEASE41_DIR     := $(BUILD)/eco
+RELEASE41         := ECO_DIR=$(RELEASE41_DIR) ECO_BASE_DIR=$(LAYOUT_DIR) ECO_PATCHES="rtl model tests" \
+    ECO_DESIGN=eco/design_$(GRADE).json ECO_EDIT=eco/edit.tcl ECO_BROKEN_PATCH=rtl ECO_PICTURE_AREA="26 0 104 42" \
+    ECO_NET_PREFIX=eco_ ECO_CONFIG=signoff/$(TOP)_$(GRADE)-eco.toml ECO_BASE_CONFIG=signoff/$(TOP)-eco.toml
+RELEASE41_OUTPUTS := $(RELEASE41_DIR)/src/patched $(RELEASE41_DIR)/synth/$(TOP).synth.v \
+    $(addprefix $(RELEASE41_DIR)/pnr/,6_final.odb 6_final.spef 6_final.def 6_final.gds 6_final_spares_taken.txt)
+BASE_SLACK_INPUTS := $(RELEASE41_OUTPUTS) $(LAYOUT_DIR)/6_final.def
+
+ifneq ($(ECO_DIR),$(RELEASE41_DIR))
+$(RELEASE41_OUTPUTS) &: FORCE
+	@$(MAKE) --no-print-directory $(RELEASE41_OUTPUTS) $(RELEASE41)
+endif
+
+# ECO STAGES
+# eco/ holds the patches, the metal-only stages, the comparisons with the
+# base and the tests of the patched sources. The tag rules test joins the runs
+# at one and two lanes.
+ECO_LANES_RUNS := $(LANES_RUNS) errors tag_rules
 include eco/eco.mk
 include eco/tests.mk
 
 # SIGN-OFF
-# Release 4.1 is judged by the whole run of each ECO configuration, the
+# Release 4.2 is judged by the whole run of each ECO configuration, the
 # grade's first, and by the project's own checks on the same layout and
-# views. Both configurations hold it to release 4.0's routed layout through
+# views. Both configurations hold it to release 4.1's routed layout through
 # their [frozen] table. Mutants and coverage join the bench.
 BENCH_CHECKS   := lock,design,bench,mutants,coverage
 SIGNOFF_CORES  ?= 4
 SIGNOFF_FLAGS  ?=
 EARLY_INPUT    ?= $(PLACED_DEF)
 SIGNOFF_INPUTS := $(ECO_SRC)/patched $(ECO_NETLIST) $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.gds \
-    $(LAYOUT_DIR)/6_final.def
+    $(ECO_BASE_DIR)/6_final.def
 BASE_INPUTS    := $(SYNTH_NETLIST) $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.gds $(SOCKET_DEF)
 FINAL_CHECKS   := CLOCK_DB=$(LAYOUT_DIR)/6_final.odb CLOCK_SPEF=$(LAYOUT_DIR)/6_final.spef CLOCK_SDC=$(FUNC_SDC) \
     SCAN_ODB=$(LAYOUT_DIR)/6_final.odb SCAN_REPORT=$(LAYOUT_DIR)/reports/4_cts_scan_chains.rpt \
@@ -350,7 +385,7 @@ signoff: $(SIGNOFF_INPUTS)
 	exit $$status
 
 # Release 4.0 alone at both grades, into folders of their own, with the
-# project's checks of its layout. Its views are now release 4.1's.
+# project's checks of its layout. Its views are now release 4.2's.
 signoff-base: $(BASE_INPUTS)
 	@status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(TOP)_$(GRADE)-base || status=1; \
@@ -361,7 +396,7 @@ signoff-base: $(BASE_INPUTS)
 # CONTINUOUS INTEGRATION
 # Every step runs even after a failure, and the last line counts them. The
 # bench, model, unit and lane steps and the proofs run on the patched copy,
-# which holds every frozen source and the patches of release 4.1, and the
+# which holds every frozen source and the patches of releases 4.1 and 4.2, and the
 # lock check of its bench catches an edit to the frozen files. The proofs
 # take one core for about a quarter of an hour (the broken case of the load
 # rule has its counterexample at step 2282), so they run beside the other

@@ -1543,3 +1543,88 @@ flop left, and its clusters keep only s2's gates whole (s2 gave its flop), s4's 
 BUF, XOR2 and hold cells, and a few inverters, hold cells and XOR2s elsewhere. A later change at the
 register interface with a new ``axi_clk`` register therefore waits for the next base layers, and its
 gates would come from s2 and s4, g4_0, and the untouched clusters of the second grid row.
+
+Release 4.2: ingress framing
+----------------------------
+
+Release 4.2 mends two faults of the ingress framing in u_ingress, both outside the arrival rule and
+both with a write of ``CONTROL`` or ``CARRIER``:
+
+* A start beat with the open group's tag that is not a start of this carrier (``ENABLE`` written 0, or
+  ``CARRIER`` moved) was passed over, and the tag's next beats filled the open group, so a group made
+  of two went north with no error. Such a start beat now drops the open group as aborted, and the tag's
+  later beats are discarded.
+* After a drop, a beat of ``CARRIER`` without a start was discarded, and not counted in
+  ``BEATS_IGNORED``, even when its tag was not the dropped group's.
+
+Release 4.1's base layers stand, so the mend is made on its metal layers alone, on layout run 28 (DEF
+MD5 9b6d519157643aa3c15234a4dd4c6b89), from the spares that release 4.1 left, and one ECO database is
+signed off at 1,105.92 MHz and at 983.04 MHz. No register is added and no cell is added, removed, moved
+or resized.
+
+Change
+^^^^^^
+
+The patched RTL (eco/framing/rtl.patch) decodes a tag start, a valid start beat whose carrier equals
+the open group's tag, and an abort, a tag start while the group is filling, not late and not started
+anew by a start of this carrier. An abort ends the group as lateness does: ``filling`` falls,
+``discarding`` and ``spare`` rise, the bank is kept for the next start and ``ev_aborted`` pulses. A
+start on the edge that makes the group late stays late. The ignore term holds ``~(discarding & tag
+equal)`` in place of ``~discarding``.
+
+In the netlist the three framing flops share one form. Each next-state term of ``filling``,
+``discarding`` and ``spare`` that holds ``~late`` keeps the group open, and takes ``~late & ~(filling &
+tag start)`` in its place, so one new net serves all three. ``ev_aborted`` takes ``rst_n & (start |
+tag start)`` in place of ``rst_n & start``, and the ignore term's AND4 takes ``~(discarding & tag
+equal)``. No flop is added, and every new path starts at a register of ``core_clk`` or of the capture
+rank and ends at one of the five ``u_ingress`` flops, with no crossing.
+
+Change list
+^^^^^^^^^^^
+
+The edit stage (eco/framing/edit.tcl) finds each net from the registers of u_ingress and u_forward,
+checks the gates in between against the function that the change needs, and shares the edit, trial,
+route and report steps with release 4.1's (eco/change.tcl):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cluster
+     - Cells taken
+     - Function
+   * - g1_1
+     - NAND2, AO22, NOR2, two INV, OAI22, AOI22
+     - tag compare, start beat, tag start, tag start or timer at zero, the ignore term
+   * - g2_1
+     - NAND2, OAI22, two INV, BUF, XOR2
+     - group stays open, the abort term, ``discarding`` in true polarity, two loads on ``~late``
+
+The taps are the two XNORs of the tag bits, the capture rank's ``valid`` and ``start`` outputs, the
+timer-nonzero NAND2, ``filling``, ``rst_n & start``, ``rst_n & ~start`` and ``~discarding``. Each has
+185.8 ps or more of setup at SS at 1,105.92 MHz in release 4.1 (the timer). The three pins moved to the
+new term left ``~late`` lighter, and its shorter route cost ``ev_late`` 3.2 ps of hold at FF in the
+first trial, so the inputs of g2_1's spare buffer and XOR2 go on that net as loads and give it back.
+
+The bars are release 4.1's (Release 4.1, Timing bars), now held against release 4.1 on each timer,
+with the five ``u_ingress`` D pins as the changed endpoints.
+
+The ECO form
+^^^^^^^^^^^^
+
+* Releases 4.0 and 4.1 are kept. ``make`` rebuilds layout run 27 bit for bit, then layout run 28 on
+  it with release 4.1's settings, bit for bit, as the base.
+* eco/framing/rtl.patch and eco/framing/tests.patch go onto the copy after release 4.1's three
+  patches, in build/framing/src, and the patched RTL is synthesized with the same script at the grade's
+  constraints as the reference for equivalence.
+* The three stages of release 4.1 work on a copy of layout run 28's routed database in
+  build/framing/pnr, with eco/framing/edit.tcl as the edit.
+* signoff/zfw_1106-framing.toml and signoff/zfw-framing.toml hold the ECO to layout run 28's routed DEF
+  through their ``[frozen]`` table, with the same items as release 4.1's. Their goals hold cells added,
+  removed, moved and resized at 0, and nets rerouted at 40 or fewer: the change list leaves 23 nets
+  without wires (12 of release 4.1 and 11 new), and the trial's router moved 6 neighbours.
+
+Spares left
+^^^^^^^^^^^
+
+After both changes 12 clusters are partly used and 22 are untouched. g2_1 has no cell left but its ties,
+and g1_1 keeps its XOR2, buffer, hold cells and flop.
