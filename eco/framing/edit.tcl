@@ -179,7 +179,7 @@ set changes {
 # hold of ev_late 3.2 ps at FF. Two spare inputs in g2_1 give the load back.
 lappend changes \
     {spare_g2_1_buf   A  late_n           "load on ~late, which gives three pins to the new term"} \
-    {spare_g2_1_xor2  A  late_n           ""}
+    {spare_g2_1_xor2  A  late_n           "second load on ~late, with B on the low tie"}
 lappend changes \
     [list FILLING_KEEP [pin_on $filling_keep $net(late_n)] group_stays "filling held only while the group stays open"] \
     [list DISCARDING_NEXT [pin_on $discarding_next $net(late_n)] group_stays "discarding set when the group ends"] \
