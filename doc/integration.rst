@@ -5,7 +5,52 @@ The ZFW engine is delivered as one hard macro, ``zfw``, 112.32 x 157.248 um. The
 it four times in a row, one instance per carrier, and the SRS estimate stream passes through every
 instance from west to east. These notes give what the chip must provide and what it can rely on. The
 figures of the sections below Release 4.0 come from layout run 21 and sign-off 22 of release 3.0 unless
-a figure names another run; the figures of releases 4.1 and 4.0 are in their sections.
+a figure names another run; the figures of releases 4.2, 4.1 and 4.0 are in their sections.
+
+Release 4.2
+-----------
+
+Release 4.2 mends the ingress framing (Interface of the ZFW engine, Group rules). A start beat with the
+open group's tag that is not a start of this carrier, after a write of ``CONTROL`` or ``CARRIER``, now
+drops the group as aborted, and after a drop loose beats of a new ``CARRIER`` are counted in
+``BEATS_IGNORED``. It is a metal-only ECO on release 4.1's routed layout (layout run 28), with no cell
+added, removed, moved or resized, and one ECO database, layout run 29, is signed off at both grades.
+For the chip:
+
+* Release 4.0's base layers stand, so a chip taped out with them takes release 4.2 on its metal layers
+  M1 to M7 and their vias alone, as it takes release 4.1.
+* The socket, the abstract LEF's pins, port budgets, north format, weights and latency are unchanged,
+  and so are the clocks and their crossings.
+* Traffic that keeps the arrival rule sees no change. A stream that restarts the open group's tag after
+  ``ENABLE`` is written 0 or ``CARRIER`` moves now loses that group, counted in ``DROP_ABORTED`` and
+  flagged in ``ERRORS`` bits 0 and 2, where release 4.1 sent a group made of two groups' beats.
+* Every view is written again from layout run 29. ``zfw_spares_taken.txt`` names the 72 spares that
+  releases 4.1 and 4.2 took, 59 and 13.
+
+.. list-table:: Figures of release 4.2 by grade (layout run 29)
+   :header-rows: 1
+
+   * - Figure
+     - 1,105.92 MHz (sign-off 46)
+     - 983.04 MHz (sign-off 47)
+   * - setup slack at SS / TT / FF
+     - +60.6 / +138.5 / +181.0 ps
+     - +173.7 / +251.5 / +294.0 ps
+   * - hold slack at SS / TT / FF
+     - +26.9 / +16.3 / +8.88 ps
+     - +26.9 / +16.3 / +8.88 ps
+   * - power at the workload, TT (estimate)
+     - 38.23 mW, of it 17.37 mW in the SRAMs
+     - 35.73 mW, of it 17.19 mW in the SRAMs
+   * - static drop, VDD / VSS (estimate)
+     - 1.234% / 1.131%, at estimate bank 1
+     - 1.186% / 1.089%, at estimate bank 1
+   * - abutted pair, setup / hold at SS
+     - +418.3 / +246.7 ps
+     - +531.4 / +246.7 ps
+
+The Liberty models agree with flat timing within 2.12, 0.49 and 0.37 ps at SS, TT and FF, and the clock
+tree and its arrivals are release 4.0's (latest ``core_clk`` arrival 245.0 ps at SS).
 
 Release 4.1
 -----------
@@ -27,7 +72,7 @@ and one ECO database is signed off at both grades. For the chip:
   class bits after each clear. Such software must test bit 0 alone or write back the value it read.
 * Every view is written again from the ECO's database: GDS, LEF, netlist, SPEF, the SDCs of both grades
   and of shift, and the Liberty models at SS, TT and FF. The spare map keeps its ten columns, and
-  ``zfw_spares_taken.txt`` names the 60 spares that release 4.1 took and what each does. They are no
+  ``zfw_spares_taken.txt`` names the 59 spares that release 4.1 took and what each does. They are no
   longer free for a fix on the chip's database.
 * The south edge has no spare ``axi_clk`` flop left (doc/plan.rst, Release 4.1, Spares left).
 
@@ -333,35 +378,42 @@ eastern instance reduces the hold slack, which is smallest at FF.
 The models time the inputs of a gate that are tied to one net one at a time, as the sign-off does, and
 so does the flat timing that ``make check-views`` holds them to. Synthesis ties inputs together in some
 gates of the AXI address decode. A timer that lets such inputs switch together finds these gates
-faster. On layout run 4 (sign-off 6), models written with that joint rule asked for more time than the
-flat timing with the one-at-a-time rule on 20 AXI address arcs at SS, 2 at TT and 1 at FF (by more than
-10 ps). The arcs quoted in the run record:
+faster. On layout run 29, the database that release 4.2's views are written from, models written with
+that joint rule ask for more time than the flat timing with the one-at-a-time rule on 32 AXI arcs by
+more than 10 ps, 23 at SS, 5 at TT and 4 at FF (``make views-joint``):
 
-.. list-table:: Joint rule against the models' rule, layout run 4 (run record Liberty port timing)
+.. list-table:: Joint rule against the models' rule, layout run 29
    :header-rows: 1
 
    * - Corner
-     - Arc
+     - Arcs
      - More required with the joint rule
    * - SS
-     - hold, ``s_axi_awaddr[4]`` fall
-     - 22.24 ps
+     - hold, ``s_axi_araddr[9:6]`` fall
+     - 22.33 ps
    * - SS
-     - hold, ``s_axi_awaddr[5]`` fall
-     - 14.93 ps
+     - hold, ``s_axi_awaddr[11:10]`` fall
+     - 12.84 ps
    * - SS
-     - setup, ``s_axi_araddr[2]`` fall
-     - 10.78 ps
+     - hold, ``s_axi_araddr[11:10]`` and ``[5:4]`` fall
+     - 10.53 to 10.95 ps
+   * - SS
+     - setup, ``s_axi_awaddr[11:2]``, ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_wstrb[0]``
+     - 10.36 to 12.06 ps (12.06 ps on ``s_axi_awaddr[3]`` rise)
    * - TT
-     - hold, ``s_axi_awaddr[4]`` fall
-     - 15.82 ps
+     - hold, ``s_axi_araddr[9:6]`` fall
+     - 15.76 ps
+   * - TT
+     - setup, ``s_axi_awaddr[3]`` rise
+     - 10.29 ps
    * - FF
-     - hold, ``s_axi_awaddr[4]`` fall
-     - 12.20 ps
+     - hold, ``s_axi_araddr[9:6]`` fall
+     - 12.58 ps
 
-The chip's hold margin on ``s_axi_awaddr`` must cover the hold rows of this table, and its setup margin
-on ``s_axi_araddr`` the setup row, because the models as delivered do not carry them. The west, east and
-north arcs differed by at most 4.5 ps.
+The chip's hold margin on ``s_axi_araddr`` and ``s_axi_awaddr`` must cover the hold rows of this table,
+and its setup margin on the write address, ``s_axi_awvalid``, ``s_axi_wvalid`` and ``s_axi_wstrb[0]``
+the setup rows, because the models as delivered do not carry them. No west, east or north arc differs
+by more than 10 ps.
 
 The models' delay arcs (clock to output, max and min) carry no OCV derate, while their setup and hold
 checks already include the block's 5% derates. The chip's timer must therefore apply its own derates

@@ -80,6 +80,29 @@ check-views: $(VIEWS_DIR)/zfw.lef $(VIEWS_CORNERS:%=$(VIEWS_DIR)/zfw_%.lib) $(VI
 	    $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) $(VIEWS_DIR)/zfw_$(corner).lib \
 	    $(VIEWS_DIR)/flat/port_timing_$(corner).txt) | tee $(VIEWS_DIR)/check_views.log
 
+# JOINT RULE
+# The models written again with the inputs of a gate that carry one signal
+# switching together, as some chip timers take them, and compared with the
+# flat timing of the delivered models' rule. Arcs more than 10 ps apart are
+# listed, which is the figure, so only a run that stops or leaves a corner
+# out fails.
+VIEWS_JOINT := $(VIEWS_DIR)/joint
+
+$(VIEWS_JOINT)/zfw_%.lib: $(VIEWS_MODEL_SDC) $(VIEWS_ODB) $(VIEWS_SPEF) flow/timing_model.tcl $(TIMER_JOINT) \
+        $(LAYOUT_COMMON)
+	@mkdir -p $(VIEWS_JOINT)/logs
+	LAYOUT_SDC=$< VIEW_CORNER=$* $(VIEWS_ENV) VIEWS_DIR=$(VIEWS_JOINT) TIMER_SETUP=$(TIMER_JOINT) \
+	    $(PNR) -log $(VIEWS_JOINT)/logs/zfw_$*_lib.log flow/timing_model.tcl > /dev/null || \
+	    { tail -20 $(VIEWS_JOINT)/logs/zfw_$*_lib.log; exit 1; }
+
+.PHONY: views-joint
+views-joint: $(VIEWS_CORNERS:%=$(VIEWS_JOINT)/zfw_%.lib) $(VIEWS_FLAT)
+	@python3 scripts/check_views.py --sdc $(VIEWS_MODEL_SDC) $(foreach corner,$(VIEWS_CORNERS),--corner $(corner) \
+	    $(VIEWS_JOINT)/zfw_$(corner).lib $(VIEWS_DIR)/flat/port_timing_$(corner).txt) > $(VIEWS_JOINT)/compare.txt; \
+	    status=$$?; cat $(VIEWS_JOINT)/compare.txt; \
+	    [ $$status -le 1 ] && grep -q '^VIEWS ' $(VIEWS_JOINT)/compare.txt && \
+	    [ "$$(grep -c ' port arcs, ' $(VIEWS_JOINT)/compare.txt)" = $(words $(VIEWS_CORNERS)) ]
+
 # PAIR
 # Two abutted instances timed across their shared edge with the models, at
 # the grade's clock and at the base grade's.
