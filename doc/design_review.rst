@@ -156,6 +156,24 @@ Found since
        weight exponent). Worst total error -64.8 dB at 20 dB weaker and -66.9 dB at 4 LSB.
      - ``test_accuracy_bound`` for every bounded row of the plan's accuracy table; bench run ``corner``
        (groups with one layer 20 dB weaker, a 20 dB spread and an rms of 4 LSB)
+   * - C6
+     - medium
+     - ``CARRIER`` = A, ``ENABLE`` 1, a group of tag A open for 8 to 120 beats, then ``CONTROL`` written
+       0 or ``CARRIER`` moved, and the tag-A stream's next group starting four cycles later. The start
+       beat was neither a start of this carrier nor a beat, so it was passed over, the next group's
+       beats filled the open bank, and 128 weights of a group made of two went north with no drop and
+       ``ERRORS`` at 0. R2's fix covered a start of this carrier only.
+     - Closed in release 4.2. A start beat with the open group's tag drops the group as aborted, keeps
+       its bank for the next start of this carrier, and the tag's later beats are discarded.
+     - ``test_tag_rules`` (``framing`` run, ``+test=tag_rules`` at ``LANES`` = 1 and 2); the ingress
+       unit bench
+   * - C7
+     - low
+     - After a late or no-bank drop of tag A, ``CARRIER`` written B, and five beats of tag B without a
+       start: ``BEATS_IGNORED`` stayed 0, because ``discarding`` blocked the count for every beat of
+       ``CARRIER`` and not only for the dropped tag's.
+     - Closed in release 4.2. Only beats with the dropped group's tag are discarded.
+     - ``test_tag_rules``; the ingress unit bench
 
 Review of the per-layer scale
 -----------------------------

@@ -1428,7 +1428,7 @@ clusters, and the five ``axi_clk`` flops are exactly the five south ones. The si
 ``core_clk`` flops: five are needed and g1_0 to g3_0 hold three, so the flags of bits 1 and 4 take the
 flops of g2_1 and g3_1, the next clusters north, 21.6 um above g2_0 and g3_0. Mapped with AO22 and AOI22
 in their full forms, the change takes 26 AND/OR-type cells, 10 inverters and a NOR2 with one input
-on the low tie as an eleventh, 3 buffers, 9 hold cells and the 10 flops, 60 spares in 11 clusters.
+on the low tie as an eleventh, 3 buffers, 9 hold cells and the 10 flops, 59 spares in 11 clusters.
 
 Change list
 ^^^^^^^^^^^

@@ -243,10 +243,14 @@ Function, throughput and netlists
        No top-level run places a start in the cycle of an update.
      - unit pass, a coincidence only by chance; not run at top level
    * - Start during a group
-     - run ``framing`` (``test_framing``)
+     - run ``framing`` (``test_framing``, then ``test_tag_rules``); ``+test=tag_rules`` at ``LANES`` = 1
+       and 2
      - The old group is dropped and counted in ``DROP_ABORTED``, and it never appears at north. The new
        group is bit-exact. 65,540 starts in a row must stop ``DROP_ABORTED`` and ``GROUPS_STARTED`` at
-       65,535.
+       65,535. A start beat with the open group's tag after ``ENABLE`` is written 0, or after
+       ``CARRIER`` moves, drops the group as aborted with nothing sent, and the kept bank takes the
+       next start of the new ``CARRIER`` bit-exact. Loose beats of a new ``CARRIER`` count in
+       ``BEATS_IGNORED`` after a late drop and after a drop for want of a bank.
      - pass
    * - ``north_ready`` low at a group boundary
      - run ``stall``; runs ``corner`` and ``reset_random``; unit ``zfw_weight_out_tb``
@@ -531,6 +535,30 @@ RTL change.
   and the ECO's netlist with ``carrier_cycles`` 82,184, the mutants drawn on the patched RTL were caught
   at 96.7% and 90% with the same three survivors (19, 96 and 105), which ``make eco-formal`` proves on
   the patched copy, and coverage is 99.92% of lines and 99.26% of branches (sign-off 38).
+
+Ingress framing (release 4.2)
+-----------------------------
+
+Release 4.2's tests are a patch, eco/framing/tests.patch, on top of release 4.1's, written from
+doc/interface.rst (Group rules) and the two failing cases, not from the RTL change.
+
+* ``test_tag_rules`` in the top-level testbench runs as ``+test=tag_rules`` in the lane runs at
+  ``LANES`` = 1 and 2, and after ``test_framing`` in the sign-off's ``framing`` run at ``LANES`` = 3,
+  since the sign-off takes at most twelve runs. It drives both variants of the abort by a start beat
+  with the open group's tag (8 beats and ``ENABLE`` written 0, 120 beats and ``CARRIER`` moved, the tag's
+  next group beginning four core cycles after the write), five loose beats after a core reset, after a
+  late drop and after a drop for want of a bank, and checks the counters, ``ERRORS``, the sequence
+  numbers and that nothing of a dropped group leaves north.
+* On release 4.1's RTL it fails at ``LANES`` = 1, 2 and 3 with 15 errors, for example ``DROP_ABORTED
+  reads 0 after a start of tag 1 inside its group with ENABLE at 0, expected 1`` and ``BEATS_IGNORED
+  reads 0 after five loose beats of a new CARRIER that follow a late drop, expected 5``. With only the
+  first mend it fails with 3 errors, with only the second with 12, and it passes on the mended RTL at
+  seeds 1 to 5. The broken copies stay outside the repository.
+* The ingress unit bench's reference model held both old rules, so the bench failed the mended RTL
+  with 779 errors in its random traffic (``ev_ignored`` on a loose beat of a new ``CARRIER``, and
+  ``ev_aborted`` on a tag start). Its reference now takes the interface's rules. It passes the mended
+  RTL at seeds 1 to 3 and fails release 4.1's RTL (1,056 errors) and each half-mended copy (249 and
+  599).
 
 Not run or weak
 ---------------

@@ -37,7 +37,7 @@ to g3_0:
      - 40
      - yes, over the estimate of 25
 
-Mapped with AO22 and AOI22 in their full forms the change takes 60 spares in 11 clusters: 26 AND/OR-type
+Mapped with AO22 and AOI22 in their full forms the change takes 59 spares in 11 clusters: 26 AND/OR-type
 cells (9 AO22, 5 AOI22, 4 OAI22, 3 NAND2, 5 NOR2), a sixth NOR2 with one input on the low tie as an
 inverter, 10 inverters, 3 buffers, 9 hold cells and the 10 flops. ``6_final_spares_taken.txt``
 (``zfw_spares_taken.txt`` in the views) lists each with the net it drives and why, and

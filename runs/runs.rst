@@ -29,6 +29,10 @@ check's load (release.rst). Run 28 is the metal-only ECO of release 4.1 on run 2
 working checkout before the tests patch, sign-off 37 the patched bench, mutants and coverage there, and
 sign-off 38 (``signoff/zfw_1106-eco.toml``), 39 (``signoff/zfw-eco.toml``) and 40 (``--release``) are its
 release runs from a clean checkout of 26ebe5b. Sign-off 41 to 43 drew further DRC windows on run 28.
+Run 29 is the metal-only ECO of release 4.2 on run 28 (eco_framing.rst): sign-off 44 ran ``equiv`` alone
+on its trial, sign-off 45 timed run 28 with ``slack`` alone as the base of the comparison, sign-off 46
+(``signoff/zfw_1106-framing.toml``) and 47 (``signoff/zfw-framing.toml``) ran in the working checkout,
+and sign-off 48 drew further DRC windows.
 
 .. list-table::
    :header-rows: 1
@@ -314,7 +318,7 @@ release runs from a clean checkout of 26ebe5b. Sign-off 41 to 43 drew further DR
      - 8,635.0 standard cells, 63.84%
      - speed_grade.rst
    * - 28
-     - metal-only ECO on run 27: ``ERRORS`` bits [4:1] from 60 spares, 89 nets routed again (release 4.1)
+     - metal-only ECO on run 27: ``ERRORS`` bits [4:1] from 59 spares, 89 nets routed again (release 4.1)
      - ECO stages, GDS
      - +55.0
      - 0
@@ -323,3 +327,14 @@ release runs from a clean checkout of 26ebe5b. Sign-off 41 to 43 drew further DR
      - 0
      - 8,635.0 standard cells, 63.84%, no cell changed
      - eco_error_classes.rst
+   * - 29
+     - metal-only ECO on run 28: the ingress framing mend from 13 spares, 29 nets routed again (release
+       4.2)
+     - ECO stages, GDS
+     - +54.8
+     - 0
+     - +27.4 / +9.4
+     - 0
+     - 0
+     - 8,635.0 standard cells, 63.84%, no cell changed
+     - eco_framing.rst

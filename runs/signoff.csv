@@ -27,6 +27,20 @@ zfw-eco,setup_slack_ns,0.173717
 zfw-eco,synth_cells,46530
 zfw-eco,timed_endpoints,47626
 zfw-eco,wire_length_um,289397
+zfw-framing,bench_carrier_cycles,82184
+zfw-framing,cell_area_um2,8634.96
+zfw-framing,core_area_um2,17013.1
+zfw-framing,die_area_um2,17662.1
+zfw-framing,excepted_endpoints,16
+zfw-framing,exceptions,6
+zfw-framing,hold_slack_ns,0.00888
+zfw-framing,max_delays_ns,0.5
+zfw-framing,period_ns,1.01725
+zfw-framing,power_mw,35.7252
+zfw-framing,setup_slack_ns,0.173671
+zfw-framing,synth_cells,46628
+zfw-framing,timed_endpoints,47626
+zfw-framing,wire_length_um,289625
 zfw_1106,bench_carrier_cycles,82184
 zfw_1106,cell_area_um2,8634.96
 zfw_1106,core_area_um2,17013.1
@@ -55,3 +69,17 @@ zfw_1106-eco,setup_slack_ns,0.060684
 zfw_1106-eco,synth_cells,46530
 zfw_1106-eco,timed_endpoints,47626
 zfw_1106-eco,wire_length_um,289397
+zfw_1106-framing,bench_carrier_cycles,82184
+zfw_1106-framing,cell_area_um2,8634.96
+zfw_1106-framing,core_area_um2,17013.1
+zfw_1106-framing,die_area_um2,17662.1
+zfw_1106-framing,excepted_endpoints,16
+zfw_1106-framing,exceptions,6
+zfw_1106-framing,hold_slack_ns,0.00888
+zfw_1106-framing,max_delays_ns,0.5
+zfw_1106-framing,period_ns,0.90422
+zfw_1106-framing,power_mw,38.2297
+zfw_1106-framing,setup_slack_ns,0.060638
+zfw_1106-framing,synth_cells,46628
+zfw_1106-framing,timed_endpoints,47626
+zfw_1106-framing,wire_length_um,289625
