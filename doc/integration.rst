@@ -31,8 +31,8 @@ For the chip:
    :header-rows: 1
 
    * - Figure
-     - 1,105.92 MHz (sign-off 46)
-     - 983.04 MHz (sign-off 47)
+     - 1,105.92 MHz (sign-off 49)
+     - 983.04 MHz (sign-off 50)
    * - setup slack at SS / TT / FF
      - +60.6 / +138.5 / +181.0 ps
      - +173.7 / +251.5 / +294.0 ps

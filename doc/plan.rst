@@ -1547,15 +1547,14 @@ gates would come from s2 and s4, g4_0, and the untouched clusters of the second 
 Release 4.2: ingress framing
 ----------------------------
 
-Release 4.2 mends two faults of the ingress framing in u_ingress, both outside the arrival rule and
-both with a write of ``CONTROL`` or ``CARRIER``:
+Release 4.2 sets two rules of the ingress framing in u_ingress (doc/interface.rst, Group rules), both
+for traffic outside the arrival rule with a write of ``CONTROL`` or ``CARRIER``:
 
 * A start beat with the open group's tag that is not a start of this carrier (``ENABLE`` written 0, or
-  ``CARRIER`` moved) was passed over, and the tag's next beats filled the open group, so a group made
-  of two went north with no error. Such a start beat now drops the open group as aborted, and the tag's
-  later beats are discarded.
-* After a drop, a beat of ``CARRIER`` without a start was discarded, and not counted in
-  ``BEATS_IGNORED``, even when its tag was not the dropped group's.
+  ``CARRIER`` moved) drops the open group as aborted, and the tag's later beats are discarded. No group
+  made of two groups' beats can go north.
+* After a drop only beats with the dropped group's tag are discarded, so a beat of ``CARRIER`` without a
+  start and with another tag is counted in ``BEATS_IGNORED``.
 
 Release 4.1's base layers stand, so the mend is made on its metal layers alone, on layout run 28 (DEF
 MD5 9b6d519157643aa3c15234a4dd4c6b89), from the spares that release 4.1 left, and one ECO database is

@@ -559,6 +559,11 @@ doc/interface.rst (Group rules) and the two failing cases, not from the RTL chan
   ``ev_aborted`` on a tag start). Its reference now takes the interface's rules. It passes the mended
   RTL at seeds 1 to 3 and fails release 4.1's RTL (1,056 errors) and each half-mended copy (249 and
   599).
+* The sign-off's bench of ``signoff/zfw_1106-framing.toml`` passed all 16 runs on the patched RTL, its
+  resynthesis and the ECO's netlist, with ``carrier_cycles`` 82,184. The mutants drawn on the patched
+  RTL were caught at 96.7% and 90%, with survivors 19, 97 and 106, the same three sites as release
+  4.1's 19, 96 and 105, which ``make eco-formal`` proves on the patched copy. Coverage is 99.92% of lines
+  and 99.26% of branches (sign-off 49).
 
 Not run or weak
 ---------------

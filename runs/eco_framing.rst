@@ -5,8 +5,8 @@ Release 4.2 mends two faults of the ingress framing (doc/plan.rst, Release 4.2) 
 release 4.1. Layout run 29 is the ECO on a copy of layout run 28's routed database (DEF MD5
 9b6d519157643aa3c15234a4dd4c6b89), with the stages ``7_1_eco_edit``, ``7_2_eco_route`` and ``6_final``
 under build/framing/pnr. Its routed DEF has MD5 a48c8e973d6d62084eba5b7374001092. The patched RTL is
-resynthesized at 1,105.92 MHz into the equivalence reference, 46,628 cells against release 4.1's
-46,536.
+resynthesized at 1,105.92 MHz into the equivalence reference, 46,634 cells against release 4.1's
+46,536 by the synthesis summary.
 
 The faults
 ----------
@@ -99,7 +99,8 @@ Against release 4.1
 
 Release 4.1 is layout run 28, timed by the flow in its edit stage and by the sign-off's timer in sign-off
 45 (``--only slack`` on ``signoff/zfw_1106-eco.toml``). Release 4.2 is sign-off 46 and 47 on layout run
-29 in the working checkout.
+29 in the working checkout, and its release runs from a clean checkout (sign-off 49 and 50,
+runs/release.rst) gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +149,9 @@ and its failing case passed in the ``make signoff`` run of sign-off 46 and 47.
 What was not checked
 --------------------
 
-* The sign-off samples DRC windows. The default draw of sign-off 46 covered 24 of the 29 rerouted
-  nets. The five outside are the ``timer != 0`` net and four new nets between the g1_1 cells.
+* The sign-off samples DRC windows, 39 of 192 in each draw. The default draw of sign-off 46 covered 24
+  of the 29 rerouted nets (``eco/drc_windows.py``). The five outside were the ``timer != 0`` net, which
+  ``--seed 2`` covered (sign-off 48), and four new nets between the g1_1 cells, which no draw of seeds
+  3 and 4 reached and seeds 5 to 7 did (sign-off 53 to 57). Every draw passed with 0 violations.
 * ``make eco-equiv-final`` was not run on layout run 29; it gave no answer on release 4.1. The
   sign-off's ``equiv`` (against the resynthesis) and ``rtl`` passed.

@@ -829,3 +829,75 @@ as they must. ``make views`` wrote release 4.1's views.
 
 What was not run: the GDS was not read into a chip-level layout, and the software change was not run
 against a driver of the radio unit.
+
+Release 4.2
+-----------
+
+Release 4.2 carries layout run 29, the metal-only ECO of the ingress framing on layout run 28
+(eco_framing.rst), and is built from commit 01e11d7. The commits after it change documents and records.
+
+On a clean checkout of 01e11d7 beside the locked files, ``make -j3 signoff SIGNOFF_FLAGS=--record
+SIGNOFF_CORES=12`` rebuilt synthesis and layout run 27 bit for bit (DEF MD5
+7b8e50e54c1218fda83ca9662548adbe), release 4.1's patched sources, resynthesis and layout run 28 on it
+with release 4.1's settings, bit for bit (DEF MD5 9b6d519157643aa3c15234a4dd4c6b89), release 2.0's
+routed DEF for the SRAM-hold failing case (MD5 fddd9977...), release 4.2's patched sources, their
+resynthesis (46,634 cells) and layout run 29 (DEF MD5 a48c8e973d6d62084eba5b7374001092, the same as in
+the working checkout), and ran both sign-offs and every project check in one go (3,741 s). Sign-off 49
+(``signoff/zfw_1106-framing.toml``, about 1,510 s) and sign-off 50 (``signoff/zfw-framing.toml``, about
+1,300 s)::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  goals        7 of 7 items passed
+    SIGNOFF PASS zfw_1106-framing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS zfw-framing: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` wrote the rows of the two configurations into runs/signoff.csv, the same as the working
+checkout's. Sign-off 51 timed layout run 28 with ``slack`` alone (``signoff/zfw_1106-eco.toml``) as the
+base of the comparison on the sign-off's timer. The project's checks::
+
+    XPROP PASS    (patched RTL, 6 SRAM and 114 clock-gate enables)
+    SCAN PASS     (8 chains of 1442 to 1443 flops, the ECO's netlist)
+    PASS slvt share 3.01 % of logic cells, limit 35.00 %
+    PASS clocks   (SS: core_clk 184.0 to 245.0 ps, skew 61.0 ps; TT and FF pass too)
+    PASS sram_hold worst 23.7 ps at FF on the inputs of 6 SRAMs, aim 15.0 ps
+    check_sram_hold fails on release 2.0's layout, as it must
+    SS ... largest difference 2.12 ps at clock_to_output_min s_axi_bvalid fall axi_clk
+    TT ... largest difference 0.49 ps, FF ... 0.37 ps
+    VIEWS PASS
+    check_views fails on all three broken views, as it must
+    PAIR SS setup worst 418.3 ps, hold 246.7 ps (1,105.92 MHz); 531.4 ps, 246.7 ps (983.04 MHz)
+    check_pair fails on delayed shared wires, as it must
+    PASS lef_pins: 353 pins equal to the base's, shape for shape, with direction and use
+    compare_lef_pins fails on a moved pin, as it must
+    8 passed, 0 failed    (plan, with the ECO's spare map), 1 passed, 0 failed (keep-outs)
+    PASS setup_compare    (flow's timer: worst 54.8 ps, floor 50.0 ps)
+    compare_setup fails on a 6 ps loss, as it must
+    PASS setup_compare    (sign-off's timer: worst 60.6 ps, floor 55.7 ps)
+    compare_setup fails on a changed D pin under 100 ps, as it must
+    PASS hold_compare     (largest loss 0.5 ps at SS, 0.3 ps at FF)
+    compare_hold fails on a 2 ps loss and passes a 5 ps gain, as it must
+    nets_rerouted 29
+
+In the same checkout ``signoff run signoff/zfw_1106-framing.toml -j 8 --release`` (sign-off 52, 1,775
+s, with CI beside it)::
+
+    PASS  frozen       9 of 9 items passed
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS zfw_1106-framing: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``.ci/run`` on a clean checkout of 01e11d7 with an empty environment gave 13 passed, 0 failed in 1,681
+s, with sign-off 52 running beside it.
+
+In the working checkout, on the same ECO database, ``make eco-formal`` passed (11 proofs, the broken
+case ``load_hold_past_free`` failing as it must in 1,416 s), ``make eco-unit`` and ``make
+eco-bench-lanes`` passed, and ``make eco-chains-fails``, ``make eco-setup-fails``, ``make
+eco-hold-fails``, ``make eco-lef-pins-fails`` and ``make eco-src-fails`` failed as they must. ``make
+views`` wrote release 4.2's views, and ``make views-joint`` measured the joint rule on them.
+
+``make eco-equiv`` proved the resynthesis equal to the patched RTL (23 s). Sign-off 53 to 57
+(``--only drc --seed 3`` to ``7``) and sign-off 48 (``--seed 2``) drew further DRC windows on layout run
+29, all with 0 violations, and with the default draw they cover all 29 rerouted nets.
+
+What was not run: the GDS in a chip-level layout, and the framing change against the radio unit's
+estimate source.

@@ -32,7 +32,9 @@ release runs from a clean checkout of 26ebe5b. Sign-off 41 to 43 drew further DR
 Run 29 is the metal-only ECO of release 4.2 on run 28 (eco_framing.rst): sign-off 44 ran ``equiv`` alone
 on its trial, sign-off 45 timed run 28 with ``slack`` alone as the base of the comparison, sign-off 46
 (``signoff/zfw_1106-framing.toml``) and 47 (``signoff/zfw-framing.toml``) ran in the working checkout,
-and sign-off 48 drew further DRC windows.
+and sign-off 48 drew further DRC windows. Sign-off 49, 50 and 52 (``--release``) are its release runs
+from a clean checkout of 01e11d7, with sign-off 51 timing run 28 as the base there, and sign-off 53 to 57
+drew further DRC windows on run 29.
 
 .. list-table::
    :header-rows: 1
