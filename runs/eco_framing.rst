@@ -153,5 +153,6 @@ What was not checked
   of the 29 rerouted nets (``eco/drc_windows.py``). The five outside were the ``timer != 0`` net, which
   ``--seed 2`` covered (sign-off 48), and four new nets between the g1_1 cells, which no draw of seeds
   3 and 4 reached and seeds 5 to 7 did (sign-off 53 to 57). Every draw passed with 0 violations.
-* ``make eco-equiv-final`` was not run on layout run 29; it gave no answer on release 4.1. The
-  sign-off's ``equiv`` (against the resynthesis) and ``rtl`` passed.
+* ``make eco-equiv-final`` ended without an answer on layout run 29 in 126 s (INCONCLUSIVE, no relation
+  between the registers found without a named reset), as on release 4.1. The sign-off's ``equiv``
+  (against the resynthesis) and ``rtl`` passed, and ``make eco-equiv`` proved the resynthesis.

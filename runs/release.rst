@@ -895,7 +895,8 @@ eco-bench-lanes`` passed, and ``make eco-chains-fails``, ``make eco-setup-fails`
 eco-hold-fails``, ``make eco-lef-pins-fails`` and ``make eco-src-fails`` failed as they must. ``make
 views`` wrote release 4.2's views, and ``make views-joint`` measured the joint rule on them.
 
-``make eco-equiv`` proved the resynthesis equal to the patched RTL (23 s). Sign-off 53 to 57
+``make eco-equiv`` proved the resynthesis equal to the patched RTL (23 s), and ``make eco-equiv-final``
+ended without an answer (INCONCLUSIVE, as on release 4.1). Sign-off 53 to 57
 (``--only drc --seed 3`` to ``7``) and sign-off 48 (``--seed 2``) drew further DRC windows on layout run
 29, all with 0 violations, and with the default draw they cover all 29 rerouted nets.
 

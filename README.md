@@ -124,9 +124,9 @@ group's scales, in the functional mode at `LANES` = 3.
 What is open or weak:
 
 - `make eco-equiv-final`, the equivalence tool on the ECO's routed netlist against the patched RTL,
-  ended without an answer on release 4.1 (no relation between the registers found without a named
-  reset), as on release 3.1, and was not run on release 4.2. The sign-off's `equiv` and `rtl` pass on
-  the ECO's netlist.
+  ends without an answer on release 4.2 (INCONCLUSIVE, no relation between the registers found without
+  a named reset), as on releases 4.1 and 3.1. The sign-off's `equiv` and `rtl` pass on the ECO's
+  netlist, and `make eco-equiv` proves the resynthesis.
 - The SRAM timing, power and drop rest on a typical-only model.
 - The sign-off samples DRC windows. On release 4.2 the default draw covered 24 of the 29 rerouted
   nets, and six further draws (`--seed 2` to `7`) covered the rest, all with 0 violations.
@@ -204,7 +204,7 @@ numpy and pytest, and the ASAP7 platform of OpenROAD-flow-scripts under `$FLOW_H
   commit 3a79c44, and release 2.0's from commit 25fe75a for the failing case; both must come out bit
   for bit. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`.
 - `make eco-equiv` proves the resynthesis equal to the patched RTL, and `make eco-equiv-final` tries
-  the ECO's routed netlist (no answer on release 4.1, not run on release 4.2). `make eco-chains-fails` runs the last ECO stage
+  the ECO's routed netlist (no answer on releases 4.1 and 4.2). `make eco-chains-fails` runs the last ECO stage
   against a chain report with two flops swapped, which it must refuse. `make equiv` and `make
   equiv-placed` prove release 4.0's synthesized and placed netlists equal to its RTL;
   `make paths` counts the setup endpoints under `PATHS_BELOW` ps by unit; `make hold-trace` traces each
